@@ -1,0 +1,251 @@
+// ----------------------------------------------------------------------------
+// d2d_lock_fsm.sv : latency-lock state machine for one lane group
+// ----------------------------------------------------------------------------
+module d2d_lock_fsm (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // common controls
+  input  logic       bringup_start,
+  input  logic       deadline,
+  input  logic       started,
+  input  logic [7:0] target_latency,
+
+  // lane-group status, registered at the west end
+  input  logic       rx_trained,
+  input  logic       peer_trained,
+  input  logic       peer_training,
+  input  logic       peer_locked,
+  input  logic       marker_seen,
+  input  logic [7:0] latency,
+  input  logic       echo_seen,
+  input  logic       loss,
+
+  // lane-group commands
+  output logic       lock_train,
+  output logic       lock_marker,
+  output logic       lock_state,
+  output logic       lock_tx_open,
+  output logic       lock_rx_open,
+  output logic       lock_retrain,
+  output logic       lock_offset_load,
+
+  // status
+  output logic       locked,
+  output logic       lock_error,
+  output logic       running,
+  output logic       error_event
+);
+
+  typedef enum logic [2:0] {
+    IDLE   = 3'd0,
+    TRAIN  = 3'd1,
+    MARKER = 3'd2,
+    LOCKED = 3'd3,
+    RUN    = 3'd4,
+    ERROR  = 3'd5
+  } state_t;
+
+  // The status inputs lag the commands by seven cycles (west end, relay,
+  // partition and back), so they are ignored for a while after a retrain.
+  localparam logic [3:0] HOLDOFF_CYCLES  = 4'd15;
+  localparam logic [7:0] MARKER_TIMEOUT  = 8'd191;
+  localparam logic [7:0] ANSWER_SPACING  = 8'd31;
+  localparam logic [8:0] MARGIN_MIN      = 9'd3;
+  localparam logic [8:0] MARGIN_MAX      = 9'd56;
+
+  state_t     state;
+  state_t     state_next;
+  logic [3:0] holdoff;
+  logic [7:0] marker_timer;
+  logic       latency_known;
+  logic       echo_known;
+  logic [7:0] latency_value;
+  logic       answer_pending;
+  logic       peer_training_last;
+
+  logic       settled;
+  logic       send_marker;
+  logic       margin_ok;
+  logic [8:0] margin;
+  logic       answer_request;
+  logic       answer_due;
+  logic       timeout_due;
+  logic       enter_train;
+  logic       enter_locked;
+  logic       peer_training_rise;
+
+  // margin L - W
+  assign margin    = {1'b0, target_latency} - {1'b0, latency_value};
+  assign margin_ok = !margin[8] && (margin >= MARGIN_MIN) && (margin <= MARGIN_MAX);
+
+  // request conditions
+  assign settled            = (holdoff == 4'd0);
+  assign answer_request     = marker_seen && latency_known && !peer_locked;
+  assign answer_due         = answer_pending && (marker_timer >= ANSWER_SPACING);
+  assign timeout_due        = (marker_timer == MARKER_TIMEOUT);
+  assign peer_training_rise = peer_training && !peer_training_last;
+
+  // next state
+  always_comb begin
+    state_next  = state;
+    send_marker = 1'b0;
+    if (bringup_start) begin
+      state_next = TRAIN;
+    end else begin
+      case (state)
+        TRAIN: begin
+          if (deadline) begin
+            state_next = ERROR;
+          end else if (settled && rx_trained && peer_trained) begin
+            state_next  = MARKER;
+            send_marker = 1'b1;
+          end
+        end
+        MARKER: begin
+          if (deadline) begin
+            state_next = ERROR;
+          end else if (latency_known && echo_known) begin
+            if (margin_ok) begin
+              state_next  = LOCKED;
+              send_marker = started;
+            end else begin
+              state_next = ERROR;
+            end
+          end else if (timeout_due || answer_due) begin
+            send_marker = 1'b1;
+          end
+        end
+        LOCKED: begin
+          if (!started && deadline) begin
+            state_next = RUN;
+          end else if (started && peer_locked) begin
+            state_next = RUN;
+          end else if (answer_due) begin
+            send_marker = 1'b1;
+          end
+        end
+        RUN: begin
+          if (loss || peer_training_rise) begin
+            state_next = TRAIN;
+          end
+        end
+        default: begin
+          state_next = state;
+        end
+      endcase
+    end
+  end
+
+  assign enter_train  = (state_next == TRAIN) && ((state != TRAIN) || bringup_start);
+  assign enter_locked = (state_next == LOCKED) && (state != LOCKED);
+
+  // state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // retrain holdoff
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff <= 4'd0;
+    end else if (enter_train) begin
+      holdoff <= HOLDOFF_CYCLES;
+    end else if (!settled) begin
+      holdoff <= holdoff - 4'd1;
+    end
+  end
+
+  // cycles since the last marker pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_timer <= 8'd0;
+    end else if (send_marker) begin
+      marker_timer <= 8'd0;
+    end else if (marker_timer != 8'hFF) begin
+      marker_timer <= marker_timer + 8'd1;
+    end
+  end
+
+  // measured latency and echo
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency_known <= 1'b0;
+      echo_known    <= 1'b0;
+    end else if (enter_train) begin
+      latency_known <= 1'b0;
+      echo_known    <= 1'b0;
+    end else if (settled && ((state == TRAIN) || (state == MARKER))) begin
+      if (marker_seen) begin
+        latency_known <= 1'b1;
+      end
+      if (echo_seen && (state == MARKER)) begin
+        echo_known <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settled && marker_seen && ((state == TRAIN) || (state == MARKER))) begin
+      latency_value <= latency;
+    end
+  end
+
+  // answers to marker pairs sent with lock state 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_pending <= 1'b0;
+    end else if (enter_train || send_marker) begin
+      answer_pending <= 1'b0;
+    end else if (answer_request && ((state == MARKER) || (state == LOCKED))) begin
+      answer_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_training_last <= 1'b0;
+    end else begin
+      peer_training_last <= peer_training;
+    end
+  end
+
+  // commands, straight from flops toward the relays
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_train       <= 1'b0;
+      lock_marker      <= 1'b0;
+      lock_state       <= 1'b0;
+      lock_tx_open     <= 1'b0;
+      lock_rx_open     <= 1'b0;
+      lock_retrain     <= 1'b0;
+      lock_offset_load <= 1'b0;
+    end else begin
+      lock_train       <= (state_next == TRAIN);
+      lock_marker      <= send_marker;
+      lock_state       <= (state_next == LOCKED) || (state_next == RUN);
+      lock_tx_open     <= (state_next == RUN);
+      lock_rx_open     <= (state_next == RUN) || ((state_next == LOCKED) && started);
+      lock_retrain     <= enter_train;
+      lock_offset_load <= enter_locked;
+    end
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_event <= 1'b0;
+    end else begin
+      error_event <= (state_next == ERROR) && (state != ERROR);
+    end
+  end
+
+  assign locked     = (state == LOCKED) || (state == RUN);
+  assign lock_error = (state == ERROR);
+  assign running    = (state == RUN);
+
+endmodule
