@@ -10,6 +10,7 @@ module d2d_elastic_buffer (
   input  logic         read_clk,
   input  logic         read_rst_n,
   input  logic         rx_open,
+  input  logic         loss,
   input  logic [7:0]   offset,
   input  logic [7:0]   sched_count,
   output logic [7:0]   wts,
@@ -135,7 +136,7 @@ module d2d_elastic_buffer (
   // release compare, registers to the read enable pins in one cycle
   assign occupancy_now = wts_plus_offset - sched_count;
   assign release_time  = sched_count - offset;
-  assign available     = ts_valid & (occupancy_now <= WINDOW_LAST);
+  assign available     = ts_valid & !loss & (occupancy_now <= WINDOW_LAST);
   assign read_enable   = rx_open & available;
 
   always_ff @(posedge read_clk) begin

@@ -22,6 +22,7 @@ module d2d_lane_group #(
   input  logic         lock_train,
   input  logic         lock_marker,
   input  logic         lock_state,
+  input  logic         lock_request,
   input  logic         lock_tx_open,
   input  logic         lock_rx_open,
   input  logic         lock_retrain,
@@ -31,10 +32,11 @@ module d2d_lane_group #(
   output logic         lock_peer_trained,
   output logic         lock_peer_training,
   output logic         lock_peer_locked,
+  output logic         lock_peer_request,
+  output logic         lock_marker_pair,
   output logic         lock_marker_seen,
   output logic [7:0]   lock_latency,
   output logic         lock_echo_seen,
-  output logic [7:0]   lock_round_trip,
   output logic         lock_loss,
   output logic [3:0]   err_corrected,
   output logic [3:0]   err_uncorrected,
@@ -60,6 +62,7 @@ module d2d_lane_group #(
   logic        train;
   logic        marker_request;
   logic        state_locked;
+  logic        request;
   logic        tx_open;
   logic        rx_open;
   logic        retrain;
@@ -83,12 +86,14 @@ module d2d_lane_group #(
   logic        peer_trained;
   logic        peer_training;
   logic        peer_locked;
+  logic        peer_request;
   logic        ts_valid;
   logic        loss;
   logic        marker_seen;
   logic [7:0]  latency;
   logic        echo_request;
   logic [7:0]  echo_ts;
+  logic [7:0]  sent_time;
   logic        echo_seen;
   logic [7:0]  round_trip;
   logic [7:0]  occ0;
@@ -113,6 +118,7 @@ module d2d_lane_group #(
       train          <= 1'b0;
       marker_request <= 1'b0;
       state_locked   <= 1'b0;
+      request        <= 1'b0;
       tx_open        <= 1'b0;
       rx_open        <= 1'b0;
       retrain        <= 1'b0;
@@ -121,6 +127,7 @@ module d2d_lane_group #(
       train          <= lock_train;
       marker_request <= lock_marker;
       state_locked   <= lock_state;
+      request        <= lock_request;
       tx_open        <= lock_tx_open;
       rx_open        <= lock_rx_open;
       retrain        <= lock_retrain;
@@ -132,26 +139,29 @@ module d2d_lane_group #(
     offset_value <= lock_offset;
   end
 
+  // The echo request of the receive path marks every correct marker pair.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lock_rx_trained    <= 1'b0;
       lock_peer_trained  <= 1'b0;
       lock_peer_training <= 1'b0;
       lock_peer_locked   <= 1'b0;
+      lock_peer_request  <= 1'b0;
+      lock_marker_pair   <= 1'b0;
       lock_marker_seen   <= 1'b0;
       lock_latency       <= 8'd0;
       lock_echo_seen     <= 1'b0;
-      lock_round_trip    <= 8'd0;
       lock_loss          <= 1'b0;
     end else begin
       lock_rx_trained    <= rx_trained;
       lock_peer_trained  <= peer_trained;
       lock_peer_training <= peer_training;
       lock_peer_locked   <= peer_locked;
+      lock_peer_request  <= peer_request;
+      lock_marker_pair   <= echo_request;
       lock_marker_seen   <= marker_seen;
       lock_latency       <= latency;
       lock_echo_seen     <= echo_seen;
-      lock_round_trip    <= round_trip;
       lock_loss          <= loss;
     end
   end
@@ -211,12 +221,14 @@ module d2d_lane_group #(
     .train          (train),
     .marker_request (marker_request),
     .lock_state     (state_locked),
+    .lock_request   (request),
     .rx_trained     (rx_trained),
     .echo_request   (echo_request),
     .echo_ts        (echo_ts),
     .sched_count    (sched_count),
     .preskew        (preskew),
     .dropped_words  (dropped_words),
+    .sent_time      (sent_time),
     .phy_tx_data    (phy_tx_data)
   );
 
@@ -239,12 +251,14 @@ module d2d_lane_group #(
     .offset          (offset),
     .rx_open         (rx_open),
     .sched_count     (sched_count),
+    .sent_time       (sent_time),
     .tile_rx_data    (tile_rx_data),
     .tile_rx_valid   (tile_rx_valid),
     .rx_trained      (rx_trained),
     .peer_trained    (peer_trained),
     .peer_training   (peer_training),
     .peer_locked     (peer_locked),
+    .peer_request    (peer_request),
     .ts_valid        (ts_valid),
     .loss            (loss),
     .marker_seen     (marker_seen),

@@ -10,6 +10,7 @@ module d2d_rx_control_decode (
   output logic        good_echo,
   output logic        good_status,
   output logic        flag,
+  output logic        request,
   output logic [7:0]  field_time
 );
 
@@ -59,6 +60,7 @@ module d2d_rx_control_decode (
   assign good_marker = control & (kind == 4'h2);
   assign good_echo   = control & (kind == 4'h3);
   assign flag        = info[27];
+  assign request     = info[26];
   assign field_time  = info[7:0];
 
 endmodule

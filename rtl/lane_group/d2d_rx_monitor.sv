@@ -18,16 +18,19 @@ module d2d_rx_monitor (
   input  logic       marker_toggle,
   input  logic [7:0] marker_time,
   input  logic       marker_locked,
+  input  logic       marker_request,
   input  logic       echo_toggle,
   input  logic [7:0] echo_time,
   input  logic       framing_toggle,
   input  logic       retrain_ack,
+  input  logic [7:0] sent_time,
   output logic       retrain_toggle,
   output logic       open_toggle,
   output logic       rx_trained,
   output logic       peer_trained,
   output logic       peer_training,
   output logic       peer_locked,
+  output logic       peer_request,
   output logic       ts_valid,
   output logic       loss,
   output logic       marker_seen,
@@ -62,6 +65,7 @@ module d2d_rx_monitor (
   logic       pending;
   logic       armed;
   logic       echo_arrived;
+  logic       echo_counts;
   logic [7:0] echo_time_q;
   logic       trained_prev;
   logic       valid_prev;
@@ -157,29 +161,36 @@ module d2d_rx_monitor (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      echo_req    <= 1'b0;
-      echo_ts     <= 8'd0;
-      peer_locked <= 1'b0;
-      armed       <= 1'b0;
-      marker_seen <= 1'b0;
-      latency     <= 8'd0;
+      echo_req     <= 1'b0;
+      echo_ts      <= 8'd0;
+      peer_locked  <= 1'b0;
+      peer_request <= 1'b0;
+      armed        <= 1'b0;
+      marker_seen  <= 1'b0;
+      latency      <= 8'd0;
     end else begin
-      echo_req    <= marker_event;
-      marker_seen <= 1'b0;
+      echo_req     <= marker_event;
+      marker_seen  <= 1'b0;
       if (retrain) begin
-        peer_locked <= 1'b0;
-        armed       <= 1'b0;
+        peer_locked  <= 1'b0;
+        peer_request <= 1'b0;
+        armed        <= 1'b0;
       end else if (marker_event) begin
-        echo_ts     <= marker_time;
-        peer_locked <= marker_locked;
-        armed       <= 1'b1;
+        echo_ts      <= marker_time;
+        peer_locked  <= marker_locked;
+        peer_request <= marker_request;
+        armed        <= 1'b1;
       end else if (armed && wts_valid && (wts == echo_ts)) begin
-        armed       <= 1'b0;
-        marker_seen <= 1'b1;
-        latency     <= sched_count - echo_ts;
+        armed        <= 1'b0;
+        marker_seen  <= 1'b1;
+        latency      <= sched_count - echo_ts;
       end
     end
   end
+
+  // Only an echo of the latest pair sent counts, because an echo of an
+  // earlier pair can still be on the link after a retrain.
+  assign echo_counts = echo_arrived & (echo_time_q == sent_time);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,11 +200,11 @@ module d2d_rx_monitor (
       round_trip   <= 8'd0;
     end else begin
       echo_arrived <= echo_event;
-      echo_seen    <= echo_arrived;
+      echo_seen    <= echo_counts;
       if (echo_event) begin
         echo_time_q <= echo_time;
       end
-      if (echo_arrived) begin
+      if (echo_counts) begin
         round_trip <= sched_count - echo_time_q;
       end
     end
@@ -255,7 +266,7 @@ module d2d_rx_monitor (
   // ==========================================================================
 
   assign drift   = occupancy - occ0;
-  assign outside = (drift > 8'd2) & (drift < 8'd254);
+  assign outside = (drift > 8'd5) & (drift < 8'd251);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

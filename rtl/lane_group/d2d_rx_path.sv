@@ -19,12 +19,14 @@ module d2d_rx_path #(
   input  logic [7:0]   offset,
   input  logic         rx_open,
   input  logic [7:0]   sched_count,
+  input  logic [7:0]   sent_time,
   output logic [127:0] tile_rx_data,
   output logic [3:0]   tile_rx_valid,
   output logic         rx_trained,
   output logic         peer_trained,
   output logic         peer_training,
   output logic         peer_locked,
+  output logic         peer_request,
   output logic         ts_valid,
   output logic         loss,
   output logic         marker_seen,
@@ -64,6 +66,7 @@ module d2d_rx_path #(
   logic         good_echo;
   logic         good_status;
   logic         flag;
+  logic         request;
   logic [7:0]   field_time;
   logic         write_enable;
   logic [7:0]   write_time;
@@ -72,6 +75,7 @@ module d2d_rx_path #(
   logic         marker_toggle;
   logic [7:0]   marker_time;
   logic         marker_locked;
+  logic         marker_request;
   logic         echo_toggle;
   logic [7:0]   echo_time;
   logic         framing_toggle;
@@ -178,6 +182,7 @@ module d2d_rx_path #(
     .good_echo     (good_echo),
     .good_status   (good_status),
     .flag          (flag),
+    .request       (request),
     .field_time    (field_time)
   );
 
@@ -190,6 +195,7 @@ module d2d_rx_path #(
     .good_echo      (good_echo),
     .good_status    (good_status),
     .flag           (flag),
+    .request        (request),
     .field_time     (field_time),
     .write_enable   (write_enable),
     .write_time     (write_time),
@@ -198,6 +204,7 @@ module d2d_rx_path #(
     .marker_toggle  (marker_toggle),
     .marker_time    (marker_time),
     .marker_locked  (marker_locked),
+    .marker_request (marker_request),
     .echo_toggle    (echo_toggle),
     .echo_time      (echo_time),
     .framing_toggle (framing_toggle)
@@ -216,6 +223,7 @@ module d2d_rx_path #(
     .read_clk     (core_clk),
     .read_rst_n   (core_rst_n),
     .rx_open      (rx_open),
+    .loss         (loss),
     .offset       (offset),
     .sched_count  (sched_count),
     .wts          (wts),
@@ -267,16 +275,19 @@ module d2d_rx_path #(
     .marker_toggle       (marker_toggle),
     .marker_time         (marker_time),
     .marker_locked       (marker_locked),
+    .marker_request      (marker_request),
     .echo_toggle         (echo_toggle),
     .echo_time           (echo_time),
     .framing_toggle      (framing_toggle),
     .retrain_ack         (retrain_ack),
+    .sent_time           (sent_time),
     .retrain_toggle      (retrain_toggle),
     .open_toggle         (open_toggle),
     .rx_trained          (rx_trained),
     .peer_trained        (peer_trained),
     .peer_training       (peer_training),
     .peer_locked         (peer_locked),
+    .peer_request        (peer_request),
     .ts_valid            (ts_valid),
     .loss                (loss),
     .marker_seen         (marker_seen),

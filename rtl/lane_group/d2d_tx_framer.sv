@@ -7,13 +7,15 @@ module d2d_tx_framer (
   input  logic        train,
   input  logic        marker_request,
   input  logic        lock_state,
+  input  logic        lock_request,
   input  logic        rx_trained,
   input  logic        echo_request,
   input  logic [7:0]  echo_ts,
   input  logic [7:0]  sched_count,
   output logic        send_data,
   output logic        send_frame,
-  output logic [32:0] control_info
+  output logic [32:0] control_info,
+  output logic [7:0]  sent_time
 );
 
   localparam logic [3:0] KIND_NONE   = 4'h0;
@@ -38,12 +40,14 @@ module d2d_tx_framer (
   logic       frame_next;
   logic [3:0] kind_next;
   logic       flag_next;
+  logic       request_next;
   logic [7:0] ts_next;
   logic       first_marker_next;
   logic       second_marker_next;
 
   logic [3:0] kind;
   logic       flag;
+  logic       request_bit;
   logic [7:0] ts_held;
   logic       first_marker;
   logic       marker_stamp;
@@ -68,12 +72,14 @@ module d2d_tx_framer (
     frame_next         = 1'b0;
     kind_next          = KIND_NONE;
     flag_next          = 1'b0;
+    request_next       = 1'b0;
     ts_next            = 8'd0;
     first_marker_next  = 1'b0;
     second_marker_next = 1'b0;
     if (first_marker) begin
       kind_next          = KIND_MARKER;
       flag_next          = flag;
+      request_next       = request_bit;
       second_marker_next = 1'b1;
     end else if (frame_slot) begin
       frame_next = 1'b1;
@@ -85,6 +91,7 @@ module d2d_tx_framer (
     end else if (marker_wanted & !last_status_slot) begin
       kind_next         = KIND_MARKER;
       flag_next         = lock_state;
+      request_next      = lock_request;
       first_marker_next = 1'b1;
     end else if (train) begin
       kind_next = KIND_STATUS;
@@ -118,6 +125,7 @@ module d2d_tx_framer (
       send_frame   <= 1'b0;
       kind         <= KIND_NONE;
       flag         <= 1'b0;
+      request_bit  <= 1'b0;
       ts_held      <= 8'd0;
       first_marker <= 1'b0;
       marker_stamp <= 1'b0;
@@ -126,6 +134,7 @@ module d2d_tx_framer (
       send_frame   <= frame_next;
       kind         <= kind_next;
       flag         <= flag_next;
+      request_bit  <= request_next;
       ts_held      <= ts_next;
       first_marker <= first_marker_next;
       marker_stamp <= first_marker_next | second_marker_next;
@@ -133,6 +142,15 @@ module d2d_tx_framer (
   end
 
   // A marker carries the schedule count of its own encode cycle.
-  assign control_info = {1'b0, kind, flag, 19'd0, ts_held | (sched_count & {8{marker_stamp}})};
+  assign control_info = {1'b0, kind, flag, request_bit, 18'd0, ts_held | (sched_count & {8{marker_stamp}})};
+
+  // timestamp of the latest second marker, for the echo check
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_time <= 8'd0;
+    end else if (marker_stamp && !first_marker) begin
+      sent_time <= sched_count;
+    end
+  end
 
 endmodule

@@ -12,12 +12,14 @@ module d2d_tx_path #(
   input  logic         train,
   input  logic         marker_request,
   input  logic         lock_state,
+  input  logic         lock_request,
   input  logic         rx_trained,
   input  logic         echo_request,
   input  logic [7:0]   echo_ts,
   input  logic [7:0]   sched_count,
   input  logic [79:0]  preskew,
   output logic [3:0]   dropped_words,
+  output logic [7:0]   sent_time,
   output logic [159:0] phy_tx_data
 );
 
@@ -54,13 +56,15 @@ module d2d_tx_path #(
     .train          (train),
     .marker_request (marker_request),
     .lock_state     (lock_state),
+    .lock_request   (lock_request),
     .rx_trained     (rx_trained),
     .echo_request   (echo_request),
     .echo_ts        (echo_ts),
     .sched_count    (sched_count),
     .send_data      (send_data),
     .send_frame     (send_frame),
-    .control_info   (control_info)
+    .control_info   (control_info),
+    .sent_time      (sent_time)
   );
 
   // Words that lose their slot to a control flit are dropped and counted

@@ -14,6 +14,8 @@ module d2d_lock_ctrl (
   input  logic [7:0]  lock_peer_trained,
   input  logic [7:0]  lock_peer_training,
   input  logic [7:0]  lock_peer_locked,
+  input  logic [7:0]  lock_peer_request,
+  input  logic [7:0]  lock_marker_pair,
   input  logic [7:0]  lock_marker_seen,
   input  logic [63:0] lock_latency,
   input  logic [7:0]  lock_echo_seen,
@@ -23,6 +25,7 @@ module d2d_lock_ctrl (
   output logic [7:0]  lock_train,
   output logic [7:0]  lock_marker,
   output logic [7:0]  lock_state,
+  output logic [7:0]  lock_request,
   output logic [7:0]  lock_tx_open,
   output logic [7:0]  lock_rx_open,
   output logic [7:0]  lock_retrain,
@@ -39,6 +42,8 @@ module d2d_lock_ctrl (
   logic [7:0]  peer_trained_q;
   logic [7:0]  peer_training_q;
   logic [7:0]  peer_locked_q;
+  logic [7:0]  peer_request_q;
+  logic [7:0]  marker_pair_q;
   logic [7:0]  marker_seen_q;
   logic [63:0] latency_q;
   logic [7:0]  echo_seen_q;
@@ -54,6 +59,8 @@ module d2d_lock_ctrl (
     peer_trained_q  <= lock_peer_trained;
     peer_training_q <= lock_peer_training;
     peer_locked_q   <= lock_peer_locked;
+    peer_request_q  <= lock_peer_request;
+    marker_pair_q   <= lock_marker_pair;
     marker_seen_q   <= lock_marker_seen;
     latency_q       <= lock_latency;
     echo_seen_q     <= lock_echo_seen;
@@ -87,6 +94,8 @@ module d2d_lock_ctrl (
       .peer_trained     (peer_trained_q[g]),
       .peer_training    (peer_training_q[g]),
       .peer_locked      (peer_locked_q[g]),
+      .peer_request     (peer_request_q[g]),
+      .marker_pair      (marker_pair_q[g]),
       .marker_seen      (marker_seen_q[g]),
       .latency          (latency_q[8*g +: 8]),
       .echo_seen        (echo_seen_q[g]),
@@ -94,6 +103,7 @@ module d2d_lock_ctrl (
       .lock_train       (lock_train[g]),
       .lock_marker      (lock_marker[g]),
       .lock_state       (lock_state[g]),
+      .lock_request     (lock_request[g]),
       .lock_tx_open     (lock_tx_open[g]),
       .lock_rx_open     (lock_rx_open[g]),
       .lock_retrain     (lock_retrain[g]),

@@ -16,6 +16,8 @@ module d2d_lock_fsm (
   input  logic       peer_trained,
   input  logic       peer_training,
   input  logic       peer_locked,
+  input  logic       peer_request,
+  input  logic       marker_pair,
   input  logic       marker_seen,
   input  logic [7:0] latency,
   input  logic       echo_seen,
@@ -25,6 +27,7 @@ module d2d_lock_fsm (
   output logic       lock_train,
   output logic       lock_marker,
   output logic       lock_state,
+  output logic       lock_request,
   output logic       lock_tx_open,
   output logic       lock_rx_open,
   output logic       lock_retrain,
@@ -51,18 +54,20 @@ module d2d_lock_fsm (
   localparam logic [3:0] HOLDOFF_CYCLES  = 4'd15;
   localparam logic [7:0] MARKER_TIMEOUT  = 8'd191;
   localparam logic [7:0] ANSWER_SPACING  = 8'd31;
-  localparam logic [8:0] MARGIN_MIN      = 9'd3;
-  localparam logic [8:0] MARGIN_MAX      = 9'd56;
+  localparam logic [8:0] MARGIN_MIN      = 9'd4;
+  localparam logic [8:0] MARGIN_MAX      = 9'd53;
 
   state_t     state;
   state_t     state_next;
   logic [3:0] holdoff;
   logic [7:0] marker_timer;
   logic       latency_known;
+  logic       latency_known_next;
   logic       echo_known;
   logic [7:0] latency_value;
   logic       answer_pending;
   logic       peer_training_last;
+  logic       peer_trained_last;
 
   logic       settled;
   logic       send_marker;
@@ -74,6 +79,9 @@ module d2d_lock_fsm (
   logic       enter_train;
   logic       enter_locked;
   logic       peer_training_rise;
+  logic       peer_trained_fall;
+  logic       link_lost;
+  logic       measure;
 
   // margin L - W
   assign margin    = {1'b0, target_latency} - {1'b0, latency_value};
@@ -81,10 +89,12 @@ module d2d_lock_fsm (
 
   // request conditions
   assign settled            = (holdoff == 4'd0);
-  assign answer_request     = marker_seen && latency_known && !peer_locked;
+  assign answer_request     = marker_pair && peer_request;
   assign answer_due         = answer_pending && (marker_timer >= ANSWER_SPACING);
   assign timeout_due        = (marker_timer == MARKER_TIMEOUT);
   assign peer_training_rise = peer_training && !peer_training_last;
+  assign peer_trained_fall  = peer_trained_last && !peer_trained;
+  assign link_lost          = !rx_trained || peer_trained_fall;
 
   // next state
   always_comb begin
@@ -105,10 +115,12 @@ module d2d_lock_fsm (
         MARKER: begin
           if (deadline) begin
             state_next = ERROR;
+          end else if (link_lost) begin
+            state_next = TRAIN;
           end else if (latency_known && echo_known) begin
             if (margin_ok) begin
               state_next  = LOCKED;
-              send_marker = started;
+              send_marker = 1'b1;
             end else begin
               state_next = ERROR;
             end
@@ -117,17 +129,21 @@ module d2d_lock_fsm (
           end
         end
         LOCKED: begin
-          if (!started && deadline) begin
-            state_next = RUN;
+          if (deadline) begin
+            state_next = peer_locked ? RUN : ERROR;
+          end else if (link_lost) begin
+            state_next = TRAIN;
           end else if (started && peer_locked) begin
             state_next = RUN;
-          end else if (answer_due) begin
+          end else if (answer_due || (timeout_due && !peer_locked)) begin
             send_marker = 1'b1;
           end
         end
         RUN: begin
           if (loss || peer_training_rise) begin
             state_next = TRAIN;
+          end else if (answer_due) begin
+            send_marker = 1'b1;
           end
         end
         default: begin
@@ -172,36 +188,40 @@ module d2d_lock_fsm (
   end
 
   // measured latency and echo
+  assign measure            = settled && marker_seen && ((state == TRAIN) || (state == MARKER));
+  assign latency_known_next = !enter_train && (latency_known || measure);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       latency_known <= 1'b0;
-      echo_known    <= 1'b0;
-    end else if (enter_train) begin
-      latency_known <= 1'b0;
-      echo_known    <= 1'b0;
-    end else if (settled && ((state == TRAIN) || (state == MARKER))) begin
-      if (marker_seen) begin
-        latency_known <= 1'b1;
-      end
-      if (echo_seen && (state == MARKER)) begin
-        echo_known <= 1'b1;
-      end
+    end else begin
+      latency_known <= latency_known_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (settled && marker_seen && ((state == TRAIN) || (state == MARKER))) begin
+    if (!rst_n) begin
+      echo_known <= 1'b0;
+    end else if (enter_train) begin
+      echo_known <= 1'b0;
+    end else if (settled && echo_seen && (state == MARKER)) begin
+      echo_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure) begin
       latency_value <= latency;
     end
   end
 
-  // answers to marker pairs sent with lock state 0
+  // answers to marker pairs that carry the request bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_pending <= 1'b0;
     end else if (enter_train || send_marker) begin
       answer_pending <= 1'b0;
-    end else if (answer_request && ((state == MARKER) || (state == LOCKED))) begin
+    end else if (answer_request && ((state == MARKER) || (state == LOCKED) || (state == RUN))) begin
       answer_pending <= 1'b1;
     end
   end
@@ -209,8 +229,10 @@ module d2d_lock_fsm (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peer_training_last <= 1'b0;
+      peer_trained_last  <= 1'b0;
     end else begin
       peer_training_last <= peer_training;
+      peer_trained_last  <= peer_trained;
     end
   end
 
@@ -220,6 +242,7 @@ module d2d_lock_fsm (
       lock_train       <= 1'b0;
       lock_marker      <= 1'b0;
       lock_state       <= 1'b0;
+      lock_request     <= 1'b0;
       lock_tx_open     <= 1'b0;
       lock_rx_open     <= 1'b0;
       lock_retrain     <= 1'b0;
@@ -228,6 +251,7 @@ module d2d_lock_fsm (
       lock_train       <= (state_next == TRAIN);
       lock_marker      <= send_marker;
       lock_state       <= (state_next == LOCKED) || (state_next == RUN);
+      lock_request     <= !latency_known_next || ((state_next == LOCKED) && !peer_locked);
       lock_tx_open     <= (state_next == RUN);
       lock_rx_open     <= (state_next == RUN) || ((state_next == LOCKED) && started);
       lock_retrain     <= enter_train;

@@ -11,6 +11,7 @@ module d2d_relay (
   input  logic       lock_train_in,
   input  logic       lock_marker_in,
   input  logic       lock_state_in,
+  input  logic       lock_request_in,
   input  logic       lock_tx_open_in,
   input  logic       lock_rx_open_in,
   input  logic       lock_retrain_in,
@@ -22,6 +23,7 @@ module d2d_relay (
   output logic       lock_train_out,
   output logic       lock_marker_out,
   output logic       lock_state_out,
+  output logic       lock_request_out,
   output logic       lock_tx_open_out,
   output logic       lock_rx_open_out,
   output logic       lock_retrain_out,
@@ -33,6 +35,8 @@ module d2d_relay (
   input  logic       lock_peer_trained_in,
   input  logic       lock_peer_training_in,
   input  logic       lock_peer_locked_in,
+  input  logic       lock_peer_request_in,
+  input  logic       lock_marker_pair_in,
   input  logic       lock_marker_seen_in,
   input  logic [7:0] lock_latency_in,
   input  logic       lock_echo_seen_in,
@@ -47,6 +51,8 @@ module d2d_relay (
   output logic       lock_peer_trained_out,
   output logic       lock_peer_training_out,
   output logic       lock_peer_locked_out,
+  output logic       lock_peer_request_out,
+  output logic       lock_marker_pair_out,
   output logic       lock_marker_seen_out,
   output logic [7:0] lock_latency_out,
   output logic       lock_echo_seen_out,
@@ -71,6 +77,7 @@ module d2d_relay (
     lock_train_out       <= lock_train_in;
     lock_marker_out      <= lock_marker_in;
     lock_state_out       <= lock_state_in;
+    lock_request_out     <= lock_request_in;
     lock_tx_open_out     <= lock_tx_open_in;
     lock_rx_open_out     <= lock_rx_open_in;
     lock_retrain_out     <= lock_retrain_in;
@@ -84,6 +91,8 @@ module d2d_relay (
     lock_peer_trained_out  <= lock_peer_trained_in;
     lock_peer_training_out <= lock_peer_training_in;
     lock_peer_locked_out   <= lock_peer_locked_in;
+    lock_peer_request_out  <= lock_peer_request_in;
+    lock_marker_pair_out   <= lock_marker_pair_in;
     lock_marker_seen_out   <= lock_marker_seen_in;
     lock_latency_out       <= lock_latency_in;
     lock_echo_seen_out     <= lock_echo_seen_in;

@@ -41,6 +41,7 @@ module tb_lane_group_tx #(
   logic         lock_train = 1'b0;
   logic         lock_marker = 1'b0;
   logic         lock_state = 1'b0;
+  logic         lock_request = 1'b0;
   logic         lock_tx_open = 1'b0;
   logic         lock_rx_open = 1'b0;
   logic         lock_retrain = 1'b0;
@@ -50,10 +51,11 @@ module tb_lane_group_tx #(
   logic         lock_peer_trained;
   logic         lock_peer_training;
   logic         lock_peer_locked;
+  logic         lock_peer_request;
+  logic         lock_marker_pair;
   logic         lock_marker_seen;
   logic [7:0]   lock_latency;
   logic         lock_echo_seen;
-  logic [7:0]   lock_round_trip;
   logic         lock_loss;
   logic [3:0]   err_corrected;
   logic [3:0]   err_uncorrected;
@@ -99,6 +101,7 @@ module tb_lane_group_tx #(
     .lock_train         (lock_train),
     .lock_marker        (lock_marker),
     .lock_state         (lock_state),
+    .lock_request       (lock_request),
     .lock_tx_open       (lock_tx_open),
     .lock_rx_open       (lock_rx_open),
     .lock_retrain       (lock_retrain),
@@ -108,10 +111,11 @@ module tb_lane_group_tx #(
     .lock_peer_trained  (lock_peer_trained),
     .lock_peer_training (lock_peer_training),
     .lock_peer_locked   (lock_peer_locked),
+    .lock_peer_request  (lock_peer_request),
+    .lock_marker_pair   (lock_marker_pair),
     .lock_marker_seen   (lock_marker_seen),
     .lock_latency       (lock_latency),
     .lock_echo_seen     (lock_echo_seen),
-    .lock_round_trip    (lock_round_trip),
     .lock_loss          (lock_loss),
     .err_corrected      (err_corrected),
     .err_uncorrected    (err_uncorrected),
@@ -211,6 +215,7 @@ module tb_lane_group_tx #(
   logic [159:0] expected_flit [HISTORY];
   logic         rx_trained_seen [HISTORY];
   logic         lock_state_seen [HISTORY];
+  logic         lock_request_seen [HISTORY];
   logic         train_seen [HISTORY];
   int           preskew_of [20];
 
@@ -240,7 +245,8 @@ module tb_lane_group_tx #(
 
   // Inputs are recorded at the edge that samples them, outputs between edges.
   always @(posedge core_clk) begin
-    lock_state_seen[cycle % HISTORY] = lock_state;
+    lock_state_seen[cycle % HISTORY]   = lock_state;
+    lock_request_seen[cycle % HISTORY] = lock_request;
     train_seen[cycle % HISTORY]      = lock_train;
   end
 
@@ -313,6 +319,7 @@ module tb_lane_group_tx #(
   int         last_frame = -1;
   int         marker_half = 0;
   logic [7:0] marker_ts = 8'd0;
+  logic       marker_request_bit = 1'b0;
   logic [7:0] second_marker_ts = 8'd0;
   int         second_marker_cycle = -1;
   int         pairs = 0;
@@ -408,7 +415,7 @@ module tb_lane_group_tx #(
             end
           end
           4'h2: begin
-            if (info[26:8] !== 19'd0) begin
+            if (info[25:8] !== 18'd0) begin
               fail("marker flit fields");
             end
             if (sync_given && info[7:0] !== expected_count(cycle - 2)) begin
@@ -417,8 +424,12 @@ module tb_lane_group_tx #(
             if (marker_half == 0) begin
               marker_half = 1;
               marker_ts   = info[7:0];
+              marker_request_bit = info[26];
               if (info[27] !== lock_state_seen[(cycle - 4) % HISTORY]) begin
                 fail("first marker lock state");
+              end
+              if (info[26] !== lock_request_seen[(cycle - 4) % HISTORY]) begin
+                fail("first marker request bit");
               end
             end else begin
               marker_half = 0;
@@ -430,6 +441,9 @@ module tb_lane_group_tx #(
               end
               if (info[27] !== lock_state_seen[(cycle - 5) % HISTORY]) begin
                 fail("second marker lock state differs from the first");
+              end
+              if (info[26] !== marker_request_bit) begin
+                fail("second marker request bit differs from the first");
               end
             end
           end
@@ -491,6 +505,32 @@ module tb_lane_group_tx #(
     bank[4*(lane % 8) +: 4] = 4'(value);
     ring_write(ADDR_PRESKEW + 8'(lane / 8), bank);
   endtask
+
+  // ==========================================================================
+  // Lock outputs of the looped-back receive path
+  // ==========================================================================
+
+  int pair_pulses = 0;
+  int pair_requests = 0;
+  int echo_pulses = 0;
+  int pair_cycle = -1;
+  int seen_cycle = -1;
+
+  always @(negedge core_clk) begin
+    if (lock_marker_seen === 1'b1) begin
+      seen_cycle = cycle;
+    end
+    if (lock_marker_pair === 1'b1) begin
+      pair_cycle = cycle;
+      pair_pulses++;
+      if (lock_peer_request === 1'b1) begin
+        pair_requests++;
+      end
+    end
+    if (lock_echo_seen === 1'b1) begin
+      echo_pulses++;
+    end
+  end
 
   // ==========================================================================
   // Test sequence
@@ -835,13 +875,15 @@ module tb_lane_group_tx #(
     step(40);
     marker_pulses = 0;
     for (int index = 0; index < 48; index++) begin
-      lock_marker = 1'b1;
+      lock_marker  = 1'b1;
+      lock_request = (index % 3 == 1);
       step();
       lock_marker = 1'b0;
       marker_pulses++;
       step(7 + index % 5);
     end
     step(40);
+    lock_request = 1'b0;
     if (pairs != marker_pulses) begin
       fail($sformatf("%0d marker pulses gave %0d pairs", marker_pulses, pairs));
     end
@@ -870,6 +912,10 @@ module tb_lane_group_tx #(
 
     echoes = 0;
     echo_request_cycle = -1;
+    pair_pulses = 0;
+    pair_requests = 0;
+    echo_pulses = 0;
+    lock_request = 1'b1;
     lock_marker = 1'b1;
     pulse_cycle = cycle;
     step();
@@ -886,12 +932,26 @@ module tb_lane_group_tx #(
     if (echo_request_cycle < 0 || last_echo_cycle != echo_request_cycle + 3) begin
       fail("echo not sent three cycles after the echo request");
     end
+    if (pair_pulses != 1 || pair_requests != 1) begin
+      fail($sformatf("looped pair with the request bit: %0d pair pulses, %0d with the request", pair_pulses, pair_requests));
+    end
+    if (pair_cycle < 0 || seen_cycle <= pair_cycle) begin
+      fail($sformatf("pair pulse at %0d is not ahead of the W measurement at %0d", pair_cycle, seen_cycle));
+    end
+    if (echo_pulses != 1) begin
+      fail($sformatf("%0d echo pulses for the echo of the latest pair", echo_pulses));
+    end
     turnaround = echo_request_cycle - pulse_cycle;
     $display("echo: request %0d cycles after the marker pulse, on phy_tx %0d cycles after the second marker",
              turnaround, last_echo_cycle - second_marker_cycle);
 
-    // echo ahead of a marker requested in the same cycle
+    // Echo ahead of a marker requested in the same cycle. The first echo
+    // arrives after the second pair went out, so only the second one counts.
     echoes = 0;
+    pair_pulses = 0;
+    pair_requests = 0;
+    echo_pulses = 0;
+    lock_request = 1'b0;
     lock_marker = 1'b1;
     step();
     lock_marker = 1'b0;
@@ -906,6 +966,12 @@ module tb_lane_group_tx #(
     step(60);
     if (echoes != 2 || last_echo_ts !== second_marker_ts) begin
       fail($sformatf("second round: %0d echoes, last echo %0d, last marker %0d", echoes, last_echo_ts, second_marker_ts));
+    end
+    if (pair_pulses != 2 || pair_requests != 0) begin
+      fail($sformatf("looped pairs without the request bit: %0d pair pulses, %0d with the request", pair_pulses, pair_requests));
+    end
+    if (echo_pulses != 1) begin
+      fail($sformatf("%0d echo pulses, expected one for the latest pair only", echo_pulses));
     end
 
     control_check = 1'b0;

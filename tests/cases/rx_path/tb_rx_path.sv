@@ -27,12 +27,14 @@ module tb_rx_path;
   logic [7:0]   offset;
   logic         rx_open;
   logic [7:0]   sched_count;
+  logic [7:0]   sent_time;
   logic [127:0] tile_rx_data;
   logic [3:0]   tile_rx_valid;
   logic         rx_trained;
   logic         peer_trained;
   logic         peer_training;
   logic         peer_locked;
+  logic         peer_request;
   logic         ts_valid;
   logic         loss;
   logic         marker_seen;
@@ -55,11 +57,14 @@ module tb_rx_path;
     end
   end
 
+  // phy_stop holds the receive clock low, as a PHY that stops
+  logic phy_stop = 1'b0;
+
   initial begin
     phy_rx_clk = 1'b0;
     #RX_PHASE;
     forever begin
-      #471 phy_rx_clk = 1'b1;
+      #471 phy_rx_clk = !phy_stop;
       #472 phy_rx_clk = 1'b0;
     end
   end
@@ -82,12 +87,14 @@ module tb_rx_path;
     .offset          (offset),
     .rx_open         (rx_open),
     .sched_count     (sched_count),
+    .sent_time       (sent_time),
     .tile_rx_data    (tile_rx_data),
     .tile_rx_valid   (tile_rx_valid),
     .rx_trained      (rx_trained),
     .peer_trained    (peer_trained),
     .peer_training   (peer_training),
     .peer_locked     (peer_locked),
+    .peer_request    (peer_request),
     .ts_valid        (ts_valid),
     .loss            (loss),
     .marker_seen     (marker_seen),
@@ -169,8 +176,11 @@ module tb_rx_path;
   logic [7:0]  marker_sent;
   logic        echo_request;
   logic [7:0]  echo_value;
+  logic        request_bit;
+  logic        status_flag;
   logic        recording;
   int          data_count;
+  int          pair_arrival;
 
   // expected release per timestamp
   logic [3:0]   expected_valid [256];
@@ -200,11 +210,11 @@ module tb_rx_path;
 
     // flit choice: marker pair, echo, training sequence or data
     if (marker_phase == 2'd1) begin
-      info[0] = {1'b0, 4'h2, 1'b0, 19'd0, marker_second};
+      info[0] = {1'b0, 4'h2, 1'b0, request_bit, 18'd0, marker_second};
       marker_phase <= 2'd0;
       control = 1'b1;
     end else if (marker_request && (data_mode || (position >= 1 && position <= 28))) begin
-      info[0] = {1'b0, 4'h2, 1'b0, 19'd0, stamp};
+      info[0] = {1'b0, 4'h2, 1'b0, request_bit, 18'd0, stamp};
       marker_second <= marker_bad ? stamp + 8'd5 : stamp + 8'd1;
       marker_sent <= stamp + 8'd1;
       marker_phase <= 2'd1;
@@ -216,7 +226,7 @@ module tb_rx_path;
       control = 1'b1;
     end else if (!data_mode) begin
       if (position >= 1 && position <= 29) begin
-        info[0] = {1'b0, 4'h1, 1'b1, 27'd0};
+        info[0] = {1'b0, 4'h1, status_flag, 27'd0};
       end
       control = 1'b1;
     end else begin
@@ -232,7 +242,7 @@ module tb_rx_path;
     end
 
     // A corrected bit in the first marker of the pair must still load.
-    if (marker_request && !marker_bad && control && info[0][31:28] == 4'h2) begin
+    if (marker_request && !marker_bad && !recording && control && info[0][31:28] == 4'h2) begin
       codewords[5] = !codewords[5];
     end
 
@@ -300,10 +310,14 @@ module tb_rx_path;
   int         uncorrected_count;
   int         echo_count;
   int         marker_count;
+  int         slip_count;
+  int         released;
   logic       training_seen;
   logic [7:0] measured;
   logic [7:0] occupancy_at_lock;
   logic       closing;
+  int         expected_slips;
+  int         fall_wait;
 
   always @(posedge core_clk) begin
     sched_count <= sched_count + 8'd1;
@@ -335,6 +349,15 @@ module tb_rx_path;
         if (echo_ts != marker_sent) begin
           fail($sformatf("echo_ts %0d, marker %0d", echo_ts, marker_sent));
         end
+        if (peer_request !== request_bit) begin
+          fail($sformatf("peer_request %b with a pair sent with %b", peer_request, request_bit));
+        end
+      end
+      if (err_slip) begin
+        slip_count++;
+      end
+      if (tile_rx_valid != 4'd0) begin
+        released++;
       end
       if (peer_training) begin
         training_seen = 1'b1;
@@ -396,6 +419,11 @@ module tb_rx_path;
     offset = 8'd0;
     rx_open = 1'b0;
     sched_count = TS_BASE;
+    sent_time = 8'd0;
+    request_bit = 1'b1;
+    status_flag = 1'b1;
+    slip_count = 0;
+    released = 0;
     rx_cycle = 0;
     data_count = 0;
     core_cycle = 0;
@@ -462,10 +490,41 @@ module tb_rx_path;
     end
 
     // echo, then a marker pair whose timestamps are not consecutive
+    // Only the echo of the latest pair sent counts.
+    sent_time = marker_sent;
     @(negedge phy_rx_clk);
     echo_value = marker_sent;
     echo_request = 1'b1;
     repeat (40) @(posedge core_clk);
+    @(negedge phy_rx_clk);
+    echo_value = marker_sent + 8'd3;
+    echo_request = 1'b1;
+    repeat (40) @(posedge core_clk);
+
+    // Occupancy moved by 5 entries is legal, by 6 it is one slip. Moving
+    // the offset moves the occupancy, and the data check pauses while the
+    // release pipeline follows.
+    expected_slips = slip_count;
+    closing = 1'b1;
+    offset = offset + 8'd5;
+    repeat (8) @(negedge core_clk);
+    closing = 1'b0;
+    repeat (40) @(negedge core_clk);
+    if (slip_count != expected_slips) begin
+      fail("occupancy 5 from its lock value flagged as a slip");
+    end
+    expected_slips = slip_count + 1;
+    closing = 1'b1;
+    offset = offset + 8'd1;
+    repeat (30) @(negedge core_clk);
+    if (slip_count != expected_slips) begin
+      fail($sformatf("occupancy 6 from its lock value gave %0d slips, expected 1", slip_count - expected_slips + 1));
+    end
+    offset = offset - 8'd6;
+    repeat (8) @(negedge core_clk);
+    closing = 1'b0;
+    repeat (20) @(negedge core_clk);
+
     @(negedge phy_rx_clk);
     marker_bad = 1'b1;
     marker_request = 1'b1;
@@ -516,17 +575,60 @@ module tb_rx_path;
     recording = 1'b0;
     wait_for(rx_trained, 400, "rx_trained after the receive reset");
 
-    // training activity seen before release opens is forgotten at the opening
+    // the peer trained flag follows the latest status flit
+    wait_for(peer_trained, 100, "peer_trained after the receive reset");
     @(negedge phy_rx_clk);
-    data_mode = 1'b1;
-    repeat (32) @(negedge core_clk);
-    if (!peer_training) begin
-      fail("peer_training fell early");
+    status_flag = 1'b0;
+    fall_wait = 0;
+    while (peer_trained && fall_wait < 100) begin
+      @(negedge core_clk);
+      fall_wait++;
     end
+    if (peer_trained) begin
+      fail("peer_trained held after status flits with the flag clear");
+    end
+
+    // a correct pair sets it again, and carries a clear request bit
+    @(negedge phy_rx_clk);
+    request_bit = 1'b0;
+    marker_bad = 1'b0;
+    marker_request = 1'b1;
+    wait_for(echo_req, 200, "echo request of the pair after the retrain");
+    pair_arrival = core_cycle;
+    repeat (4) @(negedge core_clk);
+    if (!peer_trained) begin
+      fail("a correct marker pair did not set peer_trained");
+    end
+
+    // The pair switched the neighbour to data, so the activity window of
+    // 8 receive cycles ends soon after the pair, whose last status flit
+    // went just ahead of it. Both cross to the core the same way.
+    while (peer_training && core_cycle - pair_arrival < 80) begin
+      @(negedge core_clk);
+    end
+    $display("tb_rx_path: peer_training fell %0d cycles after the pair", core_cycle - pair_arrival);
+    if (core_cycle - pair_arrival > 8) begin
+      fail("peer_training held more than 8 receive cycles after the last status flit");
+    end
+
+    // Loss gates the release. A stopped receive clock freezes wts, and
+    // without the gate the entries written 256 counts earlier would come
+    // back as valid words.
+    wait_for(ts_valid, 100, "ts_valid after the pair");
     rx_open = 1'b1;
-    repeat (8) @(negedge core_clk);
-    if (peer_training) begin
-      fail("peer_training still set after release opened");
+    repeat (60) @(negedge core_clk);
+    released = 0;
+    repeat (40) @(negedge core_clk);
+    if (released == 0 || loss) begin
+      fail("no release before the receive clock stops");
+    end
+    phy_stop = 1'b1;
+    wait_for(loss, 40, "loss after the receive clock stops");
+    repeat (6) @(negedge core_clk);
+    released = 0;
+    repeat (320) @(negedge core_clk);
+    if (released != 0) begin
+      fail($sformatf("%0d words released after the loss", released));
     end
     rx_open = 1'b0;
 

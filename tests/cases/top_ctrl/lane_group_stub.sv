@@ -2,7 +2,7 @@
 // lane_group_stub.sv : lane-group stand-in for the top control test
 // ----------------------------------------------------------------------------
 // The testbench steers this model through the partition's own data pins:
-// phy_rx_data[15:0] sets the lock replies and tile_tx_* injects error events.
+// phy_rx_data[16:0] sets the lock replies and tile_tx_* injects error events.
 module d2d_lane_group #(
   parameter int DESKEW_DEPTH = 8
 ) (
@@ -24,6 +24,7 @@ module d2d_lane_group #(
   input  logic         lock_train,
   input  logic         lock_marker,
   input  logic         lock_state,
+  input  logic         lock_request,
   input  logic         lock_tx_open,
   input  logic         lock_rx_open,
   input  logic         lock_retrain,
@@ -33,10 +34,11 @@ module d2d_lane_group #(
   output logic         lock_peer_trained,
   output logic         lock_peer_training,
   output logic         lock_peer_locked,
+  output logic         lock_peer_request,
+  output logic         lock_marker_pair,
   output logic         lock_marker_seen,
   output logic [7:0]   lock_latency,
   output logic         lock_echo_seen,
-  output logic [7:0]   lock_round_trip,
   output logic         lock_loss,
   output logic [3:0]   err_corrected,
   output logic [3:0]   err_uncorrected,
@@ -62,11 +64,12 @@ module d2d_lane_group #(
   localparam int ECHO_DELAY = 40;
   localparam int TRAIN_TIME = 40;
 
-  logic [15:0] control;
+  logic [16:0] control;
   logic        control_extra_last;
   logic        train_q;
   logic        marker_q;
   logic        state_q;
+  logic        request_q;
   logic        tx_open_q;
   logic        rx_open_q;
   logic        retrain_q;
@@ -87,7 +90,6 @@ module d2d_lane_group #(
   assign tile_rx_data  = '0;
   assign tile_rx_valid = '0;
   assign phy_tx_data   = '0;
-  assign lock_round_trip = 8'd0;
 
   // port registers
   always_ff @(posedge core_clk) begin
@@ -96,16 +98,18 @@ module d2d_lane_group #(
       train_q       <= 1'b0;
       marker_q      <= 1'b0;
       state_q       <= 1'b0;
+      request_q     <= 1'b0;
       tx_open_q     <= 1'b0;
       rx_open_q     <= 1'b0;
       retrain_q     <= 1'b0;
       offset_load_q <= 1'b0;
       offset_q      <= '0;
     end else begin
-      control       <= phy_rx_data[15:0];
+      control       <= phy_rx_data[16:0];
       train_q       <= lock_train;
       marker_q      <= lock_marker;
       state_q       <= lock_state;
+      request_q     <= lock_request;
       tx_open_q     <= lock_tx_open;
       rx_open_q     <= lock_rx_open;
       retrain_q     <= lock_retrain;
@@ -162,6 +166,8 @@ module d2d_lane_group #(
       lock_peer_trained  <= 1'b0;
       lock_peer_training <= 1'b0;
       lock_peer_locked   <= 1'b0;
+      lock_peer_request  <= 1'b0;
+      lock_marker_pair   <= 1'b0;
       lock_marker_seen   <= 1'b0;
       lock_latency       <= '0;
       lock_echo_seen     <= 1'b0;
@@ -173,11 +179,13 @@ module d2d_lane_group #(
       err_dropped        <= '0;
       err_irq            <= 1'b0;
     end else begin
-      lock_rx_trained    <= trained;
+      lock_rx_trained    <= trained && !control[16];
       lock_peer_trained  <= trained && control[8];
       lock_peer_training <= control[12];
       lock_peer_locked   <= control[11];
-      lock_marker_seen   <= (seen_timer == 8'd1) || (control[14] && !control_extra_last);
+      lock_peer_request  <= control[15];
+      lock_marker_pair   <= control[14] && !control_extra_last;
+      lock_marker_seen   <= (seen_timer == 8'd1);
       lock_latency       <= control[7:0];
       lock_echo_seen     <= (echo_timer == 8'd1);
       lock_loss          <= control[13];
@@ -195,7 +203,7 @@ module d2d_lane_group #(
     case (ring_in_addr)
       8'h00:   read_value = {29'd0, ctrl_reg};
       8'h01:   read_value = {24'd0, offset_reg};
-      8'h02:   read_value = {28'd0, rx_open_q, tx_open_q, state_q, train_q};
+      8'h02:   read_value = {27'd0, request_q, rx_open_q, tx_open_q, state_q, train_q};
       8'h05:   read_value = {21'd0, err_mask_reg};
       8'h06:   read_value = {16'd0, marker_count};
       default: read_value = 32'd0;

@@ -213,25 +213,47 @@ module tb_top_ctrl;
   // Lock monitors at the partition pins
   // ==========================================================================
 
+  localparam logic [2:0] STATE_MARKER = 3'd2;
+  localparam logic [2:0] STATE_LOCKED = 3'd3;
+
   int marker_count [8];
   int marker_last [8];
   int marker_gap [8];
   int marker_state [8];
+  int marker_request [8];
+  int first_request [8];
   int retrain_count [8];
   int tx_open_rise [8];
+  int retrained_since [8];
   int epoch_at_open;
   int timeout_gaps;
+  int locked_gaps;
+  int locked_before;
+  int entry_pairs;
 
   always @(posedge core_clk) begin
     for (int g = 0; g < 8; g++) begin
       if (dut.part_lock_marker[g] === 1'b1) begin
-        marker_gap[g]   = cycle - marker_last[g];
-        marker_last[g]  = cycle;
-        marker_state[g] = int'(dut.part_lock_state[g]);
+        marker_gap[g]     = cycle - marker_last[g];
+        marker_last[g]    = cycle;
+        marker_state[g]   = int'(dut.part_lock_state[g]);
+        marker_request[g] = int'(dut.part_lock_request[g]);
+        if (marker_count[g] == 0) begin
+          first_request[g] = marker_request[g];
+        end
         marker_count[g]++;
+      end
+      // every entry to LOCKED sends a pair with lock state 1
+      if (dut.part_lock_offset_load[g] === 1'b1) begin
+        entry_pairs++;
+        if ((dut.part_lock_marker[g] !== 1'b1) || (dut.part_lock_state[g] !== 1'b1)) begin
+          errors++;
+          $error("cycle %0d: group %0d entered LOCKED without a pair", cycle, g);
+        end
       end
       if (dut.part_lock_retrain[g] === 1'b1) begin
         retrain_count[g]++;
+        retrained_since[g] = 1;
       end
       if ((dut.part_lock_tx_open[g] === 1'b1) && (tx_open_rise[g] == 0)) begin
         tx_open_rise[g] = cycle;
@@ -241,12 +263,28 @@ module tb_top_ctrl;
       end
     end
     // lane group 6 never gets answers, so its pairs repeat on the timeout
-    if ((dut.part_lock_marker[6] === 1'b1) && (marker_count[6] > 1)
-        && (dut.u_lock_ctrl.gen_group[6].u_lock_fsm.state == 3'd2)) begin
+    if ((dut.part_lock_marker[6] === 1'b1) && (marker_count[6] > 1) && (retrained_since[6] == 0)
+        && (dut.u_lock_ctrl.gen_group[6].u_lock_fsm.state == STATE_MARKER)) begin
       timeout_gaps++;
       if (marker_gap[6] != 192) begin
         errors++;
         $error("cycle %0d: group 6 repeated its pair after %0d cycles", cycle, marker_gap[6]);
+      end
+    end
+    // lane group 0 in LOCKED repeats its pair until the peer's lock state is seen
+    if (dut.part_lock_marker[0] === 1'b1) begin
+      if ((locked_before == 1) && (dut.u_lock_ctrl.gen_group[0].u_lock_fsm.state == STATE_LOCKED)) begin
+        locked_gaps++;
+        if (marker_gap[0] != 192) begin
+          errors++;
+          $error("cycle %0d: group 0 repeated its LOCKED pair after %0d cycles", cycle, marker_gap[0]);
+        end
+      end
+      locked_before = (dut.u_lock_ctrl.gen_group[0].u_lock_fsm.state == STATE_LOCKED) ? 1 : 0;
+    end
+    for (int g = 0; g < 8; g++) begin
+      if (dut.part_lock_marker[g] === 1'b1) begin
+        retrained_since[g] = 0;
       end
     end
   end
@@ -287,6 +325,9 @@ module tb_top_ctrl;
     spine_sync        = 1'b0;
     spine_timebase    = 8'd0;
     timeout_gaps      = 0;
+    locked_gaps       = 0;
+    locked_before     = 0;
+    entry_pairs       = 0;
     meet_seen         = 0;
     for (int g = 0; g < 8; g++) begin
       tile_tx_data[g]  = '0;
@@ -296,6 +337,9 @@ module tb_top_ctrl;
       marker_last[g]   = 0;
       marker_gap[g]    = 0;
       retrain_count[g] = 0;
+      marker_request[g] = 0;
+      first_request[g] = 0;
+      retrained_since[g] = 0;
       tx_open_rise[g]  = 0;
     end
 
@@ -463,17 +507,24 @@ module tb_top_ctrl;
     // ------------------------------------------------------------------------
     // Latency lock
     // ------------------------------------------------------------------------
+    // L = 60. Group 1 is one above the window (L - W = 54), group 3 at its
+    // top (53), group 5 one below it (3) and group 7 at its bottom (4).
+    // Group 4 gets no echo at first, group 6 no answer at all, and group 7
+    // never sees the peer's lock state.
     cfg_write(4'd8, 8'h05, 32'h0000_00FF);
     expect_read(4'd8, 8'h05, 32'h0000_0000);
-    cfg_write(4'd8, 8'h01, 32'd40);
+    cfg_write(4'd8, 8'h01, 32'd60);
     cfg_write(4'd8, 8'h02, 32'd2600);
     cfg_write(4'd8, 8'h04, 32'h0000_00FF);
     for (int g = 0; g < 8; g++) begin
-      phy_rx_data[g][15:0] = control_word(8'(20 + g), 1'b1, 1'b1, 1'b1);
+      phy_rx_data[g][16:0] = {1'b0, control_word(8'(40 + g), 1'b1, 1'b1, 1'b1)};
     end
-    phy_rx_data[5][15:0] = control_word(8'd39, 1'b1, 1'b1, 1'b1);
-    phy_rx_data[6][15:0] = control_word(8'd26, 1'b1, 1'b0, 1'b0);
-    phy_rx_data[4][15:0] = control_word(8'd24, 1'b1, 1'b1, 1'b0);
+    phy_rx_data[1][15:0] = control_word(8'd6, 1'b1, 1'b1, 1'b1);
+    phy_rx_data[3][15:0] = control_word(8'd7, 1'b1, 1'b1, 1'b1);
+    phy_rx_data[4][15:0] = control_word(8'd44, 1'b1, 1'b1, 1'b0);
+    phy_rx_data[5][15:0] = control_word(8'd57, 1'b1, 1'b1, 1'b1);
+    phy_rx_data[6][15:0] = control_word(8'd46, 1'b1, 1'b0, 1'b0);
+    phy_rx_data[7][15:0] = control_word(8'd56, 1'b1, 1'b1, 1'b1);
     cfg_write(4'd8, 8'h00, 32'd1);
     expect_read(4'd8, 8'h00, 32'd1);
 
@@ -495,50 +546,121 @@ module tb_top_ctrl;
     check(dut.epoch == 24'd0, "epoch cleared with the counter load");
     expect_read(4'd8, 8'h00, 32'd0);
 
-    // bring-up to the start count
+    // bring-up to LOCKED, with the window edges
     repeat (700) @(posedge core_clk);
-    expect_read(4'd8, 8'h03, {8'd0, 8'h00, 8'h20, 8'h8F});
-    // group 4 has W but no echo; an extra pair with lock state 0 is answered
+    expect_read(4'd8, 8'h03, {8'd0, 8'h00, 8'h22, 8'h8D});
+    check(first_request[0] == 1, "first pair asks for an answer while W is unknown");
+    check((marker_state[0] == 1) && (marker_request[0] == 1), "LOCKED pair with lock state 1 asks for the peer's lock");
+    check(marker_state[7] == 1, "group 7 announced its lock");
+
+    // group 4 has W but no echo; a pair without the request bit is not answered
     expected = marker_count[4];
     while (marker_count[4] == expected) begin
       @(negedge core_clk);
     end
     expected = marker_count[4];
+    check(marker_request[4] == 0, "pair sent with W known carries no request");
     repeat (5) @(negedge core_clk);
-    phy_rx_data[4][15:0] = control_word(8'd24, 1'b1, 1'b1, 1'b0) | 16'h4000;
+    phy_rx_data[4][15:0] = control_word(8'd44, 1'b1, 1'b1, 1'b0) | 16'h4000;
     repeat (60) @(posedge core_clk);
-    check(marker_count[4] == expected + 1, "pair with lock state 0 answered once");
+    check(marker_count[4] == expected, "pair without the request bit answered");
+    set_control(4, control_word(8'd44, 1'b1, 1'b1, 1'b0));
+
+    // a pair with the request bit is answered once, 32 cycles after the last pair
+    while (marker_count[4] == expected) begin
+      @(negedge core_clk);
+    end
+    expected = marker_count[4];
+    repeat (5) @(negedge core_clk);
+    phy_rx_data[4][15:0] = control_word(8'd44, 1'b1, 1'b1, 1'b0) | 16'hC000;
+    repeat (60) @(posedge core_clk);
+    check(marker_count[4] == expected + 1, "pair with the request bit answered once");
     check((marker_gap[4] >= 32) && (marker_gap[4] <= 40), $sformatf("answer %0d cycles after the last pair", marker_gap[4]));
-    set_control(4, control_word(8'd24, 1'b1, 1'b1, 1'b1));
+    set_control(4, control_word(8'd44, 1'b1, 1'b1, 1'b1));
     repeat (260) @(posedge core_clk);
-    expect_read(4'd8, 8'h03, {8'd0, 8'h00, 8'h20, 8'h9F});
-    expect_read(4'd0, 8'h01, 32'd40);
-    expect_read(4'd4, 8'h01, 32'd40);
+    expect_read(4'd8, 8'h03, {8'd0, 8'h00, 8'h22, 8'h9D});
+    expect_read(4'd0, 8'h01, 32'd60);
+    expect_read(4'd4, 8'h01, 32'd60);
     check(timeout_gaps >= 4, $sformatf("group 6 repeated its pair on the timeout (%0d)", timeout_gaps));
     check(marker_gap[6] == 192, $sformatf("timeout gap %0d", marker_gap[6]));
+    check(locked_gaps >= 2, $sformatf("group 0 repeated its LOCKED pair on the timeout (%0d)", locked_gaps));
 
+    // an untrained receiver in LOCKED and in MARKER returns to TRAIN
+    expected = retrain_count[0];
+    set_control(0, control_word(8'd40, 1'b1, 1'b1, 1'b1));
+    phy_rx_data[0][16] = 1'b1;
+    repeat (20) @(posedge core_clk);
+    check(retrain_count[0] == expected + 1, "untrained receiver in LOCKED retrains group 0");
+    phy_rx_data[0][16] = 1'b0;
+    expected = retrain_count[6];
+    phy_rx_data[6][16] = 1'b1;
+    repeat (20) @(posedge core_clk);
+    check(retrain_count[6] == expected + 1, "untrained receiver in MARKER retrains group 6");
+    phy_rx_data[6][16] = 1'b0;
+
+    // the peer's trained flag falling in LOCKED returns to TRAIN
+    expected = retrain_count[3];
+    set_control(3, control_word(8'd7, 1'b0, 1'b1, 1'b1));
+    repeat (20) @(posedge core_clk);
+    check(retrain_count[3] == expected + 1, "peer trained flag falling in LOCKED retrains group 3");
+    set_control(3, control_word(8'd7, 1'b1, 1'b1, 1'b1));
+    repeat (300) @(posedge core_clk);
+    expect_read(4'd8, 8'h03, {8'd0, 8'h00, 8'h22, 8'h9D});
+
+    // the peer's lock state stops the repeats, except in group 7
+    for (int g = 0; g < 5; g++) begin
+      phy_rx_data[g][11] = 1'b1;
+    end
+    repeat (30) @(posedge core_clk);
+    expected = marker_count[0];
+    repeat (400) @(posedge core_clk);
+    check(marker_count[0] == expected, "LOCKED pair repeated after the peer's lock state");
+    check(retrain_count[7] == 1, "group 7 stayed locked");
+    check(entry_pairs == 7, $sformatf("%0d entries to LOCKED, expected 7", entry_pairs));
+
+    // start count: groups 0 to 4 open, group 7 has no peer lock state
     while (dut.epoch < 24'd2620) begin
       @(posedge core_clk);
     end
     check(epoch_at_open == 2602, $sformatf("tx opens at the pin with epoch %0d", epoch_at_open));
     for (int g = 0; g < 8; g++) begin
-      if ((g != 5) && (g != 6)) begin
+      if ((g == 0) || (g == 2) || (g == 3) || (g == 4)) begin
         check(tx_open_rise[g] == tx_open_rise[0], "all lane groups open together");
+      end else begin
+        check(tx_open_rise[g] == 0, $sformatf("group %0d opened", g));
       end
     end
-    expect_read(4'd8, 8'h03, {8'd0, 8'h9F, 8'h60, 8'h9F});
+    expect_read(4'd8, 8'h03, {8'd0, 8'h1D, 8'hE2, 8'h1D});
     check(spine_irq === 1'b1, "lock errors raise spine_irq");
-    expect_read(4'd8, 8'h05, 32'h0000_0060);
+    expect_read(4'd8, 8'h05, 32'h0000_00E2);
     cfg_write(4'd8, 8'h05, 32'h0000_00FF);
     expect_read(4'd8, 8'h05, 32'h0000_0000);
     repeat (3) @(posedge core_clk);
     check(spine_irq === 1'b0, "spine_irq falls after the clear");
 
+    // RUN answers a pair with the request bit, never one without it
+    expected = marker_count[0];
+    set_control(0, control_word(8'd40, 1'b1, 1'b1, 1'b1) | 16'h4800);
+    repeat (60) @(posedge core_clk);
+    check(marker_count[0] == expected, "RUN answered a pair without the request bit");
+    set_control(0, control_word(8'd40, 1'b1, 1'b1, 1'b1) | 16'h0800);
+    set_control(0, control_word(8'd40, 1'b1, 1'b1, 1'b1) | 16'hC800);
+    repeat (20) @(posedge core_clk);
+    check(marker_count[0] == expected + 1, "RUN did not answer a pair with the request bit");
+    check((marker_state[0] == 1) && (marker_request[0] == 0), "RUN answer fields");
+    set_control(0, control_word(8'd40, 1'b1, 1'b1, 1'b1) | 16'h0800);
+    set_control(0, control_word(8'd40, 1'b1, 1'b1, 1'b1) | 16'hC800);
+    repeat (60) @(posedge core_clk);
+    check(marker_count[0] == expected + 2, "second request not answered");
+    check((marker_gap[0] >= 32) && (marker_gap[0] <= 36), $sformatf("second answer after %0d cycles", marker_gap[0]));
+    check(dut.part_lock_tx_open[0] === 1'b1, "group 0 stays open");
+    set_control(0, control_word(8'd40, 1'b1, 1'b1, 1'b1) | 16'h0800);
+
     // loss in group 2 retrains it alone
     expected = retrain_count[2];
-    set_control(2, control_word(8'd22, 1'b1, 1'b1, 1'b1) | 16'h2000);
+    set_control(2, control_word(8'd42, 1'b1, 1'b1, 1'b1) | 16'h2000);
     repeat (20) @(posedge core_clk);
-    set_control(2, control_word(8'd22, 1'b1, 1'b1, 1'b1));
+    set_control(2, control_word(8'd42, 1'b1, 1'b1, 1'b1));
     check(retrain_count[2] == expected + 1, "loss retrains group 2");
     check(dut.part_lock_tx_open[2] === 1'b0, "group 2 closed in retrain");
     check(dut.part_lock_tx_open[3] === 1'b1, "group 3 stays open");
@@ -546,18 +668,34 @@ module tb_top_ctrl;
     check(dut.part_lock_rx_open[2] === 1'b1, "retrained group opens rx at once");
     check(dut.part_lock_tx_open[2] === 1'b0, "tx waits for the peer's lock state");
     check(marker_state[2] == 1, "retrain lock sends a pair with lock state 1");
-    expect_read(4'd8, 8'h03, {8'd0, 8'h9B, 8'h60, 8'h9F});
-    set_control(2, control_word(8'd22, 1'b1, 1'b1, 1'b1) | 16'h0800);
+    expect_read(4'd8, 8'h03, {8'd0, 8'h19, 8'hE2, 8'h1D});
+    set_control(2, control_word(8'd42, 1'b1, 1'b1, 1'b1) | 16'h0800);
     repeat (20) @(posedge core_clk);
     check(dut.part_lock_tx_open[2] === 1'b1, "tx opens on the peer's lock state");
 
     // peer training in group 3 retrains it
     expected = retrain_count[3];
-    set_control(3, control_word(8'd23, 1'b1, 1'b1, 1'b1) | 16'h1000);
+    set_control(3, control_word(8'd7, 1'b1, 1'b1, 1'b1) | 16'h1800);
     repeat (20) @(posedge core_clk);
     check(retrain_count[3] == expected + 1, "peer training retrains group 3");
-    set_control(3, control_word(8'd23, 1'b1, 1'b1, 1'b1));
+    set_control(3, control_word(8'd7, 1'b1, 1'b1, 1'b1) | 16'h0800);
     repeat (20) @(posedge core_clk);
+
+    // LOCK_CTRL.start restarts every lane group, lock errors included
+    for (int g = 0; g < 8; g++) begin
+      retrain_count[g] = 0;
+    end
+    cfg_write(4'd8, 8'h00, 32'd1);
+    @(negedge core_clk);
+    spine_sync = 1'b1;
+    @(negedge core_clk);
+    spine_sync = 1'b0;
+    repeat (8) @(posedge core_clk);
+    for (int g = 0; g < 8; g++) begin
+      check(retrain_count[g] == 1, $sformatf("start did not restart group %0d", g));
+      check(dut.part_lock_train[g] === 1'b1, $sformatf("group %0d not training after the start", g));
+    end
+    expect_read(4'd8, 8'h03, {8'd0, 8'h00, 8'h00, 8'h00});
 
     if (errors == 0) begin
       $display("PASS tb_top_ctrl");
