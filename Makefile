@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, test and sign-off targets of the extender
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include model/model.mk
+
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES   := tb/models/fakeregfile_64x64.sv tb/d2d_ref_model.sv tb/d2d_neighbour_die.sv tb/d2d_extender_tb.sv
+BENCH_RUNS    := workload bringup skew drift errors phy_reset core_reset registers window
+VERILATOR     := verilator --timing -j $(TOOL_THREADS) -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps
+
+.PHONY: all ci lint unit bench bench-four-state signoff-ci early signoff-lock
+
+all: place-d2d_lane_group cts-d2d_lane_group pdn-d2d_extender
+
+# ============================================================================
+# Lint and unit tests
+# ============================================================================
+
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME --top-module d2d_extender $(DESIGN_FILES) $(KIT_SEQ_MODEL)
+
+UNIT_TESTS := rx_path:tb_rx_path:tests/cases/rx_path/rx_path.f \
+              secded:tb_secded:tests/cases/rx_path/secded.f \
+              lane_group_tx:tb_lane_group_tx:tests/cases/lane_group_tx/files.f \
+              top_ctrl:tb_top_ctrl:tests/cases/top_ctrl/files.f
+
+unit:
+	@set -e; for entry in $(UNIT_TESTS); do \
+	    IFS=: read name top list <<< "$$entry"; \
+	    mkdir -p $(FLOW_BUILD)/unit/$$name; \
+	    $(VERILATOR) --binary -Wno-fatal --top-module $$top -f $$list $(KIT_SEQ_MODEL) \
+	        --Mdir $(FLOW_BUILD)/unit/$$name -o sim > $(FLOW_BUILD)/unit/$$name/build.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/unit/$$name/build.log; exit 1; }; \
+	    $(FLOW_BUILD)/unit/$$name/sim > $(FLOW_BUILD)/unit/$$name/sim.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/unit/$$name/sim.log; exit 1; }; \
+	    grep -q "PASS\|passed, 0 failed" $(FLOW_BUILD)/unit/$$name/sim.log; \
+	    echo "unit $$name: pass (two-state)"; \
+	    $(SIMULATE) -f $$list $(KIT_SEQ_MODEL) --top $$top --seed 1 --threads $(TOOL_THREADS) \
+	        > $(FLOW_BUILD)/unit/$$name/four_state.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/unit/$$name/four_state.log; exit 1; }; \
+	    echo "unit $$name: pass (four-state)"; \
+	done
+
+# ============================================================================
+# Testbench of the extender, outside sign-off
+# ============================================================================
+
+$(FLOW_BUILD)/bench/sim: $(DESIGN_FILES) $(BENCH_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary -Wno-fatal --top-module d2d_extender_tb $(DESIGN_FILES) $(KIT_SEQ_MODEL) $(BENCH_FILES) \
+	    --Mdir $(@D) -o sim > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+bench: $(FLOW_BUILD)/bench/sim
+	@set -e; for run in $(BENCH_RUNS); do \
+	    $< +test=$$run > $(FLOW_BUILD)/bench/$$run.log 2>&1 || true; \
+	    tail -1 $(FLOW_BUILD)/bench/$$run.log | grep -q "^BENCH PASS" \
+	        || { echo "bench $$run: FAIL"; tail -5 $(FLOW_BUILD)/bench/$$run.log; exit 1; }; \
+	    echo "bench $$run: pass"; \
+	done
+
+bench-four-state:
+	@set -e; mkdir -p $(FLOW_BUILD)/bench4; for run in $(BENCH_RUNS); do \
+	    $(SIMULATE) $(DESIGN_FILES) $(KIT_SEQ_MODEL) $(BENCH_FILES) --top d2d_extender_tb --seed 1 \
+	        --threads $(TOOL_THREADS) +test=$$run > $(FLOW_BUILD)/bench4/$$run.log 2>&1 \
+	        || { echo "bench $$run: FAIL (four-state)"; tail -5 $(FLOW_BUILD)/bench4/$$run.log; exit 1; }; \
+	    echo "bench $$run: pass (four-state)"; \
+	done
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff-lock:
+	signoff lock
+
+signoff-ci:
+	signoff run signoff/d2d_lane_group.toml --only lock,design,bench
+	signoff run signoff/d2d_extender.toml --only lock,design,bench
+
+early: early-d2d_lane_group early-d2d_extender
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: lint unit signoff-ci flow-ci
+	@echo "ci: all steps passed"
