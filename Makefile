@@ -23,7 +23,7 @@ all: place-d2d_lane_group cts-d2d_lane_group pdn-d2d_extender
 # ============================================================================
 
 lint:
-	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME --top-module d2d_extender $(DESIGN_FILES) $(KIT_SEQ_MODEL)
+	$(VERILATOR) --lint-only -Wall tests/lint/waivers.vlt --top-module d2d_extender $(DESIGN_FILES) tb/models/fakeregfile_64x64.sv $(KIT_SEQ_MODEL)
 
 UNIT_TESTS := rx_path:tb_rx_path:tests/cases/rx_path/rx_path.f \
               secded:tb_secded:tests/cases/rx_path/secded.f \

@@ -2,7 +2,7 @@
 // d2d_lane_group.sv : lane-group partition top
 // ----------------------------------------------------------------------------
 module d2d_lane_group #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

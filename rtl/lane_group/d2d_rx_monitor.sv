@@ -251,9 +251,14 @@ module d2d_rx_monitor (
     end
   end
 
+  // A receive reset also resets the receive side's retrain acknowledge, which
+  // can leave the handshake pending, so the falling alive flag sets the loss
+  // without waiting for it.
   always_ff @(posedge clk) begin
     if (!rst_n || retrain) begin
       loss <= 1'b0;
+    end else if (alive_prev && !alive_sync) begin
+      loss <= 1'b1;
     end else if (locked && !pending) begin
       if ((stall_count == 3'd4) || (trained_prev && !trained_sync) || (valid_prev && !wts_valid)) begin
         loss <= 1'b1;

@@ -112,7 +112,6 @@ module d2d_extender (
   logic         sync_stage1;
   logic [7:0]   time_stage1;
   logic         bringup_start;
-  logic [7:0]   sched_count;
   logic [23:0]  epoch;
 
   // top registers
@@ -234,7 +233,6 @@ module d2d_extender (
     .sync_stage1    (sync_stage1),
     .time_stage1    (time_stage1),
     .bringup_start  (bringup_start),
-    .sched_count    (sched_count),
     .epoch          (epoch)
   );
 

@@ -10,26 +10,21 @@ module d2d_timebase (
   output logic        sync_stage1,
   output logic [7:0]  time_stage1,
   output logic        bringup_start,
-  output logic [7:0]  sched_count,
   output logic [23:0] epoch
 );
 
   // Schedule counter rule, shared with every lane group.
   // The sync crosses three registers from the spine port to a partition's
-  // sched_sync pin (port register, west-end stage, relay). A counter that
-  // registers sched_sync and sched_time at its own port loads
-  // sched_time + SCHED_SYNC_ADVANCE in the cycle after that port register
-  // holds the sync, and counts up by one in every other cycle. Every
-  // schedule counter then holds spine_timebase + 4 in the fifth cycle after
-  // the one in which spine_sync was high at the port.
-  localparam logic [7:0] SCHED_SYNC_ADVANCE = 8'd4;
+  // sched_sync pin (port register, west-end stage, relay). The lane group
+  // registers sched_sync and sched_time at its own port and loads
+  // sched_time + 4 in the next cycle, so every schedule counter holds
+  // spine_timebase + 4 in the fifth cycle after the one in which spine_sync
+  // was high at the port. The epoch below is cleared in that same cycle.
 
   logic       sync_port;
   logic [7:0] time_port;
   logic       sync_relay;
-  logic [7:0] time_relay;
   logic       sync_load;
-  logic [7:0] time_load;
 
   // spine port registers
   always_ff @(posedge clk) begin
@@ -58,7 +53,7 @@ module d2d_timebase (
   end
 
   // Local copies of the relay and of the partition port register, so that
-  // the top's counter loads in the same cycle as the partitions' counters.
+  // the epoch clears in the cycle in which the partitions' counters load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sync_relay <= 1'b0;
@@ -66,22 +61,6 @@ module d2d_timebase (
     end else begin
       sync_relay <= sync_stage1;
       sync_load  <= sync_relay;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    time_relay <= time_stage1;
-    time_load  <= time_relay;
-  end
-
-  // schedule counter
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sched_count <= 8'd0;
-    end else if (sync_load) begin
-      sched_count <= time_load + SCHED_SYNC_ADVANCE;
-    end else begin
-      sched_count <= sched_count + 8'd1;
     end
   end
 
