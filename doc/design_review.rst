@@ -1,0 +1,217 @@
+=========================
+Kelso-D2D design review
+=========================
+
+1. Reviews
+==========
+
+The plan of the Kelso-D2D extender was reviewed against its requirements
+before design work, and reviewed again later. Each finding is a concrete case
+worked through the plan that shows a fault. The plan was then fixed, and the
+Kelso-D2D extender specification holds the result. The protocol models then
+found further cases, which changed the plan again. The section numbers in the
+tables refer to the specification.
+
+Each finding is covered by a bench run (``+test=NAME``), a Murphi model
+(``model/bringup.m`` or ``model/buffer.m``, run by ``make model``) or a
+sign-off check, named in the last column.
+
+2. First review
+===============
+
+The findings of the first review and their fixes are listed below.
+
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
++======+============================================+==========+============================================+================================+
+| 1    | An echo could not be told from a marker.   | serious  | Four flit kinds. An echo carries the       | ``model/bringup.m`` with both  |
+|      | When both dies send markers at the same    |          | timestamp of the marker pair it answers,   | dies starting together,        |
+|      | count, each takes the other's marker for   |          | is never echoed and never loads a counter  | ``+test=workload``,            |
+|      | its own echo, reloads its receive counter  |          | (sections 4.3 and 7.4).                    | ``+test=bringup``              |
+|      | from it, and the dies then echo each       |          |                                            |                                |
+|      | other's echoes without end.                |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 2    | The round trip cannot give a die its own   | serious  | Each lane group measures its own W as the  | ``+test=bringup``, which       |
+|      | receive latency. One-way latencies of 20   |          | count at which the second marker's entry   | checks that each W follows its |
+|      | and 24 give the same round trip as 22 and  |          | is seen written minus its timestamp. The   | own direction's latency        |
+|      | 22, and with L = 23 one direction then     |          | round trip is only a link check (section   |                                |
+|      | releases entries that are not yet written. |          | 7.3).                                      |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 3    | Bring-up advanced on each die's own state. | serious  | Training flits carry the receiver-trained  | ``model/bringup.m``,           |
+|      | One die stops training before the other    |          | flag and markers the lock state. Both dies | ``+test=bringup``              |
+|      | has trained, so the other never trains,    |          | open at one configured start count, and a  |                                |
+|      | and the dies open ``tile_tx`` in different |          | lane group not locked by then raises a     |                                |
+|      | cycles, so words are lost on neither die's |          | lock error (section 10.2).                 |                                |
+|      | count.                                     |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 4    | There was no occupancy window. At an       | serious  | The release timestamp follows the          | ``model/buffer.m``,            |
+|      | occupancy of 1, a phase move of one entry  |          | schedule. A missing or mismatched entry is | ``+test=drift``,               |
+|      | leaves the due entry unwritten, the read   |          | held invalid and counted as a slip, a lane | ``+test=window``               |
+|      | side waits a whole wrap and 256 words are  |          | group locks only inside an occupancy       |                                |
+|      | lost with no slip counted. A large L       |          | window, and it leaves lock when its write  |                                |
+|      | overwrites every entry before release, and |          | timestamp stops (section 8). The window    |                                |
+|      | a stopped PHY clock replays old entries.   |          | was narrowed by case 2 of the second       |                                |
+|      |                                            |          | review and again by the buffer model (case |                                |
+|      |                                            |          | M5).                                       |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 5    | The marker timestamp was used without      | serious  | The marker fields are (40,33) codewords    | ``+test=errors``, with single  |
+|      | correction. One flipped bit loads 0x31 for |          | decoded at R4, and the counter loads only  | and double errors and non-     |
+|      | 0x30, and the lane group then runs one     |          | from a correct pair with consecutive       | consecutive timestamps in the  |
+|      | cycle late with every check passing.       |          | timestamps. Any other marker sequence is a | first marker pair              |
+|      |                                            |          | framing error, and the marker exchange is  |                                |
+|      |                                            |          | repeated (section 7.2).                    |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 6    | The lane-group enable was treated as a     | serious  | The enable crosses through a two-flop      | ``crossings``,                 |
+|      | static crossing, yet it is written while   |          | synchronizer, the settings are taken as    | ``+test=core_reset``,          |
+|      | the lane group runs, and a core reset      |          | the synchronized enable rises, and a core  | ``+test=skew`` with the        |
+|      | clears it and the settings while the       |          | reset stops the receive domain through it  | overrides                      |
+|      | receive domain runs.                       |          | (section 6.3).                             |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 7    | The core reset was synchronized separately | serious  | The core reset is synchronized once at the | ``+test=core_reset``, with a   |
+|      | at the top and in each partition, so parts |          | top and reaches every partition as a       | packet and a spine sync at the |
+|      | of the core could leave reset up to two    |          | synchronous reset through equal register   | 4th and the 5th edge           |
+|      | cycles apart. A register access in the     |          | stages (section 12.1).                     |                                |
+|      | first cycle was then lost in a partition,  |          |                                            |                                |
+|      | and a spine sync in that window loaded     |          |                                            |                                |
+|      | only some schedule counters.               |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 8    | The top's grid was M7 only, fed at points  | serious  | The die's grid crosses every M7 strap in   | ``ir`` and ``grid`` at both    |
+|      | 50 um apart, so part of the drop fell in   |          | rows 50 um apart, which are the top's feed | levels                         |
+|      | neither level's share, and the top's own   |          | points, and the top's own regions get      |                                |
+|      | cells had no rails.                        |          | rails and M5 and M6 straps (section 16).   |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 9    | The locked cell figures are twice the      | minor    | Not changed. The locked figure is a        | ``size``, and the cell count   |
+|      | planned sizes, so the size check passes    |          | ceiling, because synthesis settings alone  | of each synthesis in the run   |
+|      | far above the plan.                        |          | move the count by half. The plan is held   | record                         |
+|      |                                            |          | by the project's own count at the first    |                                |
+|      |                                            |          | synthesis and by ``DESKEW_DEPTH``, which   |                                |
+|      |                                            |          | was set to 12 there (section 2).           |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 10   | The receive front end did not fit south of | minor    | The SRAM row sits north of the east half's | ``placement``, and the global- |
+|      | a centred SRAM row. R1 to R3 need about    |          | centre, which leaves a 1,760 um2 band to   | route congestion of the first  |
+|      | 870 um2 of cells at D = 8, which would     |          | the port registers, alignment and deskew   | floorplan                      |
+|      | fill the band south of a centred row to    |          | (section 14.2).                            |                                |
+|      | about 74%.                                 |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 11   | The receive bound of D + 8 did not follow  | minor    | The receive bound is 16 cycles from the    | Latency checks of every bench  |
+|      | from the stage table, which gives 12       |          | latest lane at every D (section 5).        | run, ``+test=skew``            |
+|      | cycles at every D from the latest lane.    |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 12   | Words dropped on ``tile_tx`` before a lane | minor    | A dropped-word event and a counter for     | ``+test=workload``,            |
+|      | group opens were not counted.              |          | each lane group (section 3).               | ``+test=registers``            |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+3. Second review
+================
+
+The cases of the second review and their fixes are listed below. They are
+numbered as in that review. All six are fixed.
+
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
++======+============================================+==========+============================================+================================+
+| 1    | A lane group whose PHY receive domain is   | serious  | Fixed. A training flit received in RUN is  | ``model/bringup.m``,           |
+|      | reset alone cannot lock again. It needs    |          | a retrain request, so the neighbour's lane | ``+test=phy_reset`` with a     |
+|      | training flits and a marker pair from the  |          | group closes and retrains too. After the   | neighbour that follows the     |
+|      | neighbour, whose lane group is healthy and |          | start count, LOCKED opens the release at   | same rules, ``+test=drift``    |
+|      | running and is never told to send them.    |          | once and ``tile_tx`` when the neighbour    | with a stopped PHY clock,      |
+|      | The start count has passed, and no rule    |          | reports lock (section 10.4). After a core  | ``+test=core_reset``           |
+|      | reopens the lane group. A core reset of    |          | reset, software starts both dies at one    |                                |
+|      | one die does the same on all lane groups.  |          | spine sync (section 12.2).                 |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 2    | An occupancy of 61 lets an entry be        | serious  | Fixed. An entry is treated as overwritten  | ``model/buffer.m``,            |
+|      | overwritten before it is read. With a      |          | once the synchronized write timestamp is   | ``+test=window`` at both edges |
+|      | 3-cycle crossing, the next write to the    |          | 59 or more ahead of it. The window of 3 to | with two entries of drift      |
+|      | due entry's address lands in its release   |          | 56 proposed with the case was narrowed by  |                                |
+|      | cycle, and with two entries of drift two   |          | the buffer model to 4 to 53 (sections 8.4  |                                |
+|      | cycles earlier, while the synchronized     |          | and 8.5, case M5).                         |                                |
+|      | write timestamp still passes the check.    |          |                                            |                                |
+|      | Valid words are then dropped with no slip. |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 3    | A double error that includes the valid bit | serious  | Fixed. In the base revision a double error | ``+test=errors``, with double  |
+|      | drops the word in the base revision. A     |          | forces the column's valid to 1 and         | errors on the valid bit and a  |
+|      | failed lane inverts the valid and one      |          | delivers the received data as a counted    | dead lane                      |
+|      | other bit, the decoder cannot correct it,  |          | word, idle slots included. The ECO clears  |                                |
+|      | and the received valid of 0 removes a word |          | that valid (section 11).                   |                                |
+|      | that the base revision must deliver.       |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 4    | An 8-bit start count cannot give both dies | serious  | Fixed. The start count is compared with a  | ``model/bringup.m``,           |
+|      | one opening time. The timebase wraps every |          | 24-bit epoch that both dies clear at the   | ``+test=bringup`` with lane    |
+|      | 256 cycles, so the count comes either      |          | first spine sync after the start, and it   | groups that lock at different  |
+|      | before a lane group that needs a marker    |          | must be at least 2048 (section 10.5).      | times                          |
+|      | retry is locked, or in different wraps on  |          |                                            |                                |
+|      | the two dies.                              |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 5    | The die that trains last can stop training | serious  | Fixed. A correct marker pair counts as the | ``model/bringup.m``,           |
+|      | before its neighbour has seen its trained  |          | neighbour's trained flag, so the repeated  | ``+test=bringup`` with two     |
+|      | flag. The neighbour keeps training, the    |          | markers release the neighbour (section     | lane groups whose neighbour    |
+|      | first die's markers go unanswered, and the |          | 7.4).                                      | never sends its trained flag   |
+|      | lane group ends in a lock error on a       |          |                                            |                                |
+|      | healthy link.                              |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| 6    | The PHY receive reset asserted             | serious  | Fixed. The reset synchronizer is followed  | ``crossings``, ``slack``,      |
+|      | asynchronously into flops with synchronous |          | by two plain flops on ``phy_rx_clk``, and  | ``+test=phy_reset``            |
+|      | resets. An assertion that reaches only     |          | the second drives every synchronous reset, |                                |
+|      | some bits of the write register can write  |          | so assertion and release are both          |                                |
+|      | a flit over another entry with a matching  |          | synchronous and timed (section 12.1).      |                                |
+|      | timestamp, which is then delivered as      |          |                                            |                                |
+|      | valid, and the SRAM address pins can go    |          |                                            |                                |
+|      | metastable.                                |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+4. Protocol models
+==================
+
+The Murphi models of the bring-up exchange and the elastic buffer found the
+cases below, each as a counterexample to the plan as it stood after the
+second review. Each fix is held by its model, and the model fails the case
+when the fix is turned off.
+
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
++======+============================================+==========+============================================+================================+
+| M1   | A retrains after a receive reset while B   | serious  | A status flit with the flag 0 takes back   | ``model/bringup.m``,           |
+|      | is in MARKER. B gets status flits with the |          | the peer trained flag, and in MARKER or    | ``+test=phy_reset``            |
+|      | trained flag clear and has no rule for     |          | LOCKED a fall of that flag or an untrained |                                |
+|      | them, and without frames from B, A never   |          | receiver returns the lane group to TRAIN   |                                |
+|      | trains. A receive reset in MARKER also     |          | (sections 7.4 and 10.4).                   |                                |
+|      | leaves a die there with an untrained       |          |                                            |                                |
+|      | receiver, so it never sees W and the link  |          |                                            |                                |
+|      | stalls.                                    |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| M2   | Answering every marker pair with lock      | serious  | Markers carry a request bit, set while the | ``model/bringup.m``,           |
+|      | state 0 makes the two dies answer each     |          | sender has no W or is in LOCKED without    | ``+test=bringup``,             |
+|      | other without end, and the link overflows. |          | the neighbour's lock. A lane group in      | ``+test=drift`` and            |
+|      | Answering none leaves a die without W when |          | MARKER, LOCKED or RUN answers a pair with  | ``+test=phy_reset`` with a     |
+|      | its neighbour reached RUN first after a    |          | the bit by its own pair, at most once      | retrain                        |
+|      | retrain, and leaves a die in LOCKED for    |          | every 32 cycles, and never answers one     |                                |
+|      | ever when its lock announcement was lost.  |          | without it (section 10.3).                 |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| M3   | One direction is outside the window. That  | serious  | On every entry to LOCKED a lane group      | ``model/bringup.m``,           |
+|      | die stops in a lock error, and the other   |          | sends a pair with lock state 1 and resends | ``+test=window`` with lane     |
+|      | opens at the start count alone.            |          | it every 192 cycles until it sees the      | groups outside the window      |
+|      |                                            |          | neighbour's lock. At the start count it    |                                |
+|      |                                            |          | runs only with the neighbour's lock, and   |                                |
+|      |                                            |          | otherwise raises a lock error (section     |                                |
+|      |                                            |          | 10.2).                                     |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| M4   | An echo of a pair sent before a retrain    | serious  | The partition reports an echo only when    | ``model/bringup.m``,           |
+|      | can still be on the link and is taken as   |          | its timestamp equals that of the latest    | ``+test=bringup`` with late    |
+|      | the answer to the latest pair, and an echo |          | second marker sent, and the controller     | echoes                         |
+|      | arriving outside MARKER is taken as new.   |          | counts it only in MARKER (section 7.4).    |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| M5   | With L - W at 56, the writes 1, 2, 0 after | serious  | The window is 4 <= L - W <= 53, from the   | ``model/buffer.m``,            |
+|      | a lock measured at a 3-cycle crossing give |          | availability limit of 58, two below the    | ``+test=window``               |
+|      | wts - t = 59 and a slip on a legal link.   |          | largest safe 60, and an occupancy that     |                                |
+|      | With L - W at 3 the opposite sequence      |          | moves 5 above and 4 below its lock value   |                                |
+|      | gives -1.                                  |          | (section 8.5).                             |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| M6   | An occupancy monitor limit of 2, 3 or 4    | serious  | The monitor raises a slip only when the    | ``model/buffer.m``,            |
+|      | entries flags a legal drift of two         |          | occupancy moves more than 5 entries from   | ``+test=drift`` with two       |
+|      | entries, which the crossing's uncertainty  |          | its value at opening (section 8.6).        | periods of drift and no slip   |
+|      | shows as a move of up to 5.                |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| M7   | A stopped PHY clock with the release still | serious  | The release compare finds no entry         | ``model/buffer.m``,            |
+|      | open replays the entries written 256       |          | available while ``lock_loss`` is 1         | ``+test=drift`` with a stopped |
+|      | cycles earlier as valid words.             |          | (sections 8.3 and 8.6).                    | PHY clock                      |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

@@ -1,0 +1,1180 @@
+===================================
+Kelso-D2D extender specification
+===================================
+
+1. Design
+=========
+
+The Kelso-D2D extender carries exchange words between this compute die and one
+neighbouring die with a latency that is the same on every lane group and after
+every power-up. The compiler schedules every exchange transfer to a known
+cycle, so a word sent at schedule count s must reach the neighbour's tile
+array at s plus a configured constant.
+
+The extender is one lane-group partition, hardened once and placed eight times
+along the PHY, and a top level that holds the shared logic. Each lane group
+carries four 32-bit exchange columns in each direction, which is 128 payload
+bits per core cycle per direction. At 1.06 GHz the extender carries 1.09 Tb/s
+each way.
+
+On transmit, each column word and its valid are encoded as a SEC-DED (40,33)
+codeword. The four codewords of a cycle form a flit, which is spread over 20
+PHY lanes of 8 bits and sent through a programmable pre-skew on each lane. On
+receive, the lanes are aligned and deskewed on the PHY's forwarded clock, each
+flit is given its send timestamp, and the flit is written to an elastic buffer
+of three SRAMs. A flit is read on the core clock when its timestamp plus the
+common release offset L equals the schedule counter. It is then corrected and
+delivered. The schedule counters of all dies in the package follow the spine
+sync, so the delivery time of every word is fixed by L alone.
+
+The register interface, the port list and the packet formats are given in the
+Kelso-D2D extender interface.
+
+2. Levels, clocks and modes
+===========================
+
+The module and instance names below are used by the locked sign-off limits
+and must not change.
+
+=========  ==================  ===============================  =============  ========================  ==========
+Level      Module              Instances                        Cells          Macros                    Layers
+=========  ==================  ===============================  =============  ========================  ==========
+Partition  ``d2d_lane_group``  ``u_lane_group_0`` to ``_7``     20,500 each    3 ``fakeregfile_64x64``   M1 to M6
+Top        ``d2d_extender``    1                                11,650 own     8 partitions              M1 to M7
+=========  ==================  ===============================  =============  ========================  ==========
+
+The cell figures are the measured synthesis counts, the partition's at D =
+12 and the top's with the partitions as black boxes. They replace the
+planned 24,000 and 12,000. The locked cell ceilings of the sign-off limits
+are unchanged.
+
+The partition has one size parameter, ``DESKEW_DEPTH`` (D), which is the depth
+of each lane's pre-skew and deskew pipeline. It may be set from 6 to 12 and
+was chosen at the first synthesis, which gave the counts below.
+
+=====  ============  ===========================================
+D      Cells         Note
+=====  ============  ===========================================
+8      16,735        Planned depth
+12     20,482        Largest legal depth, chosen
+=====  ============  ===========================================
+
+Each step of D adds about 380 cells on the receive side and a pre-skew stage
+per lane on the transmit side. Even the largest depth stays below the planned
+24,000 cells, and 12 comes nearest it, so D = 12 is the default of
+``d2d_lane_group`` and every figure below is given at D = 12. The top never
+overrides it.
+
+The clocks are listed below. The SDC clock names equal the port names.
+
+===========  ===============  ====================================  ========  ========
+Clock        Partition port   Top ports                             func      shift
+===========  ===============  ====================================  ========  ========
+Core         ``core_clk``     ``core_clk``                          0.943 ns  10 ns
+PHY receive  ``phy_rx_clk``   ``phy_rx_clk_0`` to ``phy_rx_clk_7``  0.943 ns  10 ns
+===========  ===============  ====================================  ========  ========
+
+Each PHY receive clock is mesochronous to the core clock. It has the same
+frequency and an unknown, slowly drifting phase, and the eight receive clocks
+are unrelated to each other. Every crossing is therefore timed with
+``set_max_delay -ignore_clock_latency`` of at most one core period and
+``set_false_path -hold``, and no clock groups are used. Every crossing passes
+through the two-flop synchronizer wrapper ``d2d_sync`` or through the
+qualified capture described in section 6.3.
+
+Each clock domain has its own active-low reset. The resets are described in
+section 12.
+
+There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en``
+is 1, every clock port carries the 100 MHz tester clock and the reset
+synchronizer outputs are held released. Full scan is used, with chains that
+stay in one clock domain (section 17).
+
+3. Transmit path
+================
+
+The transmit path runs on the core clock. Its stages are listed below with
+their latency in core cycles.
+
+=====  ==============================================================  ==========
+Stage  Function                                                        Cycles
+=====  ==============================================================  ==========
+T1     ``tile_tx`` port registers (132 bits)                           1
+T2     Four SEC-DED encoders, framer and lane map, then a register     1
+T3     Pre-skew per lane, ``PRESKEW[l]`` cycles                        0 to D-1
+T4     ``phy_tx`` port registers (160 bits)                            1
+=====  ==============================================================  ==========
+
+A word presented on ``tile_tx`` in cycle c is sampled at the end of that
+cycle and appears on lane l of ``phy_tx`` in cycle c + 3 + ``PRESKEW[l]``. A
+pre-skew setting of D or more is taken as D-1, so the largest latency is D + 2
+cycles, 14 at D = 12. This is within the specification's limit of D + 4,
+which is 16 at D = 12 and 12 at D = 8. Each pre-skew stage is a shift register
+of D-1 stages and a multiplexer.
+
+The transmitter forces a column's data to 0 whenever its valid is 0. While
+``lock_tx_open`` is 0, every valid word at T1 is dropped, its column is sent
+as idle, and ``err_dropped`` gives the number of words dropped in that cycle
+(0 to 4). A word that loses its slot to a marker or an echo while
+``lock_tx_open`` is 1 is dropped and counted in the same way.
+
+The timestamp of a flit is the value of the local schedule counter S in the
+cycle in which the flit is in T2. A word sampled at the end of the cycle with
+S = s therefore has timestamp s + 1.
+
+4. Codeword, lane map and flits
+===============================
+
+4.1 Codeword
+------------
+
+Each column is protected by a SEC-DED (40,33) code. The information word is
+i[32:0] = {valid, data[31:0]}, so i[32] is the valid. Codeword positions 1, 2,
+4, 8, 16 and 32 are Hamming check bits. The 33 information bits fill the other
+positions from 3 to 39 in ascending order, so i[0] is at position 3, i[1] at 5
+and i[32] at 39. The check bit at position 2^k is the XOR of every information
+position whose index has bit k set. Position 0 is the XOR of positions 1 to 39
+(overall parity). The all-zero codeword is valid and encodes an idle column.
+
+The decoder computes the syndrome s, the XOR of the indices of all set bits
+in positions 1 to 39, and the parity p, the XOR of all 40 bits. Its outcomes
+are listed below.
+
+=========================  ==========================================
+Syndrome and parity        Outcome
+=========================  ==========================================
+s = 0, p = 0               Clean
+p = 1, s <= 39             Single error at position s, corrected
+p = 0, s != 0              Double error, uncorrectable
+p = 1, s > 39              Uncorrectable
+=========================  ==========================================
+
+A single error with s = 0 is an error in position 0 itself. Both
+uncorrectable outcomes are treated as a double error in section 11.
+
+4.2 Lane map
+------------
+
+A flit is four codewords, cw[0] to cw[3], one per column. Lane l (0 to 19)
+carries bit b (0 to 7) of its byte as follows, and bit 0 is sent first.
+
+``phy_tx_data[8l + b] = cw[b / 2][2l + (b mod 2)]``
+
+Each lane therefore carries two adjacent bits of every codeword. A failed lane
+flips at most two bits in each codeword, which SEC-DED corrects or detects.
+``phy_rx_data`` uses the same layout.
+
+4.3 Flit kinds
+--------------
+
+The link carries the four flit kinds below, and the frame flit of the training
+sequence. The receiver tells them apart by the decoded codeword of column 0
+(cw0) and by the valids. In every kind but data, all four valids are 0 and cw1
+to cw3 are zero.
+
+=========  =======================  ====================================================
+Kind       cw0 data[31:28]          Other fields
+=========  =======================  ====================================================
+Data       any, 0 when idle         At least one valid set, or every valid clear (idle)
+Training   4'h1                     data[27] = sending receiver trained, rest 0
+Marker     4'h2                     data[27] = lock state, data[26] = request, data[7:0] = timestamp
+Echo       4'h3                     data[7:0] = timestamp of the answered second marker
+Frame      not a codeword           Every lane byte is 8'hFF
+=========  =======================  ====================================================
+
+A marker is always sent as a pair on two consecutive cycles, with timestamps t
+and t + 1. The lock state is that of the sending lane group's controller
+(section 10.1). The request bit asks the neighbour to send its own marker
+pair in answer (section 10.3). An echo answers one marker pair and carries the
+timestamp t + 1 of its second marker. An echo is never echoed and never loads
+a counter.
+
+4.4 Training sequence
+---------------------
+
+While ``lock_train`` is 1, the framer sends a sequence that repeats every 32
+core cycles. The position is a free-running 5-bit counter in the framer.
+
+=========  ==============================
+Position   Flit
+=========  ==============================
+0          Frame (every lane byte 8'hFF)
+1 to 29    Training status
+30, 31     Idle (all zero)
+=========  ==============================
+
+The two idle flits give every lane the byte 8'h00 ahead of the frame, which
+the word aligner needs. An echo or a marker pair may take the place of status
+flits. It never replaces the frame or the two idle flits before it, and it
+waits when it falls due on one of those positions. A marker pair does not
+start at position 29, so that its second marker never falls on an idle flit.
+
+4.5 Framer priority
+-------------------
+
+Outside training, the framer sends an echo first, then a marker pair, then
+data or idle. A marker pair, once started, is sent on two consecutive cycles
+and is never split. The framer answers every correct marker pair that it
+receives with one echo by itself. An echo request that arrives before the
+pending echo is sent replaces it, so the echo carries the latest timestamp.
+Marker requests that arrive while a pair is pending merge into that pair.
+
+The cycles of the control flits are listed below for a pre-skew of 0. A
+pre-skew of P on lane l adds P cycles on that lane.
+
+==============================================  ============================================
+Event in cycle m                                Flits on ``phy_tx``
+==============================================  ============================================
+``lock_marker`` pulse at the partition port     Markers in m + 4 and m + 5, stamped with S in
+                                                m + 2 and m + 3
+Correct marker pair reaches the core domain     Echo in m + 3
+==============================================  ============================================
+
+5. Receive path
+===============
+
+The receive path starts on the PHY receive clock and ends on the core clock.
+Its stages are listed below.
+
+=====  ==============================================================  ===========  ==========
+Stage  Function                                                        Clock        Cycles
+=====  ==============================================================  ===========  ==========
+R1     ``phy_rx`` port registers                                       PHY receive  1
+R2     Word alignment per lane, bit offset 0 to 7                      PHY receive  1
+R3     Deskew per lane, 1 + d_l cycles with d_l from 0 to D-1          PHY receive  1 (latest)
+R4     Decode of cw0, receive timestamp, SRAM write registers          PHY receive  1
+R5     SRAM write                                                      PHY receive  1
+R6     Write timestamp crossing (Gray code, two-flop synchronizer)     core         2 to 3
+R7     Release compare, which drives ``ren_in``                        core         1
+R8     SRAM read into the SRAM output registers                        core         1
+R9     SEC-DED syndrome and error flags, registered                    core         1
+R10    Correction, ``tile_rx`` port registers                          core         1
+=====  ==============================================================  ===========  ==========
+
+Counted from the latest lane of a flit at the PHY port, and without the
+release hold, the receive latency is 11 to 12 cycles, or 13 when a
+synchronizer resolves late. The testbench measured 12. The deskew adds no
+cycle to the latest lane, so the bound holds at every D and lies within the
+specification's limit of 16 cycles. The release compare is exactly one cycle,
+from registers to the SRAM's ``ren_in`` pin.
+
+The flit with timestamp t is on the ``tile_rx`` ports during the cycle in
+which S = t + L + 4. A word presented on ``tile_tx`` in the cycle with S = s
+therefore appears on the neighbour's ``tile_rx`` in the cycle with
+S = s + L + 5. This port-to-port latency, L + 5 cycles, is what the compiler schedules
+against. In a cycle in which no flit is delivered, ``tile_rx_data`` is 0. A
+delivered control flit shows its decoded fields with all four valids 0.
+
+6. Word alignment and deskew training
+=====================================
+
+The receiver trains on the frame flits of the training sequence. Training
+runs while the synchronized lane-group enable is 1 and the receiver is not
+trained.
+
+6.1 Word alignment
+------------------
+
+For each lane, R2 forms the 16-bit window w = {cur, prev}, where prev is the
+previous cycle's R1 byte in w[7:0]. The aligned byte is w[k +: 8] for the
+lane's offset k (0 to 7). In training, each candidate c_k(n) = w[k +: 8] is
+watched, and offset k hits in cycle n when c_k(n) = 8'hFF and c_k(n-1) =
+8'h00. The lane's offset is found when the same k hits on two frames exactly
+32 cycles apart.
+
+6.2 Deskew
+----------
+
+When every lane has its offset, the first frame hit at the R2 output on any
+lane opens a window of D cycles. Each lane records the index a_l in that
+window at which its frame arrives, and its deskew becomes d_l = max(a) - a_l.
+A lane that misses the window restarts the search at the next frame. The next
+frame must then reach the R3 output on every lane in the same cycle, and the
+receiver is trained. If the verification fails, or no frame arrives within
+64 cycles, the whole search restarts from the word alignment.
+
+6.3 Overrides and settings
+--------------------------
+
+When ``CTRL.align_override`` is 1, the offsets are taken from the ALIGN
+registers. When ``CTRL.deskew_override`` is 1, the deskew values are taken
+from the DESKEW registers. With both overrides set, the receiver is trained
+D + 2 cycles after the settings are taken.
+
+The settings and the lane-group enable are core-domain registers. The enable
+crosses into the receive domain through a two-flop synchronizer, and the
+receive domain samples the overrides, ALIGN and DESKEW on the first cycle in
+which the synchronized enable is 1. The settings are stable from the write
+that set the enable, so this qualified capture needs no synchronizer of its
+own. While the synchronized enable is 0, the receive domain is held as in
+reset (not trained, timestamp invalid, no SRAM writes). Settings written while
+the lane group is enabled take effect at the next rise of the synchronized
+enable.
+
+7. Markers, echoes and the receive timestamp
+============================================
+
+7.1 Receive timestamp
+---------------------
+
+R4 holds an 8-bit receive timestamp counter, which advances by one every
+receive cycle. Its value is written with each flit as the flit's timestamp. It
+is valid (``ts_valid``) only after a correct marker pair has loaded it.
+
+7.2 Marker pair rule
+--------------------
+
+R4 decodes cw0 of every flit. A correct marker pair is two marker flits on
+consecutive receive cycles, both clean or corrected, whose timestamps are t
+and t + 1. On such a pair the counter loads so that the second marker's entry
+gets t + 1, and ``ts_valid`` becomes 1. Any other marker sequence loads
+nothing and is a framing error. This covers a second marker that is missing or
+late, a marker whose cw0 is uncorrectable, and timestamps that are not
+consecutive. A marker without a correct consecutive partner gives one framing
+error per pair. A pair whose markers are both uncorrectable is not recognized
+as markers and counts no framing error. A single flipped timestamp bit is
+corrected by the code, so a lane group never runs one cycle off with every
+check passing.
+
+Each correct pair pulses ``lock_marker_pair`` and asks the framer for one echo
+with timestamp t + 1. With the pulse, ``lock_peer_locked`` and
+``lock_peer_request`` show the pair's lock state and request bit. Both hold
+until the next correct pair and are cleared by ``lock_retrain``.
+
+7.3 Receive latency W
+---------------------
+
+A lane group measures its own receive latency W from the second marker of a
+correct pair. W = s - t_m, where t_m is the second marker's timestamp and s is
+the schedule count in the first core cycle, after the pair, in which the
+synchronized write timestamp equals t_m. W is reported with
+``lock_marker_seen``. Because the schedule counters of both dies agree, W is
+the true latency of that direction, and it is found without the round trip.
+Because W is taken at the first cycle in which ``wts`` shows the marker's
+entry, L - W is the occupancy of the buffer seen at lock.
+
+7.4 Echo and status flits
+-------------------------
+
+An arriving echo counts only when its timestamp equals that of the latest
+second marker sent by the lane group's own framer. Only such an echo pulses
+``lock_echo_seen`` and sets the round trip, the schedule count at its arrival
+minus its timestamp, in ``LATENCY``. The round trip is a link check only. An
+echo of an earlier pair can still be on the link after a retrain, and it is
+ignored.
+
+The peer trained flag holds the trained flag of the latest training status
+flit. Every correct marker pair sets it, because the neighbour sends markers
+only after its own receiver has trained, and ``lock_retrain`` clears it. It
+is reported as ``lock_peer_trained``. A status flit with the flag 0 therefore
+takes it back, which tells the controller that the neighbour has started to
+train again.
+
+Each status flit also restarts an activity window of 8 receive cycles, and
+``lock_peer_training`` is 1 while the window runs. The short window lets the
+level fall soon after the neighbour stops training. The window is also
+cleared when the release opens. Otherwise the last status flits of a retrain
+would still show as training when the controller reaches RUN, and it would
+retrain again without end.
+
+8. Elastic buffer
+=================
+
+8.1 Entry layout
+----------------
+
+The buffer is three ``fakeregfile_64x64`` macros, each 64 words of 64 bits
+with separate write and read clocks and a bit write mask. An entry is the
+160-bit flit and its 8-bit timestamp, 168 bits, spread over the three SRAMs as
+below.
+
+==========  ==============  ====================================  ===========
+SRAM        Entry bits      Contents                              Write mask
+==========  ==============  ====================================  ===========
+SRAM0       63:0            cw0[39:0], cw1[23:0]                  all 1
+SRAM1       127:64          cw1[39:24], cw2[39:0], cw3[7:0]       all 1
+SRAM2       191:128         cw3[39:8], ts[7:0], 24 unused bits    39:0 only
+==========  ==============  ====================================  ===========
+
+The unused bits 191:168 are written as 0 with their mask bits low.
+
+8.2 Write and crossing
+----------------------
+
+While ``ts_valid`` is 1, every receive cycle writes one entry, idle flits
+included, at the address given by the low six bits of its timestamp. The write
+timestamp, the timestamp of the last entry written, is held in Gray code in a
+receive-domain register that changes on the same edge as the SRAM write.
+Consecutive timestamps differ in one Gray bit, so the two-flop synchronizer in
+the core domain sees either the old or the new value. After the synchronizer,
+the value is converted to binary and registered as ``wts``. From the SRAM
+write edge to the first core cycle in which ``wts`` shows the entry takes 2 to
+3 core cycles. The limits of sections 8.4 and 8.5 rest on this crossing time.
+
+8.3 Release compare
+-------------------
+
+In the cycle in which S holds the value s, the release compare takes t = s - L
+(mod 256) as the next timestamp to release. The read side's next timestamp
+always follows the schedule, so it never waits on a missing entry. The entry
+is available when ((``wts`` - t) mod 256) <= 58, the core copy of ``ts_valid``
+is 1 and ``lock_loss`` is 0. The sum ``wts`` + L is registered a cycle ahead,
+so the compare is one subtraction and one comparison from registers. It
+drives ``ren_in`` = ``rx_open`` and available, with ``raddr`` = t[5:0], in
+one cycle. The SRAM reads on the edge that ends the compare cycle.
+
+R8 checks the timestamp read back against t. R9 decodes the four codewords and
+R10 corrects them into the ``tile_rx`` port registers.
+
+8.4 Availability and overwrite
+------------------------------
+
+The limit of 58 is taken from the buffer model (section 18.2), which follows
+the write, the crossing, the compare and the read cycle by cycle with the
+real sizes. An entry that is written in the cycle whose closing edge reads
+its address may return any mixture of old and new data. With a limit of 61
+the read of entry t can meet the write of entry t + 64 in one cycle, and 60
+is the largest safe limit. The compare uses 58, two entries below it. An
+entry is therefore treated as overwritten once ``wts`` is 59 or more ahead of
+it.
+
+8.5 Occupancy window
+--------------------
+
+At lock, ``wts`` - t equals the occupancy L - W. After lock, the synchronized
+occupancy moves from that value for three reasons. The receive phase may
+drift by two entries either way. The crossing takes 2 or 3 cycles and may
+change between the two, which moves ``wts`` by one entry. A phase step writes
+two entries in one cycle or none, which adds one more. The buffer model shows
+that the occupancy then moves up to 5 entries above and 4 below its lock
+value. A lane group therefore locks only when 4 <= L - W <= 53. The bounds are
+derived below.
+
+=====  ======================================================  ==========
+Bound  Condition                                               Occupancy
+=====  ======================================================  ==========
+Upper  L - W + 5 (largest rise) <= 58 (availability limit)     <= 53
+Lower  L - W - 4 (largest fall) >= 0 (entry written)           >= 4
+=====  ======================================================  ==========
+
+Both bounds are tight in the model. With L - W at 56, the writes 1, 2, 0 in
+three cycles after a lock measured at a 3-cycle crossing give ``wts`` - t =
+59 and a slip on a legal link. With L - W at 3, the opposite sequence gives
+``wts`` - t = -1.
+
+8.6 Slip and loss
+-----------------
+
+A slip is a flit that was due and could not be delivered, or a move of the
+occupancy beyond the drift allowance. The slip events are listed below. Each
+raises ``err_slip`` for one cycle. A slipped flit is not delivered, its four
+valids are held low, and its data carries no meaning.
+
+===========================================  ====================================================
+Event                                        Condition
+===========================================  ====================================================
+Entry missing or overwritten                 ``rx_open`` = 1 and the entry is not available (R7)
+Timestamp mismatch                           Timestamp read back at R8 differs from t
+Occupancy excursion                          abs(occ - occ0) > 5, one pulse per excursion
+===========================================  ====================================================
+
+The occupancy is occ = (``wts`` - (S - L)) mod 256. It is captured as occ0
+when ``lock_rx_open`` rises and is watched while the lane group is open. A
+legal drift of two entries, read through the crossing's uncertainty, shows
+as a move of up to 5 entries, so the monitor's limit is 5. The buffer model
+shows that limits of 3 and 4 flag a legal drift.
+
+``lock_loss`` becomes 1, and stays 1 until the next ``lock_retrain``, when
+``ts_valid`` is 1 and either ``wts`` has not changed for 4 consecutive core
+cycles, ``ts_valid`` falls or the synchronized trained flag falls. A phase
+step of the crossing holds ``wts`` for at most two cycles, so four cycles
+mean that the receive clock or the writes have stopped. A receive reset sets
+``lock_loss`` at once.
+
+The release is closed while ``lock_loss`` is 1. Without this gate, a stopped
+PHY clock with the release still open would replay the entries written 256
+cycles earlier as valid words, because the 8-bit timestamps match again after
+one wrap.
+
+9. Schedule counter and sync
+============================
+
+Every partition holds an 8-bit schedule counter S, which advances by one
+every core cycle. The top registers ``spine_sync`` and ``spine_timebase`` at
+its ports and sends them to every partition through the same number of
+register stages, listed below.
+
+=====  ===============================================  ===============
+Stage  Register                                         Place
+=====  ===============================================  ===============
+1      Top port registers                               West end
+2      West-end stage                                   West end
+3      Relay stage, one per partition                   North channel
+4      ``sched_sync``, ``sched_time`` port registers    Partition
+=====  ===============================================  ===============
+
+The sync reaches every partition's ``sched_sync`` pin 3 cycles after the
+cycle in which it is high at the spine port. The partition registers it at
+its port and then loads ``sched_time`` + 4. When ``spine_sync`` is 1 with
+``spine_timebase`` = T in cycle n, every schedule counter therefore holds T +
+4 in cycle n + 5 and T + (m - n - 1) in every later cycle m, until the next
+sync. Every partition loads in the same cycle, so all eight release compares
+and both dies use one schedule. The top holds no schedule counter of its own.
+When the sync is the first after ``LOCK_CTRL.start``, the top's 24-bit epoch
+counter (section 10.5) is cleared in cycle n + 5 as well.
+
+10. Bring-up and the latency-lock controller
+============================================
+
+10.1 States
+-----------
+
+The latency-lock controller at the top runs one state machine for each lane
+group. All lane groups start together, and both dies start at the same spine
+sync. The states are listed below.
+
+=======  ==========================================================================
+State    Lane group
+=======  ==========================================================================
+IDLE     Closed, sends idle flits
+TRAIN    Sends the training sequence, waits for its receiver and the neighbour
+MARKER   Sends a marker pair, waits for its own W and an echo
+LOCKED   Offset loaded, has announced its lock, waits to open
+RUN      ``tile_tx`` and release open
+ERROR    Lock error, closed until ``LOCK_CTRL.start`` is written again
+=======  ==========================================================================
+
+The controller's outputs to partition g follow the state, as below.
+
+======================  ==================================================================
+Output                  Value
+======================  ==================================================================
+``lock_train``          1 in TRAIN
+``lock_marker``         Pulse for each marker pair to send
+``lock_state``          1 in LOCKED and RUN
+``lock_request``        1 while W is not measured, and in LOCKED while the neighbour's
+                        lock state 1 has not been seen
+``lock_tx_open``        1 in RUN
+``lock_rx_open``        1 in RUN, and in LOCKED once the epoch has passed ``START_COUNT``
+``lock_retrain``        Pulse on every entry to TRAIN
+``lock_offset_load``    Pulse on entry to LOCKED, with ``lock_offset`` = ``TARGET_LATENCY``
+======================  ==================================================================
+
+The status inputs from the partition return 7 cycles after a command leaves
+the controller (west end, relay, partition and back). The controller
+therefore ignores them for 15 cycles after every entry to TRAIN. W is
+recorded in TRAIN as well as in MARKER, because the neighbour's first pair
+can arrive while the lane group is still in TRAIN.
+
+10.2 Initial bring-up
+---------------------
+
+Software sets ``TARGET_LATENCY`` and ``START_COUNT`` equally on both dies,
+enables the lane groups and writes ``LOCK_CTRL.start``. The sequence is then
+as follows.
+
+#. At the spine sync that follows the write, the epoch counter is cleared and
+   every lane group enters TRAIN. A lane group in any state is restarted.
+#. In TRAIN the lane group sends the training sequence. It moves to MARKER
+   when ``lock_rx_trained`` and ``lock_peer_trained`` are both 1, and sends a
+   marker pair at once.
+#. In MARKER it waits for its own W (``lock_marker_seen``) and an echo of its
+   latest pair (``lock_echo_seen``). While either is missing, it sends the
+   pair again every 192 cycles. With both, it moves to LOCKED when 4 <= L - W
+   <= 53 and to ERROR otherwise.
+#. On every entry to LOCKED it loads the offset and sends one marker pair
+   with lock state 1. It sends the pair again every 192 cycles while
+   ``lock_peer_locked`` is 0.
+#. When the epoch equals ``START_COUNT``, a lane group in LOCKED with
+   ``lock_peer_locked`` = 1 moves to RUN and opens ``tile_tx`` and the release
+   together. A lane group in LOCKED without the neighbour's lock, or in any
+   other state, moves to ERROR, raises its lock error and stays closed.
+
+``lock_tx_open`` and ``lock_rx_open`` reach the partition pins at epoch
+``START_COUNT`` + 2, and the first word sent is the one offered on
+``tile_tx`` at epoch ``START_COUNT`` + 6. Both dies open every lane group in
+the same cycle, so no word is sent to a closed receiver. Because the lock
+state is announced and a lane group opens only with its neighbour's lock, a
+lane group never opens alone while its neighbour stops in a lock error.
+
+The 192-cycle marker timeout must exceed the sum of the two directions'
+latencies W and the echo turnaround, so that a resent pair never overtakes
+the answer to the previous one.
+
+10.3 Marker answers and the request bit
+---------------------------------------
+
+Every marker pair carries a request bit, which asks the neighbour for a
+marker pair in answer. It is 1 while the sender has not yet measured its W,
+and while it is in LOCKED and has not yet seen the neighbour's lock state 1.
+A lane group in MARKER, LOCKED or RUN answers a correct pair that has the
+request bit by sending its own pair, at most once every 32 cycles. A pair
+without the request bit is never answered, so the two dies never answer each
+other without end. The answer gives the neighbour its W, or its lock state,
+when the first pair was lost or arrived before the neighbour could use it.
+
+10.4 Retrain of one lane group
+------------------------------
+
+A lane group returns to TRAIN on the conditions below. It closes
+``tile_tx`` and the release and keeps its offset.
+
+================  ===========================================================================
+State             Returns to TRAIN when
+================  ===========================================================================
+MARKER, LOCKED    ``lock_rx_trained`` is 0, or ``lock_peer_trained`` falls, which a status
+                  flit with the trained flag 0 causes
+RUN               ``lock_loss`` is 1, or ``lock_peer_training`` rises
+================  ===========================================================================
+
+A running lane group never receives training flits from a healthy neighbour,
+so a training flit received in RUN is a retrain request. The neighbour's lane
+group then retrains too, and the others of both dies are not disturbed.
+
+A retrain runs through TRAIN and MARKER as above. Once the epoch has passed
+``START_COUNT``, LOCKED works as follows.
+
+#. On entry the lane group sends one marker pair with lock state 1 and opens
+   its release at once.
+#. It opens ``tile_tx`` and moves to RUN when ``lock_peer_locked`` is 1.
+#. Until then, it sends the pair again every 192 cycles and answers pairs
+   that carry the request bit.
+
+Each side's release is open before the other side's transmitter opens, so no
+word is lost. Words offered while a lane group is closed are dropped and
+counted (section 3).
+
+10.5 Start count and epoch
+--------------------------
+
+The only time shared by the dies is the 8-bit spine timebase, which wraps
+every 256 cycles. The start count is therefore compared with a 24-bit epoch
+counter at the top, which both dies clear at the same spine sync, the first
+one after ``LOCK_CTRL.start`` is written. Both dies then reach ``START_COUNT``
+in the same cycle, after any number of marker retries that fit before it. The
+epoch wraps after 2^24 cycles, 15.8 ms. The controller records when the epoch
+reaches ``START_COUNT``, and this record, cleared with the epoch, selects the
+initial or the retrain behaviour of LOCKED. ``LOCK_CTRL.start`` is accepted
+in every state.
+
+``START_COUNT`` must be at least 2048. The minimum covers training and marker
+retries, as below.
+
+=========================================================  ======
+Part of the bring-up                                       Cycles
+=========================================================  ======
+Receiver training, 8 frames of 32 cycles                   256
+Nine marker rounds of 192 cycles                           1,728
+Offset load and open signals                               64
+Minimum ``START_COUNT``                                    2,048
+=========================================================  ======
+
+Alignment takes two frames and deskew two more, so 8 frames leave room for
+restarts after bit errors.
+
+11. Error handling
+==================
+
+Every codeword released from the buffer is decoded at R9, control flits
+included. The outcomes in the base revision are listed below. The events are
+reported only for a flit that is delivered, that is, released with a matching
+timestamp.
+
+===================  ======================  ================================  =====================
+Decode outcome       Column valid            Column data                       Event
+===================  ======================  ================================  =====================
+Clean                Received valid          Received data                     None
+Single error         Corrected valid         Corrected data                    ``err_corrected[c]``
+Double error         1                       Received data bits, uncorrected   ``err_uncorrected[c]``
+===================  ======================  ================================  =====================
+
+In the base revision a double error is counted and delivered with its valid
+forced to 1, because the tile array has not approved a dropped word. This
+holds when the error includes the valid bit itself, and it holds for an idle
+slot, which is then delivered as a counted word. The valid is forced high so
+that the result does not depend on which bits failed.
+
+The functional ECO after netlist freeze changes this in the partition only. A
+double error then clears that column's valid and zeroes its data in the same
+cycle, and sets a sticky per-column flag that feeds ``err_irq``. The change
+lies between the SRAM output registers and the ``tile_rx`` port registers.
+
+12. Resets
+==========
+
+12.1 Reset structure
+--------------------
+
+The core reset ``core_rst_n`` is asynchronous and active low at the top. It is
+synchronized once at the top by ``d2d_reset_sync`` (two flops with an
+asynchronous reset), then passes through exactly two plain register stages,
+one at the west end and one relay stage for each partition in the north
+channel. It reaches the partition's ``core_rst_n``, which is a synchronous
+reset inside the partition. The top's own core logic uses a copy at the same
+depth, so every core flop of the extender leaves reset in the same cycle. The
+first rising edge of ``core_clk`` at which the extender accepts
+``tile_cfg_in`` and ``tile_tx`` is the 5th after ``core_rst_n`` rises. A
+word sampled at the 4th edge is ignored.
+
+The PHY receive reset ``phy_rx_rst_n_g`` goes straight to partition g's
+``phy_rx_rst_n``, which is asynchronous. Inside the partition it passes a
+two-flop reset synchronizer on ``phy_rx_clk`` and then two plain flops, and
+every other receive-domain flop takes the second plain flop as a synchronous
+reset. Assertion and release are therefore both synchronous and both timed,
+which keeps an asserting reset from corrupting the write registers or the
+SRAM address pins.
+
+Only the reset synchronizer flops have an asynchronous reset. Every other
+flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one, and datapath flops that need no reset have none.
+
+12.2 Reset of each domain alone
+-------------------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+``tile_tx`` and ``tile_cfg_in`` are ignored during a core reset, and
+``phy_rx_data`` is ignored during a receive reset. The effect of each reset
+alone is listed below.
+
+================  ================================================================================
+Reset             Effect
+================  ================================================================================
+PHY receive, g    Lane group g loses its training and timestamp, raises ``lock_loss`` at once,
+                  pulses ``err_framing`` once as the reset is asserted and holds
+                  ``tile_rx_valid_g`` low. The controller retrains g alone (section 10.4) with
+                  the offset unchanged. The neighbour sees training flits in RUN and retrains its
+                  own lane group g. Other lane groups are not disturbed. The core-side registers
+                  of g keep their values.
+Core              All core logic of the extender returns to its reset values. ``CTRL.enable``
+                  falls, which stops every receive domain through the enable synchronizer, and
+                  every ``tile_rx_valid`` is low. Software must enable the lane groups again and
+                  start a full bring-up on both dies (section 10.2).
+================  ================================================================================
+
+Clearing ``CTRL.enable`` also stops the receive domain, but it does not pulse
+``err_framing``.
+
+A core reset of one die sends no retrain request to the neighbour, whose lane
+groups keep running on the idle flits that the reset die sends. The reset die
+cannot lock against them alone. After a core reset of either die, software
+therefore writes ``LOCK_CTRL.start`` on both dies for the same spine sync, and
+both start a full bring-up.
+
+13. Registers and ring
+======================
+
+Software reaches every register through configuration packets on the reserved
+exchange column, ``tile_cfg_in`` and ``tile_cfg_out``. The configuration
+decoder at the top executes packets in order. Top registers (target 8) are
+executed at the decoder. Partition registers (targets 0 to 7) are reached over
+the register ring, which runs from the decoder through partitions 0 to 7 and
+back, with one register stage in each partition. The ring is hop-addressed, so
+partition g executes the packet that arrives with hop count 0.
+
+The register groups are summarized below. Their addresses, bits and the
+outcome of colliding requests are given in the Kelso-D2D extender interface,
+sections 3 to 9.
+
+=========  ==============================================================================
+Level      Registers
+=========  ==============================================================================
+Partition  CTRL, OFFSET, STATUS, LATENCY, ERR_FLAGS, ERR_MASK, PRESKEW, ALIGN, DESKEW
+Top        LOCK_CTRL, TARGET_LATENCY, START_COUNT, LOCK_STATUS, IRQ_MASK, IRQ_STATUS,
+           CFG_STATUS, EPOCH, error counters
+=========  ==============================================================================
+
+The error counters are 16-bit and saturating, per lane group and column for
+corrected and uncorrected errors, and per lane group for slips, framing errors
+and dropped words. ``spine_irq`` is the registered OR of the lane groups'
+events under ``IRQ_MASK``.
+
+14. Floorplan
+=============
+
+14.1 Partition size
+-------------------
+
+The layout flow sizes the partition's core from the synthesized netlist. The
+cells and macros fill 50% of the core at the start, every flop counting at
+the size of its scan twin, and the core has an aspect ratio of 1.2 to 1 with
+its height snapped to 2.16 um. The plan below set the first floorplan, from
+24,000 cells and an average cell area of 0.12 um2, a planning figure for the
+ASAP7 7.5-track library.
+
+================================================  ================
+Item                                              Value
+================================================  ================
+Cells, 24,000 at 0.12 um2                         2,880 um2
+SRAMs, 3 at 8.36 um by 28.0 um                    702 um2
+Content                                           3,582 um2
+Core area at 50%                                  7,164 um2
+Core at 1.2 to 1, 286 rows of 0.27 um             92.66 um by 77.22 um
+Utilization of that core                          50.1%
+================================================  ================
+
+The first placement, at D = 8, gave the figures below. The flow measures
+them again at D = 12, and the run record holds the measured figures.
+
+================================================  ======================
+Item                                              First placement, D = 8
+================================================  ======================
+Core                                              95.04 um by 77.76 um
+Aspect ratio                                      1.22 to 1
+Start utilization                                 52.0%
+================================================  ======================
+
+14.2 SRAM row and channels
+--------------------------
+
+The transmit path runs north to south in the west half, and the receive path
+south to north in the east half. The three SRAMs stand side by side in their
+own orientation (R0), with their pin edges facing west. Each pin edge faces a
+vertical channel that holds that SRAM's write registers and output registers.
+The write bus comes up the channel from the deskew logic to the south, and
+the read bus leaves it northward to the decoder.
+
+Each SRAM has 208 signal pins on M4 along its west edge, at 96 nm (two M4
+tracks), from 0.10 um to 25.73 um above its south edge. The read data pins are
+the southmost group, so the read bus runs north past the write and mask pins,
+and the write bus passes the read pins. The channel width is derived below for
+SRAM0 and SRAM1. SRAM2 holds 40 used bits and needs less.
+
+===============================================================  =========
+Item                                                             Value
+===============================================================  =========
+Write data, address, enable and output registers (64, 6, 1, 64)  135 flops
+Area at 0.36 um2 per scan flop, with 50% for buffers             74 um2
+Placement width at 60% over the 28 um macro height               4.4 um
+Pin-access keep-out along the pin edge (first estimate)          1.0 um
+Halo on the neighbouring SRAM's back edge                        1.0 um
+Vertical wires at the worst height (write bus and read bus)      about 140
+Vertical tracks in 8 um (all of M5, a third of M3)               241
+Channel width                                                    8.0 um
+===============================================================  =========
+
+The cells and keep-outs take 6.4 um, and the remaining 1.6 um holds the clock
+buffers and spare cells. The buses use 58% of the vertical tracks, partly over
+the cell band. Along the pin edge, each pin has its own M4 track, and the 208
+escapes take 36% of the 583 M4 tracks beside the macro. The keep-out is then
+sized from pin-access results. The mask pins are tied in the channel.
+
+In the plan, the row is three channels and three SRAMs, 49.1 um, plus a
+1.0 um halo at the east edge, 50.1 um in all. It takes the east 50.1 um of
+the core, so its first channel reaches 3.7 um into the west half and the
+transmit path keeps the west 42.6 um. The row's north edge lies 13 um below
+the partition's north edge, north of the east half's centre. The bands of the
+east half are listed below.
+
+=========================  ============  ============  =======================================
+Band                       Height        Area          Content
+=========================  ============  ============  =======================================
+North band                 12.0 um       601 um2       Release compare, decode, ``tile_rx``
+SRAM row with halos        30.0 um       1,502 um2     SRAMs and channels
+South band                 35.2 um       1,764 um2     R1 to R4
+=========================  ============  ============  =======================================
+
+R1 to R3 need about 870 um2 of cells at D = 8, which fills the south band to
+49%. A centred row would leave a band of 1,180 um2, 74% full. Each step of D
+adds about 380 cells, most of them in R3, so the south band carries the
+growth to D = 12. The north band also keeps spare cells and free area for the
+ECO on the read path.
+
+In the first placement (D = 8), the last SRAM stands flush with the east edge
+of the core, because rows narrower than the tap distance there would get no
+tap. The row's bottom edge is at y = 43.2 um, and the channels are 8 um wide.
+
+The spare cells are 64 gates (NAND2, NOR2, INV, XOR2, AO22, AO21, OA22 and
+OA21) and 6 ``SDFHx1`` spare flops on ``core_clk``, which sit in the core
+chains. They are placed at the centroid of the read-path registers with their
+inputs tied.
+
+The first floorplan is judged by global route. No GCell beside an SRAM may
+exceed 100% demand on any layer, and a miss is mended at the floorplan, not by
+router effort.
+
+14.3 Partition pins
+-------------------
+
+Every partition has the same pin edges. Pins on the north and south edges are
+on M5 (48 nm pitch), pins on the west and east edges on M4 (48 nm pitch), and
+every pin takes two tracks (96 nm). The pin counts per edge are below, with
+the edge lengths of the plan.
+
+=====  ========  ======================================================  ====  =======  =====
+Edge   Length    Ports                                                   Pins  Span     Share
+=====  ========  ======================================================  ====  =======  =====
+North  92.66 um  ``tile_tx`` (west half), ``tile_rx`` (east half),       331   31.8 um  34%
+                 ``sched_*``, ``lock_*``, ``err_*``, clock, reset, scan
+South  92.66 um  ``phy_tx`` (west half), ``phy_rx``, clock, reset        322   30.9 um  33%
+West   77.22 um  ``ring_in_*``                                           47    4.5 um   6%
+East   77.22 um  ``ring_out_*``                                          47    4.5 um   6%
+=====  ========  ======================================================  ====  =======  =====
+
+The busiest half edge is the north edge's west half. Even with ``tile_tx`` and
+every control pin there, it holds 199 pins in 19.1 um of 46.3 um. The ring
+pins on the east edge sit in the north band, clear of the SRAM row.
+
+14.4 Top strip
+--------------
+
+The top is a strip with the PHY on the south edge, the tile array on the north
+edge and the spine ports at the west end. The partitions stand in one row
+along the south edge with plain channels between them. A horizontal channel
+along the north side of the row carries the ``sched_*``, ``lock_*``,
+``err_*``, ring-return, scan and reset wiring to the west end, with register
+stages where a path needs them. Tile-array wires cross it straight north.
+
+The north channel is sized by the wires that cross its west end. Each
+partition has 47 wires of its own (8 ``lock_*`` inputs, 17 ``lock_*``
+outputs, 14 ``err_*`` outputs and 8 scan), 19 wires are shared by all
+partitions (``sched_*``, ``lock_offset``, reset and ``scan_en``), and the
+ring return has 47, so 442 wires cross the west end. A 20 um channel has 417
+M4 tracks and 312 M6 tracks, of which the M6 straps take about 18%. The
+wires use 66% of the remaining 673 tracks at the west end, and fewer further
+east. The 17.28 um channel of the first placement has about 581 such tracks,
+of which the wires use 76%.
+
+The strip length follows from the row. The plan and the first placement are
+compared below. The flow sets the strip at 10 to 1 from its height, and the
+west end takes the length that the row leaves.
+
+================================================  ==========  ======================
+Item                                              Plan        First placement, D = 8
+================================================  ==========  ======================
+Partition width                                   92.66 um    95.04 um
+Channels between partitions                       12 um       8.64 um
+Row, eight partitions and seven channels          825.3 um    838 um, with halos
+West end for the top's logic                      50.0 um     153 um
+Length                                            875.3 um    993.6 um
+North channel                                     20 um       17.28 um
+Height                                            97.2 um     99.4 um
+Aspect ratio                                      9.0 to 1    10 to 1
+================================================  ==========  ======================
+
+The top's own 11,650 cells take 1,398 um2 at the planning figure, which needs
+a west end of 28.8 um at 50%. The west end is wider than that to bring the
+strip near 10 to 1 and to give room to the 442 wires that end there. The
+channels between partitions hold no cells.
+
+14.5 Port budgets
+-----------------
+
+The top's port budgets are the specification's and are locked. Tile-array
+ports have 425 ps, PHY data ports 330 ps and spine ports 470 ps of external
+delay in ``func``, each with a minimum of 0 ps, a ``BUFx2_ASAP7_75t_R`` driver
+and a 5 fF load. Scan ports have 40% of the period in ``shift``.
+
+A partition's budgets are derived from the top's. The ``tile_*`` and
+``phy_*`` ports of lane group g connect straight to partition g's pins with no
+top logic, so the partition keeps the top's external delay and adds the top's
+port buffer and its own wire from port to pin. For ``tile_*`` that wire crosses
+the north channel. For ``phy_*`` the partition's south edge is the strip's
+south edge and the wire is short. The core clock reference is the same at
+both levels, because the top's tree is balanced to the partitions' insertion
+delay. ``phy_rx_data`` is source-synchronous and counts from the clock at the
+pin at both levels, so only the difference between the data and clock paths
+at the top is added. The ``sched_*``, ``lock_*``, ``err_*`` and ring ports are
+registered on both sides, and the partition's share of each such path is its
+port register and pin wiring. The budgets in ``func`` are below.
+
+=====================================  ==========  ==========================================  ==========
+Partition ports                        Top         Added at the top                            Partition
+=====================================  ==========  ==========================================  ==========
+``tile_tx``, ``tile_rx``               425 ps      Port buffer 40 ps, wire 10 ps               475 ps
+``phy_tx``                             330 ps      Port buffer 40 ps, wire 5 ps                375 ps
+``phy_rx_data``, against the pin       330 ps      Data and clock mismatch 4 ps, wire 6 ps     340 ps
+``sched_*``, ``lock_*``, ring inputs                                                           380 ps
+``lock_*``, ``err_*``, ring outputs                                                            600 ps
+Scan ports                                                                                     377 ps
+=====================================  ==========  ==========================================  ==========
+
+The control inputs leave 563 ps inside the partition for the ring node's
+decode and the outputs 343 ps for the flop and its buffer. The two add up to
+37 ps under the period, which the wire and the skew between partitions take.
+In ``shift`` every partition port has 40% of the period.
+
+15. Clocking
+============
+
+The core clock enters at the west end and runs along the north channel to a
+balanced tree. The tree reaches the eight partition clock pins and the top's
+registers with equal delay, allowing for the insertion delay in each
+partition's timing view. Each PHY receive clock enters its own partition
+directly from the south edge and its tree is built inside the partition. Clock
+gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``d2d_clock_gate``,
+with ``scan_en`` on their test enable. They are used on register banks that
+are written rarely, and never on the datapath pipelines.
+
+16. Power
+=========
+
+The power grid of each level is listed below.
+
+=========  ======================  ==================  ===================  ==================================
+Level      Rails                   Straps              Supply pins          Fed from
+=========  ======================  ==================  ===================  ==================================
+Partition  M1, M2                  M5, M6              M6                   Top's M7 straps on the M6 pins
+Top        M1, M2 in own regions   M7, M5 and M6 own   M7                   Die grid rows 50 um apart
+=========  ======================  ==================  ===================  ==================================
+
+The top's M7 straps run along the whole strip and join the partitions' M6
+pins. The top's own regions, the west end and the north channel, have rails
+and M5 and M6 straps under them. The die's grid crosses every M7 strap in rows
+50 um apart, and the top's IR analysis is fed at those crossings. The 97.2 um
+strip holds one or two such rows, depending on where the die places them.
+
+Static IR drop is within 3% of each rail in total. The drops of the two levels
+add, so the limit is shared as 1% inside a partition and 2% at the top. Each
+SRAM is taken at 1.2 mW, 3.6 mW per partition and 28.8 mW for the extender.
+The cells' power comes from the sustained workload run at the signed-off
+period.
+
+17. Scan
+========
+
+Full scan is used, and every chain stays in one clock domain. The chains are
+listed below.
+
+=========  ==============================  ===========  ================================
+Level      Chains                          Clock        Top scan pair
+=========  ==============================  ===========  ================================
+Partition  0, 1                            core         ``scan_in[4g]``, ``[4g+1]``
+Partition  2, 3                            PHY receive  ``scan_in[4g+2]``, ``[4g+3]``
+Top        own chains 0, 1                 core         ``scan_in[32]``, ``[33]``
+=========  ==============================  ===========  ================================
+
+The top brings every chain to its own ``scan_in`` and ``scan_out`` pair, 34
+pairs in all (four for each of eight partitions and two of the top). Chains
+are stitched by placement. Every flop is scanned except the two
+asynchronous-reset flops of each reset synchronizer, one at the top and one in
+each partition. They are left out because no ASAP7 scan flop has an
+asynchronous reset, and in ``shift`` their outputs are forced released
+(``rst_n_out`` = synchronizer output OR ``scan_en``).
+
+At D = 8 each partition has about 1,340 scan flops on the core clock and
+1,400 on its PHY receive clock. The first stages of the 19 synchronizers are
+kept away from the ends of the chains.
+
+18. Verification and closure targets
+====================================
+
+18.1 Testbench
+--------------
+
+The self-checking testbench stands at the top with a model of the neighbouring
+die and its PHY. The model runs the same bring-up, echoes markers, and injects
+lane skew, clock phase drift, bit errors and resets of each domain alone. A
+reference model checks every delivered word, its cycle and the transmit and
+receive latencies. The bench runs are listed below.
+
+==========================  ===================================================================================
+Run                         Content
+==========================  ===================================================================================
+``+test=workload``          Full traffic on all lane groups, throughput in a 512-cycle steady window, activity
+                            for power, error flags and counters
+``+test=bringup``           Unequal latencies in the two directions and per lane group, dies training at
+                            different speeds, late echoes, and two lane groups whose neighbour never sends its
+                            trained flag
+``+test=skew``              Lane skew over the deskew range, bit offsets and pre-skew settings, and two lane
+                            groups on the ALIGN and DESKEW overrides
+``+test=drift``             Phase drift over two periods and back without a slip, a three-entry slip counted
+                            once, and a stopped PHY clock after which one lane group retrains alone
+``+test=errors``            Single and double errors in the first marker pair and non-consecutive timestamps,
+                            single errors, double errors on the valid bit and a dead lane in traffic
+``+test=phy_reset``         PHY receive reset of one lane group in mid-traffic, which retrains alone with its
+                            offset kept
+``+test=core_reset``        Core reset in mid-traffic, a packet and a spine sync at the 4th and the 5th edge
+                            after it, reset values, then a full bring-up of both dies
+``+test=registers``         Reset values, access types, unmapped addresses and targets, packets back to back,
+                            a burst beyond the queue, a counter cleared while it counts, interrupt masks
+``+test=window``            L - W at each edge of the window and one entry outside it, then two entries of
+                            drift towards each edge
+==========================  ===================================================================================
+
+The throughput is measured by ``+test=workload`` as the figures
+``tx_payload_bits_per_cycle`` and ``rx_payload_bits_per_cycle``, the least
+over lane groups in the steady window. Both must be 128. Figures that rest on
+the typical-only SRAM timing view are estimates.
+
+18.2 Protocol models
+--------------------
+
+The bring-up exchange and the elastic buffer's release are the link protocol
+and are model-checked in Murphi by ``make model``, which fails on any error.
+The models and their runs are below.
+
+=====================  ============  ==========  ======================================================
+Model                  States        Time        Holds
+=====================  ============  ==========  ======================================================
+``model/bringup.m``    3,385,282     36 s        Two dies, one lane group in both directions, the
+                                                 controller states, the receiver and peer flags, and
+                                                 links of up to 8 training streams, marker pairs and
+                                                 echoes
+``model/buffer.m``     31,840        0.05 s      Write, crossing, release compare and SRAM read, one
+                                                 core cycle per step, with 64 entries and 8-bit
+                                                 timestamps
+=====================  ============  ==========  ======================================================
+
+The bring-up model injects a receive reset, a core reset, a corrupted marker
+pair and a lost flit, at most two in one run. It checks that only a correct
+marker pair validates a timestamp, that no die runs while its peer is
+exchanging markers or is locked and closed, and that both dies reach RUN from
+every reachable state when both directions are inside the window. The buffer
+model starts at lock with L - W at either window edge, and lets the PHY phase
+drift by up to 2 entries, slip by 6 or stop. It checks that no entry is read
+in the cycle in which it or the entry 64 on is written, that no old entry is
+released as valid, and that within the drift limits every entry is released
+once, at its count, with the occupancy monitor quiet.
+
+The models leave out what follows. Frames, the word aligner and deskew are
+one training step. Data flits, the schedule counter, the echo turnaround and
+timestamp values are not held in the bring-up model, and one lane group
+stands for all eight. The buffer model holds neither the codeword contents
+and correction nor the loads of the schedule counter and receive timestamp,
+and a stopped PHY clock does not restart, because a restart is always
+followed by a retrain.
+
+The rules that the models settled are listed below. Each fails its model when
+it is turned off.
+
+===================================================  ==============================================
+Rule                                                 Section
+===================================================  ==============================================
+A status flit with the flag 0 in MARKER or LOCKED,   10.4
+or an untrained receiver there, returns to TRAIN
+A correct marker pair counts as the peer trained     7.4
+flag
+Request bit in markers, answered in MARKER, LOCKED   10.3
+and RUN, never answered without it
+Lock announced on entry to LOCKED and resent, peer   10.2
+lock needed at the start count
+Echo counted only in MARKER against the latest pair  7.4, 10.2
+Release closed by ``lock_loss``                      8.6
+Lock window 4 <= L - W <= 53                         8.5
+Occupancy monitor limit of 5 entries                 8.6
+===================================================  ==============================================
+
+18.3 Closure targets
+--------------------
+
+The targets that sign-off does not measure itself are checked by the
+project's own scripts and listed below with the locked ones that the design
+is sized for.
+
+======================================  ====================================================================
+Target                                  Value
+======================================  ====================================================================
+Core and PHY clock period               0.943 ns in ``func`` at SS with 5% OCV, hold at FF
+Clock uncertainty                       28 ps setup, 8 ps hold
+SLVT cells                              at most 35% of cells at each level
+Partition shape and start               about 1.2 to 1, 50% utilization
+Top shape                               about 10 to 1, channels between partitions at most 12 um
+SRAM neighbourhood                      no GCell beside an SRAM over 100% demand after global route
+Static IR drop                          1% partition, 2% top, 3% in total
+Transmit latency                        at most D + 4 cycles, 16 at D = 12
+Receive latency                         at most 16 cycles
+Release compare                         1 cycle
+Throughput                              128 payload bits per core cycle per direction per lane group
+Flat timing                             setup at SS and hold at FF across the hierarchy
+Scan                                    shift simulation through every chain
+======================================  ====================================================================
