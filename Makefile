@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -89,5 +90,7 @@ early: early-d2d_lane_group early-d2d_extender
 # Continuous integration
 # ============================================================================
 
-ci: lint unit signoff-ci flow-ci
+OWN_CHECKS := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share check-vt-share-bad
+
+ci: lint unit signoff-ci flow-ci $(OWN_CHECKS)
 	@echo "ci: all steps passed"

@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# checks.mk : scan shift, reset and threshold-voltage checks
+# ----------------------------------------------------------------------------
+
+# Needs the variables of flow/flow.mk (LG, TOP, SIMULATE, TOOL_THREADS),
+# so it is included after it.
+
+CHECKS          := $(FLOW_BUILD)/checks
+KIT_CELLS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_RVT_MODELS  := $(wildcard $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v)
+CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share check-vt-share-bad
+
+# ============================================================================
+# Scan shift through the placed partition
+# ============================================================================
+
+SCAN_CHAINS     := 0:core_clk,1:core_clk,2:phy_rx_clk,3:phy_rx_clk
+SCAN_MODELS      = $(KIT_CELLS)/empty.v $(KIT_RVT_MODELS) $(CHECKS)/cells_vt.v tb/models/fakeregfile_64x64.sv
+
+# The kit has models of its RVT cells only. Layout swaps some cells to LVT
+# and SLVT, so these get the RVT model of the same function under their own
+# name, in a file outside the repository.
+$(CHECKS)/cells_vt.v: $(KIT_RVT_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_RVT_MODELS)" || { echo "no cell models under $(KIT_CELLS)"; exit 1; }
+	@for vt in L SL; do \
+	    sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_$$vt/" $(KIT_RVT_MODELS); \
+	done > $@
+
+# Traces the chains of netlist $(1), then shifts them in work folder $(2).
+# Both steps run even when the trace finds a fault, and either fails it.
+scan_shift = ( \
+    mkdir -p $(2); \
+    printf '%s\n' $(SCAN_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(2)/files.f; \
+    traced=0; \
+    python3 scripts/scan_chains.py $(1) --chains $(SCAN_CHAINS) --plusargs $(2)/chains.args || traced=1; \
+    shifted=0; \
+    $(SIMULATE) -f $(2)/files.f --top scan_shift_tb --seed 1 --threads $(TOOL_THREADS) \
+        $$(cat $(2)/chains.args) > $(2)/sim.log 2>&1 || shifted=1; \
+    grep -h "^chain\|^FAIL\|^FIGURE" $(2)/sim.log | head -16; \
+    grep -q "^PASS scan_shift_tb" $(2)/sim.log || shifted=1; \
+    if [ $$traced$$shifted = 00 ]; then \
+        echo "check-scan-shift: PASS (every chain of $(1) shifts its traced length)"; \
+    else \
+        echo "check-scan-shift: FAIL ($(1): trace $$([ $$traced = 0 ] && echo clean || echo faulty), shift $$([ $$shifted = 0 ] && echo clean || echo faulty))"; \
+        exit 1; \
+    fi )
+
+check-scan-shift: $(LG)/placed.v $(CHECKS)/cells_vt.v tests/scan/scan_shift_tb.sv scripts/scan_chains.py
+	@$(call scan_shift,$(LG)/placed.v,$(CHECKS)/scan_shift)
+
+# The bad case is the placed netlist with one chain cut at a port register.
+check-scan-shift-bad: $(LG)/placed.v $(CHECKS)/cells_vt.v
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	@sed -f tests/cases/scan_shift_bad/cut_chain.sed $(LG)/placed.v > $(CHECKS)/scan_shift_bad/placed.v
+	@grep -q "\.SI(1'b0)" $(CHECKS)/scan_shift_bad/placed.v \
+	    || { echo "check-scan-shift-bad: the cut found no flop to cut"; exit 1; }
+	@if $(call scan_shift,$(CHECKS)/scan_shift_bad/placed.v,$(CHECKS)/scan_shift_bad); then \
+	    echo "check-scan-shift passed the bad case"; exit 1; \
+	else \
+	    echo "check-scan-shift refused the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# Unknown outputs after reset, top RTL
+# ============================================================================
+
+RESET_X_MODELS   = $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/fakeregfile_64x64.sv
+
+# Simulates RTL files $(1) in work folder $(2).
+reset_x = ( \
+    mkdir -p $(2); \
+    printf '%s\n' $(1) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv > $(2)/files.f; \
+    status=0; \
+    $(SIMULATE) -f $(2)/files.f --top reset_x_tb --seed 1 --threads $(TOOL_THREADS) \
+        > $(2)/sim.log 2>&1 || status=1; \
+    grep -h "^core\|^receive\|^FAIL\|^FIGURE" $(2)/sim.log | head -16; \
+    grep -q "^PASS reset_x_tb" $(2)/sim.log || status=1; \
+    if [ $$status = 0 ]; then \
+        echo "check-reset-x: PASS (no control output unknown after either reset)"; \
+    else \
+        echo "check-reset-x: FAIL (unknown control outputs, see $(2)/sim.log)"; \
+        exit 1; \
+    fi )
+
+check-reset-x: $(CHECK_RTL) tests/reset_x/reset_x_tb.sv
+	@$(call reset_x,$(CHECK_RTL),$(CHECKS)/reset_x)
+
+# The bad case is the RTL with the decoder's queue count left without reset.
+check-reset-x-bad:
+	@mkdir -p $(CHECKS)/reset_x_bad
+	@cp rtl/top/d2d_cfg_decoder.sv $(CHECKS)/reset_x_bad/
+	@patch --quiet -d $(CHECKS)/reset_x_bad -p1 < tests/cases/reset_x_bad/d2d_cfg_decoder.patch
+	@if $(call reset_x,$(patsubst rtl/top/d2d_cfg_decoder.sv,$(CHECKS)/reset_x_bad/d2d_cfg_decoder.sv,$(CHECK_RTL)),$(CHECKS)/reset_x_bad); then \
+	    echo "check-reset-x passed the bad case"; exit 1; \
+	else \
+	    echo "check-reset-x refused the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# SLVT share at both levels
+# ============================================================================
+
+# the top's synthesized netlist stands in until the top is placed
+VT_TOP_NETLIST   = $(if $(wildcard $(TOP)/placed.v),$(TOP)/placed.v,$(TOP)/synth.v)
+VT_LIMIT_PCT    := 35
+
+check-vt-share: $(LG)/placed.v $(VT_TOP_NETLIST)
+	@python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) $(LG)/placed.v $(VT_TOP_NETLIST)
+
+check-vt-share-bad:
+	@if python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) tests/cases/vt_share_bad/netlist.v; then \
+	    echo "check-vt-share passed the bad case"; exit 1; \
+	else \
+	    echo "check-vt-share refused the bad case, as it must"; \
+	fi
