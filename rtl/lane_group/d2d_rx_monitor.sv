@@ -53,6 +53,7 @@ module d2d_rx_monitor (
   logic       framing_sync;
   logic       ack_sync;
   logic       alive_prev;
+  logic       enable_prev;
   logic       marker_last;
   logic       echo_last;
   logic       framing_last;
@@ -101,11 +102,13 @@ module d2d_rx_monitor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alive_prev   <= 1'b0;
+      enable_prev  <= 1'b0;
       marker_last  <= 1'b0;
       echo_last    <= 1'b0;
       framing_last <= 1'b0;
     end else begin
       alive_prev   <= alive_sync;
+      enable_prev  <= enable;
       marker_last  <= marker_sync;
       echo_last    <= echo_sync;
       framing_last <= framing_sync;
@@ -251,13 +254,13 @@ module d2d_rx_monitor (
     end
   end
 
-  // A receive reset also resets the receive side's retrain acknowledge, which
-  // can leave the handshake pending, so the falling alive flag sets the loss
-  // without waiting for it.
+  // A receive reset or a disable also resets the receive side's retrain
+  // acknowledge, which can leave the handshake pending, so the falling alive
+  // flag or enable sets the loss without waiting for it.
   always_ff @(posedge clk) begin
     if (!rst_n || retrain) begin
       loss <= 1'b0;
-    end else if (alive_prev && !alive_sync) begin
+    end else if ((alive_prev && !alive_sync) || (enable_prev && !enable)) begin
       loss <= 1'b1;
     end else if (locked && !pending) begin
       if ((stall_count == 3'd4) || (trained_prev && !trained_sync) || (valid_prev && !wts_valid)) begin
