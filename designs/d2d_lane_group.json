@@ -83,7 +83,8 @@
    "+test=phy_reset",
    "+test=core_reset",
    "+test=registers",
-   "+test=window"
+   "+test=window",
+   "+test=disable"
   ]
  },
  "spec": "doc/specification.rst",

@@ -9,7 +9,7 @@ module d2d_extender_tb;
   // ==========================================================================
   // Settings
   // ==========================================================================
-  localparam int DESKEW_DEPTH    = 8;
+  localparam int DESKEW_DEPTH    = 12;
   localparam int TX_LATENCY_MAX  = DESKEW_DEPTH + 4;
   localparam int START_COUNT     = 2048;
   localparam int RESET_TO_ACCEPT = 5;
@@ -736,12 +736,11 @@ module d2d_extender_tb;
     end
   endtask
 
-  // Peer locked is left out: only a retrain sends a marker pair in LOCKED.
   task automatic check_running(logic [7:0] running, logic [7:0] lock_error);
     expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, {running, lock_error, running}, "lock status");
     for (int g = 0; g < GROUPS; g++)
       if (running[g])
-        expect_reg(g, R_STATUS, 32'h7B, 32'h3B, $sformatf("group %0d status", g));
+        expect_reg(g, R_STATUS, 32'h7F, 32'h3F, $sformatf("group %0d status", g));
   endtask
 
   task automatic check_counters(int group, bit drops);
@@ -916,6 +915,12 @@ module d2d_extender_tb;
       $display("NOTE group %0d running again after about %0d cycles", group, waited);
   endtask
 
+  task automatic hold_clock(int group, int cycles);
+    phy_stop[group] = 1'b1;
+    tick(cycles);
+    phy_stop[group] = 1'b0;
+  endtask
+
   task automatic test_drift();
     logic [31:0] value;
     full_valid = 1'b0;
@@ -938,17 +943,19 @@ module d2d_extender_tb;
     drift_step_ps[0] = 0;
     run_cycles(64);
 
-    // slip: the receive clock holds twice and the data waits, three entries in all
+    // The receive clock holds while the data waits. Four entries stay inside
+    // the monitor's limit, seven are one excursion beyond it.
     phy_stop_lose[1] = 1'b0;
-    phy_stop[1]      = 1'b1;
-    tick(2);
-    phy_stop[1]      = 1'b0;
+    hold_clock(1, 2);
     run_cycles(40);
-    phy_stop[1]      = 1'b1;
-    tick(1);
-    phy_stop[1]      = 1'b0;
+    hold_clock(1, 2);
     run_cycles(64);
-    expect_reg(1, R_ERR_FLAGS, 32'h100, 32'h100, "group 1 slip flag after a three-entry slip");
+    expect_reg(1, R_ERR_FLAGS, 32'h100, 32'h000, "group 1 slip flag after a four-entry slip");
+    hold_clock(1, 2);
+    run_cycles(40);
+    hold_clock(1, 1);
+    run_cycles(64);
+    expect_reg(1, R_ERR_FLAGS, 32'h100, 32'h100, "group 1 slip flag after a seven-entry slip");
     expect_reg(TOP, counter_address(1, K_SLIP), 32'hFFFF, 32'h1, "group 1 slip count");
     for (int g = 0; g < GROUPS; g++)
       if (g != 1)
@@ -979,6 +986,8 @@ module d2d_extender_tb;
     marker_fault[1] = 2'd1;
     marker_fault[2] = 2'd2;
     marker_fault[3] = 2'd3;
+    // group 7 corrupts every pair until a retry just meets the start count
+    marker_fault[7] = 2'd2;
     bring_up_plain(40);
     begin
       int first [4];
@@ -992,9 +1001,17 @@ module d2d_extender_tb;
         if (first[3] < 0 && lane[3].neighbour.marker_pairs_sent > 0) begin first[3] = 1; marker_fault[3] = 2'd0; end
       end
     end
+    while (epoch < START_COUNT - 300)
+      tick();
+    marker_fault[7] = 2'd0;
+    while (epoch < START_COUNT && lane[7].neighbour.lock_marker_cycle < 0)
+      tick();
+    $display("NOTE group 7 neighbour announced its lock at epoch %0d after retries", epoch);
+    if (epoch < START_COUNT - 300 || epoch >= START_COUNT)
+      fail("group 7: the late retry did not lock before the start count");
     await_open();
     read_latencies();
-    for (int g = 2; g < 4; g++) begin
+    for (int g = 2; g < 8; g += (g == 3) ? 4 : 1) begin
       cfg_read(TOP, counter_address(g, K_FRAMING), value);
       if (value[15:0] == 0)
         fail($sformatf("group %0d: a marker pair with double errors was not counted as framing", g));
@@ -1055,11 +1072,11 @@ module d2d_extender_tb;
     cfg_read(3, R_STATUS, value);
     if (value[0])
       fail("group 3 still trained after its receive reset");
+    // the loss is cleared again by the retrain it starts
     run_cycles(16);
-    cfg_read(3, R_STATUS, value);
-    $display("NOTE group 3 status 0x%02h after its receive reset", value[6:0]);
-    if (!value[6])
-      fail("group 3 shows no loss of lock after its receive reset");
+    cfg_read(TOP, R_LOCK_STATUS, value);
+    if (value[16 + 3])
+      fail("group 3 still running after its receive reset");
     wait_running(3, 4000);
     run_cycles(offset_l[3] + 40);
     strict_rx[3] = 1'b1;
@@ -1193,16 +1210,15 @@ module d2d_extender_tb;
     await_open();
     read_latencies();
 
-    // increment and clear of one counter: uncorrected errors every cycle
-    dead_lane[0]    = 5'd2;
-    dead_value[0]   = 1'b1;
-    dead_lane_en[0] = 1'b1;
+    // increment and clear of one counter: a double error in column 0 of every flit
+    flip_mask[0][flit_bit(0, 3)] = 1'b1;
+    flip_mask[0][flit_bit(0, 5)] = 1'b1;
     run_cycles(offset_l[0] + 10);
     cfg_write(TOP, counter_address(0, K_UNCORRECTED), 32'h0);
     cfg_read(TOP, counter_address(0, K_UNCORRECTED), value);
     if (value[15:0] == 16'h0)
       fail("counter read zero right after a clear while it counts every cycle");
-    dead_lane_en[0] = 1'b0;
+    flip_mask[0] = '0;
 
     // error interrupt through the masks
     cfg_write(0, R_ERR_MASK, 32'h0F0);
@@ -1217,6 +1233,54 @@ module d2d_extender_tb;
     if (spine_irq !== 1'b0)
       fail("spine_irq high with every lane group masked");
     run_cycles(100);
+  endtask
+
+  task automatic test_disable();
+    logic [31:0] value;
+    int          waited;
+    full_valid    = 1'b0;
+    valid_percent = 85;
+    bring_up_plain(40);
+    await_open();
+    read_latencies();
+    run_cycles(100);
+
+    // lane group 2 disabled in mid-traffic
+    strict_rx[2] = 1'b0;
+    strict_tx[2] = 1'b0;
+    cfg_write(2, R_CTRL, 32'h0);
+    cfg_sync();
+    run_cycles(60);
+    cfg_read(TOP, R_LOCK_STATUS, value);
+    if (value[16 + 2] || value[8 + 2])
+      fail($sformatf("group 2 lock status 0x%06h while disabled", value[23:0]));
+    expect_reg(2, R_STATUS, 32'h39, 32'h00, "group 2 status while disabled");
+    rx_quiet[2] = 1'b1;
+    run_cycles(300);
+    rx_quiet[2] = 1'b0;
+
+    // enabled again, it retrains alone and comes back
+    cfg_write(2, R_CTRL, 32'h1);
+    cfg_sync();
+    waited = 0;
+    do begin
+      run_cycles(32);
+      waited += 32;
+      cfg_read(TOP, R_LOCK_STATUS, value);
+    end while (!value[16 + 2] && waited < 3000);
+    if (!value[16 + 2])
+      fail("group 2 did not return to running after it was enabled again");
+    else
+      $display("NOTE group 2 running again about %0d cycles after it was enabled", waited);
+    run_cycles(offset_l[2] + 40);
+    strict_rx[2] = 1'b1;
+    strict_tx[2] = 1'b1;
+    run_cycles(300);
+    expect_reg(2, R_OFFSET, 32'hFF, offset_l[2], "group 2 offset kept over the retrain");
+    check_running(8'hFF, 8'h00);
+    for (int g = 0; g < GROUPS; g++)
+      if (g != 2)
+        expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
   endtask
 
   task automatic test_window();
@@ -1246,7 +1310,8 @@ module d2d_extender_tb;
       check_tx[g] = 1'b0;
     tick(10);
     release_core_reset(1'b0);
-    room   = '{3, 56, 3, 56, 2, 57, 3, 56};
+    room   = '{WINDOW_MIN, WINDOW_MAX, WINDOW_MIN, WINDOW_MAX,
+              WINDOW_MIN - 1, WINDOW_MAX + 1, WINDOW_MIN, WINDOW_MAX};
     offset = measured[0] + 30;
     for (int g = 0; g < GROUPS; g++) begin
       fwd_latency[g] = 30 + (offset - room[g]) - measured[g];
@@ -1313,6 +1378,7 @@ module d2d_extender_tb;
       "core_reset": test_core_reset();
       "registers":  test_registers();
       "window":     test_window();
+      "disable":    test_disable();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     cfg_sync();

@@ -92,8 +92,11 @@ module d2d_neighbour_die
   logic         echo_pending;
   logic [7:0]   echo_stamp;
   longint       echo_due;
-  int           marker_timer;
   int           resend_gap;
+  logic         answer_pending;
+  logic [7:0]   second_stamp;
+  logic         request_bit;
+  longint       lock_marker_cycle;
   int           marker_pairs_sent;
   int           dropped_words;
 
@@ -121,14 +124,17 @@ module d2d_neighbour_die
   logic [7:0]   first_stamp;
   logic         peer_trained;
   logic         peer_locked;
+  logic         peer_request;
   int           peer_training_timer;
+  logic         peer_training_last;
+  logic         peer_trained_last;
   logic         w_known;
   int           latency_w;
   logic         echo_got;
   int           round_trip;
   int           framing_errors;
   int           pairs_seen;
-  logic         lock0_pair;
+  logic         request_pair;
 
   // ==========================================================================
   // PHY receive clock of the extender
@@ -174,7 +180,7 @@ module d2d_neighbour_die
         longint     index;
         logic [15:0] pair;
         index = phy_cycle - fwd_latency - int'(fwd_skew[4*l +: 4]);
-        pair  = {tx_ring[index[7:0]][8*l +: 8], tx_ring[8'(index - 1)][8*l +: 8]};
+        pair  = {tx_ring[index[7:0]][8*l +: 8], tx_ring[index[7:0] - 8'd1][8*l +: 8]};
         bytes[8*l +: 8] = 8'(pair >> (8 - int'(fwd_bit_offset[3*l +: 3])));
         cap_sched[wire_stamp[l]] = sched;
         wire_stamp[l] = tx_ring_stamp[index[7:0]];
@@ -203,17 +209,32 @@ module d2d_neighbour_die
     have_first   = 1'b0;
     peer_trained = 1'b0;
     peer_locked  = 1'b0;
+    peer_request = 1'b0;
     w_known      = 1'b0;
     echo_got     = 1'b0;
-    marker_timer = 0;
+    answer_pending      = 1'b0;
+    peer_training_timer = 0;
     for (int l = 0; l < LANES; l++)
       seen[l] = 1'b0;
   endtask
 
   task automatic request_markers();
     marker_request = 1'b1;
-    marker_timer   = 0;
     resend_gap     = 0;
+    answer_pending = 1'b0;
+  endtask
+
+  task automatic open_release();
+    rx_open             = 1'b1;
+    peer_training_timer = 0;
+  endtask
+
+  task automatic enter_train();
+    state          = S_TRAIN;
+    tx_open        = 1'b0;
+    rx_open        = 1'b0;
+    marker_request = 1'b0;
+    retrain();
   endtask
 
   initial begin
@@ -234,6 +255,10 @@ module d2d_neighbour_die
     echo_stamp          = '0;
     echo_due            = 0;
     resend_gap          = 0;
+    second_stamp        = '0;
+    lock_marker_cycle   = -1;
+    peer_training_last  = 1'b0;
+    peer_trained_last   = 1'b0;
     marker_pairs_sent   = 0;
     dropped_words       = 0;
     rx_time             = '0;
@@ -280,10 +305,12 @@ module d2d_neighbour_die
     logic       lock_bit;
     logic       is_marker;
     logic [7:0] stamp_now;
+    logic       deadline;
+    logic       link_lost;
 
-    pair_now   = 1'b0;
-    pair_lock  = 1'b0;
-    lock0_pair = 1'b0;
+    pair_now     = 1'b0;
+    pair_lock    = 1'b0;
+    request_pair = 1'b0;
     rx_strobe  <= 1'b0;
 
     // ------------------------------------------------------------------------
@@ -362,8 +389,9 @@ module d2d_neighbour_die
       if (rec.kind == KIND_MARKER || (rec.kind == KIND_BAD && have_first)) begin
         if (have_first) begin
           if (first_ok && !rec.cw0_bad && rec.kind == KIND_MARKER && rec.stamp == first_stamp + 8'd1) begin
-            pair_now  = 1'b1;
-            pair_lock = rec.flag;
+            pair_now     = 1'b1;
+            pair_lock    = rec.flag;
+            request_pair = rec.request;
           end else begin
             framing_errors++;
           end
@@ -379,28 +407,28 @@ module d2d_neighbour_die
       end
 
       if (pair_now) begin
-        lock0_pair   = !pair_lock && w_known;
         rx_time      = rec.stamp;
         ts_valid     = 1'b1;
         latency_w    = int'(8'(sched - rec.stamp)) + WRITE_DELAY;
         w_known      = 1'b1;
         peer_trained = 1'b1;
         peer_locked  = pair_lock;
+        peer_request = request_pair;
         echo_pending = 1'b1;
         echo_stamp   = rec.stamp;
         echo_due     = cycle + echo_delay;
         pairs_seen++;
       end
 
-      if (rec.kind == KIND_ECHO) begin
+      // only the echo of the latest pair counts, and only while exchanging
+      if (rec.kind == KIND_ECHO && state == S_MARKER && rec.stamp == second_stamp) begin
         echo_got   = 1'b1;
         round_trip = int'(8'(sched - rec.stamp));
       end
 
       if (rec.kind == KIND_STATUS) begin
-        peer_training_timer = 64;
-        if (rec.flag)
-          peer_trained = 1'b1;
+        peer_training_timer = 8;
+        peer_trained        = rec.flag;
       end
 
       // flits for the bench, with where each lane left the extender
@@ -432,11 +460,13 @@ module d2d_neighbour_die
     // ------------------------------------------------------------------------
     // Framer, on the controller outputs of the cycle
     // ------------------------------------------------------------------------
-    lock_bit  = state == S_LOCKED || state == S_RUN;
-    is_marker = 1'b0;
+    lock_bit    = state == S_LOCKED || state == S_RUN;
+    request_bit = !w_known || (state == S_LOCKED && !peer_locked);
+    is_marker   = 1'b0;
     if (marker_second) begin
       is_marker     = 1'b1;
-      flit          = marker_flit(lock_bit, sched);
+      flit          = marker_flit(lock_bit, request_bit, sched);
+      second_stamp  = sched;
       marker_second = 1'b0;
       marker_pairs_sent++;
     end else if (state == S_TRAIN && position == 5'd0) begin
@@ -447,8 +477,10 @@ module d2d_neighbour_die
       flit         = echo_flit(echo_stamp);
       echo_pending = 1'b0;
     end else if (marker_request && (state != S_TRAIN || position <= 5'd28)) begin
-      flit           = marker_flit(lock_bit, sched);
+      flit           = marker_flit(lock_bit, request_bit, sched);
       is_marker      = 1'b1;
+      if (lock_bit && lock_marker_cycle < 0)
+        lock_marker_cycle = cycle;
       marker_request = 1'b0;
       marker_second  = 1'b1;
     end else if (state == S_TRAIN) begin
@@ -469,14 +501,14 @@ module d2d_neighbour_die
         flit[flit_bit(0, 5)] = ~flit[flit_bit(0, 5)];
       end
       if (is_marker && marker_fault == 2'd3 && !marker_second)
-        flit = marker_flit(lock_bit, sched + 8'd1);
+        flit = marker_flit(lock_bit, request_bit, sched + 8'd1);
       flit ^= flip_mask;
       if (dead_lane_en)
         flit[8*dead_lane +: 8] = {8{dead_value}};
     end
 
-    tx_ring[8'(cycle + 2)]       = flit;
-    tx_ring_stamp[8'(cycle + 2)] = sched;
+    tx_ring[cycle[7:0] + 8'd2]       = flit;
+    tx_ring_stamp[cycle[7:0] + 8'd2] = sched;
     sent_strobe <= 1'b1;
     sent_stamp  <= sched;
     sent_lanes  <= flit;
@@ -485,6 +517,10 @@ module d2d_neighbour_die
     // Latency-lock controller
     // ------------------------------------------------------------------------
     resend_gap++;
+    if (pair_now && request_pair && (state == S_MARKER || state == S_LOCKED || state == S_RUN))
+      answer_pending = 1'b1;
+    deadline  = !started && epoch == start_count + OPEN_DELAY;
+    link_lost = !rx_trained || (peer_trained_last && !peer_trained);
     if (armed && spine_sync) begin
       // epoch zero in the cycle after the sync
       state   = S_TRAIN;
@@ -495,62 +531,60 @@ module d2d_neighbour_die
     end else begin
       case (state)
         S_TRAIN:
-          if (rx_trained && peer_trained) begin
+          if (deadline) begin
+            state = S_ERROR;
+          end else if (rx_trained && peer_trained) begin
             state = S_MARKER;
             request_markers();
           end
-        S_MARKER: begin
-          if (!(w_known && echo_got)) begin
-            marker_timer++;
-            if (marker_timer >= 192)
-              request_markers();
-          end
-          if (lock0_pair && resend_gap >= 32)
-            request_markers();
-          if (w_known && echo_got) begin
+        S_MARKER:
+          if (deadline) begin
+            state = S_ERROR;
+          end else if (link_lost) begin
+            enter_train();
+          end else if (w_known && echo_got) begin
             if (window_ok(int'(target_latency), latency_w)) begin
+              // lock announced on every entry
               state = S_LOCKED;
-              if (started) begin
-                request_markers();
-                rx_open = 1'b1;
-              end
+              request_markers();
+              if (started)
+                open_release();
             end else begin
               state = S_ERROR;
             end
-          end
-        end
-        S_LOCKED: begin
-          if (lock0_pair && resend_gap >= 32)
+          end else if (resend_gap >= 192 || (answer_pending && resend_gap >= 32)) begin
             request_markers();
-          if (!started && epoch == start_count + OPEN_DELAY) begin
-            state   = S_RUN;
-            tx_open = 1'b1;
-            rx_open = 1'b1;
+          end
+        S_LOCKED:
+          if (deadline) begin
+            if (peer_locked) begin
+              state   = S_RUN;
+              tx_open = 1'b1;
+              open_release();
+            end else begin
+              state = S_ERROR;
+            end
+          end else if (link_lost) begin
+            enter_train();
           end else if (started && peer_locked) begin
             state   = S_RUN;
             tx_open = 1'b1;
+          end else if ((resend_gap >= 192 && !peer_locked) || (answer_pending && resend_gap >= 32)) begin
+            request_markers();
           end
-          // Status flits from before the lock would send a lane group that
-          // just came back straight into training again, so only those that
-          // arrive in RUN count.
-          if (state == S_RUN)
-            peer_training_timer = 0;
-        end
         S_RUN:
-          if (peer_training_timer > 0) begin
-            state   = S_TRAIN;
-            tx_open = 1'b0;
-            rx_open = 1'b0;
-            retrain();
+          if (peer_training_timer > 0 && !peer_training_last) begin
+            enter_train();
+          end else if (answer_pending && resend_gap >= 32) begin
+            request_markers();
           end
         default: ;
       endcase
-      if (!started && epoch == start_count + OPEN_DELAY &&
-          (state == S_TRAIN || state == S_MARKER))
-        state = S_ERROR;
       if (state != S_IDLE && epoch == start_count + OPEN_DELAY)
         started = 1'b1;
     end
+    peer_training_last = peer_training_timer > 0;
+    peer_trained_last  = peer_trained;
 
     if (arm) begin
       state          = S_IDLE;
@@ -561,6 +595,7 @@ module d2d_neighbour_die
       marker_request = 1'b0;
       marker_second  = 1'b0;
       echo_pending   = 1'b0;
+      lock_marker_cycle = -1;
       retrain();
     end
 

@@ -23,8 +23,11 @@ package d2d_ref_model;
   localparam int RELEASE_DELAY  = DELIVERY_DELAY - 1;
 
   localparam int RX_LATENCY_MAX = 16;
-  localparam int WINDOW_MIN     = 3;
-  localparam int WINDOW_MAX     = 56;
+  localparam int WINDOW_MIN     = 4;
+  localparam int WINDOW_MAX     = 53;
+
+  // occupancy monitor limit, entries either side of the value at opening
+  localparam int OCCUPANCY_DRIFT = 5;
 
   typedef logic [39:0]        codeword_t;
   typedef logic [3:0][39:0]   flit_codewords_t;
@@ -52,6 +55,7 @@ package d2d_ref_model;
     flit_kind_t   kind;
     logic         cw0_bad;
     logic         flag;
+    logic         request;
     logic [7:0]   stamp;
     delivery_t    words;
   } received_t;
@@ -157,23 +161,24 @@ package d2d_ref_model;
     return lane_map(words);
   endfunction
 
-  function automatic flit_t control_flit(logic [3:0] code, logic flag, logic [7:0] stamp);
+  function automatic flit_t control_flit(logic [3:0] code, logic flag, logic request,
+                                         logic [7:0] stamp);
     flit_codewords_t words;
     words    = '0;
-    words[0] = secded_encode({1'b0, code, flag, 19'h0, stamp});
+    words[0] = secded_encode({1'b0, code, flag, request, 18'h0, stamp});
     return lane_map(words);
   endfunction
 
   function automatic flit_t status_flit(logic trained);
-    return control_flit(4'h1, trained, 8'h00);
+    return control_flit(4'h1, trained, 1'b0, 8'h00);
   endfunction
 
-  function automatic flit_t marker_flit(logic locked, logic [7:0] stamp);
-    return control_flit(4'h2, locked, stamp);
+  function automatic flit_t marker_flit(logic locked, logic request, logic [7:0] stamp);
+    return control_flit(4'h2, locked, request, stamp);
   endfunction
 
   function automatic flit_t echo_flit(logic [7:0] stamp);
-    return control_flit(4'h3, 1'b0, stamp);
+    return control_flit(4'h3, 1'b0, 1'b0, stamp);
   endfunction
 
   function automatic flit_t frame_flit();
@@ -222,6 +227,7 @@ package d2d_ref_model;
     head           = secded_decode(received[0]);
     result.cw0_bad = head.uncorrected;
     result.flag    = head.info[27];
+    result.request = head.info[26];
     result.stamp   = head.info[7:0];
     if (lanes == frame_flit())
       result.kind = KIND_FRAME;
