@@ -153,7 +153,8 @@
    "+test=core_reset",
    "+test=registers",
    "+test=window",
-   "+test=disable"
+   "+test=disable",
+   "+test=meetings"
   ]
  },
  "spec": "doc/specification.rst",

@@ -84,7 +84,8 @@
    "+test=core_reset",
    "+test=registers",
    "+test=window",
-   "+test=disable"
+   "+test=disable",
+   "+test=meetings"
   ]
  },
  "spec": "doc/specification.rst",

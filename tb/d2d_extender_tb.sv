@@ -218,6 +218,7 @@ module d2d_extender_tb;
   bit           full_valid;
   int           valid_percent;
   bit           xcheck_on;
+  bit           reset_acted;
   bit           count_drops;
 
   int unsigned  offered_words   [GROUPS];
@@ -240,6 +241,15 @@ module d2d_extender_tb;
 
   logic [31:0]  response_queue [$];
   int unsigned  responses_expected;
+
+  // forced tile_tx valids and the lock announcements seen on phy_tx
+  bit           force_on;
+  logic [3:0]   forced_valid    [GROUPS];
+  bit           watch_lock;
+  longint       echo_cycle      [GROUPS];
+  longint       lock_cycle      [GROUPS];
+  longint       lock_echo       [GROUPS];
+  bit           lock_late       [GROUPS];
 
   function automatic void fail(string text);
     errors++;
@@ -270,7 +280,7 @@ module d2d_extender_tb;
   always @(posedge core_clk) begin
     if (xcheck_on && $isunknown(cfg_out_valid))
       fail("tile_cfg_out_valid unknown");
-    if (cfg_out_valid === 1'b1) begin
+    if (reset_acted && cfg_out_valid === 1'b1) begin
       if (responses_expected == 0)
         fail($sformatf("read response 0x%08h that no packet asked for", cfg_out_data));
       else
@@ -416,9 +426,32 @@ module d2d_extender_tb;
           $display("NOTE group %0d neighbour %s at epoch %0d", g, neighbour.state.name(), epoch);
       end
 
+    // The neighbour's latest echo, and the first marker with lock state 1
+    // that the extender sends, as it stands on phy_tx with no pre-skew.
+    flit_kind_t last_kind;
+
+    always @(posedge core_clk) begin
+      received_t seen;
+      if (watch_lock) begin
+        if (classify(sent_lanes).kind == KIND_ECHO)
+          echo_cycle[g] = cycle;
+        seen = $isunknown(phy_tx[g]) ? '0 : classify(phy_tx[g]);
+        if (lock_cycle[g] < 0 && seen.kind == KIND_MARKER && seen.flag) begin
+          lock_cycle[g] = cycle;
+          lock_echo[g]  = echo_cycle[g];
+          lock_late[g]  = last_kind == KIND_ECHO || last_kind == KIND_MARKER;
+        end
+        last_kind = seen.kind;
+      end else begin
+        last_kind = KIND_DATA;
+      end
+    end
+
     // traffic on both dies
     function automatic logic [3:0] pick_valid();
       logic [3:0] valid;
+      if (force_on)
+        return forced_valid[g];
       if (!traffic_on)
         return 4'h0;
       if (full_valid || (epoch >= START_COUNT - 64 && epoch <= START_COUNT + 64))
@@ -500,7 +533,7 @@ module d2d_extender_tb;
       due   = sb[g].expected_rx(sched, offset_l[g], cycle);
       if (rx_quiet[g] && rx_valid[g] !== 4'h0)
         fail($sformatf("group %0d: tile_rx_valid %h while the lane group must be closed", g, rx_valid[g]));
-      for (int c = 0; c < COLUMNS; c++) begin
+      for (int c = 0; c < COLUMNS && reset_acted; c++) begin
         if (rx_valid[g][c] === 1'b1) begin
           if (!due.valid[c])
             fail($sformatf("group %0d column %0d: word %08h delivered at count %02h with nothing due",
@@ -585,9 +618,19 @@ module d2d_extender_tb;
     target_latency   = 8'd40;
     neighbour_arm    = 1'b0;
     traffic_on       = 1'b0;
+    force_on         = 1'b0;
+    watch_lock       = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      forced_valid[g] = '0;
+      echo_cycle[g]   = -1;
+      lock_cycle[g]   = -1;
+      lock_echo[g]    = -1;
+      lock_late[g]    = 1'b0;
+    end
     full_valid       = 1'b1;
     valid_percent    = 80;
     xcheck_on        = 1'b0;
+    reset_acted      = 1'b0;
     count_drops      = 1'b0;
     window_on        = 1'b0;
     worst_tx_latency = 0;
@@ -643,7 +686,9 @@ module d2d_extender_tb;
       tx_valid[g] = '0;
       tx_data[g]  = '0;
     end
+    // outputs are judged once the held reset has reached every flop
     tick(20);
+    reset_acted  = 1'b1;
     phy_rx_rst_n = '1;
     tick(4);
     traffic_on = 1'b1;
@@ -915,10 +960,13 @@ module d2d_extender_tb;
       $display("NOTE group %0d running again after about %0d cycles", group, waited);
   endtask
 
-  task automatic hold_clock(int group, int cycles);
-    phy_stop[group] = 1'b1;
+  // receive clocks of lane groups 0 and 1
+  task automatic hold_clocks(int cycles);
+    phy_stop[0] = 1'b1;
+    phy_stop[1] = 1'b1;
     tick(cycles);
-    phy_stop[group] = 1'b0;
+    phy_stop[0] = 1'b0;
+    phy_stop[1] = 1'b0;
   endtask
 
   task automatic test_drift();
@@ -944,33 +992,77 @@ module d2d_extender_tb;
     run_cycles(64);
 
     // The receive clock holds while the data waits. Four entries stay inside
-    // the monitor's limit, seven are one excursion beyond it.
+    // the monitor's limit, seven are one excursion beyond it. W stays as
+    // measured, since no marker pair comes.
+    phy_stop_lose[0] = 1'b0;
     phy_stop_lose[1] = 1'b0;
-    hold_clock(1, 2);
+    hold_clocks(2);
     run_cycles(40);
-    hold_clock(1, 2);
+    hold_clocks(2);
     run_cycles(64);
-    expect_reg(1, R_ERR_FLAGS, 32'h100, 32'h000, "group 1 slip flag after a four-entry slip");
-    hold_clock(1, 2);
+    for (int g = 0; g < 2; g++)
+      expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag after a four-entry slip", g));
+    hold_clocks(2);
     run_cycles(40);
-    hold_clock(1, 1);
+    hold_clocks(1);
     run_cycles(64);
-    expect_reg(1, R_ERR_FLAGS, 32'h100, 32'h100, "group 1 slip flag after a seven-entry slip");
-    expect_reg(TOP, counter_address(1, K_SLIP), 32'hFFFF, 32'h1, "group 1 slip count");
-    for (int g = 0; g < GROUPS; g++)
-      if (g != 1)
-        expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag", g));
+    for (int g = 0; g < 2; g++) begin
+      expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h100, $sformatf("group %0d slip flag after a seven-entry slip", g));
+      expect_reg(TOP, counter_address(g, K_SLIP), 32'hFFFF, 32'h1, $sformatf("group %0d slip count", g));
+      expect_reg(g, R_LATENCY, 32'hFF, latency_w[g], $sformatf("group %0d W after the slips", g));
+    end
+    for (int g = 2; g < GROUPS; g++)
+      expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag", g));
+    phy_stop_lose[0] = 1'b1;
+    cfg_write(0, R_ERR_FLAGS, 32'h100);
 
-    // stopped receive clock: data lost, the lane group must retrain alone
+    // Stopped receive clocks: data lost, the lane groups must retrain alone.
+    // Release of group 0 stops on the loss (12 cycles after the stop), well
+    // before the entries already written run out.
+    strict_rx[0] = 1'b0;
+    strict_tx[0] = 1'b0;
     strict_rx[2] = 1'b0;
     strict_tx[2] = 1'b0;
+    phy_stop[0]  = 1'b1;
     phy_stop[2]  = 1'b1;
-    run_cycles(40);
+    run_cycles(14);
+    rx_quiet[0]  = 1'b1;
+    run_cycles(26);
+    phy_stop[0]  = 1'b0;
     phy_stop[2]  = 1'b0;
+    rx_quiet[0]  = 1'b0;
+    begin
+      int waited;
+      bit untrained;
+      waited    = 0;
+      untrained = 1'b0;
+      while (!untrained && waited < 300) begin
+        cfg_read(0, R_STATUS, value);
+        untrained = !value[0];
+        waited += 17;
+      end
+      if (!untrained)
+        fail("group 0 receiver still trained after the retrain that its loss started");
+    end
     wait_running(2, 3000);
+    begin
+      int waited;
+      waited = 0;
+      do begin
+        run_cycles(32);
+        waited += 32;
+        cfg_read(TOP, R_LOCK_STATUS, value);
+      end while (!value[16] && waited < 3000);
+      if (!value[16])
+        fail("group 0 did not return to running");
+    end
+    expect_reg(0, R_ERR_FLAGS, 32'h100, 32'h100, "group 0 slip flag after release stopped on the loss");
     run_cycles(offset_l[2] + 40);
+    strict_rx[0] = 1'b1;
+    strict_tx[0] = 1'b1;
     strict_rx[2] = 1'b1;
     strict_tx[2] = 1'b1;
+    expect_reg(0, R_OFFSET, 32'hFF, offset_l[0], "group 0 offset kept over a retrain");
     expect_reg(2, R_OFFSET, 32'hFF, offset_l[2], "group 2 offset kept over a retrain");
     run_cycles(200);
     check_running(8'hFF, 8'h00);
@@ -1031,7 +1123,16 @@ module d2d_extender_tb;
       flip_mask[5] = '0;
       flip_mask[5][flit_bit(column, 39)] = 1'b1;
       flip_mask[5][flit_bit(column, (i * 5 + 1) % 39)] = 1'b1;
+      flip_mask[0] = '0;
+      if (i % 2) begin
+        flip_mask[0][flit_bit(column, position)] = 1'b1;
+        flip_mask[0][flit_bit((column + 1) % 4, (position + 11) % 40)] = 1'b1;
+      end else begin
+        flip_mask[0][flit_bit((i / 2) % 4, 39)] = 1'b1;
+        flip_mask[0][flit_bit((i / 2) % 4, (i * 5 + 1) % 39)] = 1'b1;
+      end
       tick();
+      flip_mask[0] = '0;
       flip_mask[4] = '0;
       flip_mask[5] = '0;
       run_cycles(5);
@@ -1051,6 +1152,20 @@ module d2d_extender_tb;
       check_counters(g, 1'b0);
     expect_reg(4, R_ERR_FLAGS, 32'h0FF, 32'h00F, "group 4 error flags");
     expect_reg(5, R_ERR_FLAGS, 32'h0FF, 32'h0F0, "group 5 error flags");
+
+    // each flag of group 0 cleared alone by writing one
+    begin
+      logic [10:0] left;
+      left = 11'h4FF;
+      expect_reg(0, R_ERR_FLAGS, 32'h7FF, 32'(left), "group 0 error flags");
+      for (int b = 0; b < 11; b++) begin
+        if (left[b]) begin
+          cfg_write(0, R_ERR_FLAGS, 32'(1) << b);
+          left[b] = 1'b0;
+          expect_reg(0, R_ERR_FLAGS, 32'h7FF, 32'(left), $sformatf("group 0 error flags after clearing bit %0d", b));
+        end
+      end
+    end
     check_running(8'hFF, 8'h00);
   endtask
 
@@ -1131,7 +1246,10 @@ module d2d_extender_tb;
       expect_reg(g, R_OFFSET, 32'hFFFFFFFF, 0, "offset reset value");
       expect_reg(g, R_ERR_MASK, 32'hFFFFFFFF, 0, "error mask reset value");
       expect_reg(g, R_STATUS, 32'hFFFFFFFF, 0, "status reset value");
+      expect_reg(g, R_ERR_FLAGS, 32'hFFFFFBFF, 0, "error flags reset value");
     end
+    for (int k = K_CORRECTED; k < K_DROPPED; k++)
+      expect_reg(TOP, counter_address(0, k), 32'hFFFFFFFF, 0, $sformatf("group 0 counter %0d reset value", k));
     expect_reg(TOP, R_START_COUNT, 32'hFFFFFFFF, 0, "start count reset value");
     expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFFFF, 0, "lock status reset value");
 
@@ -1240,6 +1358,10 @@ module d2d_extender_tb;
     int          waited;
     full_valid    = 1'b0;
     valid_percent = 85;
+    for (int l = 0; l < LANES; l++) begin
+      fwd_skew[0][4*l +: 4]       = 4'((l + 5) % 10);
+      fwd_bit_offset[0][3*l +: 3] = 3'((3 * l + 1) % 8);
+    end
     bring_up_plain(40);
     await_open();
     read_latencies();
@@ -1352,6 +1474,222 @@ module d2d_extender_tb;
   endtask
 
   // ==========================================================================
+  // Meeting cases
+  // ==========================================================================
+  localparam int EVENT_DROPPED   = 0;
+  localparam int EVENT_CORRECTED = 1;
+
+  function automatic int event_counter(int kind);
+    return kind == EVENT_DROPPED ? K_DROPPED : K_CORRECTED;
+  endfunction
+
+  function automatic int event_size(int kind);
+    return kind == EVENT_DROPPED ? 3 : 1;
+  endfunction
+
+  // one error event of lane group 0: three dropped words, or a corrected
+  // error in column 0 of one flit from the neighbour
+  task automatic drive_event(int kind, bit on);
+    if (kind == EVENT_DROPPED)
+      forced_valid[0] = on ? 4'b1011 : 4'b0000;
+    else
+      flip_mask[0] = on ? 160'(1) << flit_bit(0, 9) : '0;
+  endtask
+
+  // An event in cycle event_cycle (none if negative) and one packet whose
+  // last word is in cycle word_cycle. A word driven while cycle reads c is
+  // sampled at the edge that ends cycle c.
+  task automatic planned_packet(int kind, longint event_cycle, bit write, int target,
+                                logic [7:0] address, logic [31:0] data, longint word_cycle);
+    longint last;
+    last = event_cycle > word_cycle ? event_cycle : word_cycle;
+    if ((event_cycle >= 0 && event_cycle < cycle) || word_cycle - longint'(write) < cycle)
+      fail("planned packet or event already past");
+    if (!write)
+      responses_expected++;
+    while (cycle <= last) begin
+      if (cycle == event_cycle)
+        drive_event(kind, 1'b1);
+      if (write && cycle == word_cycle - 1) begin
+        cfg_in_valid = 1'b1;
+        cfg_in_data  = header(1'b1, target, address);
+      end else if (cycle == word_cycle) begin
+        cfg_in_valid = 1'b1;
+        cfg_in_data  = write ? data : header(1'b0, target, address);
+      end
+      tick();
+      cfg_in_valid = 1'b0;
+      cfg_in_data  = '0;
+      drive_event(kind, 1'b0);
+    end
+  endtask
+
+  // counter of lane group 0 read lead cycles after one event, from zero
+  task automatic counter_trial(int kind, int lead, output int value);
+    logic [31:0] words [$];
+    longint      start;
+    tick(130);
+    cfg_write(TOP, counter_address(0, event_counter(kind)), 32'h0);
+    cfg_sync();
+    start = cycle + 2;
+    planned_packet(kind, start, 1'b0, TOP, counter_address(0, event_counter(kind)), '0, start + lead);
+    cfg_wait_responses(1, words);
+    value = words.size() > 0 ? int'(words[0][15:0]) : -1;
+  endtask
+
+  // A counter clear whose data word is in cycle w executes on the edge at
+  // which a read with its header in cycle w samples (both are top register
+  // accesses), so the increment of an event in cycle e meets the clear of
+  // a data word in cycle e + lead - 1, lead being the first read lead that
+  // sees the event.
+  task automatic counter_meeting(int kind, int high);
+    int          low;
+    int          value;
+    logic [31:0] count;
+    longint      start;
+    string       name;
+    name = kind == EVENT_DROPPED ? "dropped-word" : "corrected";
+    low  = 0;
+    counter_trial(kind, high, value);
+    if (value != event_size(kind))
+      fail($sformatf("%s counter read %0d %0d cycles after one event", name, value, high));
+    counter_trial(kind, low, value);
+    if (value != 0)
+      fail($sformatf("%s counter read %0d as the event happened", name, value));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      counter_trial(kind, middle, value);
+      if (value == 0)
+        low = middle;
+      else
+        high = middle;
+      if (value != 0 && value != event_size(kind))
+        fail($sformatf("%s counter read %0d after one event", name, value));
+    end
+    $display("NOTE %s count first seen by a read %0d cycles after the event", name, high);
+
+    // clear one edge before, on and one edge after the increment
+    for (int shift = -1; shift <= 1; shift++) begin
+      tick(130);
+      drive_event(kind, 1'b1);
+      tick();
+      drive_event(kind, 1'b0);
+      tick(130);
+      start = cycle + 4;
+      planned_packet(kind, start, 1'b1, TOP, counter_address(0, event_counter(kind)), '0,
+                     start + high - 1 + shift);
+      tick(130);
+      cfg_read(TOP, counter_address(0, event_counter(kind)), count);
+      if (int'(count[15:0]) != (shift <= 0 ? event_size(kind) : 0))
+        fail($sformatf("%s counter read %0d after a clear %0d edges from its increment of %0d",
+                       name, count[15:0], shift, event_size(kind)));
+    end
+  endtask
+
+  // The controller raises lock_offset_load with the lock_marker of the lock
+  // announcement, whose first marker is on phy_tx 4 cycles after the pin
+  // cycle n with no pre-skew. The echo that completes the exchange fixes n:
+  // groups 6 and 7 give the delay from the neighbour's echo to the
+  // announcement, then groups 0, 1 and 2, with the same channel and later
+  // echoes, get a ring write to OFFSET at their node in n + 1, n and n + 2.
+  // A write whose last word is in cycle w is at node g in cycle w + 4 + g,
+  // from R = 16 (4 stages to node 0, 8 nodes, 3 return stages, response).
+  task automatic offset_meeting();
+    int          step         [3];
+    logic [7:0]  written      [3];
+    longint      planned_echo [3];
+    longint      planned_word [3];
+    bit          placed       [3];
+    longint      delay;
+    longint      free_from;
+    logic [31:0] value;
+    step    = '{1, 0, 2};
+    written = '{8'hC1, 8'hC2, 8'hC3};
+    for (int g = 0; g < GROUPS; g++)
+      fwd_phase_ps[g] = 200;
+    echo_delay[6] = 20;
+    echo_delay[7] = 20;
+    echo_delay[0] = 50;
+    echo_delay[1] = 80;
+    echo_delay[2] = 110;
+    for (int i = 0; i < 3; i++) begin
+      planned_echo[i] = -1;
+      planned_word[i] = -1;
+      placed[i]       = 1'b0;
+    end
+    delay     = -1;
+    free_from = 0;
+    watch_lock = 1'b1;
+    bring_up_plain(40);
+
+    while (epoch < START_COUNT - 100 && (lock_cycle[0] < 0 || lock_cycle[1] < 0 || lock_cycle[2] < 0)) begin
+      if (delay < 0 && lock_cycle[6] >= 0 && lock_cycle[7] >= 0) begin
+        delay = lock_cycle[6] - lock_echo[6];
+        if (lock_echo[6] < 0 || lock_late[6] || lock_late[7] || lock_cycle[7] - lock_echo[7] != delay)
+          fail("groups 6 and 7 announced their lock off one schedule after the echo");
+        $display("NOTE lock announced %0d cycles after the neighbour's echo", delay);
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (delay >= 0 && lock_cycle[i] < 0 && echo_cycle[i] >= 0 && echo_cycle[i] != planned_echo[i]) begin
+          planned_echo[i] = echo_cycle[i];
+          planned_word[i] = echo_cycle[i] + delay - 4 + step[i] - 4 - i;
+          placed[i]       = 1'b0;
+          if (planned_word[i] - 1 < cycle || planned_word[i] - 1 < free_from)
+            planned_word[i] = -1;
+        end
+      end
+      cfg_in_valid = 1'b0;
+      cfg_in_data  = '0;
+      for (int i = 0; i < 3; i++) begin
+        if (planned_word[i] >= 0 && cycle == planned_word[i] - 1) begin
+          cfg_in_valid = 1'b1;
+          cfg_in_data  = header(1'b1, i, R_OFFSET);
+        end else if (planned_word[i] >= 0 && cycle == planned_word[i]) begin
+          cfg_in_valid = 1'b1;
+          cfg_in_data  = 32'(written[i]);
+          placed[i]    = 1'b1;
+          free_from    = cycle + 16;
+        end
+      end
+      tick();
+    end
+    cfg_in_valid = 1'b0;
+    cfg_in_data  = '0;
+    tick(40);
+
+    for (int i = 0; i < 3; i++) begin
+      if (lock_cycle[i] < 0)
+        fail($sformatf("group %0d did not lock in time", i));
+      else if (lock_late[i] || !placed[i] || lock_echo[i] != planned_echo[i] ||
+               lock_cycle[i] - lock_echo[i] != delay)
+        fail($sformatf("group %0d: ring write not placed against the offset load", i));
+      $display("NOTE group %0d: offset load on the pin in cycle %0d, ring write at the node in cycle %0d",
+               i, lock_cycle[i] - 4, planned_word[i] + 4 + i);
+      expect_reg(i, R_OFFSET, 32'hFF, step[i] < 2 ? 32'd40 : 32'(written[i]),
+                 $sformatf("group %0d offset after a ring write in n + %0d", i, step[i]));
+    end
+    watch_lock = 1'b0;
+    cfg_write(2, R_OFFSET, 32'd40);
+    cfg_sync();
+  endtask
+
+  task automatic test_meetings();
+    full_valid = 1'b1;
+    force_on   = 1'b1;
+    for (int g = 0; g < GROUPS; g++)
+      forced_valid[g] = '0;
+    counter_meeting(EVENT_DROPPED, 24);
+    force_on   = 1'b0;
+    offset_meeting();
+    await_open();
+    read_latencies();
+    counter_meeting(EVENT_CORRECTED, 200);
+    run_cycles(100);
+    check_running(8'hFF, 8'h00);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1379,6 +1717,7 @@ module d2d_extender_tb;
       "registers":  test_registers();
       "window":     test_window();
       "disable":    test_disable();
+      "meetings":   test_meetings();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     cfg_sync();
