@@ -60,7 +60,7 @@ $(FLOW_BUILD)/bench/sim: $(DESIGN_FILES) $(BENCH_FILES)
 bench: $(FLOW_BUILD)/bench/sim
 	@set -e; for run in $(BENCH_RUNS); do \
 	    $< +test=$$run > $(FLOW_BUILD)/bench/$$run.log 2>&1 || true; \
-	    tail -1 $(FLOW_BUILD)/bench/$$run.log | grep -q "^BENCH PASS" \
+	    grep -v "^- " $(FLOW_BUILD)/bench/$$run.log | tail -1 | grep -q "^BENCH PASS" \
 	        || { echo "bench $$run: FAIL"; tail -5 $(FLOW_BUILD)/bench/$$run.log; exit 1; }; \
 	    echo "bench $$run: pass"; \
 	done

@@ -37,14 +37,25 @@ module d2d_err_counters (
   logic [15:0] count [8][COUNTERS];
   logic [15:0] group_rdata [8];
 
-  // West-end capture of the relay outputs, flop to flop from the relay.
+  // West-end capture of the relay outputs. They are reset because the relay
+  // still holds the events of the cycle before a reset, and a reset of two
+  // cycles would otherwise count them once it ends.
   always_ff @(posedge clk) begin
-    corrected_q   <= err_corrected;
-    uncorrected_q <= err_uncorrected;
-    slip_q        <= err_slip;
-    framing_q     <= err_framing;
-    dropped_q     <= err_dropped;
-    irq_q         <= err_irq;
+    if (!rst_n) begin
+      corrected_q   <= 32'd0;
+      uncorrected_q <= 32'd0;
+      slip_q        <= 8'd0;
+      framing_q     <= 8'd0;
+      dropped_q     <= 24'd0;
+      irq_q         <= 8'd0;
+    end else begin
+      corrected_q   <= err_corrected;
+      uncorrected_q <= err_uncorrected;
+      slip_q        <= err_slip;
+      framing_q     <= err_framing;
+      dropped_q     <= err_dropped;
+      irq_q         <= err_irq;
+    end
   end
 
   for (genvar g = 0; g < 8; g++) begin : gen_group

@@ -540,9 +540,9 @@ module tb_top_ctrl;
       @(negedge core_clk);
     end
     check(cycle - spine_cycle == 3, $sformatf("sched_sync pin %0d cycles after the port", cycle - spine_cycle));
+    check(dut.part_sched_time[7:0] == 8'd100, $sformatf("sched_time pin %0d with the sync", dut.part_sched_time[7:0]));
     repeat (2) @(negedge core_clk);
     check(cycle - spine_cycle == 5, "fifth cycle after the port");
-    check(dut.sched_count == 8'd104, $sformatf("schedule counter %0d in the fifth cycle", dut.sched_count));
     check(dut.epoch == 24'd0, "epoch cleared with the counter load");
     expect_read(4'd8, 8'h00, 32'd0);
 
