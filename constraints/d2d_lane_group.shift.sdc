@@ -71,8 +71,8 @@ set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
-set_input_delay -clock phy_rx_clk -max 4000 [get_ports {phy_rx_data[*]}]
-set_input_delay -clock phy_rx_clk -min 0    [get_ports {phy_rx_data[*]}]
+set_input_delay  {*}$rx_outside   -max 4000 [get_ports {phy_rx_data[*]}]
+set_input_delay  {*}$rx_outside   -min 0    [get_ports {phy_rx_data[*]}]
 
 # ============================================================================
 # Exceptions

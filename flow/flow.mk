@@ -31,17 +31,21 @@ LG_SHIFT_SDC  := constraints/d2d_lane_group.shift.sdc
 LG_CLOCKS     := core_clk phy_rx_clk
 LG_SETUP      := flow/d2d_lane_group/setup.tcl
 LG_SIGNOFF    ?= signoff/d2d_lane_group.toml
+LG_GUARDS     := flow/common/guards.tcl
+LG_CORNERS    := flow/common/corners.tcl flow/common/guards.tcl
 
 .PHONY: synth-d2d_lane_group floorplan-d2d_lane_group pdn-d2d_lane_group place-d2d_lane_group \
-        def-d2d_lane_group groute-d2d_lane_group cts-d2d_lane_group early-d2d_lane_group equivalence-d2d_lane_group
+        def-d2d_lane_group groute-d2d_lane_group cts-d2d_lane_group route-d2d_lane_group \
+        early-d2d_lane_group equivalence-d2d_lane_group
 
 synth-d2d_lane_group:     $(LG)/synth.v
 floorplan-d2d_lane_group: $(LG)/2_floorplan.odb
 pdn-d2d_lane_group:       $(LG)/3_pdn.odb
 place-d2d_lane_group:     $(LG)/4_place.odb
 def-d2d_lane_group:       $(LG)/placed.def
-groute-d2d_lane_group:    $(LG)/4_1_groute.odb
 cts-d2d_lane_group:       $(LG)/5_cts.odb
+groute-d2d_lane_group:    $(LG)/5_1_groute.odb
+route-d2d_lane_group:     $(LG)/6_final.odb
 
 $(LG)/synth.stamp: $(LG_RTL) $(LG_SDC) tools/synthesize.tcl tools/tools.mk
 	$(content_stamp)
@@ -52,7 +56,7 @@ $(LG)/synth.v: $(LG)/synth.stamp
 	    || { tail -20 $(LG)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(LG)/synth.log
 
-$(LG)/floorplan.stamp: $(LG)/synth.v $(LG_SDC) $(LG_SETUP) $(FLOW_COMMON) flow/common/scan_swap.tcl \
+$(LG)/floorplan.stamp: $(LG)/synth.v $(LG_SDC) $(LG_SETUP) $(FLOW_COMMON) $(LG_GUARDS) flow/common/scan_swap.tcl \
                        flow/d2d_lane_group/floorplan.tcl
 	$(content_stamp)
 
@@ -61,14 +65,14 @@ $(LG)/2_floorplan.odb: $(LG)/floorplan.stamp
 	    || { tail -20 $(LG)/floorplan.log; exit 1; }
 	grep -h "^floorplan:\|^scan swap:" $(LG)/floorplan.log
 
-$(LG)/pdn.stamp: $(LG)/2_floorplan.odb $(LG_SETUP) flow/d2d_lane_group/pdn.tcl
+$(LG)/pdn.stamp: $(LG)/2_floorplan.odb $(LG_SETUP) $(LG_GUARDS) flow/d2d_lane_group/pdn.tcl
 	$(content_stamp)
 
 $(LG)/3_pdn.odb: $(LG)/pdn.stamp
 	$(LAYOUT) flow/d2d_lane_group/pdn.tcl > $(LG)/pdn.log 2>&1 \
 	    || { tail -20 $(LG)/pdn.log; exit 1; }
 
-$(LG)/place.stamp: $(LG)/3_pdn.odb $(LG_SDC) $(LG_SETUP) $(FLOW_COMMON) flow/common/scan_stitch.tcl \
+$(LG)/place.stamp: $(LG)/3_pdn.odb $(LG_SDC) $(LG_SETUP) $(FLOW_COMMON) $(LG_GUARDS) flow/common/scan_stitch.tcl \
                    flow/d2d_lane_group/spares.tcl flow/d2d_lane_group/place.tcl
 	$(content_stamp)
 
@@ -77,21 +81,88 @@ $(LG)/4_place.odb $(LG)/placed.def $(LG)/placed.v $(LG)/d2d_lane_group.lef &: $(
 	    || { tail -20 $(LG)/place.log; exit 1; }
 	grep -h "^scan chain\|^spares:\|^worst slack\|^tns" $(LG)/place.log
 
-$(LG)/groute.stamp: $(LG)/4_place.odb $(LG_SETUP) flow/common/timing.tcl flow/d2d_lane_group/groute.tcl
-	$(content_stamp)
-
-$(LG)/4_1_groute.odb: $(LG)/groute.stamp
-	$(LAYOUT) flow/d2d_lane_group/groute.tcl > $(LG)/groute.log 2>&1 \
-	    || { tail -20 $(LG)/groute.log; exit 1; }
-	grep -h "GRT-9011" $(LG)/groute.log
-
-$(LG)/cts.stamp: $(LG)/4_place.odb $(LG_SDC) $(LG_SETUP) flow/common/timing.tcl flow/d2d_lane_group/cts.tcl
+$(LG)/cts.stamp: $(LG)/4_place.odb $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/cts.tcl
 	$(content_stamp)
 
 $(LG)/5_cts.odb $(LG)/cts.def &: $(LG)/cts.stamp
 	$(LAYOUT) flow/d2d_lane_group/cts.tcl > $(LG)/cts.log 2>&1 \
 	    || { tail -20 $(LG)/cts.log; exit 1; }
-	grep -h "^worst slack\|^tns" $(LG)/cts.log
+	grep -h "^cts:\|^worst slack\|^tns" $(LG)/cts.log
+
+# Global route stops the flow where a gcell beside a register file passes
+# 100% demand; the floorplan is mended then, not the router's effort.
+$(LG)/groute.stamp: $(LG)/5_cts.odb $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) scripts/sram_congestion.tcl \
+                    flow/d2d_lane_group/groute.tcl
+	$(content_stamp)
+
+$(LG)/5_1_groute.odb: $(LG)/groute.stamp
+	$(LAYOUT) flow/d2d_lane_group/groute.tcl > $(LG)/groute.log 2>&1 \
+	    || { tail -20 $(LG)/groute.log; exit 1; }
+	grep -h "^sram congestion\|GRT-9011\|^worst slack\|^tns" $(LG)/groute.log
+
+$(LG)/route.stamp: $(LG)/5_1_groute.odb $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/route.tcl
+	$(content_stamp)
+
+$(LG)/6_final.odb $(LG)/final.def $(LG)/final.v &: $(LG)/route.stamp
+	$(LAYOUT) flow/d2d_lane_group/route.tcl > $(LG)/route.log 2>&1 \
+	    || { tail -20 $(LG)/route.log; exit 1; }
+	grep -h "RCX-0910\|check_wiring\|^worst slack\|^tns" $(LG)/route.log
+
+# ============================================================================
+# Lane-group views for the extender and sign-off
+# ============================================================================
+
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+ASAP7_GDS   := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LG_VIEWS    := $(LG)/views
+LG_VIEW_FILES := $(LG_VIEWS)/d2d_lane_group.lef \
+                 $(foreach corner,slow typical fast,$(LG_VIEWS)/d2d_lane_group_$(corner).lib)
+
+.PHONY: gds-d2d_lane_group views-d2d_lane_group picture-d2d_lane_group
+
+gds-d2d_lane_group:     $(LG)/d2d_lane_group.gds
+views-d2d_lane_group:   $(LG_VIEW_FILES)
+picture-d2d_lane_group: doc/images/d2d_lane_group_placed.png doc/images/d2d_lane_group_routed.png
+
+# The register file has no layout in the kit and stays an empty cell.
+$(LG)/d2d_lane_group.gds: $(LG)/final.def scripts/stream_gds.py
+	$(LAYOUT_PYTHON) scripts/stream_gds.py d2d_lane_group $< $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	    --lef $(ASAP7_LEFS) --gds $(ASAP7_GDS) --allow-empty 'fakeregfile.*' > $(LG)/gds.log 2>&1 \
+	    || { tail -20 $(LG)/gds.log; exit 1; }
+	grep -h "^stream:" $(LG)/gds.log
+
+$(LG_VIEWS)/d2d_lane_group.lef: $(LG)/6_final.odb flow/d2d_lane_group/abstract.tcl scripts/order_lef_pins.py \
+                                rtl/lane_group/d2d_lane_group.sv
+	mkdir -p $(@D)
+	$(LAYOUT) flow/d2d_lane_group/abstract.tcl > $(LG_VIEWS)/abstract.log 2>&1 \
+	    || { tail -20 $(LG_VIEWS)/abstract.log; exit 1; }
+	python3 scripts/order_lef_pins.py rtl/lane_group/d2d_lane_group.sv $(LG_VIEWS)/d2d_lane_group.unordered.lef $@
+
+# generated from the functional SDC without its driving cells
+$(LG_VIEWS)/views.sdc: $(LG_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# Each corner's view is written in a session of its own.
+$(LG_VIEWS)/d2d_lane_group_%.lib: $(LG)/6_final.odb $(LG_VIEWS)/views.sdc $(LG_SETUP) $(LG_CORNERS) \
+                                  flow/d2d_lane_group/views.tcl
+	VIEW_CORNER=$* $(LAYOUT) flow/d2d_lane_group/views.tcl > $(LG_VIEWS)/$*.log 2>&1 \
+	    || { tail -20 $(LG_VIEWS)/$*.log; exit 1; }
+	grep -h "^worst slack" $(LG_VIEWS)/$*.log
+
+doc/images/d2d_lane_group_placed.png: $(LG)/placed.def scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py d2d_lane_group $< $@ --lef $(ASAP7_LEFS) > $(LG)/picture_placed.log 2>&1 \
+	    || { tail -20 $(LG)/picture_placed.log; exit 1; }
+	grep -h "^picture:" $(LG)/picture_placed.log
+
+doc/images/d2d_lane_group_routed.png: $(LG)/final.def scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py d2d_lane_group $< $@ --lef $(ASAP7_LEFS) > $(LG)/picture_routed.log 2>&1 \
+	    || { tail -20 $(LG)/picture_routed.log; exit 1; }
+	grep -h "^picture:" $(LG)/picture_routed.log
 
 early-d2d_lane_group: $(LG)/placed.def
 	signoff run $(LG_SIGNOFF) --early $(LG)/placed.def
@@ -107,7 +178,7 @@ equivalence-d2d_lane_group: $(LG)/placed.v
 # what continuous integration runs on every landing
 .PHONY: flow-ci
 flow-ci: place-d2d_lane_group equivalence-d2d_lane_group check-floorplan check-floorplan-bad \
-         early-d2d_lane_group synth-d2d_extender early-d2d_extender
+         check-guards-bad early-d2d_lane_group synth-d2d_extender early-d2d_extender
 
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -125,23 +196,61 @@ check-floorplan-bad:
 	    echo "check_floorplan refused the bad case, as it must"; \
 	fi
 
+# Each planted case must stop its flow guard, and the complete case must
+# pass, so that a guard is seen to pass as well as to refuse.
+GUARD_CASES := unconstrained empty_match macro_overlap supply_open
+
+.PHONY: check-guards-bad
+check-guards-bad:
+	@mkdir -p $(FLOW_BUILD)/guards
+	@GUARD_CASE=good $(LAYOUT) tests/cases/flow_guards/run.tcl > $(FLOW_BUILD)/guards/good.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/guards/good.log; echo "guards refused the complete case"; exit 1; }
+	@echo "guards passed the complete case"
+	@for case in $(GUARD_CASES); do \
+	    if GUARD_CASE=$$case $(LAYOUT) tests/cases/flow_guards/run.tcl > $(FLOW_BUILD)/guards/$$case.log 2>&1; then \
+	        echo "guards passed the bad case $$case"; exit 1; \
+	    fi; \
+	    message=$$(grep -ho 'guard: .*' $(FLOW_BUILD)/guards/$$case.log | tail -1); \
+	    [ -n "$$message" ] || { tail -5 $(FLOW_BUILD)/guards/$$case.log; echo "$$case failed outside the guards"; exit 1; }; \
+	    echo "guards refused $$case: $$message"; \
+	done
+
 # ============================================================================
 # Extender top
 # ============================================================================
 
-# The partitions stand as black boxes in synthesis and as the placed
-# partition's abstract in the floorplan.
+# The partitions stand as black boxes in synthesis and as the routed
+# partition's abstract and Liberty views in the layout. TOP_VIEWS=placed
+# takes the placed abstract instead, for a floorplan ahead of the
+# partition's route; the stages from placement on need its Liberty views.
 TOP           := $(FLOW_BUILD)/d2d_extender
 TOP_RTL       := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/lane_group/d2d_lane_group.sv
 TOP_SDC       := constraints/d2d_extender.func.sdc
 TOP_SETUP     := flow/d2d_extender/setup.tcl
 TOP_SIGNOFF   ?= signoff/d2d_extender.toml
+TOP_VIEWS     ?= routed
 
-.PHONY: synth-d2d_extender floorplan-d2d_extender pdn-d2d_extender early-d2d_extender
+ifeq ($(TOP_VIEWS),placed)
+TOP_PARTITION_LEF := $(LG)/d2d_lane_group.lef
+else
+TOP_PARTITION_LEF := $(LG_VIEWS)/d2d_lane_group.lef
+endif
+TOP_PARTITION_LIBS := $(LG_VIEWS)/d2d_lane_group_slow.lib $(LG_VIEWS)/d2d_lane_group_fast.lib
+TOP_LAYOUT    := PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB_SLOW=$(word 1,$(TOP_PARTITION_LIBS)) \
+                 PARTITION_LIB_FAST=$(word 2,$(TOP_PARTITION_LIBS)) $(LAYOUT)
+TOP_TIMING    := $(TOP_SDC) $(TOP_SETUP) $(TOP_PARTITION_LIBS) $(LG_CORNERS)
+
+.PHONY: synth-d2d_extender floorplan-d2d_extender pdn-d2d_extender place-d2d_extender cts-d2d_extender \
+        groute-d2d_extender route-d2d_extender gds-d2d_extender early-d2d_extender
 
 synth-d2d_extender:     $(TOP)/synth.v
 floorplan-d2d_extender: $(TOP)/2_floorplan.odb
 pdn-d2d_extender:       $(TOP)/3_pdn.odb
+place-d2d_extender:     $(TOP)/4_place.odb
+cts-d2d_extender:       $(TOP)/5_cts.odb
+groute-d2d_extender:    $(TOP)/5_1_groute.odb
+route-d2d_extender:     $(TOP)/6_final.odb
+gds-d2d_extender:       $(TOP)/d2d_extender.gds
 
 $(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synthesize.tcl tools/tools.mk
 	$(content_stamp)
@@ -152,12 +261,12 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	    || { tail -20 $(TOP)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(TOP)/synth.log
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(LG)/d2d_lane_group.lef $(TOP_SETUP) $(FLOW_COMMON) \
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_PARTITION_LEF) $(TOP_SETUP) $(FLOW_COMMON) \
                         flow/common/scan_swap.tcl flow/d2d_extender/floorplan.tcl
 	$(content_stamp)
 
 $(TOP)/2_floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.stamp
-	$(LAYOUT) flow/d2d_extender/floorplan.tcl > $(TOP)/floorplan.log 2>&1 \
+	$(TOP_LAYOUT) flow/d2d_extender/floorplan.tcl > $(TOP)/floorplan.log 2>&1 \
 	    || { tail -20 $(TOP)/floorplan.log; exit 1; }
 	grep -h "^floorplan:\|^scan swap:" $(TOP)/floorplan.log
 
@@ -165,8 +274,64 @@ $(TOP)/pdn.stamp: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/d2d_extender/pdn.tcl
 	$(content_stamp)
 
 $(TOP)/3_pdn.odb $(TOP)/pdn.def &: $(TOP)/pdn.stamp
-	$(LAYOUT) flow/d2d_extender/pdn.tcl > $(TOP)/pdn.log 2>&1 \
+	$(TOP_LAYOUT) flow/d2d_extender/pdn.tcl > $(TOP)/pdn.log 2>&1 \
 	    || { tail -20 $(TOP)/pdn.log; exit 1; }
+	grep -h "^pdn:" $(TOP)/pdn.log
 
-early-d2d_extender: $(TOP)/synth.v
+$(TOP)/place.stamp: $(TOP)/3_pdn.odb $(TOP_TIMING) flow/common/timing.tcl flow/common/scan_stitch.tcl \
+                    flow/d2d_extender/place.tcl
+	$(content_stamp)
+
+$(TOP)/4_place.odb $(TOP)/placed.def &: $(TOP)/place.stamp
+	$(TOP_LAYOUT) flow/d2d_extender/place.tcl > $(TOP)/place.log 2>&1 \
+	    || { tail -20 $(TOP)/place.log; exit 1; }
+	grep -h "^place:\|^scan chain\|^worst slack\|^tns" $(TOP)/place.log
+
+$(TOP)/cts.stamp: $(TOP)/4_place.odb $(TOP_TIMING) flow/d2d_extender/cts.tcl
+	$(content_stamp)
+
+$(TOP)/5_cts.odb $(TOP)/cts.def &: $(TOP)/cts.stamp
+	$(TOP_LAYOUT) flow/d2d_extender/cts.tcl > $(TOP)/cts.log 2>&1 \
+	    || { tail -20 $(TOP)/cts.log; exit 1; }
+	grep -h "^cts:\|^worst slack\|^tns" $(TOP)/cts.log
+
+# The layout is judged here, before detailed routing: overflow stops the
+# flow, and is mended at the floorplan.
+$(TOP)/groute.stamp: $(TOP)/5_cts.odb $(TOP_TIMING) flow/d2d_extender/groute.tcl
+	$(content_stamp)
+
+$(TOP)/5_1_groute.odb: $(TOP)/groute.stamp
+	$(TOP_LAYOUT) flow/d2d_extender/groute.tcl > $(TOP)/groute.log 2>&1 \
+	    || { tail -20 $(TOP)/groute.log; exit 1; }
+	grep -h "^groute:\|^worst slack\|^tns" $(TOP)/groute.log
+
+$(TOP)/route.stamp: $(TOP)/5_1_groute.odb $(TOP_TIMING) flow/d2d_extender/route.tcl
+	$(content_stamp)
+
+$(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.stamp
+	$(TOP_LAYOUT) flow/d2d_extender/route.tcl > $(TOP)/route.log 2>&1 \
+	    || { tail -20 $(TOP)/route.log; exit 1; }
+	grep -h "^route:\|DRT-9905\|^worst slack\|^tns" $(TOP)/route.log
+
+# Supply feed points where the die's grid crosses the M7 straps, for the
+# sign-off configuration and the integration notes.
+$(TOP)/feed_points.toml: $(TOP)/6_final.odb $(TOP_SETUP) flow/d2d_extender/feed_points.tcl
+	$(TOP_LAYOUT) flow/d2d_extender/feed_points.tcl > $(TOP)/feed_points.log 2>&1 \
+	    || { tail -20 $(TOP)/feed_points.log; exit 1; }
+	grep -h "^feed points:" $(TOP)/feed_points.log
+
+# The partition's layout is merged where it exists; until then the
+# partition stays an empty cell, as the register files do.
+TOP_GDS_PARTS := $(wildcard $(LG)/d2d_lane_group.gds)
+TOP_GDS_EMPTY := $(if $(TOP_GDS_PARTS),fakeregfile.*,fakeregfile.*|d2d_lane_group)
+
+$(TOP)/d2d_extender.gds: $(TOP)/final.def $(TOP_PARTITION_LEF) $(TOP_GDS_PARTS) scripts/stream_gds.py
+	$(LAYOUT_PYTHON) scripts/stream_gds.py d2d_extender $< $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	    --lef $(ASAP7_LEFS) $(TOP_PARTITION_LEF) --gds $(ASAP7_GDS) $(TOP_GDS_PARTS) \
+	    --allow-empty '$(TOP_GDS_EMPTY)' > $(TOP)/gds.log 2>&1 \
+	    || { tail -20 $(TOP)/gds.log; exit 1; }
+	grep -h "^stream:" $(TOP)/gds.log
+
+# The extender's sign-off reads the routed partition's views and layout.
+early-d2d_extender: $(TOP)/synth.v $(LG_VIEW_FILES) $(LG)/d2d_lane_group.gds
 	signoff run $(TOP_SIGNOFF) --early $(TOP)/synth.v

@@ -64,7 +64,10 @@ def main():
     if errors:
         sys.exit(f"stream: {errors} errors, {args.out} not written")
 
-    result.write(args.out)
+    # no timestamps, so that the same layout always streams to the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"stream: wrote {args.out}, {sum(1 for _ in result.each_cell())} cells")
 
 

@@ -26,7 +26,55 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [files]
 synth = "build/d2d_lane_group/synth.v"
-def   = "build/d2d_lane_group/placed.def"
+def   = "build/d2d_lane_group/final.def"
+gds   = "build/d2d_lane_group/d2d_lane_group.gds"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+# The receive clock is mesochronous to the core clock with a drifting
+# phase, so every path between the two passes one of the schemes below.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_path.u_buffer.gray", "u_rx_path.u_buffer.written", "u_rx_path.u_monitor.open_toggle",
+          "u_rx_path.u_monitor.retrain_toggle", "u_rx_path.u_setup.retrain_ack",
+          "u_rx_path.u_timestamp.echo_toggle", "u_rx_path.u_timestamp.framing_toggle",
+          "u_rx_path.u_timestamp.marker_toggle", "u_rx_path.u_timestamp.peer_trained",
+          "u_rx_path.u_timestamp.peer_training", "u_rx_path.u_train.trained"]
+reason = "Gray-coded write timestamp, event toggles and status levels, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.ctrl"]
+to     = ["u_rx_path.u_setup.u_enable_sync.meta"]
+reason = "lane-group enable, a level through a two-flop synchronizer into the receive domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ctrl", "u_ring_node.g_bank[*].align_value", "u_ring_node.g_bank[*].deskew_value"]
+to     = ["u_rx_path.u_setup.align_override_q", "u_rx_path.u_setup.deskew_override_q",
+          "u_rx_path.u_setup.align_q", "u_rx_path.u_setup.deskew_q"]
+reason = "overrides and lane settings, held in the core and taken once on the first cycle of the synchronized enable"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_path.u_timestamp.marker_time", "u_rx_path.u_timestamp.marker_locked",
+          "u_rx_path.u_timestamp.marker_request", "u_rx_path.u_timestamp.echo_time"]
+to     = ["u_rx_path.u_monitor.echo_ts", "u_rx_path.u_monitor.peer_locked",
+          "u_rx_path.u_monitor.peer_request", "u_rx_path.u_monitor.echo_time_q"]
+reason = "marker and echo fields, held in the receive domain and taken on the synchronized marker or echo toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["phy_rx_rst_n"]
+to     = ["u_rx_path.u_setup.u_reset_sync.meta", "u_rx_path.u_setup.u_reset_sync.sync_q"]
+reason = "asynchronous receive reset, taken only by the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rx_path.u_setup.alive"]
+reason = "synchronous receive-domain reset, which clears the synchronizers that take core signals"
 
 # ============================================================================
 # Scan

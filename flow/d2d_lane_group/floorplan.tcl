@@ -5,11 +5,12 @@
 source flow/d2d_lane_group/setup.tcl
 source flow/common/views.tcl
 source flow/common/timing.tcl
+source flow/common/guards.tcl
 set_thread_count $env(LAYOUT_THREADS)
 
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_func
+guard_read_sdc $sdc_func
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -154,4 +155,5 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 
 source flow/common/scan_swap.tcl
 
+guard_macros
 write_db $build_dir/2_floorplan.odb

@@ -4,6 +4,7 @@
 
 source flow/d2d_lane_group/setup.tcl
 read_db $build_dir/2_floorplan.odb
+source flow/common/guards.tcl
 set_thread_count $env(LAYOUT_THREADS)
 
 # ============================================================================
@@ -42,7 +43,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+guard_supplies {VDD VSS}
 
 write_db $build_dir/3_pdn.odb

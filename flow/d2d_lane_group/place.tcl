@@ -5,8 +5,9 @@
 source flow/d2d_lane_group/setup.tcl
 read_db $build_dir/3_pdn.odb
 source flow/common/timing.tcl
+source flow/common/guards.tcl
 set_thread_count $env(LAYOUT_THREADS)
-read_sdc $sdc_func
+guard_read_sdc $sdc_func
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -25,6 +26,9 @@ global_placement -density $place_density
 source flow/d2d_lane_group/spares.tcl
 source flow/common/scan_stitch.tcl
 
+# Scan inputs are open until the chains are stitched.
+guard_constraints
+
 # ============================================================================
 # Placement with timing
 # ============================================================================
@@ -42,6 +46,7 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 detailed_placement
 check_placement
+guard_macros
 
 # ============================================================================
 # Reports

@@ -81,7 +81,30 @@ set scan_cell_vt       R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer  BUFx16f_ASAP7_75t_R
 set clock_max_skew     30
-set hold_margin        10
+# loads on a tree net before a register file's clock buffer joins it,
+# one under the SDC's fanout limit of 24
+set clock_leaf_fanout  23
+set sram_clock_buffer  BUFx4_ASAP7_75t_R
+set hold_margin        15
+set routed_hold_margin 8
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# capacity held back on each signal layer, and the band around each
+# register file in which global route must stay under 100% demand
+set route_adjustment   0.25
+set sram_band          8.0
+
+# Each threshold flavour has its own implant in the rows, so fillers
+# come in all three.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # ============================================================================
 # Placement

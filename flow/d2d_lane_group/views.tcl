@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# views.tcl : lane-group timing view of one corner
+# ----------------------------------------------------------------------------
+
+# One corner a session: with both loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the extender.
+source flow/d2d_lane_group/setup.tcl
+set view_corner    $env(VIEW_CORNER)
+set timing_corners [list $view_corner]
+read_db $build_dir/6_final.odb
+source flow/common/corners.tcl
+source flow/common/guards.tcl
+set_thread_count $env(LAYOUT_THREADS)
+
+# The view's SDC is the functional one without set_driving_cell, which
+# the model would otherwise add to every arc from an input.
+set ::clock_tree_built 1
+guard_read_sdc $build_dir/views/views.sdc
+set_propagated_clock [all_clocks]
+guard_constraints
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name d2d_lane_group_$view_corner -cell_name d2d_lane_group \
+    $build_dir/views/d2d_lane_group_$view_corner.lib

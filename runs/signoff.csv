@@ -1,0 +1,21 @@
+name,figure,value
+d2d_lane_group,bench_cycles,4064
+d2d_lane_group,bench_rx_latency_cycles,12
+d2d_lane_group,bench_rx_payload_bits_per_cycle,128
+d2d_lane_group,bench_steady_end_ns,2887
+d2d_lane_group,bench_steady_start_ns,2405
+d2d_lane_group,bench_tx_latency_cycles,3
+d2d_lane_group,bench_tx_payload_bits_per_cycle,128
+d2d_lane_group,cell_area_um2,4072.57
+d2d_lane_group,core_area_um2,8661.22
+d2d_lane_group,die_area_um2,9069.93
+d2d_lane_group,excepted_endpoints,728
+d2d_lane_group,exceptions,14
+d2d_lane_group,hold_slack_ns,0.010583
+d2d_lane_group,max_delays_ns,0.943
+d2d_lane_group,period_ns,0.943
+d2d_lane_group,power_mw,37.1777
+d2d_lane_group,setup_slack_ns,0.107989
+d2d_lane_group,synth_cells,20492
+d2d_lane_group,timed_endpoints,28357
+d2d_lane_group,wire_length_um,120067
