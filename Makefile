@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -80,9 +81,16 @@ bench-four-state:
 signoff-lock:
 	signoff lock
 
-signoff-ci:
-	signoff run signoff/d2d_lane_group.toml --only lock,design,bench
-	signoff run signoff/d2d_extender.toml --only lock,design,bench
+# Partial runs keep out of build/signoff/NAME, where the whole runs stay for
+# the top's levels check and the project's own checks.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+signoff-ci: signoff-ci-d2d_lane_group signoff-ci-d2d_extender
+
+signoff-ci-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(FLOW_BUILD)/signoff-ci/$* \
+	    > $(FLOW_BUILD)/signoff-ci-$*.log 2>&1 || { tail -40 $(FLOW_BUILD)/signoff-ci-$*.log; exit 1; }
+	tail -3 $(FLOW_BUILD)/signoff-ci-$*.log
 
 early: early-d2d_lane_group early-d2d_extender
 
@@ -92,5 +100,6 @@ early: early-d2d_lane_group early-d2d_extender
 
 OWN_CHECKS := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share check-vt-share-bad
 
-ci: lint unit signoff-ci flow-ci $(OWN_CHECKS)
+ci: lint unit flow-ci $(OWN_CHECKS)
+	$(MAKE) -j 2 signoff-ci
 	@echo "ci: all steps passed"

@@ -1,0 +1,244 @@
+# ----------------------------------------------------------------------------
+# handoff.mk : hierarchy checks and hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+# Needs the variables of flow/flow.mk and scripts/checks.mk (LG, LG_VIEWS,
+# TOP, ASAP7_DIR, ASAP7_LEFS, CHECKS), so it is included after both.
+
+SIGNED          := $(FLOW_BUILD)/signoff
+LG_SIGNED       := $(SIGNED)/d2d_lane_group
+TOP_SIGNED      := $(SIGNED)/d2d_extender
+HANDOFF         ?= $(FLOW_BUILD)/handoff
+OPEN_STA        := sta -no_init -no_splash -threads 1 -exit
+OPEN_ROAD       := openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: check-flat-timing check-flat-timing-bad check-ir-total check-ir-total-bad \
+        check-clock-tree check-clock-tree-bad check-top-floorplan check-top-floorplan-bad \
+        handoff handoff-bad
+
+# ============================================================================
+# Sequential cells for the open timer
+# ============================================================================
+
+# OpenSTA passes no rising edge through an ICG whose enable is held at 1,
+# as scan_en is in shift, and would leave the gated registers untimed. The
+# copies drop that condition from the gate's arc, outside the repository.
+TIMER_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner).lib))
+
+$(CHECKS)/liberty/asap7sc7p5t_SEQ_%.lib:
+	@mkdir -p $(@D)
+	@source=$$(ls $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$*_nldm_*.lib 2>/dev/null | head -1); \
+	test -n "$$source" || { echo "no kit Liberty for SEQ_$*"; exit 1; }; \
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $$source > $@
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+
+FLAT_TOP_FILES  := $(TOP_SIGNED)/layout/final.v $(TOP_SIGNED)/parasitics/SS.spef $(TOP_SIGNED)/parasitics/FF.spef
+FLAT_LG_FILES   := $(LG_SIGNED)/layout/final.v $(LG_SIGNED)/parasitics/SS.spef $(LG_SIGNED)/parasitics/FF.spef
+
+# Times both modes, setup at SS and hold at FF, in work folder $(1) with
+# SDC stem $(2), top netlist $(3) and SPEF folder $(4) (both empty for the
+# partition alone) and extra SDC $(5). The four runs go side by side,
+# one thread each.
+flat_timing = ( \
+    mkdir -p $(1); rm -f $(1)/*.log; status=0; pids=""; \
+    for mode in func shift; do \
+        for corner in SS FF; do \
+            FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(2).$$mode.sdc FLAT_LIB_DIR=$(CHECKS)/liberty \
+            FLAT_PARTITION_NETLIST=$(LG_SIGNED)/layout/final.v FLAT_PARTITION_SPEF=$(LG_SIGNED)/parasitics/$$corner.spef \
+            FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(if $(4),$(4)/$$corner.spef) FLAT_EXTRA_SDC=$(5) \
+            FLAT_CROSSINGS_SDC=constraints/flat_crossings.sdc \
+            FLAT_REPORT=$(1)/$$mode.$$corner.rpt \
+                $(OPEN_STA) scripts/flat_timing.tcl > $(1)/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+        done; \
+    done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
+    grep -h "^FIGURE\|^flat " $(1)/func.SS.log $(1)/func.FF.log $(1)/shift.SS.log $(1)/shift.FF.log; \
+    timed=$$(grep -l "^flat " $(1)/*.log | wc -l); \
+    if [ $$timed -ne 4 ]; then \
+        echo "flat timing: $$((4 - timed)) of 4 runs stopped early, see $(1)/*.log"; status=1; \
+    fi; \
+    exit $$status )
+
+check-flat-timing: $(TIMER_LIBS)
+	@for file in $(FLAT_LG_FILES); do \
+	    test -f $$file || { echo "check-flat-timing: FAIL (partition not signed off, no $$file)"; exit 1; }; \
+	done
+	@top_missing=""; \
+	for file in $(FLAT_TOP_FILES); do test -f $$file || top_missing="$$top_missing $$file"; done; \
+	if [ -n "$$top_missing" ]; then \
+	    echo "flat timing: top not routed yet, partition alone for reference"; \
+	    $(call flat_timing,$(CHECKS)/flat_timing,constraints/d2d_lane_group,,,) || true; \
+	    echo "check-flat-timing: FAIL (top not routed yet, no sign-off netlist or parasitics:$$top_missing)"; \
+	    exit 1; \
+	fi; \
+	if $(call flat_timing,$(CHECKS)/flat_timing,constraints/d2d_extender,$(TOP_SIGNED)/layout/final.v,$(TOP_SIGNED)/parasitics,); then \
+	    echo "check-flat-timing: PASS (setup at SS and hold at FF in func and shift, both levels flat)"; \
+	else \
+	    echo "check-flat-timing: FAIL (negative slack or a run that stopped, see $(CHECKS)/flat_timing)"; \
+	    exit 1; \
+	fi
+
+# The bad case widens the clock margins beyond what the partition keeps.
+check-flat-timing-bad: $(TIMER_LIBS)
+	@for file in $(FLAT_LG_FILES); do \
+	    test -f $$file || { echo "check-flat-timing-bad: no $$file to time the bad case on"; exit 1; }; \
+	done
+	@if $(call flat_timing,$(CHECKS)/flat_timing_bad,constraints/d2d_lane_group,,,tests/cases/flat_timing_bad/uncertainty.sdc); then \
+	    echo "check-flat-timing passed the bad case"; exit 1; \
+	else \
+	    echo "check-flat-timing refused the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# Static IR drop of both levels
+# ============================================================================
+
+# The specification shares 3% of the rail as 1% in a partition and 2% at the top.
+IR_SHARES       := --share $(LG_SIGNED)/report.json 1 --share $(TOP_SIGNED)/report.json 2 --total 3
+
+check-ir-total:
+	@python3 scripts/ir_total.py $(IR_SHARES)
+
+# The bad case keeps the partition within its share and puts the top over
+# its own and the total.
+check-ir-total-bad:
+	@if python3 scripts/ir_total.py $(subst $(SIGNED),tests/cases/ir_total_bad,$(IR_SHARES)); then \
+	    echo "check-ir-total passed the bad case"; exit 1; \
+	else \
+	    echo "check-ir-total refused the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# Clock trees of both levels
+# ============================================================================
+
+CLOCK_SKEW_PCT  := 5
+CLOCK_CORNERS   := SS:slow FF:fast
+
+# Runs the clock-tree check of level $(1) on DEF $(2) with SDC $(3), LEF
+# list $(4), SPEF folder $(5) and work folder $(6), both corners side by side.
+clock_tree = ( \
+    mkdir -p $(6); rm -f $(6)/$(1).*.log; status=0; pids=""; \
+    for pair in $(CLOCK_CORNERS); do \
+        IFS=: read corner view <<< "$$pair"; spef=$(5)/$$corner.spef; \
+        [ -f $$spef ] || spef=""; \
+        CLOCK_DEF=$(2) CLOCK_SDC=$(3) CLOCK_LEFS="$(4)" CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_LEVEL=$(1) \
+        CLOCK_PARTITION_LIB=$(LG_VIEWS)/d2d_lane_group_$$view.lib CLOCK_LIB_DIR=$(CHECKS)/liberty \
+        CLOCK_LIMIT_PCT=$(CLOCK_SKEW_PCT) \
+            $(OPEN_ROAD) scripts/clock_tree.tcl > $(6)/$(1).$$corner.log 2>&1 & pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
+    grep -h "^clock tree\|^FIGURE\|^PASS\|^FAIL\|^     " $(6)/$(1).SS.log $(6)/$(1).FF.log; \
+    grep -q "^PASS" $(6)/$(1).SS.log && grep -q "^PASS" $(6)/$(1).FF.log || status=1; \
+    exit $$status )
+
+check-clock-tree: $(TIMER_LIBS)
+	@test -f $(LG)/final.def || { echo "check-clock-tree: FAIL (partition not routed, no $(LG)/final.def)"; exit 1; }
+	@status=0; \
+	$(call clock_tree,partition,$(LG)/final.def,$(LG_SDC),$(ASAP7_LEFS),$(LG_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
+	if [ ! -f $(TOP)/final.def ]; then \
+	    echo "check-clock-tree: FAIL (top not routed yet, no $(TOP)/final.def)"; exit 1; \
+	fi; \
+	$(call clock_tree,top,$(TOP)/final.def,$(TOP_SDC),$(ASAP7_LEFS) $(LG_VIEWS)/d2d_lane_group.lef,$(TOP_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
+	if [ $$status = 0 ]; then \
+	    echo "check-clock-tree: PASS (skew and partition insertion within $(CLOCK_SKEW_PCT)% of the period at SS and FF)"; \
+	else \
+	    echo "check-clock-tree: FAIL (see $(CHECKS)/clock_tree)"; exit 1; \
+	fi
+
+# The bad case puts a quarter of the partition's core tree behind a delay cell.
+check-clock-tree-bad: $(TIMER_LIBS)
+	@test -f $(LG)/final.def || { echo "check-clock-tree-bad: no $(LG)/final.def to spoil"; exit 1; }
+	@mkdir -p $(CHECKS)/clock_tree_bad
+	@sed -f tests/cases/clock_tree_bad/slow_branch.sed $(LG)/final.def > $(CHECKS)/clock_tree_bad/final.def
+	@grep -q "clkbuf_2_0__f_core_clk HB4xp67" $(CHECKS)/clock_tree_bad/final.def \
+	    || { echo "check-clock-tree-bad: the branch to slow down was not found"; exit 1; }
+	@if $(call clock_tree,partition,$(CHECKS)/clock_tree_bad/final.def,$(LG_SDC),$(ASAP7_LEFS),$(LG_SIGNED)/parasitics,$(CHECKS)/clock_tree_bad); then \
+	    echo "check-clock-tree passed the bad case"; exit 1; \
+	else \
+	    echo "check-clock-tree refused the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# Top floorplan
+# ============================================================================
+
+TOP_CHECK_DEF    = $(firstword $(wildcard $(TOP)/final.def $(TOP)/floorplan.def))
+TOP_FLOORPLAN    = CHECK_LEFS="$(ASAP7_LEFS) $(LG_VIEWS)/d2d_lane_group.lef" $(OPEN_ROAD) scripts/top_floorplan.tcl
+
+check-top-floorplan:
+	@test -n "$(TOP_CHECK_DEF)" || { echo "check-top-floorplan: FAIL (no DEF of the top under $(TOP))"; exit 1; }
+	@echo "top floorplan: $(TOP_CHECK_DEF)"
+	@CHECK_DEF=$(TOP_CHECK_DEF) $(TOP_FLOORPLAN) > $(CHECKS)/top_floorplan.log 2>&1; status=$$?; \
+	grep -h "^PASS\|^FAIL\|^FIGURE" $(CHECKS)/top_floorplan.log; \
+	if [ $$status = 0 ]; then \
+	    echo "check-top-floorplan: PASS (strip, partition row, channels, pin edges and layers)"; \
+	else \
+	    echo "check-top-floorplan: FAIL (see $(CHECKS)/top_floorplan.log)"; exit 1; \
+	fi
+
+check-top-floorplan-bad:
+	@mkdir -p $(CHECKS)
+	@if CHECK_DEF=tests/cases/top_floorplan_bad/floorplan.def $(TOP_FLOORPLAN) > $(CHECKS)/top_floorplan_bad.log 2>&1; then \
+	    echo "check-top-floorplan passed the bad case"; exit 1; \
+	else \
+	    grep -h "^FAIL" $(CHECKS)/top_floorplan_bad.log; \
+	    echo "check-top-floorplan refused the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# source and name in the hand-off folder, per level
+LG_HANDOFF = \
+    $(LG)/d2d_lane_group.gds:d2d_lane_group.gds \
+    $(1)/d2d_lane_group.lef:d2d_lane_group.lef \
+    $(foreach view,slow typical fast,$(1)/d2d_lane_group_$(view).lib:d2d_lane_group_$(view).lib) \
+    $(LG)/final.v:d2d_lane_group.v \
+    $(foreach corner,SS TT FF,$(LG_SIGNED)/parasitics/$(corner).spef:d2d_lane_group_$(corner).spef) \
+    $(foreach mode,func shift,constraints/d2d_lane_group.$(mode).sdc:d2d_lane_group.$(mode).sdc)
+
+TOP_HANDOFF = \
+    $(TOP)/d2d_extender.gds:d2d_extender.gds \
+    $(TOP)/views/d2d_extender.lef:d2d_extender.lef \
+    $(foreach view,slow typical fast,$(TOP)/views/d2d_extender_$(view).lib:d2d_extender_$(view).lib) \
+    $(TOP)/final.v:d2d_extender.v \
+    $(foreach corner,SS TT FF,$(TOP_SIGNED)/parasitics/$(corner).spef:d2d_extender_$(corner).spef) \
+    $(foreach mode,func shift,constraints/d2d_extender.$(mode).sdc:d2d_extender.$(mode).sdc)
+
+# Copies level $(1)'s list $(2) into $(3)/$(1), with the pin order from
+# $(4), only when every file is there, so that no partial set is handed off.
+handoff_level = ( \
+    missing=0; \
+    for pair in $(2) $(4):pins; do \
+        IFS=: read source name <<< "$$pair"; \
+        test -s $$source || { echo "handoff $(1): missing $$source"; missing=$$((missing + 1)); }; \
+    done; \
+    echo "FIGURE handoff_missing_$(1) $$missing"; \
+    if [ $$missing -ne 0 ]; then exit 1; fi; \
+    rm -rf $(3)/$(1); mkdir -p $(3)/$(1); \
+    for pair in $(2); do IFS=: read source name <<< "$$pair"; cp $$source $(3)/$(1)/$$name; done; \
+    python3 scripts/pin_order.py $(4) $(3)/$(1)/$(1).pins.txt; \
+    echo "FIGURE handoff_files_$(1) $$(ls $(3)/$(1) | wc -l)" )
+
+handoff:
+	@status=0; \
+	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LG_VIEWS)),$(HANDOFF),$(LG_VIEWS)/d2d_lane_group.lef) || status=1; \
+	$(call handoff_level,d2d_extender,$(TOP_HANDOFF),$(HANDOFF),$(TOP)/final.def) || status=1; \
+	if [ $$status = 0 ]; then \
+	    echo "handoff: PASS (GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in $(HANDOFF))"; \
+	else \
+	    echo "handoff: FAIL (views missing, see above)"; exit 1; \
+	fi
+
+# The bad case is a views folder that holds the abstract and no Liberty.
+handoff-bad:
+	@if $(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,tests/cases/handoff_bad),$(CHECKS)/handoff_bad,tests/cases/handoff_bad/d2d_lane_group.lef); then \
+	    echo "handoff passed the bad case"; exit 1; \
+	else \
+	    echo "handoff refused the bad case, as it must"; \
+	fi
