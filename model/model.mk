@@ -12,7 +12,7 @@ MODEL_CC      ?= cc
 MODEL_CFLAGS  ?= -O2 -mcx16
 
 .PHONY: model
-.SECONDARY:
+.SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier)
 
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 

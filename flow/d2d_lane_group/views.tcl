@@ -19,7 +19,10 @@ guard_read_sdc $build_dir/views/views.sdc
 set_propagated_clock [all_clocks]
 guard_constraints
 
+# Extracted wires reach the timer only through a SPEF read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/views/d2d_lane_group_$view_corner.spef
+read_spef $build_dir/views/d2d_lane_group_$view_corner.spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name d2d_lane_group_$view_corner -cell_name d2d_lane_group \
