@@ -2,9 +2,9 @@
 .. 004-top-placement-regions.rst : extender placement regions and long wires
 .. ----------------------------------------------------------------------------
 
-==========================================
+=========================================
 004 Extender placement: regions and wires
-==========================================
+=========================================
 
 Cause
 =====

@@ -2,9 +2,9 @@
 .. 005-top-clock-tree-hold.rst : extender core clock tree and port hold
 .. ----------------------------------------------------------------------------
 
-==================================================
+================================================
 005 Extender clock tree: partition pins and hold
-==================================================
+================================================
 
 Cause
 =====

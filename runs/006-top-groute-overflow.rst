@@ -2,9 +2,9 @@
 .. 006-top-groute-overflow.rst : extender global route overflow and channels
 .. ----------------------------------------------------------------------------
 
-================================================
+===============================================
 006 Extender global route: channel and overflow
-================================================
+===============================================
 
 Cause
 =====

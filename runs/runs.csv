@@ -1,11 +1,19 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-001,place,38.35,0.00,,,,4507,22541,74dfd2d
-002,cts,58.48,0.00,15.03,,,,25282,74dfd2d
-002,groute,102.86,0.00,15.02,0,,,25680,74dfd2d
-002,route,107.02,0.00,13.47,0,0,4831,25680,74dfd2d
-002,signoff,113.58,0.00,13.56,0,0,4092.5,20548,74dfd2d
-003,place,44.07,0.00,,,,4507,22505,3636e6b
-003,cts,47.33,0.00,15.00,,,,25029,3636e6b
-003,groute,76.60,0.00,15.01,0,,,25374,3636e6b
-003,route,91.19,0.00,12.40,0,0,4811,25374,3636e6b
-003,signoff,107.99,0.00,10.58,0,0,4072.6,20492,3636e6b
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+001,d2d_lane_group,place,38.35,0.00,,,,4507,22541,74dfd2d
+002,d2d_lane_group,cts,58.48,0.00,15.03,,,,25282,74dfd2d
+002,d2d_lane_group,groute,102.86,0.00,15.02,0,,,25680,74dfd2d
+002,d2d_lane_group,route,107.02,0.00,13.47,0,0,4831,25680,74dfd2d
+002,d2d_lane_group,signoff,113.58,0.00,13.56,0,0,4092.5,20548,74dfd2d
+003,d2d_lane_group,place,44.07,0.00,,,,4507,22505,3636e6b
+003,d2d_lane_group,cts,47.33,0.00,15.00,,,,25029,3636e6b
+003,d2d_lane_group,groute,76.60,0.00,15.01,0,,,25374,3636e6b
+003,d2d_lane_group,route,91.19,0.00,12.40,0,0,4811,25374,3636e6b
+003,d2d_lane_group,signoff,107.99,0.00,10.58,0,0,4072.6,20492,3636e6b
+004,d2d_extender,place,80.30,0.00,,,,,,3636e6b
+005,d2d_extender,groute,-0.72,-1.12,-21.53,0,,,,3636e6b
+006,d2d_extender,groute,0.00,0.00,-14.58,0,,,,3636e6b
+007,d2d_extender,place,61.81,0.00,,,,2573.0,19434,3636e6b
+007,d2d_extender,cts,42.55,0.00,-71.00,,,2597.3,19959,3636e6b
+007,d2d_extender,groute,-0.55,-1.15,-22.62,0,,3231.7,25223,3636e6b
+007,d2d_extender,route,17.42,0.00,12.06,0,0,3245.2,25875,3636e6b
+007,d2d_extender,signoff,4.07,0.00,12.31,0,,,,3636e6b

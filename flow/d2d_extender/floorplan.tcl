@@ -19,8 +19,9 @@ set dbu   [[$db getTech] getDbUnitsPerMicron]
 # Strip size
 # ============================================================================
 
-# The core is the partition row plus the channel north of it, and the
-# west end takes what the strip's length leaves beyond the row.
+# The core is the partition row with the channel north of it and the band
+# of PHY port buffers south of it; the west end takes what the strip's
+# length leaves beyond the row and its east channel.
 set partitions [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_cell} continue
     $inst getName
@@ -31,14 +32,14 @@ set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 set partition_pitch  [expr {$partition_width + $partition_channel}]
 set row_length       [expr {[llength $partitions] * $partition_pitch - $partition_channel}]
 
-set core_height [expr {ceil(($partition_height + $north_channel) / 2.16) * 2.16}]
+set core_height [expr {ceil(($south_band + $partition_height + $north_channel) / 2.16) * 2.16}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set die_width   [expr {ceil($strip_aspect * $die_height / 0.432) * 0.432}]
 set core_x0     $core_margin
 set core_y0     $core_margin
 set core_x1     [expr {$die_width - $core_margin}]
 set core_y1     [expr {$core_y0 + $core_height}]
-set west_end    [expr {$core_x1 - $core_x0 - $row_length}]
+set west_end    [expr {$core_x1 - $core_x0 - $row_length - $east_channel}]
 puts [format "floorplan: strip %.2f x %.2f um, partition row %.2f um, west end %.2f um" \
     $die_width $die_height $row_length $west_end]
 
@@ -52,16 +53,18 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Partitions
 # ============================================================================
 
-# One row on the south edge of the core, flush with its east end, so the
-# PHY pins face the die's south edge and the tile pins the north channel.
-set partition_x0 [expr {$core_x1 - $row_length}]
+# One row above the band of PHY port buffers, so the PHY pins face the
+# die's south edge and the tile pins the north channel. The channel east of
+# partition 7 takes its ring output up to the return stages.
+set partition_x0 [expr {$core_x1 - $east_channel - $row_length}]
 set partition_x0 [expr {floor($partition_x0 / 0.432) * 0.432}]
+set partition_y0 [expr {$core_y0 + $south_band}]
 set partition_boxes {}
 set x $partition_x0
 foreach name $partitions {
-    place_macro -macro_name $name -location [list $x $core_y0] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $partition_y0] -orientation R0 -exact
     [$block findInst $name] setPlacementStatus FIRM
-    lappend partition_boxes [list $x $core_y0 [expr {$x + $partition_width}] [expr {$core_y0 + $partition_height}]]
+    lappend partition_boxes [list $x $partition_y0 [expr {$x + $partition_width}] [expr {$partition_y0 + $partition_height}]]
     set x [expr {$x + $partition_pitch}]
 }
 
@@ -91,6 +94,13 @@ foreach name $partitions box $partition_boxes {
         set end   [expr {$x0 + ($x1 - $x0) * $to}]
         set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
     }
+    set bits {}
+    for {set bit 0} {$bit < $group_scan_bits} {incr bit} {
+        set index [expr {$group * $group_scan_bits + $bit}]
+        lappend bits "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+    set_io_pin_constraint -pin_names [get_ports $bits] \
+        -region [format "top:%.3f-%.3f" $x1 [expr {$x1 + $partition_channel}]]
 }
 foreach {interface edge patterns} $west_pin_sides {
     set span [expr {$edge eq "left" ? $die_height : $partition_x0}]

@@ -46,5 +46,16 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+set straps 0
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+            incr straps
+        }
+    }
+}
+puts "pdn: $straps M7 straps"
+
 write_db  $build_dir/3_pdn.odb
 write_def $build_dir/pdn.def

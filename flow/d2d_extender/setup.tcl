@@ -7,20 +7,25 @@ set build_dir      $env(FLOW_BUILD)/$design
 set netlist        $build_dir/synth.v
 set sdc_func       constraints/d2d_extender.func.sdc
 
+# partition views: the routed abstract and its Liberty once they exist
+set partition_lef      $env(PARTITION_LEF)
+set partition_libs     [dict create slow $env(PARTITION_LIB_SLOW) fast $env(PARTITION_LIB_FAST)]
+
 # ============================================================================
 # Floorplan
 # ============================================================================
 
 # partitions, placed once each along the south edge in R0
 set partition_cell     d2d_lane_group
-set partition_lef      $env(FLOW_BUILD)/d2d_lane_group/d2d_lane_group.lef
 set partition_channel  8.64
 set partition_halo     1.08
 
-# width over height of the strip, the channel north of the partitions and
-# the core margin
+# width over height of the strip, the channels north and east of the
+# partitions, the band of PHY port buffers south of them and the core margin
 set strip_aspect       10.0
-set north_channel      17.28
+set north_channel      25.92
+set east_channel       8.64
+set south_band         3.24
 set core_margin        1.08
 
 # ============================================================================
@@ -38,10 +43,14 @@ set group_pin_sides {
     phy_rx   bottom  0.5 1.0  {phy_rx_data_G[*] phy_rx_clk_G phy_rx_rst_n_G}
 }
 
+# Partition g's scan pairs (bits 4g to 4g+3) stand on the north edge over
+# the channel east of it, so that their paths stay short in func.
+set group_scan_bits    4
+
 # the extender's own interfaces, at the west end
 set west_pin_sides {
     spine    left    {spine_sync spine_timebase[*] spine_irq}
-    control  left    {core_clk core_rst_n scan_en scan_in[*] scan_out[*]}
+    control  left    {core_clk core_rst_n scan_en scan_in[32] scan_in[33] scan_out[32] scan_out[33]}
     config   top     {tile_cfg_in_data[*] tile_cfg_in_valid tile_cfg_out_data[*] tile_cfg_out_valid}
 }
 
@@ -69,5 +78,78 @@ set tap_distance       25
 # Scan
 # ============================================================================
 
+# the extender's own chains, both on the core clock
+set scan_chains {
+    32 core_clk
+    33 core_clk
+}
 set scan_cell_prefix   SDFH
 set scan_cell_vt       R
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density      0.55
+
+# Instances by name: the west-end units, one relay stage per partition in
+# the north channel over it, and the ring return stages along the channel,
+# stage 0 nearest partition 7. The database escapes brackets in names.
+set west_pattern       {^(u_err_counters|u_lock_ctrl|u_cfg_decoder|u_top_regs|u_timebase|u_core_reset)\.}
+set relay_pattern      {^u_relay_(\d+)\.}
+set return_pattern     {^gen_return\\?\[(\d+)\\?\]\.}
+set return_stages      3
+set return_width       21.6
+
+# nets with more pins (clock, scan enable, resets) say nothing of a gate's
+# place
+set region_net_pins    16
+
+# nets whose pins span more than this go on the upper layers
+set long_wire          100.0
+set long_wire_layers   M4-M7
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_max_skew     30
+set hold_margin        15
+set hold_cells         HB*_ASAP7_75t_*
+
+# partition clock pins: delay after the latest, buffer, rounds and the
+# spread left
+set clock_pin_delay    30.0
+set clock_pin_buffer   BUFx4_ASAP7_75t_R
+set clock_pin_rounds   8
+set clock_pin_reach    10.0
+set port_buffer        BUFx2_ASAP7_75t_R
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# capacity held back on the pin-crowded lower layers and on the layers of
+# the long straight wires in the north channel
+set route_adjustment   {M2-M3 0.25 M4-M7 0.10}
+
+set routed_setup_margin 20
+set routed_hold_margin  12
+
+# Fill goes in after routing, so filler cells alone, in each threshold
+# flavour for its implant.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ============================================================================
+# Supply feed points
+# ============================================================================
+
+# rows of the die's grid that cross every M7 strap
+set die_grid_pitch     50.0
