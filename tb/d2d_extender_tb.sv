@@ -188,10 +188,11 @@ module d2d_extender_tb;
   logic         dead_lane_en   [GROUPS];
   logic [4:0]   dead_lane      [GROUPS];
   logic         dead_value     [GROUPS];
-  logic [1:0]   marker_fault   [GROUPS];
+  logic [2:0]   marker_fault   [GROUPS];
   int           train_frames   [GROUPS];
   int           echo_delay     [GROUPS];
   logic         hide_flag      [GROUPS];
+  logic         nbr_retrain    [GROUPS];
   logic [7:0]   target_latency;
   logic         neighbour_arm;
 
@@ -216,6 +217,7 @@ module d2d_extender_tb;
   int           latency_w       [GROUPS];
   bit           traffic_on;
   bit           full_valid;
+  bit           bait_on;
   int           valid_percent;
   bit           xcheck_on;
   bit           reset_acted;
@@ -407,6 +409,7 @@ module d2d_extender_tb;
       .train_frames    (train_frames[g]),
       .echo_delay      (echo_delay[g]),
       .hide_flag       (hide_flag[g]),
+      .retrain_now     (nbr_retrain[g]),
       .sent_strobe     (sent_strobe),
       .sent_stamp      (sent_stamp),
       .sent_lanes      (sent_lanes),
@@ -447,6 +450,52 @@ module d2d_extender_tb;
       end
     end
 
+    // The first marker pair that the neighbour takes after a bring-up was sent
+    // before any echo could have come back, so it carries lock state 0.
+    bit first_marker_due = 1'b0;
+
+    always @(posedge core_clk) begin
+      if (neighbour_arm) begin
+        first_marker_due <= 1'b1;
+      end else if (first_marker_due && rx_strobe && rx_flit.kind == KIND_MARKER) begin
+        first_marker_due <= 1'b0;
+        if (rx_flit.flag)
+          fail($sformatf("group %0d: first marker pair sent with lock state 1", g));
+      end
+    end
+
+    // The status lag holds a marker pair back by the retrain holdoff, so none
+    // leaves within ten cycles of the first training flit.
+    longint training_from = -1;
+    longint training_last = -1000;
+
+    always @(posedge core_clk) begin
+      received_t seen;
+      if (reset_acted && !$isunknown(phy_tx[g]) && ret_preskew[g] == '0) begin
+        seen = classify(phy_tx[g]);
+        if (seen.kind == KIND_FRAME || seen.kind == KIND_STATUS) begin
+          if (cycle - training_last > 64)
+            training_from = cycle;
+          training_last = cycle;
+        end else if (seen.kind == KIND_MARKER && training_from >= 0 && cycle - training_from < 10) begin
+          fail($sformatf("group %0d: marker sent %0d cycles after training began", g, cycle - training_from));
+        end
+      end
+    end
+
+    // Every 64 cycles the neighbour's words put 00, F0, 0F on lane 16, a frame
+    // edge four bits off the lane's alignment, which a trained aligner ignores.
+    function automatic logic [127:0] bait_data(int step);
+      logic [127:0] data;
+      data = {$urandom, $urandom, $urandom, $urandom};
+      for (int c = 0; c < COLUMNS; c++) begin
+        bit high;
+        high = (step == 1 && c >= 2) || (step == 2 && c < 2);
+        data[32*c + 26 +: 6] = high ? 6'b000011 : 6'b000010;
+      end
+      return data;
+    endfunction
+
     // traffic on both dies
     function automatic logic [3:0] pick_valid();
       logic [3:0] valid;
@@ -469,8 +518,13 @@ module d2d_extender_tb;
           offered_words[g] += int'(tx_valid[g][c]);
       tx_valid[g] <= pick_valid();
       tx_data[g]  <= {$urandom, $urandom, $urandom, $urandom};
-      ntx_valid   <= pick_valid();
-      ntx_data    <= {$urandom, $urandom, $urandom, $urandom};
+      if (bait_on && cycle % 64 < 3) begin
+        ntx_valid <= 4'hF;
+        ntx_data  <= bait_data(int'(cycle % 64));
+      end else begin
+        ntx_valid <= pick_valid();
+        ntx_data  <= {$urandom, $urandom, $urandom, $urandom};
+      end
     end
 
     // flits sent by the neighbour
@@ -589,10 +643,11 @@ module d2d_extender_tb;
       dead_lane_en[g]   = 1'b0;
       dead_lane[g]      = '0;
       dead_value[g]     = 1'b0;
-      marker_fault[g]   = 2'd0;
+      marker_fault[g]   = 3'd0;
       train_frames[g]   = 2;
       echo_delay[g]     = 4;
       hide_flag[g]      = 1'b0;
+      nbr_retrain[g]    = 1'b0;
       offset_l[g]       = 0;
       strict_rx[g]      = 1'b0;
       strict_tx[g]      = 1'b0;
@@ -628,6 +683,7 @@ module d2d_extender_tb;
       lock_late[g]    = 1'b0;
     end
     full_valid       = 1'b1;
+    bait_on          = 1'b0;
     valid_percent    = 80;
     xcheck_on        = 1'b0;
     reset_acted      = 1'b0;
@@ -775,6 +831,8 @@ module d2d_extender_tb;
       latency_w[g] = int'(value[7:0]);
       if (!window_ok(offset_l[g], latency_w[g]))
         fail($sformatf("group %0d: running with W %0d outside the window for L %0d", g, latency_w[g], offset_l[g]));
+      if (value[15:8] <= value[7:0])
+        fail($sformatf("group %0d: round trip %0d not above W %0d", g, value[15:8], value[7:0]));
       if (int'(value[23:16]) < offset_l[g] - latency_w[g] - 1 || int'(value[23:16]) > offset_l[g] - latency_w[g] + 1)
         fail($sformatf("group %0d: occupancy at lock %0d, L - W is %0d", g, value[23:16], offset_l[g] - latency_w[g]));
       $display("NOTE group %0d: W %0d, round trip %0d, occupancy at lock %0d", g, value[7:0], value[15:8], value[23:16]);
@@ -829,6 +887,7 @@ module d2d_extender_tb;
   // ==========================================================================
   task automatic test_workload();
     full_valid = 1'b1;
+    bait_on    = 1'b1;
     bring_up_plain(40);
     await_open();
     read_latencies();
@@ -851,6 +910,7 @@ module d2d_extender_tb;
   task automatic test_bringup();
     logic [31:0] value;
     full_valid    = 1'b0;
+    bait_on       = 1'b1;
     valid_percent = 70;
     for (int g = 0; g < GROUPS; g++) begin
       fwd_latency[g]  = 3 + 5 * g;
@@ -903,8 +963,8 @@ module d2d_extender_tb;
                    $sformatf("group %0d pre-skew %0d", g, j));
       end
     end
-    // the last two lane groups take their alignment and deskew from registers
-    for (int g = 6; g < GROUPS; g++) begin
+    // lane groups 4 and 6 take their alignment and deskew from registers
+    for (int g = 4; g < GROUPS; g += 2) begin
       int latest;
       latest = 0;
       for (int l = 0; l < LANES; l++)
@@ -928,6 +988,16 @@ module d2d_extender_tb;
       end
       ctrl[g] = 3'b111;
     end
+
+    // With both overrides the receiver is trained as soon as the settings are
+    // taken, before the neighbour sends any frame.
+    for (int g = 4; g < GROUPS; g += 2)
+      cfg_write(g, R_CTRL, 32'h7);
+    cfg_sync();
+    run_cycles(40);
+    for (int g = 0; g < GROUPS; g++)
+      expect_reg(g, R_STATUS, 32'h1, 32'(ctrl[g] == 3'b111), $sformatf("group %0d trained before any frame", g));
+
     full_valid = 1'b1;
     bring_up(40, ctrl);
     await_open();
@@ -960,17 +1030,21 @@ module d2d_extender_tb;
       $display("NOTE group %0d running again after about %0d cycles", group, waited);
   endtask
 
-  // receive clocks of lane groups 0 and 1
+  // receive clocks of lane groups 0, 1 and 6
   task automatic hold_clocks(int cycles);
     phy_stop[0] = 1'b1;
     phy_stop[1] = 1'b1;
+    phy_stop[6] = 1'b1;
     tick(cycles);
     phy_stop[0] = 1'b0;
     phy_stop[1] = 1'b0;
+    phy_stop[6] = 1'b0;
   endtask
 
   task automatic test_drift();
     logic [31:0] value;
+    int          held [3];
+    held = '{0, 1, 6};
     full_valid = 1'b0;
     valid_percent = 90;
     for (int g = 0; g < GROUPS; g++)
@@ -996,23 +1070,27 @@ module d2d_extender_tb;
     // measured, since no marker pair comes.
     phy_stop_lose[0] = 1'b0;
     phy_stop_lose[1] = 1'b0;
+    phy_stop_lose[6] = 1'b0;
     hold_clocks(2);
     run_cycles(40);
     hold_clocks(2);
     run_cycles(64);
-    for (int g = 0; g < 2; g++)
-      expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag after a four-entry slip", g));
+    foreach (held[i])
+      expect_reg(held[i], R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag after a four-entry slip", held[i]));
     hold_clocks(2);
     run_cycles(40);
     hold_clocks(1);
     run_cycles(64);
-    for (int g = 0; g < 2; g++) begin
+    foreach (held[i]) begin
+      int g;
+      g = held[i];
       expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h100, $sformatf("group %0d slip flag after a seven-entry slip", g));
       expect_reg(TOP, counter_address(g, K_SLIP), 32'hFFFF, 32'h1, $sformatf("group %0d slip count", g));
       expect_reg(g, R_LATENCY, 32'hFF, latency_w[g], $sformatf("group %0d W after the slips", g));
     end
     for (int g = 2; g < GROUPS; g++)
-      expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag", g));
+      if (g != 6)
+        expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag", g));
     phy_stop_lose[0] = 1'b1;
     cfg_write(0, R_ERR_FLAGS, 32'h100);
 
@@ -1023,13 +1101,17 @@ module d2d_extender_tb;
     strict_tx[0] = 1'b0;
     strict_rx[2] = 1'b0;
     strict_tx[2] = 1'b0;
+    strict_rx[5] = 1'b0;
+    strict_tx[5] = 1'b0;
     phy_stop[0]  = 1'b1;
     phy_stop[2]  = 1'b1;
+    phy_stop[5]  = 1'b1;
     run_cycles(14);
     rx_quiet[0]  = 1'b1;
     run_cycles(26);
     phy_stop[0]  = 1'b0;
     phy_stop[2]  = 1'b0;
+    phy_stop[5]  = 1'b0;
     rx_quiet[0]  = 1'b0;
     begin
       int waited;
@@ -1052,9 +1134,11 @@ module d2d_extender_tb;
         run_cycles(32);
         waited += 32;
         cfg_read(TOP, R_LOCK_STATUS, value);
-      end while (!value[16] && waited < 3000);
+      end while (!(value[16] && value[16 + 5]) && waited < 3000);
       if (!value[16])
         fail("group 0 did not return to running");
+      if (!value[16 + 5])
+        fail("group 5 did not return to running");
     end
     expect_reg(0, R_ERR_FLAGS, 32'h100, 32'h100, "group 0 slip flag after release stopped on the loss");
     run_cycles(offset_l[2] + 40);
@@ -1062,6 +1146,8 @@ module d2d_extender_tb;
     strict_tx[0] = 1'b1;
     strict_rx[2] = 1'b1;
     strict_tx[2] = 1'b1;
+    strict_rx[5] = 1'b1;
+    strict_tx[5] = 1'b1;
     expect_reg(0, R_OFFSET, 32'hFF, offset_l[0], "group 0 offset kept over a retrain");
     expect_reg(2, R_OFFSET, 32'hFF, offset_l[2], "group 2 offset kept over a retrain");
     run_cycles(200);
@@ -1070,32 +1156,37 @@ module d2d_extender_tb;
 
   task automatic test_errors();
     logic [31:0] value;
+    int          framed [4];
+    framed = '{2, 3, 5, 7};
     full_valid    = 1'b0;
     valid_percent = 75;
     // first marker pair: single errors on groups 0 and 1, a double error in
-    // the second marker on group 2, timestamps not consecutive on group 3
-    marker_fault[0] = 2'd1;
-    marker_fault[1] = 2'd1;
-    marker_fault[2] = 2'd2;
-    marker_fault[3] = 2'd3;
+    // the second marker on group 2, timestamps not consecutive on group 3,
+    // three errors with syndrome 41 in the first marker on group 5
+    marker_fault[0] = 3'd1;
+    marker_fault[1] = 3'd1;
+    marker_fault[2] = 3'd2;
+    marker_fault[3] = 3'd3;
+    marker_fault[5] = 3'd4;
     // group 7 corrupts every pair until a retry just meets the start count
-    marker_fault[7] = 2'd2;
+    marker_fault[7] = 3'd2;
     bring_up_plain(40);
     begin
-      int first [4];
-      for (int g = 0; g < 4; g++)
-        first[g] = -1;
-      while (epoch < 1800 && (first[0] < 0 || first[1] < 0 || first[2] < 0 || first[3] < 0)) begin
+      int first [6];
+      for (int g = 0; g < 6; g++)
+        first[g] = g == 4 ? 1 : -1;
+      while (epoch < 1800 && (first[0] < 0 || first[1] < 0 || first[2] < 0 || first[3] < 0 || first[5] < 0)) begin
         tick();
-        if (first[0] < 0 && lane[0].neighbour.marker_pairs_sent > 0) begin first[0] = 1; marker_fault[0] = 2'd0; end
-        if (first[1] < 0 && lane[1].neighbour.marker_pairs_sent > 0) begin first[1] = 1; marker_fault[1] = 2'd0; end
-        if (first[2] < 0 && lane[2].neighbour.marker_pairs_sent > 0) begin first[2] = 1; marker_fault[2] = 2'd0; end
-        if (first[3] < 0 && lane[3].neighbour.marker_pairs_sent > 0) begin first[3] = 1; marker_fault[3] = 2'd0; end
+        if (first[0] < 0 && lane[0].neighbour.marker_pairs_sent > 0) begin first[0] = 1; marker_fault[0] = 3'd0; end
+        if (first[1] < 0 && lane[1].neighbour.marker_pairs_sent > 0) begin first[1] = 1; marker_fault[1] = 3'd0; end
+        if (first[2] < 0 && lane[2].neighbour.marker_pairs_sent > 0) begin first[2] = 1; marker_fault[2] = 3'd0; end
+        if (first[3] < 0 && lane[3].neighbour.marker_pairs_sent > 0) begin first[3] = 1; marker_fault[3] = 3'd0; end
+        if (first[5] < 0 && lane[5].neighbour.marker_pairs_sent > 0) begin first[5] = 1; marker_fault[5] = 3'd0; end
       end
     end
     while (epoch < START_COUNT - 300)
       tick();
-    marker_fault[7] = 2'd0;
+    marker_fault[7] = 3'd0;
     while (epoch < START_COUNT && lane[7].neighbour.lock_marker_cycle < 0)
       tick();
     $display("NOTE group 7 neighbour announced its lock at epoch %0d after retries", epoch);
@@ -1103,16 +1194,19 @@ module d2d_extender_tb;
       fail("group 7: the late retry did not lock before the start count");
     await_open();
     read_latencies();
-    for (int g = 2; g < 8; g += (g == 3) ? 4 : 1) begin
+    foreach (framed[i]) begin
+      int g;
+      g = framed[i];
       cfg_read(TOP, counter_address(g, K_FRAMING), value);
       if (value[15:0] == 0)
-        fail($sformatf("group %0d: a marker pair with double errors was not counted as framing", g));
+        fail($sformatf("group %0d: a marker pair with uncorrectable errors was not counted as framing", g));
       expect_reg(g, R_ERR_FLAGS, 32'h200, 32'h200, $sformatf("group %0d framing flag", g));
       cfg_write(g, R_ERR_FLAGS, 32'h200);
       expect_reg(g, R_ERR_FLAGS, 32'h200, 32'h000, $sformatf("group %0d framing flag cleared", g));
     end
 
-    // single errors on group 4, double errors with the valid bit on group 5
+    // single errors on group 4, double errors with the valid bit and single
+    // errors on group 5, three errors with syndrome 40 or 41 on group 2
     for (int i = 0; i < 24; i++) begin
       int column;
       int position;
@@ -1121,8 +1215,16 @@ module d2d_extender_tb;
       flip_mask[4] = '0;
       flip_mask[4][flit_bit(column, position)] = 1'b1;
       flip_mask[5] = '0;
-      flip_mask[5][flit_bit(column, 39)] = 1'b1;
-      flip_mask[5][flit_bit(column, (i * 5 + 1) % 39)] = 1'b1;
+      if (i % 2) begin
+        flip_mask[5][flit_bit((i / 2) % 4, (i * 7 + 3) % 40)] = 1'b1;
+      end else begin
+        flip_mask[5][flit_bit((i / 2) % 4, 39)] = 1'b1;
+        flip_mask[5][flit_bit((i / 2) % 4, (i * 5 + 1) % 39)] = 1'b1;
+      end
+      flip_mask[2] = '0;
+      flip_mask[2][flit_bit(column, 1)] = 1'b1;
+      flip_mask[2][flit_bit(column, 8)] = 1'b1;
+      flip_mask[2][flit_bit(column, (i % 2) ? 32 : 33)] = 1'b1;
       flip_mask[0] = '0;
       if (i % 2) begin
         flip_mask[0][flit_bit(column, position)] = 1'b1;
@@ -1133,6 +1235,7 @@ module d2d_extender_tb;
       end
       tick();
       flip_mask[0] = '0;
+      flip_mask[2] = '0;
       flip_mask[4] = '0;
       flip_mask[5] = '0;
       run_cycles(5);
@@ -1151,7 +1254,8 @@ module d2d_extender_tb;
     for (int g = 0; g < GROUPS; g++)
       check_counters(g, 1'b0);
     expect_reg(4, R_ERR_FLAGS, 32'h0FF, 32'h00F, "group 4 error flags");
-    expect_reg(5, R_ERR_FLAGS, 32'h0FF, 32'h0F0, "group 5 error flags");
+    expect_reg(5, R_ERR_FLAGS, 32'h0FF, 32'h0FF, "group 5 error flags");
+    expect_reg(2, R_ERR_FLAGS, 32'h0FF, 32'h0F0, "group 2 error flags");
 
     // each flag of group 0 cleared alone by writing one
     begin
@@ -1166,6 +1270,23 @@ module d2d_extender_tb;
         end
       end
     end
+
+    // A clear of group 4's first counter leaves group 0's alone while group 0
+    // counts a double error in column 3 of every flit.
+    flip_mask[0][flit_bit(3, 3)] = 1'b1;
+    flip_mask[0][flit_bit(3, 5)] = 1'b1;
+    run_cycles(offset_l[0] + 10);
+    expect_reg(TOP, counter_address(0, K_CORRECTED), 32'hFFFF, exp_corrected[0][0],
+               "group 0 corrected count column 0 while column 3 counts");
+    cfg_write(TOP, counter_address(4, K_CORRECTED), 32'h0);
+    exp_corrected[4][0] = 0;
+    expect_reg(TOP, counter_address(4, K_CORRECTED), 32'hFFFF, 32'h0, "group 4 corrected count column 0 cleared");
+    expect_reg(TOP, counter_address(0, K_CORRECTED), 32'hFFFF, exp_corrected[0][0],
+               "group 0 corrected count column 0 after a clear of group 4's");
+    flip_mask[0] = '0;
+    run_cycles(offset_l[0] + 10);
+    check_counters(0, 1'b0);
+    check_counters(4, 1'b0);
     check_running(8'hFF, 8'h00);
   endtask
 
@@ -1199,10 +1320,68 @@ module d2d_extender_tb;
     run_cycles(200);
     expect_reg(TOP, counter_address(3, K_FRAMING), 32'hFFFF, framing + 1, "group 3 framing count after its receive reset");
     expect_reg(3, R_OFFSET, 32'hFF, offset_l[3], "group 3 offset kept");
+
+    // the neighbour of group 6 retrains on its own
+    strict_rx[6]   = 1'b0;
+    strict_tx[6]   = 1'b0;
+    nbr_retrain[6] = 1'b1;
+    tick();
+    nbr_retrain[6] = 1'b0;
+    wait_running(6, 4000);
+    run_cycles(offset_l[6] + 40);
+    strict_rx[6] = 1'b1;
+    strict_tx[6] = 1'b1;
+    run_cycles(200);
+    expect_reg(6, R_OFFSET, 32'hFF, offset_l[6], "group 6 offset kept");
     check_running(8'hFF, 8'h00);
     for (int g = 0; g < GROUPS; g++)
-      if (g != 3)
+      if (g != 3 && g != 6)
         expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
+  endtask
+
+  // every register of the lane groups and the top set before a core reset
+  task automatic write_registers();
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_write(g, R_CTRL, 32'h7);
+      cfg_write(g, R_OFFSET, 32'hFF);
+      cfg_write(g, R_ERR_MASK, 32'h7FF);
+      for (int j = 0; j < 3; j++) begin
+        cfg_write(g, R_PRESKEW0 + 8'(j), 32'hFFFF_FFFF);
+        cfg_write(g, R_ALIGN0 + 8'(j), 32'hFFFF_FFFF);
+        cfg_write(g, R_DESKEW0 + 8'(j), 32'hFFFF_FFFF);
+      end
+    end
+    cfg_write(TOP, R_TARGET_LATENCY, 32'hFF);
+    cfg_write(TOP, R_START_COUNT, 32'hFF_FFFF);
+    cfg_write(TOP, R_IRQ_MASK, 32'hFF);
+    cfg_sync();
+  endtask
+
+  // Dropped words are counted as soon as reset ends, so that counter and
+  // its flag are left out.
+  task automatic check_reset_values();
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(g, R_CTRL, 32'hFFFFFFFF, 0, $sformatf("group %0d control reset value", g));
+      expect_reg(g, R_OFFSET, 32'hFFFFFFFF, 0, $sformatf("group %0d offset reset value", g));
+      expect_reg(g, R_ERR_MASK, 32'hFFFFFFFF, 0, $sformatf("group %0d error mask reset value", g));
+      expect_reg(g, R_STATUS, 32'hFFFFFFFF, 0, $sformatf("group %0d status reset value", g));
+      expect_reg(g, R_ERR_FLAGS, 32'hFFFFFBFF, 0, $sformatf("group %0d error flags reset value", g));
+      for (int j = 0; j < 3; j++) begin
+        expect_reg(g, R_PRESKEW0 + 8'(j), 32'hFFFFFFFF, 0, $sformatf("group %0d pre-skew %0d reset value", g, j));
+        expect_reg(g, R_ALIGN0 + 8'(j), 32'hFFFFFFFF, 0, $sformatf("group %0d align %0d reset value", g, j));
+        expect_reg(g, R_DESKEW0 + 8'(j), 32'hFFFFFFFF, 0, $sformatf("group %0d deskew %0d reset value", g, j));
+      end
+      for (int k = K_CORRECTED; k < K_DROPPED; k++)
+        expect_reg(TOP, counter_address(g, k), 32'hFFFFFFFF, 0, $sformatf("group %0d counter %0d reset value", g, k));
+    end
+    expect_reg(TOP, R_LOCK_CTRL, 32'hFFFFFFFF, 0, "lock control reset value");
+    expect_reg(TOP, R_TARGET_LATENCY, 32'hFFFFFFFF, 0, "target latency reset value");
+    expect_reg(TOP, R_START_COUNT, 32'hFFFFFFFF, 0, "start count reset value");
+    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFFFF, 0, "lock status reset value");
+    expect_reg(TOP, R_IRQ_MASK, 32'hFFFFFFFF, 0, "interrupt mask reset value");
+    expect_reg(TOP, R_CFG_STATUS, 32'hFFFFFFFF, 0, "configuration status reset value");
+    if (spine_irq !== 1'b0)
+      fail("spine_irq not low after reset");
   endtask
 
   task automatic test_core_reset();
@@ -1214,20 +1393,18 @@ module d2d_extender_tb;
     for (int g = 0; g < GROUPS; g++) begin
       strict_rx[g] = 1'b0;
       strict_tx[g] = 1'b0;
+      check_tx[g]  = 1'b0;
     end
+    write_registers();
     core_rst_n = 1'b0;
     xcheck_on  = 1'b0;
-    for (int g = 0; g < GROUPS; g++)
-      check_tx[g] = 1'b0;
     tick(3);
     for (int g = 0; g < GROUPS; g++)
       rx_quiet[g] = 1'b1;
     tick(10);
     release_core_reset(1'b1);
     run_cycles(50);
-    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, 32'h0, "lock status after core reset");
-    expect_reg(0, R_CTRL, 32'h7, 32'h0, "group 0 control after core reset");
-    expect_reg(7, R_OFFSET, 32'hFF, 32'h0, "group 7 offset after core reset");
+    check_reset_values();
     for (int g = 0; g < GROUPS; g++)
       rx_quiet[g] = 1'b0;
     bring_up_plain(44);
@@ -1240,18 +1417,7 @@ module d2d_extender_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] words [$];
-    // reset values
-    for (int g = 0; g < GROUPS; g++) begin
-      expect_reg(g, R_CTRL, 32'hFFFFFFFF, 0, "control reset value");
-      expect_reg(g, R_OFFSET, 32'hFFFFFFFF, 0, "offset reset value");
-      expect_reg(g, R_ERR_MASK, 32'hFFFFFFFF, 0, "error mask reset value");
-      expect_reg(g, R_STATUS, 32'hFFFFFFFF, 0, "status reset value");
-      expect_reg(g, R_ERR_FLAGS, 32'hFFFFFBFF, 0, "error flags reset value");
-    end
-    for (int k = K_CORRECTED; k < K_DROPPED; k++)
-      expect_reg(TOP, counter_address(0, k), 32'hFFFFFFFF, 0, $sformatf("group 0 counter %0d reset value", k));
-    expect_reg(TOP, R_START_COUNT, 32'hFFFFFFFF, 0, "start count reset value");
-    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFFFF, 0, "lock status reset value");
+    check_reset_values();
 
     // write and read back
     for (int g = 0; g < GROUPS; g++) begin
@@ -1320,13 +1486,24 @@ module d2d_extender_tb;
       expect_reg(TOP, R_CFG_STATUS, 32'h1, 32'h0, "overflow cleared by writing one");
     end
 
-    // bring-up, then the meeting cases with traffic running
+    // Bring-up, then the meeting cases with traffic running. The neighbour of
+    // group 7 never finishes training, so that group meets the start count
+    // in training and stops with a lock error.
     for (int g = 0; g < GROUPS; g++)
       cfg_write(g, R_ERR_MASK, 32'h0);
-    full_valid = 1'b1;
+    full_valid      = 1'b1;
+    train_frames[7] = 1 << 30;
     bring_up_plain(40);
-    await_open();
-    read_latencies();
+    await_open(1'b0);
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      strict_tx[g] = 1'b1;
+      strict_rx[g] = 1'b1;
+    end
+    rx_quiet[7] = 1'b1;
+    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, 32'h7F807F, "lock status with group 7 untrained at the start count");
+    cfg_read(TOP, R_EPOCH, value);
+    if (int'(value[23:0]) > int'(epoch) || int'(value[23:0]) < int'(epoch) - 40)
+      fail($sformatf("epoch read %0d at bench epoch %0d", value[23:0], epoch));
 
     // increment and clear of one counter: a double error in column 0 of every flit
     flip_mask[0][flit_bit(0, 3)] = 1'b1;
@@ -1350,6 +1527,13 @@ module d2d_extender_tb;
     run_cycles(8);
     if (spine_irq !== 1'b0)
       fail("spine_irq high with every lane group masked");
+
+    // interrupt status cleared by writing one, where group 7 still drops words
+    cfg_write(0, R_ERR_MASK, 32'h0);
+    cfg_write(0, R_ERR_FLAGS, 32'h7FF);
+    expect_reg(TOP, R_IRQ_STATUS, 32'h81, 32'h81, "interrupt status of groups 0 and 7");
+    cfg_write(TOP, R_IRQ_STATUS, 32'hFF);
+    expect_reg(TOP, R_IRQ_STATUS, 32'hFF, 32'h80, "interrupt status after writing ones");
     run_cycles(100);
   endtask
 
@@ -1361,6 +1545,8 @@ module d2d_extender_tb;
     for (int l = 0; l < LANES; l++) begin
       fwd_skew[0][4*l +: 4]       = 4'((l + 5) % 10);
       fwd_bit_offset[0][3*l +: 3] = 3'((3 * l + 1) % 8);
+      fwd_skew[4][4*l +: 4]       = 4'((2 * l) % 11);
+      fwd_bit_offset[4][3*l +: 3] = 3'((5 * l + 2) % 8);
     end
     bring_up_plain(40);
     await_open();

@@ -48,12 +48,13 @@ module d2d_neighbour_die
   input  logic          dead_lane_en,
   input  logic [4:0]    dead_lane,
   input  logic          dead_value,
-  input  logic [1:0]    marker_fault,
+  input  logic [2:0]    marker_fault,
 
   // bring-up behaviour
   input  int            train_frames,
   input  int            echo_delay,
   input  logic          hide_flag,
+  input  logic          retrain_now,
 
   // flits sent, as the extender should receive them
   output logic          sent_strobe,
@@ -494,14 +495,20 @@ module d2d_neighbour_die
     end
 
     if (flit != frame_flit()) begin
-      if (is_marker && marker_fault == 2'd1)
+      if (is_marker && marker_fault == 3'd1)
         flit[flit_bit(0, 3)] = ~flit[flit_bit(0, 3)];
-      if (is_marker && marker_fault == 2'd2 && !marker_second) begin
+      if (is_marker && marker_fault == 3'd2 && !marker_second) begin
         flit[flit_bit(0, 3)] = ~flit[flit_bit(0, 3)];
         flit[flit_bit(0, 5)] = ~flit[flit_bit(0, 5)];
       end
-      if (is_marker && marker_fault == 2'd3 && !marker_second)
+      if (is_marker && marker_fault == 3'd3 && !marker_second)
         flit = marker_flit(lock_bit, request_bit, sched + 8'd1);
+      // three check bits, syndrome 41 with odd parity
+      if (is_marker && marker_fault == 3'd4 && !marker_second) begin
+        flit[flit_bit(0, 1)]  = ~flit[flit_bit(0, 1)];
+        flit[flit_bit(0, 8)]  = ~flit[flit_bit(0, 8)];
+        flit[flit_bit(0, 32)] = ~flit[flit_bit(0, 32)];
+      end
       flit ^= flip_mask;
       if (dead_lane_en)
         flit[8*dead_lane +: 8] = {8{dead_value}};
@@ -573,7 +580,7 @@ module d2d_neighbour_die
             request_markers();
           end
         S_RUN:
-          if (peer_training_timer > 0 && !peer_training_last) begin
+          if (retrain_now || (peer_training_timer > 0 && !peer_training_last)) begin
             enter_train();
           end else if (answer_pending && resend_gap >= 32) begin
             request_markers();
