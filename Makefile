@@ -83,7 +83,7 @@ signoff-lock:
 
 # Partial runs keep out of build/signoff/NAME, where the whole runs stay for
 # the top's levels check and the project's own checks.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci: signoff-ci-d2d_lane_group signoff-ci-d2d_extender
 
