@@ -88,7 +88,9 @@ LATENCY.
 
 The ports of ``d2d_extender`` are listed below. The suffix g runs from 0 to 7
 and names the lane group. The top registers ``tile_cfg_*`` and ``spine_*`` at
-its ports.
+its ports. The scan pins of partition g (bits 4g to 4g+3) sit on the north
+edge over the channel east of that partition, and bits 32 and 33 sit on the
+west edge.
 
 ==========================  ===  ========  ================  ========  =========================================================
 Port                        Dir  Width     Clock             Edge      Function
@@ -96,8 +98,8 @@ Port                        Dir  Width     Clock             Edge      Function
 ``core_clk``                in   1                           west      Core clock
 ``core_rst_n``              in   1         async             west      Core reset, active low
 ``scan_en``                 in   1                           west      Shift mode
-``scan_in``                 in   34                          west      Bits 4g to 4g+3 partition g, bits 32 and 33 top chains
-``scan_out``                out  34                          west      Same order as ``scan_in``
+``scan_in``                 in   34                          see text  Bits 4g to 4g+3 partition g, bits 32 and 33 top chains
+``scan_out``                out  34                          see text  Same order as ``scan_in``
 ``phy_rx_clk_g``            in   1 each                      south     Forwarded PHY receive clock of lane group g
 ``phy_rx_rst_n_g``          in   1 each    async             south     PHY receive reset of lane group g, active low
 ``tile_tx_data_g``          in   128 each  core              north     As the partition's ``tile_tx_data``
