@@ -18,7 +18,7 @@ VERILATOR     := verilator --timing -j $(TOOL_THREADS) -Wno-SPECIFYIGN -Wno-TIME
 
 .PHONY: all ci lint unit bench bench-four-state signoff-ci early signoff-lock
 
-all: place-d2d_lane_group cts-d2d_lane_group pdn-d2d_extender
+all: gds-d2d_lane_group views-d2d_lane_group gds-d2d_extender picture-d2d_lane_group
 
 # ============================================================================
 # Lint and unit tests
@@ -93,6 +93,22 @@ signoff-ci-%:
 	tail -3 $(FLOW_BUILD)/signoff-ci-$*.log
 
 early: early-d2d_lane_group early-d2d_extender
+
+# Every level from a clean checkout to GDS, each whole sign-off run, then the
+# project's own checks. A failure does not stop the later steps; the target
+# fails at the end if any step failed.
+SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-reset-x check-vt-share \
+                      check-flat-timing check-ir-total check-clock-tree handoff
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) gds-d2d_lane_group views-d2d_lane_group || status=1; \
+	signoff run signoff/d2d_lane_group.toml || status=1; \
+	$(MAKE) gds-d2d_extender || status=1; \
+	signoff run signoff/d2d_extender.toml || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
