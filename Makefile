@@ -97,7 +97,7 @@ early: early-d2d_lane_group early-d2d_extender
 # Every level from a clean checkout to GDS, each whole sign-off run, then the
 # project's own checks. A failure does not stop the later steps; the target
 # fails at the end if any step failed.
-SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-reset-x check-vt-share \
+SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-scan-shift-top check-reset-x check-vt-share \
                       check-flat-timing check-ir-total check-clock-tree handoff
 
 .PHONY: signoff

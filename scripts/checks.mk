@@ -10,7 +10,8 @@ KIT_CELLS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_RVT_MODELS  := $(wildcard $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v)
 CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share check-vt-share-bad
+.PHONY: check-scan-shift check-scan-shift-bad check-scan-shift-top check-scan-shift-top-bad \
+        check-reset-x check-reset-x-bad check-vt-share check-vt-share-bad
 
 # ============================================================================
 # Scan shift through the placed partition
@@ -18,22 +19,23 @@ CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 
 SCAN_CHAINS     := 0:core_clk,1:core_clk,2:phy_rx_clk,3:phy_rx_clk
 SCAN_MODELS      = $(KIT_CELLS)/empty.v $(KIT_RVT_MODELS) $(CHECKS)/cells_vt.v tb/models/fakeregfile_64x64.sv
+SCAN_TB         := tests/scan/scan_shifter.sv tests/scan/scan_shift_tb.sv
 
-# The kit has models of its RVT cells only. Layout swaps some cells to LVT
-# and SLVT, so these get the RVT model of the same function under their own
-# name, in a file outside the repository.
-$(CHECKS)/cells_vt.v: $(KIT_RVT_MODELS)
+# The kit has models of its RVT cells only, fill and tap cells included.
+# Layout swaps some cells to LVT and SLVT, so these get the RVT model of the
+# same function under their own name, in a file outside the repository.
+$(CHECKS)/cells_vt.v: $(KIT_CELLS)/empty.v $(KIT_RVT_MODELS)
 	@mkdir -p $(@D)
 	@test -n "$(KIT_RVT_MODELS)" || { echo "no cell models under $(KIT_CELLS)"; exit 1; }
 	@for vt in L SL; do \
-	    sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_$$vt/" $(KIT_RVT_MODELS); \
+	    sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_$$vt/" $(KIT_CELLS)/empty.v $(KIT_RVT_MODELS); \
 	done > $@
 
 # Traces the chains of netlist $(1), then shifts them in work folder $(2).
 # Both steps run even when the trace finds a fault, and either fails it.
 scan_shift = ( \
     mkdir -p $(2); \
-    printf '%s\n' $(SCAN_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(2)/files.f; \
+    printf '%s\n' $(SCAN_MODELS) $(1) $(SCAN_TB) > $(2)/files.f; \
     traced=0; \
     python3 scripts/scan_chains.py $(1) --chains $(SCAN_CHAINS) --plusargs $(2)/chains.args || traced=1; \
     shifted=0; \
@@ -48,7 +50,7 @@ scan_shift = ( \
         exit 1; \
     fi )
 
-check-scan-shift: $(LG)/placed.v $(CHECKS)/cells_vt.v tests/scan/scan_shift_tb.sv scripts/scan_chains.py
+check-scan-shift: $(LG)/placed.v $(CHECKS)/cells_vt.v $(SCAN_TB) scripts/scan_chains.py
 	@$(call scan_shift,$(LG)/placed.v,$(CHECKS)/scan_shift)
 
 # The bad case is the placed netlist with one chain cut at a port register.
@@ -61,6 +63,59 @@ check-scan-shift-bad: $(LG)/placed.v $(CHECKS)/cells_vt.v
 	    echo "check-scan-shift passed the bad case"; exit 1; \
 	else \
 	    echo "check-scan-shift refused the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# Scan shift through the routed top and its partitions
+# ============================================================================
+
+# chain, partition instance crossed and clock
+SCAN_TOP_CHAINS := 0:u_lane_group_0:core_clk  1:u_lane_group_0:core_clk  2:u_lane_group_0:phy_rx_clk_0  3:u_lane_group_0:phy_rx_clk_0 \
+                   4:u_lane_group_1:core_clk  5:u_lane_group_1:core_clk  6:u_lane_group_1:phy_rx_clk_1  7:u_lane_group_1:phy_rx_clk_1 \
+                   8:u_lane_group_2:core_clk  9:u_lane_group_2:core_clk  10:u_lane_group_2:phy_rx_clk_2 11:u_lane_group_2:phy_rx_clk_2 \
+                   12:u_lane_group_3:core_clk 13:u_lane_group_3:core_clk 14:u_lane_group_3:phy_rx_clk_3 15:u_lane_group_3:phy_rx_clk_3 \
+                   16:u_lane_group_4:core_clk 17:u_lane_group_4:core_clk 18:u_lane_group_4:phy_rx_clk_4 19:u_lane_group_4:phy_rx_clk_4 \
+                   20:u_lane_group_5:core_clk 21:u_lane_group_5:core_clk 22:u_lane_group_5:phy_rx_clk_5 23:u_lane_group_5:phy_rx_clk_5 \
+                   24:u_lane_group_6:core_clk 25:u_lane_group_6:core_clk 26:u_lane_group_6:phy_rx_clk_6 27:u_lane_group_6:phy_rx_clk_6 \
+                   28:u_lane_group_7:core_clk 29:u_lane_group_7:core_clk 30:u_lane_group_7:phy_rx_clk_7 31:u_lane_group_7:phy_rx_clk_7 \
+                   32:-:core_clk              33:-:core_clk
+SCAN_TOP_TB     := tests/scan/scan_shifter.sv tests/scan/scan_shift_top_tb.sv
+
+# Traces the chains of top netlist $(1) through partition netlist $(2), then
+# shifts them in work folder $(3). Either step fails it.
+scan_shift_top = ( \
+    mkdir -p $(3); \
+    printf '%s\n' $(SCAN_MODELS) $(1) $(2) $(SCAN_TOP_TB) > $(3)/files.f; \
+    traced=0; \
+    python3 scripts/scan_chains_top.py $(1) $(2) --partition-chains $(SCAN_CHAINS) \
+        --chains $(SCAN_TOP_CHAINS) --plusargs $(3)/chains.args || traced=1; \
+    shifted=0; \
+    $(SIMULATE) -f $(3)/files.f --top scan_shift_top_tb --seed 1 --threads $(TOOL_THREADS) \
+        --build-threads $(TOOL_THREADS) $$(cat $(3)/chains.args) > $(3)/sim.log 2>&1 || shifted=1; \
+    grep -h "^FAIL\|^FIGURE" $(3)/sim.log | head -12; \
+    grep -q "^PASS scan_shift_top_tb" $(3)/sim.log || shifted=1; \
+    if [ $$traced$$shifted = 00 ]; then \
+        echo "check-scan-shift-top: PASS (every chain of $(1) shifts its traced length)"; \
+    else \
+        echo "check-scan-shift-top: FAIL ($(1): trace $$([ $$traced = 0 ] && echo clean || echo faulty), shift $$([ $$shifted = 0 ] && echo clean || echo faulty))"; \
+        exit 1; \
+    fi )
+
+check-scan-shift-top: $(TOP)/final.v $(LG)/final.v $(CHECKS)/cells_vt.v $(SCAN_TOP_TB) \
+                      scripts/scan_chains.py scripts/scan_chains_top.py
+	@$(call scan_shift_top,$(TOP)/final.v,$(LG)/final.v,$(CHECKS)/scan_shift_top)
+
+# The bad case is the routed top with two core_clk scan inputs of
+# u_lane_group_3 swapped.
+check-scan-shift-top-bad: $(TOP)/final.v $(LG)/final.v $(CHECKS)/cells_vt.v
+	@mkdir -p $(CHECKS)/scan_shift_top_bad
+	@awk -f tests/cases/scan_shift_top_bad/swap_scan_in.awk $(TOP)/final.v > $(CHECKS)/scan_shift_top_bad/final.v
+	@! cmp -s $(TOP)/final.v $(CHECKS)/scan_shift_top_bad/final.v \
+	    || { echo "check-scan-shift-top-bad: the swap found no scan pins to swap"; exit 1; }
+	@if $(call scan_shift_top,$(CHECKS)/scan_shift_top_bad/final.v,$(LG)/final.v,$(CHECKS)/scan_shift_top_bad); then \
+	    echo "check-scan-shift-top passed the bad case"; exit 1; \
+	else \
+	    echo "check-scan-shift-top refused the bad case, as it must"; \
 	fi
 
 # ============================================================================
