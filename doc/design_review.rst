@@ -13,8 +13,10 @@ found further cases, which changed the plan again. The section numbers in the
 tables refer to the specification.
 
 Each finding is covered by a bench run (``+test=NAME``), a Murphi model
-(``model/bringup.m`` or ``model/buffer.m``, run by ``make model``) or a
-sign-off check, named in the last column.
+(``model/bringup.m`` or ``model/buffer.m``, run by ``make model``), a
+sign-off check or one of the project's own checks (``make check-NAME``),
+named in the last column. The bench runs and checks are those of the
+specification, sections 18.1 and 18.3.
 
 2. First review
 ===============
@@ -63,9 +65,9 @@ The findings of the first review and their fixes are listed below.
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 6    | The lane-group enable was treated as a     | serious  | The enable crosses through a two-flop      | ``crossings``,                 |
 |      | static crossing, yet it is written while   |          | synchronizer, the settings are taken as    | ``+test=core_reset``,          |
-|      | the lane group runs, and a core reset      |          | the synchronized enable rises, and a core  | ``+test=skew`` with the        |
-|      | clears it and the settings while the       |          | reset stops the receive domain through it  | overrides                      |
-|      | receive domain runs.                       |          | (section 6.3).                             |                                |
+|      | the lane group runs, and a core reset      |          | the synchronized enable rises, and a core  | ``+test=disable``,             |
+|      | clears it and the settings while the       |          | reset stops the receive domain through it  | ``+test=skew`` with the        |
+|      | receive domain runs.                       |          | (section 6.3).                             | overrides                      |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 7    | The core reset was synchronized separately | serious  | The core reset is synchronized once at the | ``+test=core_reset``, with a   |
 |      | at the top and in each partition, so parts |          | top and reaches every partition as a       | packet and a spine sync at the |
@@ -76,8 +78,8 @@ The findings of the first review and their fixes are listed below.
 |      | only some schedule counters.               |          |                                            |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 8    | The top's grid was M7 only, fed at points  | serious  | The die's grid crosses every M7 strap in   | ``ir`` and ``grid`` at both    |
-|      | 50 um apart, so part of the drop fell in   |          | rows 50 um apart, which are the top's feed | levels                         |
-|      | neither level's share, and the top's own   |          | points, and the top's own regions get      |                                |
+|      | 50 um apart, so part of the drop fell in   |          | rows 50 um apart, which are the top's feed | levels, and                    |
+|      | neither level's share, and the top's own   |          | points, and the top's own regions get      | ``make check-ir-total``        |
 |      | cells had no rails.                        |          | rails and M5 and M6 straps (section 16).   |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 9    | The locked cell figures are twice the      | minor    | Not changed. The locked figure is a        | ``size``, and the cell count   |
@@ -87,10 +89,10 @@ The findings of the first review and their fixes are listed below.
 |      |                                            |          | synthesis and by ``DESKEW_DEPTH``, which   |                                |
 |      |                                            |          | was set to 12 there (section 2).           |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| 10   | The receive front end did not fit south of | minor    | The SRAM row sits north of the east half's | ``placement``, and the global- |
-|      | a centred SRAM row. R1 to R3 need about    |          | centre, which leaves a 1,760 um2 band to   | route congestion of the first  |
-|      | 870 um2 of cells at D = 8, which would     |          | the port registers, alignment and deskew   | floorplan                      |
-|      | fill the band south of a centred row to    |          | (section 14.2).                            |                                |
+| 10   | The receive front end did not fit south of | minor    | The SRAM row sits north of the east half's | ``make check-floorplan``, and  |
+|      | a centred SRAM row. R1 to R3 need about    |          | centre, which leaves a 1,760 um2 band to   | the SRAM congestion check of   |
+|      | 870 um2 of cells at D = 8, which would     |          | the port registers, alignment and deskew   | global route, peak 100% on M2  |
+|      | fill the band south of a centred row to    |          | (section 14.2).                            | in run 002 (section 14.2)      |
 |      | about 74%.                                 |          |                                            |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 11   | The receive bound of D + 8 did not follow  | minor    | The receive bound is 16 cycles from the    | Latency checks of every bench  |
@@ -98,7 +100,8 @@ The findings of the first review and their fixes are listed below.
 |      | cycles at every D from the latest lane.    |          |                                            |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 12   | Words dropped on ``tile_tx`` before a lane | minor    | A dropped-word event and a counter for     | ``+test=workload``,            |
-|      | group opens were not counted.              |          | each lane group (section 3).               | ``+test=registers``            |
+|      | group opens were not counted.              |          | each lane group (section 3).               | ``+test=registers``,           |
+|      |                                            |          |                                            | ``+test=meetings``             |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 
 3. Second review

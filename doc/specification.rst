@@ -39,14 +39,14 @@ and must not change.
 =========  ==================  ===============================  =============  ========================  ==========
 Level      Module              Instances                        Cells          Macros                    Layers
 =========  ==================  ===============================  =============  ========================  ==========
-Partition  ``d2d_lane_group``  ``u_lane_group_0`` to ``_7``     20,500 each    3 ``fakeregfile_64x64``   M1 to M6
-Top        ``d2d_extender``    1                                11,650 own     8 partitions              M1 to M7
+Partition  ``d2d_lane_group``  ``u_lane_group_0`` to ``_7``     20,492 each    3 ``fakeregfile_64x64``   M1 to M6
+Top        ``d2d_extender``    1                                11,649 own     8 partitions              M1 to M7
 =========  ==================  ===============================  =============  ========================  ==========
 
-The cell figures are the measured synthesis counts, the partition's at D =
-12 and the top's with the partitions as black boxes. They replace the
-planned 24,000 and 12,000. The locked cell ceilings of the sign-off limits
-are unchanged.
+The cell figures are measured synthesis counts. The partition's is that of
+the netlist signed off in run 003, at D = 12, and the top's is that of run
+001, with the partitions as black boxes. They replace the planned 24,000 and
+12,000. The locked cell ceilings of the sign-off limits are unchanged.
 
 The partition has one size parameter, ``DESKEW_DEPTH`` (D), which is the depth
 of each lane's pre-skew and deskew pipeline. It may be set from 6 to 12 and
@@ -812,15 +812,24 @@ Core at 1.2 to 1, 286 rows of 0.27 um             92.66 um by 77.22 um
 Utilization of that core                          50.1%
 ================================================  ================
 
-The first placement, at D = 8, gave the figures below. The flow measures
-them again at D = 12, and the run record holds the measured figures.
+The partition is laid out at D = 12 with the figures below, measured at
+placement in run 001 and unchanged in the signed-off layout of run 003. The
+core is larger than planned because the scan flops and the deeper deskew
+take more area than 0.12 um2 a cell. The core is sized for 50% from the
+synthesized cells, and the start utilization of 52.0% is read after global
+placement, which adds the port buffers and the first timing repair (4,507 um2
+of cells in all).
 
 ================================================  ======================
-Item                                              First placement, D = 8
+Item                                              Measured, D = 12
 ================================================  ======================
-Core                                              95.04 um by 77.76 um
+Cells and macros at the start                     4,326 um2
+Core                                              102.8 um by 84.2 um
+Die, with a 1.08 um margin                        105.0 um by 86.4 um
 Aspect ratio                                      1.22 to 1
 Start utilization                                 52.0%
+Synthesized cells in sign-off (run 003)           20,492
+Cell area in sign-off (run 003)                   4,072.6 um2
 ================================================  ======================
 
 14.2 SRAM row and channels
@@ -833,10 +842,10 @@ vertical channel that holds that SRAM's write registers and output registers.
 The write bus comes up the channel from the deskew logic to the south, and
 the read bus leaves it northward to the decoder.
 
-Each SRAM has 208 signal pins on M4 along its west edge, at 96 nm (two M4
-tracks), from 0.10 um to 25.73 um above its south edge. The read data pins are
-the southmost group, so the read bus runs north past the write and mask pins,
-and the write bus passes the read pins. The channel width is derived below for
+Each SRAM is 8.36 um by 28.0 um and has 208 signal pins on M4 along its west
+edge, at 96 nm (two M4 tracks), from 0.10 um to 25.73 um above its south edge.
+The read data pins are the southmost group, so the read bus runs north past
+the write and mask pins, and the write bus passes the read pins. The channel width is derived below for
 SRAM0 and SRAM1. SRAM2 holds 40 used bits and needs less.
 
 ===============================================================  =========
@@ -846,17 +855,36 @@ Write data, address, enable and output registers (64, 6, 1, 64)  135 flops
 Area at 0.36 um2 per scan flop, with 50% for buffers             74 um2
 Placement width at 60% over the 28 um macro height               4.4 um
 Pin-access keep-out along the pin edge (first estimate)          1.0 um
-Halo on the neighbouring SRAM's back edge                        1.0 um
+Halo on the neighbouring SRAM's back edge (first estimate)       1.0 um
 Vertical wires at the worst height (write bus and read bus)      about 140
 Vertical tracks in 8 um (all of M5, a third of M3)               241
 Channel width                                                    8.0 um
 ===============================================================  =========
 
-The cells and keep-outs take 6.4 um, and the remaining 1.6 um holds the clock
-buffers and spare cells. The buses use 58% of the vertical tracks, partly over
+In the plan, the cells and keep-outs take 6.4 um, and the remaining 1.6 um
+holds the clock buffers. The buses use 58% of the vertical tracks, partly over
 the cell band. Along the pin edge, each pin has its own M4 track, and the 208
-escapes take 36% of the 583 M4 tracks beside the macro. The keep-out is then
-sized from pin-access results. The mask pins are tied in the channel.
+escapes take 36% of the 583 M4 tracks beside the macro. The mask pins are tied
+in the channel.
+
+The layout keeps the 8.0 um channel and sets the margins as below. The
+SRAMs stand at a pitch of 16.42 um, the SRAM width and the channel rounded
+up to the 0.432 um grid, so each gap between two SRAMs is 8.06 um.
+
+===============================================================  =========
+Item (layout)                                                    Value
+===============================================================  =========
+Halo around every SRAM                                           0.54 um
+Pin-access keep-out in front of the pin edge, no cells or taps   1.5 um
+Gap between two SRAMs                                            8.06 um
+Left for the channel's cells (8.06 - 0.54 - 0.54 - 1.5)          5.48 um
+===============================================================  =========
+
+The 5.48 um band holds the 4.4 um of registers and the clock buffers. The
+keep-out is wider than the first estimate because the M4 pins fill the whole
+west edge and the vias down from the pin tracks need the room. Taps that fall
+in a keep-out are removed, since every channel row keeps a tap at its west
+end.
 
 In the plan, the row is three channels and three SRAMs, 49.1 um, plus a
 1.0 um halo at the east edge, 50.1 um in all. It takes the east 50.1 um of
@@ -879,18 +907,47 @@ adds about 380 cells, most of them in R3, so the south band carries the
 growth to D = 12. The north band also keeps spare cells and free area for the
 ECO on the read path.
 
-In the first placement (D = 8), the last SRAM stands flush with the east edge
-of the core, because rows narrower than the tap distance there would get no
-tap. The row's bottom edge is at y = 43.2 um, and the channels are 8 um wide.
+In the layout (runs 001 to 003), the SRAMs stand in their own orientation
+(R0) at the places below, in die coordinates. The last SRAM stands flush
+with the east edge of the core, because rows narrower than the tap distance
+there would get no tap. The row's bottom edge lies on the 2.16 um grid above
+the core's centre line, which it clears by 2.16 um, and its north edge lies
+12.0 um below the core's north edge.
 
-The spare cells are 64 gates (NAND2, NOR2, INV, XOR2, AO22, AO21, OA22 and
-OA21) and 6 ``SDFHx1`` spare flops on ``core_clk``, which sit in the core
-chains. They are placed at the centroid of the read-path registers with their
-inputs tied.
+==========  ==================  ==============
+SRAM        Lower-left corner   Orientation
+==========  ==================  ==============
+SRAM0       (62.64, 45.36) um   R0
+SRAM1       (79.06, 45.36) um   R0
+SRAM2       (95.47, 45.36) um   R0
+==========  ==================  ==============
 
-The first floorplan is judged by global route. No GCell beside an SRAM may
+The first channel starts at x = 54.6 um, 2.1 um east of the core's centre
+line, so the transmit path keeps the whole west half.
+
+The spare cells are listed below. They are placed at the centroid of the
+read-path registers, the SRAM output registers and the ``tile_rx`` port
+registers, with their inputs tied. The region north of the SRAMs is held to
+55% density for them and for the ECO.
+
+==================  ======  =========================================
+Spare cell          Count   Note
+==================  ======  =========================================
+``NAND2x1``         10
+``NOR2x1``          10
+``INVx1``           10
+``XOR2x1``          8
+``AO22x1``          8       With an inverter, in place of a 2:1 mux
+``AO21x1``          6
+``OA22x2``          6
+``OA21x2``          6
+``SDFHx1``          6       On ``core_clk``, in the core chains
+==================  ======  =========================================
+
+The floorplan is judged by global route. No GCell within 8 um of an SRAM may
 exceed 100% demand on any layer, and a miss is mended at the floorplan, not by
-router effort.
+router effort. In run 002 the peak beside the SRAMs was 100%, on M2, with no
+GCell above it, and the floorplan was kept.
 
 14.3 Partition pins
 -------------------
@@ -898,21 +955,22 @@ router effort.
 Every partition has the same pin edges. Pins on the north and south edges are
 on M5 (48 nm pitch), pins on the west and east edges on M4 (48 nm pitch), and
 every pin takes two tracks (96 nm). The pin counts per edge are below, with
-the edge lengths of the plan.
+the edge lengths of the die as laid out.
 
-=====  ========  ======================================================  ====  =======  =====
-Edge   Length    Ports                                                   Pins  Span     Share
-=====  ========  ======================================================  ====  =======  =====
-North  92.66 um  ``tile_tx`` (west half), ``tile_rx`` (east half),       331   31.8 um  34%
-                 ``sched_*``, ``lock_*``, ``err_*``, clock, reset, scan
-South  92.66 um  ``phy_tx`` (west half), ``phy_rx``, clock, reset        322   30.9 um  33%
-West   77.22 um  ``ring_in_*``                                           47    4.5 um   6%
-East   77.22 um  ``ring_out_*``                                          47    4.5 um   6%
-=====  ========  ======================================================  ====  =======  =====
+=====  =========  ======================================================  ====  =======  =====
+Edge   Length     Ports                                                   Pins  Span     Share
+=====  =========  ======================================================  ====  =======  =====
+North  104.98 um  ``tile_tx`` (west half), ``tile_rx`` (east half),       331   31.8 um  30%
+                  ``sched_*``, ``lock_*``, ``err_*``, clock, reset, scan
+South  104.98 um  ``phy_tx`` (west half), ``phy_rx``, clock, reset        322   30.9 um  29%
+West   86.40 um   ``ring_in_*``                                           47    4.5 um   5%
+East   86.40 um   ``ring_out_*``                                          47    4.5 um   5%
+=====  =========  ======================================================  ====  =======  =====
 
 The busiest half edge is the north edge's west half. Even with ``tile_tx`` and
-every control pin there, it holds 199 pins in 19.1 um of 46.3 um. The ring
-pins on the east edge sit in the north band, clear of the SRAM row.
+every control pin there, it holds 199 pins in 19.1 um of 52.5 um. No pin
+stands on the east edge beside the last SRAM, so the ring output pins stand
+clear of the SRAM row.
 
 14.4 Top strip
 --------------
@@ -931,30 +989,39 @@ partitions (``sched_*``, ``lock_offset``, reset and ``scan_en``), and the
 ring return has 47, so 442 wires cross the west end. A 20 um channel has 417
 M4 tracks and 312 M6 tracks, of which the M6 straps take about 18%. The
 wires use 66% of the remaining 673 tracks at the west end, and fewer further
-east. The 17.28 um channel of the first placement has about 581 such tracks,
-of which the wires use 76%.
+east. In layout the channel is 25.92 um high (run 006). A channel of 17.28 um
+overflowed by one M6 track at the corner of partition 0, where every wire from
+the west end turns east. With the west end ended a channel's width short of
+partition 0, the cells of hold repair above the partitions still overflowed it
+by 1,048 tracks, so the channel was widened.
 
-The strip length follows from the row. The plan and the first placement are
-compared below. The flow sets the strip at 10 to 1 from its height, and the
-west end takes the length that the row leaves.
+The strip length follows from the row. The plan and the layout are compared
+below. The flow sets the strip at 10 to 1 from its height, and the west end
+takes the length that the row and the east channel leave. The layout figures
+are those of runs 006 to 008.
 
 ================================================  ==========  ======================
-Item                                              Plan        First placement, D = 8
+Item                                              Plan        Layout
 ================================================  ==========  ======================
-Partition width                                   92.66 um    95.04 um
+Partition width (die)                             92.66 um    104.98 um
 Channels between partitions                       12 um       8.64 um
-Row, eight partitions and seven channels          825.3 um    838 um, with halos
-West end for the top's logic                      50.0 um     153 um
-Length                                            875.3 um    993.6 um
-North channel                                     20 um       17.28 um
-Height                                            97.2 um     99.4 um
-Aspect ratio                                      9.0 to 1    10 to 1
+Row, eight partitions and seven channels          825.3 um    900.29 um
+West end for the top's logic                      50.0 um     276.9 um
+Channel east of partition 7                       none        8.64 um
+Length                                            875.3 um    1,188.0 um
+Band of PHY port buffers south of the row         none        3.24 um
+North channel                                     20 um       25.92 um
+Height                                            97.2 um     118.8 um
+Aspect ratio                                      9.0 to 1    10.0 to 1
 ================================================  ==========  ======================
 
-The top's own 11,650 cells take 1,398 um2 at the planning figure, which needs
-a west end of 28.8 um at 50%. The west end is wider than that to bring the
-strip near 10 to 1 and to give room to the 442 wires that end there. The
-channels between partitions hold no cells.
+The partitions stand in R0 with their lower-left corners at y = 4.32 um and
+at x = 277.78 um plus 113.62 um for each partition after the first, the
+row's start rounded down to the 0.432 um grid. The top's own 11,649 cells take
+1,398 um2 at the planning figure, which needs a west end of 28.8 um at 50%.
+The west end is much wider than that because the strip is set at 10 to 1,
+and the room gives the 442 wires that end there space to turn. The channels
+between partitions hold no cells.
 
 14.5 Port budgets
 -----------------
@@ -1005,6 +1072,68 @@ gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``d2d_clock_gate``,
 with ``scan_en`` on their test enable. They are used on register banks that
 are written rarely, and never on the datapath pipelines.
 
+15.1 Partition trees
+--------------------
+
+Each partition builds its two trees from ``BUFx4``, ``BUFx8`` and ``BUFx12``
+cells under a ``BUFx16f`` root, with a skew target of 30 ps and tree nets on
+M4 to M6. Each SRAM's clock pin loads 25 fF and has a ``BUFx4`` of its own,
+fed from the net that drives the nearest leaf buffer, so it arrives with the
+leaf's flops (run 003). The trees of the signed-off layout of run 003 measure
+as below, from the port to the register clock pins on extracted wires, as
+``make check-clock-tree`` reports them.
+
+===============  ======  ===========  =================  ==========
+Clock            Corner  Registers    Insertion          Skew
+===============  ======  ===========  =================  ==========
+``core_clk``     SS      3,341        195.3 to 212.5 ps  17.3 ps
+``core_clk``     FF      3,341        85.4 to 96.0 ps    10.6 ps
+``phy_rx_clk``   SS      3,455        166.7 to 179.4 ps  12.7 ps
+``phy_rx_clk``   FF      3,455        72.1 to 80.1 ps    7.9 ps
+===============  ======  ===========  =================  ==========
+
+The SRAM clock pins are not in these figures, and timing through the SRAMs
+rests on their typical-only timing view, so it is an estimate.
+
+15.2 Top trunk
+--------------
+
+The top's core clock trunk is laid by hand (run 008). A root buffer at the
+port drives an express run along the middle of the north channel to the
+centre of the partition row, and a binary tree of equal branches ends in one
+tap above each partition's clock pin, eight taps at y = 104.76 um. The 26
+trunk cells are ``BUFx12f_ASAP7_75t_L``, no run between two of them is longer
+than 120 um, and the trunk nets keep to M6 and M7. Trees are grown only under
+the taps, under the west end's root and under the clock gates. Under each tap
+the relay stage's registers are delayed by the partition's insertion delay
+from its view, about 210 ps at SS.
+
+The west end's registers take their branch from the trunk node above
+partitions 0 and 1, so they see the edge of the partitions' registers
+without a long chain of delay cells. The 15 clock gates share a buffer placed
+among them, and a gate whose registers come early gets clock buffers in
+front of it. After global route, each partition clock pin gets ``BUFx4``
+delay cells until the partition's total insertion, its pin arrival plus its
+view's insertion delay, lies 22 ps after the mean arrival at the top's
+registers at FF, where hold binds.
+
+The routed trunk gives the figures below, on extracted wires and against the
+partitions' views.
+
+=========================================  ================  ================
+Figure                                     SS                FF
+=========================================  ================  ================
+Total insertion, every register            670 to 824 ps     379 to 429 ps
+Top's own registers                        670 to 771 ps
+Partition clock pins                       598 to 614 ps     330 to 340 ps
+Partition total insertion                  808 to 824 ps
+Trunk stage                                37 to 40 ps
+=========================================  ================  ================
+
+The balance is set at FF. At SS the west end's ungated registers come 70 to
+100 ps before the gated ones and the partitions, so the spread there is
+154 ps against 50 ps at FF.
+
 16. Power
 =========
 
@@ -1024,10 +1153,25 @@ and M5 and M6 straps under them. The die's grid crosses every M7 strap in rows
 strip holds one or two such rows, depending on where the die places them.
 
 Static IR drop is within 3% of each rail in total. The drops of the two levels
-add, so the limit is shared as 1% inside a partition and 2% at the top. Each
-SRAM is taken at 1.2 mW, 3.6 mW per partition and 28.8 mW for the extender.
-The cells' power comes from the sustained workload run at the signed-off
-period.
+add, so the limit is shared as 1% inside a partition and 2% at the top. The
+cells' power comes from the sustained workload run at the signed-off period.
+The measured figures are below.
+
+=========================================  ==============  ==========  ======
+Figure                                     Share or plan   Measured    Run
+=========================================  ==============  ==========  ======
+Partition power in the workload            none            37.2 mW     003
+Partition static IR drop                   1%              0.71%       003
+Top static IR drop                         2%              not run
+Power of one SRAM                          1.2 mW          not run
+=========================================  ==============  ==========  ======
+
+The register file has a typical-only timing view and no power model of its
+own, so the SRAM's 1.2 mW is a planning estimate, and the partition's power
+and drop, which count the SRAMs at what their view states, are estimates
+as well. The drop is taken with ideal supplies on the partition's 48 VDD and
+48 VSS pin shapes on M6. The combined drop of both levels is checked by
+``make check-ir-total`` once the top has a whole sign-off run.
 
 17. Scan
 ========
@@ -1035,13 +1179,13 @@ period.
 Full scan is used, and every chain stays in one clock domain. The chains are
 listed below.
 
-=========  ==============================  ===========  ================================
-Level      Chains                          Clock        Top scan pair
-=========  ==============================  ===========  ================================
-Partition  0, 1                            core         ``scan_in[4g]``, ``[4g+1]``
-Partition  2, 3                            PHY receive  ``scan_in[4g+2]``, ``[4g+3]``
-Top        own chains 0, 1                 core         ``scan_in[32]``, ``[33]``
-=========  ==============================  ===========  ================================
+=========  ==============================  ===========  ================================  ================
+Level      Chains                          Clock        Top scan pair                     Flops
+=========  ==============================  ===========  ================================  ================
+Partition  0, 1                            core         ``scan_in[4g]``, ``[4g+1]``       1,671 and 1,670
+Partition  2, 3                            PHY receive  ``scan_in[4g+2]``, ``[4g+3]``     1,727 and 1,726
+Top        own chains 0, 1                 core         ``scan_in[32]``, ``[33]``         1,564 each
+=========  ==============================  ===========  ================================  ================
 
 The top brings every chain to its own ``scan_in`` and ``scan_out`` pair, 34
 pairs in all (four for each of eight partitions and two of the top). Chains
@@ -1051,9 +1195,11 @@ each partition. They are left out because no ASAP7 scan flop has an
 asynchronous reset, and in ``shift`` their outputs are forced released
 (``rst_n_out`` = synchronizer output OR ``scan_en``).
 
-At D = 8 each partition has about 1,340 scan flops on the core clock and
-1,400 on its PHY receive clock. The first stages of the 19 synchronizers are
-kept away from the ends of the chains.
+The chain lengths are those of the routed netlists of runs 003 and 008, as
+traced and shifted by ``make check-scan-shift-top``. Each partition holds
+6,794 scan flops, 3,341 on the core clock and 3,453 on its PHY receive clock,
+and the 34 chains of the top hold 57,480 flops. The first stages of the 19
+synchronizers are kept away from the ends of the chains.
 
 18. Verification and closure targets
 ====================================
@@ -1065,7 +1211,9 @@ The self-checking testbench stands at the top with a model of the neighbouring
 die and its PHY. The model runs the same bring-up, echoes markers, and injects
 lane skew, clock phase drift, bit errors and resets of each domain alone. A
 reference model checks every delivered word, its cycle and the transmit and
-receive latencies. The bench runs are listed below.
+receive latencies. Error injection, overrides, slips and retrains are
+rotated over every lane group. The eleven bench runs are listed below. Each
+is run by ``make bench`` and by the sign-off's ``bench`` check.
 
 ==========================  ===================================================================================
 Run                         Content
@@ -1083,18 +1231,25 @@ Run                         Content
                             single errors, double errors on the valid bit and a dead lane in traffic
 ``+test=phy_reset``         PHY receive reset of one lane group in mid-traffic, which retrains alone with its
                             offset kept
-``+test=core_reset``        Core reset in mid-traffic, a packet and a spine sync at the 4th and the 5th edge
-                            after it, reset values, then a full bring-up of both dies
+``+test=core_reset``        Every register of every level written, then a core reset in mid-traffic, a packet
+                            and a spine sync at the 4th and the 5th edge after it, every register read back
+                            as its reset value, then a full bring-up of both dies
 ``+test=registers``         Reset values, access types, unmapped addresses and targets, packets back to back,
                             a burst beyond the queue, a counter cleared while it counts, interrupt masks
 ``+test=window``            L - W at each edge of the window and one entry outside it, then two entries of
                             drift towards each edge
+``+test=disable``           A running lane group disabled in mid-traffic, which raises loss and leaves the
+                            others undisturbed, then enabled again, after which it retrains alone and runs
+``+test=meetings``          A ring write to OFFSET in the cycle of the lock controller's load, one cycle
+                            before and one after, and a counter clear on, before and after an increment of
+                            dropped words and of corrected errors
 ==========================  ===================================================================================
 
 The throughput is measured by ``+test=workload`` as the figures
 ``tx_payload_bits_per_cycle`` and ``rx_payload_bits_per_cycle``, the least
-over lane groups in the steady window. Both must be 128. Figures that rest on
-the typical-only SRAM timing view are estimates.
+over lane groups in the steady window. Both must be 128, and both measured
+128 in the sign-off of run 003, where the receive latency was 12 cycles and
+the transmit latency 3 to 14 cycles.
 
 18.2 Protocol models
 --------------------
@@ -1157,24 +1312,64 @@ Occupancy monitor limit of 5 entries                 8.6
 18.3 Closure targets
 --------------------
 
-The targets that sign-off does not measure itself are checked by the
-project's own scripts and listed below with the locked ones that the design
-is sized for.
+The targets are listed below with the check that holds each. Sign-off
+checks are named as the ``signoff`` command reports them, and the
+project's own checks by their make targets. ``make signoff`` builds both
+levels to GDS, runs both whole sign-off runs and then every own check of
+the table.
 
-======================================  ====================================================================
-Target                                  Value
-======================================  ====================================================================
-Core and PHY clock period               0.943 ns in ``func`` at SS with 5% OCV, hold at FF
-Clock uncertainty                       28 ps setup, 8 ps hold
-SLVT cells                              at most 35% of cells at each level
-Partition shape and start               about 1.2 to 1, 50% utilization
-Top shape                               about 10 to 1, channels between partitions at most 12 um
-SRAM neighbourhood                      no GCell beside an SRAM over 100% demand after global route
-Static IR drop                          1% partition, 2% top, 3% in total
-Transmit latency                        at most D + 4 cycles, 16 at D = 12
-Receive latency                         at most 16 cycles
-Release compare                         1 cycle
-Throughput                              128 payload bits per core cycle per direction per lane group
-Flat timing                             setup at SS and hold at FF across the hierarchy
-Scan                                    shift simulation through every chain
-======================================  ====================================================================
+==============================  ================================================  ============================================
+Target                          Value                                             Check
+==============================  ================================================  ============================================
+Core and PHY clock period       0.943 ns in ``func`` at SS with 5% OCV, hold      ``slack`` and ``corners`` at each level
+                                at FF, 10 ns in ``shift``
+Clock uncertainty               28 ps setup, 8 ps hold                            ``sdc`` and ``clocks``
+Flat timing                     setup at SS and hold at FF in both modes          ``make check-flat-timing``
+                                across the hierarchy
+Clock trees                     skew and partition insertion spread at most       ``make check-clock-tree``
+                                5% of the period, at SS and FF
+SLVT cells                      at most 35% of cells at each level                ``make check-vt-share``
+Partition shape and start       about 1.2 to 1, 50% utilization, SRAMs facing     ``make check-floorplan``
+                                west north of the centre, chains whole
+Top shape                       about 10 to 1, channels between partitions        ``make check-top-floorplan``
+                                at most 12 um
+SRAM neighbourhood              no GCell within 8 um of an SRAM over 100%         the partition's global route stage
+                                demand after global route
+Static IR drop                  1% partition, 2% top, 3% in total                 ``ir`` at each level,
+                                                                                  ``make check-ir-total``
+Transmit latency                at most D + 4 cycles, 16 at D = 12                ``bench``, ``+test=skew``
+Receive latency                 at most 16 cycles                                 ``bench``, every run
+Release compare                 1 cycle                                           ``slack``, ``+test=window``
+Throughput                      128 payload bits per core cycle per               ``goals``, ``+test=workload``
+                                direction per lane group
+Scan                            shift through every chain                         ``make check-scan-shift`` (partition),
+                                                                                  ``make check-scan-shift-top`` (34 chains)
+Reset                           no unknown control output after either reset      ``make check-reset-x``
+Mutants and coverage            caught mutants and line and branch coverage       ``mutants`` and ``coverage``, also in
+                                at their locked bars                              ``make ci``
+Hand-off views                  GDS, LEF, Liberty, netlist, SPEF, SDC and pin     ``make handoff``
+                                order of both levels
+==============================  ================================================  ============================================
+
+Timing through the SRAMs, the release compare included, rests on the
+register file's typical-only timing view and is an estimate. So are the
+power and IR drop figures of section 16.
+
+18.4 Sign-off figures
+---------------------
+
+The partition passed a whole sign-off run in run 003, and the top has been
+routed to GDS and timed in sign-off (runs 007 and 008). The timing figures
+are below, setup at SS and hold at FF in ``func``.
+
+===========================================  ==========  ==========  ======
+Level and step                               Setup       Hold        Run
+===========================================  ==========  ==========  ======
+Partition, whole sign-off run                +108.0 ps   +10.6 ps    003
+Top, sign-off timing of the first route      +4.1 ps     +12.3 ps    007
+Top, route with the hand-laid trunk          +27.8 ps    +11.8 ps    008
+===========================================  ==========  ==========  ======
+
+The partition's sign-off timed 28,357 endpoints, 728 of them under 14
+exceptions. The top's figure of run 008 is the router's, on its own
+extraction, and the top's whole sign-off run is still to be made.
