@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : extender strip, ports, clocks and supply for the die
+.. ----------------------------------------------------------------------------
+
 ====================================
 Kelso-D2D extender integration notes
 ====================================
@@ -35,23 +39,66 @@ North channel          277.78 to 1186.92    90.72 to 117.72  Relay stage of each
 Each lane group's tile ports stand on the north edge straight above its
 partition (transmit over the west half, receive over the east half), and its
 PHY, receive clock and receive reset ports on the south edge straight below
-it. Partition g's four scan pairs (``scan_in`` and ``scan_out`` bits 4g to
+it. The core clock, core reset, scan enable, the extender's own scan pairs
+(bits 32 and 33) and the spine ports stand on the west edge, and the
+configuration column on the north edge over the west end. Pins are on M4
+(west edge) and M5 (north and south edges).
+
+Partition g's four scan pairs (``scan_in`` and ``scan_out`` bits 4g to
 4g+3) stand on the north edge over the channel east of partition g, so that
-their paths in ``func`` stay within the channel. The core clock, core reset,
-scan enable, the extender's own scan pairs (bits 32 and 33) and the spine
-ports stand on the west edge, and the configuration column on the north edge
-over the west end. Pins are on M4 (west edge) and M5 (north and south edges).
+their paths in ``func`` stay within the channel. Their positions are listed
+below (x of the pin centres in um, y 118.758 um, on M5).
+
+=========  ===========  ======================
+Partition  Bits         x (um)
+=========  ===========  ======================
+0           0 to 3       382.764 to  383.436
+1           4 to 7       496.428 to  497.100
+2           8 to 11      609.996 to  610.668
+3          12 to 15      723.660 to  724.332
+4          16 to 19      837.228 to  837.900
+5          20 to 23      950.892 to  951.564
+6          24 to 27     1064.460 to 1065.132
+7          28 to 31     1178.124 to 1178.796
+=========  ===========  ======================
 
 3. Clocks
 =========
 
-The core clock enters at the west edge and runs along the north channel to
-one tree that reaches the extender's registers and the eight partitions'
-``core_clk`` pins. The tree builder takes in each partition's insertion
-delay from its timing view, and after global routing each partition pin gets
-delay buffers until its arrival at the fast corner lies within 10 ps of an
-aim 30 ps after the latest pin. A partition's 292 tile and PHY outputs then
-meet hold at the ports, and its 132 tile inputs carry the hold cells.
+The core clock enters at the west edge (``core_clk`` on M4, y 94.28 um)
+and reaches every register of the extender and of the partitions through
+one trunk of ``BUFx12f_ASAP7_75t_L`` buffers on M6 and M7. A root buffer at
+the port drives an express run along the middle of the north channel
+(y 104.76 um) to the centre of the partition row, where a binary tree with
+branches of equal length ends in one tap above each partition's
+``core_clk`` pin. No run between two trunk buffers is longer than 120 um.
+The west end's registers take their branch from the node above partitions
+0 and 1, and the west end's clock gates have a buffer of their own, so
+that both see the edge with the partitions' registers.
+
+The tree under each tap takes in the partition's insertion delay from its
+timing view (210 ps late at the slow corner, 89 ps early at the fast
+corner, for an edge of 20 ps), so that the relay stage above a partition
+sees the edge with the partition's registers. After global routing, each
+partition pin gets delay buffers until the partition's total insertion at
+the fast corner lies within 10 ps of an aim 22 ps after the mean arrival at
+the extender's registers. A partition's 292 tile and PHY outputs then meet
+hold at the ports, and its 132 tile inputs carry most of the hold cells.
+
+The insertion seen from the ``core_clk`` port on the routed layout is
+listed below (ps, extracted wires, derates of the constraints included).
+For a partition it is the arrival at its pin plus the insertion delay of
+its view.
+
+==========  ====================  ====================  ======
+Corner      Extender registers    Partition registers   Spread
+==========  ====================  ====================  ======
+Slow (SS)   670 to 771 (late)     808 to 824 (late)     154
+Fast (FF)   379 to 412 (early)    419 to 429 (early)    50
+==========  ====================  ====================  ======
+
+The figures take the port's driver from the constraints
+(``BUFx2_ASAP7_75t_R``).
 
 Each PHY receive clock reaches only its partition, through one port buffer
 of the same cell as its data ports' buffers (``BUFx2_ASAP7_75t_R``) and with

@@ -287,7 +287,7 @@ $(TOP)/4_place.odb $(TOP)/placed.def &: $(TOP)/place.stamp
 	    || { tail -20 $(TOP)/place.log; exit 1; }
 	grep -h "^place:\|^scan chain\|^worst slack\|^tns" $(TOP)/place.log
 
-$(TOP)/cts.stamp: $(TOP)/4_place.odb $(TOP_TIMING) flow/d2d_extender/cts.tcl
+$(TOP)/cts.stamp: $(TOP)/4_place.odb $(TOP_TIMING) flow/d2d_extender/clock_taps.tcl flow/d2d_extender/cts.tcl
 	$(content_stamp)
 
 $(TOP)/5_cts.odb $(TOP)/cts.def &: $(TOP)/cts.stamp
@@ -297,7 +297,7 @@ $(TOP)/5_cts.odb $(TOP)/cts.def &: $(TOP)/cts.stamp
 
 # The layout is judged here, before detailed routing: overflow stops the
 # flow, and is mended at the floorplan.
-$(TOP)/groute.stamp: $(TOP)/5_cts.odb $(TOP_TIMING) flow/d2d_extender/groute.tcl
+$(TOP)/groute.stamp: $(TOP)/5_cts.odb $(TOP_TIMING) flow/d2d_extender/clock_taps.tcl flow/d2d_extender/groute.tcl
 	$(content_stamp)
 
 $(TOP)/5_1_groute.odb: $(TOP)/groute.stamp

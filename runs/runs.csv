@@ -17,3 +17,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 007,d2d_extender,groute,-0.55,-1.15,-22.62,0,,3231.7,25223,3636e6b
 007,d2d_extender,route,17.42,0.00,12.06,0,0,3245.2,25875,3636e6b
 007,d2d_extender,signoff,4.07,0.00,12.31,0,,,,3636e6b
+008,d2d_extender,place,87.26,0.00,,,,2576.4,19588,36b90dd
+008,d2d_extender,cts,21.21,0.00,-48.61,,,2545.0,19770,36b90dd
+008,d2d_extender,groute,21.47,0.00,15.03,0,,3053.4,23667,36b90dd
+008,d2d_extender,route,27.82,0.00,11.79,0,1,3092.5,23792,36b90dd
+008,d2d_extender,signoff,28.40,0.00,10.10,0,4,,,36b90dd

@@ -9,6 +9,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner [dict get $partition_libs $corner]
 }
 source flow/common/guards.tcl
+source flow/d2d_extender/clock_taps.tcl
 set_thread_count $env(LAYOUT_THREADS)
 
 # The kit's hold buffers, barred with the other weak cells, are free from
@@ -27,39 +28,206 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # ============================================================================
-# Core clock tree
+# Core clock trunk
 # ============================================================================
 
-# One tree from the west edge along the north channel to the extender's
-# registers and the eight partition pins. The partitions' views carry their
-# own insertion delay (max_clock_tree_path), which the tree builder takes in,
-# so that each partition's registers and the relay above it see one edge.
+# The clock enters at the west edge and must reach partition 7, 1,100 um
+# away, so the trunk is laid by hand: a root buffer at the port, an express
+# run along the middle of the north channel to the centre of the partition
+# row, and from there a binary tree with one tap above each partition's
+# clock pin. Every tap is the same length of wire and the same number of
+# stages from the root. The builder only grows the trees under the taps,
+# the west end's root and its clock gates.
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc clock_buffer {name x y input} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend ::trunk_cells $name
+    return $output
+}
+
+# repeaters on a straight run of the trunk
+proc trunk_run {name x0 x1 y net} {
+    set stages [expr {int(ceil(abs($x1 - $x0) / $::trunk_spacing))}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+        set net [clock_buffer ${name}_$stage $x $y $net]
+    }
+    return $net
+}
+
+# a node at the centre of its taps, and a run to each half
+proc trunk_tree {name groups xs y net} {
+    set x   [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    if {[llength $xs] == 1} { return [list [clock_buffer clk_tap_[lindex $groups 0] $x $y $net]] }
+    set net  [clock_buffer $name $x $y $net]
+    set half [expr {[llength $xs] / 2}]
+    set taps {}
+    foreach side {w e} part_groups [list [lrange $groups 0 $half-1] [lrange $groups $half end]] \
+            part [list [lrange $xs 0 $half-1] [lrange $xs $half end]] {
+        set centre  [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
+        set arrival [trunk_run ${name}$side $x $centre $y $net]
+        lappend taps {*}[trunk_tree ${name}$side $part_groups $part $y $arrival]
+    }
+    return $taps
+}
+
+# taps straight above each partition's clock pin
+set partition_pins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_cell} continue
+    regexp {(\d+)$} [$inst getName] -> group
+    set pin_box [[$inst findITerm core_clk] getBBox]
+    set box     [$inst getBBox]
+    dict set partition_pins $group [list [$inst findITerm core_clk] \
+        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu)}] \
+        [expr {[$box xMin] / double($dbu)}]]
+}
+set groups   [lsort -integer [dict keys $partition_pins]]
+set tap_xs   [lmap group $groups { lindex [dict get $partition_pins $group] 1 }]
+set channel_y0 [expr {[lindex [dict get $partition_pins 0] 2] + $partition_halo}]
+set trunk_y  [expr {($channel_y0 + [$core yMax] / double($dbu)) / 2}]
+set west_x1  [expr {[lindex [dict get $partition_pins 0] 3] - $partition_channel / 2}]
+
+# The clock port's net keeps only the root buffer; its sinks go to the
+# west end's root or to the nearest tap.
+set clock_net  [[$block findBTerm core_clk] getNet]
+set port_box   [[$block findBTerm core_clk] getBBox]
+set root_x     [expr {[$core xMin] / double($dbu) + 1.0}]
+set root_y     [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set sinks      [$clock_net getITerms]
+foreach iterm $sinks { $iterm disconnect }
+
+set trunk_cells {}
+set root_net  [clock_buffer clk_root $root_x $root_y $clock_net]
+set centre_x  [expr {([lindex $tap_xs 0] + [lindex $tap_xs end]) / 2.0}]
+set express   [trunk_run clk_express $root_x $centre_x $trunk_y $root_net]
+set tap_nets  [trunk_tree clk_trunk $groups $tap_xs $trunk_y $express]
+
+# The west end's registers sit next to the root, but must see the same
+# edge as the partitions' registers, over 200 ps behind their pins. Their
+# branch leaves the trunk at the node above partitions 0 and 1 and runs
+# back west, which takes the place of a long chain of delay cells.
+set branch_net [[[$block findInst clk_tap_0] findITerm A] getNet]
+set branch_x   [expr {[lindex [[$branch_net getFirstDriverInst] getLocation] 0] / double($dbu)}]
+set west_x     [expr {$west_x1 / 2}]
+set west_in    [trunk_run clk_westward $branch_x $west_x $trunk_y $branch_net]
+set west_net   [clock_buffer clk_west $west_x [expr {$trunk_y / 2}] $west_in]
+
+# The builder does not balance the branches behind the west end's clock
+# gates against the rest, and each gate and its own tree add 100 to 200 ps
+# at the slow corner. The gates take their clock from a buffer of their
+# own amid them, a stage and the west end's tree ahead of the registers.
+set gate_xs {}
+set gate_ys {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lappend gate_xs [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    lappend gate_ys [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+}
+set gates_net  [clock_buffer clk_gates [expr {[tcl::mathop::+ {*}$gate_xs] / [llength $gate_xs]}] \
+    [expr {[tcl::mathop::+ {*}$gate_ys] / [llength $gate_ys]}] $west_in]
+
+set tap_sinks [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $partition_cell} {
+        regexp {(\d+)$} [$inst getName] -> group
+        $iterm connect [lindex $tap_nets [lsearch $groups $group]]
+        dict incr tap_sinks $group
+        continue
+    }
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    if {$x < $west_x1} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $iterm connect $gates_net
+            dict incr tap_sinks gates
+        } else {
+            $iterm connect $west_net
+            dict incr tap_sinks west
+        }
+        continue
+    }
+    set nearest 0
+    foreach tap_x $tap_xs index [lsearch -all $tap_xs *] {
+        if {abs($x - $tap_x) < abs($x - [lindex $tap_xs $nearest])} { set nearest $index }
+    }
+    $iterm connect [lindex $tap_nets $nearest]
+    dict incr tap_sinks [lindex $groups $nearest]
+}
+dict for {tap count} $tap_sinks { puts [format "cts: tap %-5s %5d sinks" $tap $count] }
+puts "cts: trunk of [llength $trunk_cells] $trunk_buffer, [llength $tap_nets] taps at y [format %.2f $trunk_y] um"
+detailed_placement
+set_dont_touch [get_cells $trunk_cells]
+
+# ============================================================================
+# Trees under the taps
+# ============================================================================
+
+# Each tap's tree takes in its partition's insertion delay from the
+# partition's timing view (max_clock_tree_path), so that the partition's
+# registers and the relay above it see one edge. The trees get no
+# non-default rule, which kept the earlier trunk on M2.
 #
 # The receive clocks get no tree: each reaches only its partition behind
 # the port buffer that placement gave it, the same cell as on its data
 # ports, which keeps clock and data within the partition's 4 ps of
-# mismatch. Their partition pins leave the net while the trees are built.
-# The tree gets no non-default rule, which kept its trunk on M2.
-set receive_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_cell} continue
-    set iterm [$inst findITerm phy_rx_clk]
-    lappend receive_clock_pins $iterm [$iterm getNet]
-    $iterm disconnect
-}
+# mismatch.
+#
+# The nets behind the west end's clock gates get trees of their own: left
+# out, the registers on a gate are driven by the gate alone.
+set gated_nets [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    [[$inst findITerm GCLK] getNet] getName
+}]
 
 clock_tree_synthesis \
+    -clk_nets  [concat [lmap net [concat $west_net $gates_net $tap_nets] { $net getName }] $gated_nets] \
     -buf_list  $clock_buffers \
     -root_buf  $clock_root_buffer \
     -max_skew  $clock_max_skew \
     -apply_ndr none
 
-foreach {iterm net} $receive_clock_pins { $iterm connect $net }
+# ============================================================================
+# Clock gates
+# ============================================================================
 
-# Clock nets keep to their layers: the router would otherwise lay the trunk
-# along the channel on M2, at over 150 ps a stage.
-set clock_nets [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; $net getName }]
-set_net_routing -layers $clock_layers [get_nets $clock_nets]
+# The gates' own trees differ in depth, and the builder leaves them so. A
+# gate whose registers come early against the west end's other registers
+# gets clock buffers in front of it, judged at the fast corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set aim   [mean_arrival [tap_sinks [$west_net getName]] fast]
+set gates [lmap inst [$block getInsts] { if {![string match ICG* [[$inst getMaster] getName]]} continue; set inst }]
+for {set round 0} {$round < $clock_pin_rounds} {incr round} {
+    set added 0
+    foreach inst $gates {
+        set gated [tap_sinks [[[$inst findITerm GCLK] getNet] getName]]
+        if {$aim - [mean_arrival $gated fast] <= $clock_pin_reach} continue
+        set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+        insert_buffer -buffer_cell $clock_pin_buffer -load_pins [get_pins [$inst getName]/CLK] \
+            -buffer_name ${name}_delay -net_name ${name}_delay
+        incr added
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
+foreach inst $gates {
+    set gated [tap_sinks [[[$inst findITerm GCLK] getNet] getName]]
+    puts [format "cts: gate %-48s registers %+6.1f ps (fast)" [$inst getName] \
+        [expr {[mean_arrival $gated fast] - $aim}]]
+}
+
+clock_net_layers
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -71,17 +239,14 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -clock core_clk -include_internal_latency > $build_dir/cts_latency.rpt
 
-# arrival at each partition pin, slow corner
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition_cell"] -filter "name == core_clk"] {
-    puts [format "cts: %-26s at %6.1f ps (slow)" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
+report_taps cts
 
 # ============================================================================
 # Timing repair
 # ============================================================================
 
-# Hold waits for global routes: on these estimates the tree reads up to
-# 100 ps off at the partitions' pins, and cells added now would be wasted.
+# Hold waits for global routes: the taps' arrivals move by up to 25 ps
+# there, and cells added now would be wasted.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

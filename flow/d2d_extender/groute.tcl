@@ -9,6 +9,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner [dict get $partition_libs $corner]
 }
 source flow/common/guards.tcl
+source flow/d2d_extender/clock_taps.tcl
 set_thread_count $env(LAYOUT_THREADS)
 
 # the kit's hold buffers, as after the tree
@@ -35,8 +36,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock nets on their layers, as after the tree
 set block [ord::get_db_block]
-set clock_nets [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; $net getName }]
-set_net_routing -layers $clock_layers [get_nets $clock_nets]
+clock_net_layers
 foreach {layers adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -51,20 +51,20 @@ if {$overflow > 0} { error "groute: $overflow tracks of overflow, see $build_dir
 # Partition clock pins
 # ============================================================================
 
-# On global routes the tree reaches the partitions' clock pins up to 100 ps
-# apart, and each partition's tile and PHY outputs then miss hold at the
-# ports by that much. Hold on a partition's inputs and outputs together
-# leaves no room on either side, so the pins are all set a little after the
-# latest: 292 outputs of each partition then meet hold, and its 132 tile
-# inputs take the hold cells. The tree builder ignores latencies set on
-# pins, so each pin gets clock buffers in front of it until it is within
-# reach of that aim, judged at the fast corner where hold binds.
-proc clock_pin_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-        error "groute: no core_clk arrival at [get_full_name $pin]"
+# A partition's 292 tile and PHY outputs meet hold at the ports only if its
+# registers see the edge a little after the mean arrival at the extender's
+# registers, from which the port budgets count; its 132 tile inputs then
+# carry the hold cells. The tree builder ignores latencies set on pins, so
+# each partition pin whose total insertion (its arrival and the insertion
+# delay of the partition's view) falls short of that aim gets clock
+# buffers in front of it, judged at the fast corner where hold binds.
+proc register_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clk_tap_*_net [$net getName]] && [$net getName] ni {clk_west_net clk_gates_net}} continue
+        lappend pins {*}[lsearch -all -inline -not [tap_sinks [$net getName]] */core_clk]
     }
-    expr {($early + $late) / 2}
+    return $pins
 }
 
 estimate_parasitics -global_routing
@@ -73,12 +73,12 @@ report_worst_slack -min
 global_route -start_incremental
 
 set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_cell"] -filter "name == core_clk"]
+set insertion  [partition_insertion fast]
+set aim [expr {[mean_arrival [register_pins] fast] + $clock_pin_delay}]
 for {set round 0} {$round < $clock_pin_rounds} {incr round} {
-    set arrivals [lmap pin $clock_pins { clock_pin_arrival $pin fast }]
-    if {$round == 0} { set aim [expr {[tcl::mathfunc::max {*}$arrivals] + $clock_pin_delay}] }
     set added 0
-    foreach pin $clock_pins arrival $arrivals {
-        if {$aim - $arrival <= $clock_pin_reach} continue
+    foreach pin $clock_pins {
+        if {$aim - ([clock_arrival $pin fast] + $insertion) <= $clock_pin_reach} continue
         set name [string map {/ _} [get_full_name $pin]]
         insert_buffer -buffer_cell $clock_pin_buffer -load_pins $pin \
             -buffer_name ${name}_delay -net_name ${name}_delay
@@ -87,8 +87,10 @@ for {set round 0} {$round < $clock_pin_rounds} {incr round} {
     if {$added == 0} break
     estimate_parasitics -global_routing
 }
+puts [format "groute: registers' mean arrival %.1f ps, aim %.1f ps (fast)" [expr {$aim - $clock_pin_delay}] $aim]
 foreach pin $clock_pins {
-    puts [format "groute: %-26s core_clk at %6.1f ps (fast)" [get_full_name $pin] [clock_pin_arrival $pin fast]]
+    puts [format "groute: %-26s total insertion %6.1f ps (fast)" [get_full_name $pin] \
+        [expr {[clock_arrival $pin fast] + $insertion}]]
 }
 
 # ============================================================================
@@ -124,5 +126,6 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_design_area
+report_taps groute
 
 write_db $build_dir/5_1_groute.odb

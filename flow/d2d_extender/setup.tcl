@@ -113,15 +113,27 @@ set long_wire_layers   M4-M7
 # Clock tree and repair
 # ============================================================================
 
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer  BUFx16f_ASAP7_75t_R
 set clock_max_skew     30
+
+# the hand-laid trunk: its cell, the longest run between two of them and
+# its layers
+set trunk_buffer       BUFx12f_ASAP7_75t_L
+set trunk_spacing      120.0
+set trunk_layers       M6-M7
+
+# clock nets shorter than this route on the signal layers
+set short_clock_wire   20.0
 set hold_margin        15
 set hold_cells         HB*_ASAP7_75t_*
 
-# partition clock pins: delay after the latest, buffer, rounds and the
-# spread left
-set clock_pin_delay    30.0
+# Partition clock pins after global route: the total insertion aimed at
+# after the registers' mean arrival (fast corner), the buffer, rounds and
+# the spread left. An aim of 0 left 5,330 hold cells and one of 22 ps left
+# 3,873; 15 and 30 ps did as well but went over by one or two tracks after
+# repair.
+set clock_pin_delay    22.0
 set clock_pin_buffer   BUFx4_ASAP7_75t_R
 set clock_pin_rounds   8
 set clock_pin_reach    10.0
@@ -131,9 +143,11 @@ set port_buffer        BUFx2_ASAP7_75t_R
 # Routing
 # ============================================================================
 
-# capacity held back on the pin-crowded lower layers and on the layers of
-# the long straight wires in the north channel
-set route_adjustment   {M2-M3 0.25 M4-M7 0.10}
+# Capacity held back on the pin-crowded lower layers and on the layers of
+# the long straight wires in the north channel. At 10% on M4 to M7, the
+# first rows over partitions 0 to 2 went over by one M4 track in about ten
+# gcells, or not, as small changes to the tree moved the repair buffers.
+set route_adjustment   {M2-M3 0.25 M4-M7 0.05}
 
 set routed_setup_margin 20
 set routed_hold_margin  12
