@@ -18,7 +18,7 @@ VERILATOR     := verilator --timing -j $(TOOL_THREADS) -Wno-SPECIFYIGN -Wno-TIME
 
 .PHONY: all ci lint unit bench bench-four-state signoff-ci early signoff-lock
 
-all: gds-d2d_lane_group views-d2d_lane_group gds-d2d_extender picture-d2d_lane_group
+all: gds-d2d_lane_group views-d2d_lane_group gds-d2d_extender views-d2d_extender picture-d2d_lane_group
 
 # ============================================================================
 # Lint and unit tests
@@ -105,7 +105,7 @@ signoff:
 	@status=0; \
 	$(MAKE) gds-d2d_lane_group views-d2d_lane_group || status=1; \
 	signoff run signoff/d2d_lane_group.toml || status=1; \
-	$(MAKE) gds-d2d_extender || status=1; \
+	$(MAKE) gds-d2d_extender views-d2d_extender || status=1; \
 	signoff run signoff/d2d_extender.toml || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status

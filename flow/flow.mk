@@ -335,3 +335,31 @@ $(TOP)/d2d_extender.gds: $(TOP)/final.def $(TOP_PARTITION_LEF) $(TOP_GDS_PARTS) 
 # The extender's sign-off reads the routed partition's views and layout.
 early-d2d_extender: $(TOP)/synth.v $(LG_VIEW_FILES) $(LG)/d2d_lane_group.gds
 	signoff run $(TOP_SIGNOFF) --early $(TOP)/synth.v
+
+# ============================================================================
+# Extender views for the die
+# ============================================================================
+
+TOP_VIEWS_DIR  := $(TOP)/views
+TOP_VIEW_FILES := $(TOP_VIEWS_DIR)/d2d_extender.lef \
+                  $(foreach corner,slow typical fast,$(TOP_VIEWS_DIR)/d2d_extender_$(corner).lib)
+
+.PHONY: views-d2d_extender
+views-d2d_extender: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS_DIR)/d2d_extender.lef: $(TOP)/6_final.odb flow/d2d_extender/abstract.tcl
+	mkdir -p $(@D)
+	$(TOP_LAYOUT) flow/d2d_extender/abstract.tcl > $(TOP_VIEWS_DIR)/abstract.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS_DIR)/abstract.log; exit 1; }
+
+# generated from the functional SDC without its driving cells
+$(TOP_VIEWS_DIR)/views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# Each corner's view is written in a session of its own.
+$(TOP_VIEWS_DIR)/d2d_extender_%.lib: $(TOP)/6_final.odb $(TOP_VIEWS_DIR)/views.sdc $(TOP_TIMING) \
+                                     $(LG_VIEWS)/d2d_lane_group_%.lib flow/d2d_extender/views.tcl
+	VIEW_CORNER=$* PARTITION_LIB_VIEW=$(LG_VIEWS)/d2d_lane_group_$*.lib $(TOP_LAYOUT) flow/d2d_extender/views.tcl \
+	    > $(TOP_VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS_DIR)/$*.log; exit 1; }
+	grep -h "^worst slack" $(TOP_VIEWS_DIR)/$*.log
