@@ -18,7 +18,7 @@ VERILATOR     := verilator --timing -j $(TOOL_THREADS) -Wno-SPECIFYIGN -Wno-TIME
 
 .PHONY: all ci lint unit bench bench-four-state signoff-ci early signoff-lock
 
-all: gds-d2d_lane_group views-d2d_lane_group gds-d2d_extender views-d2d_extender picture-d2d_lane_group
+all: gds-d2d_lane_group views-d2d_lane_group gds-d2d_extender views-d2d_extender picture-d2d_lane_group picture-d2d_extender
 
 # ============================================================================
 # Lint and unit tests

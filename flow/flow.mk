@@ -363,3 +363,12 @@ $(TOP_VIEWS_DIR)/d2d_extender_%.lib: $(TOP)/6_final.odb $(TOP_VIEWS_DIR)/views.s
 	VIEW_CORNER=$* PARTITION_LIB_VIEW=$(LG_VIEWS)/d2d_lane_group_$*.lib $(TOP_LAYOUT) flow/d2d_extender/views.tcl \
 	    > $(TOP_VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS_DIR)/$*.log; exit 1; }
 	grep -h "^worst slack" $(TOP_VIEWS_DIR)/$*.log
+
+.PHONY: picture-d2d_extender
+picture-d2d_extender: doc/images/d2d_extender_routed.png
+
+doc/images/d2d_extender_routed.png: $(TOP)/final.def $(TOP_PARTITION_LEF) scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py d2d_extender $< $@ --width 1400 \
+	    --lef $(ASAP7_LEFS) $(TOP_PARTITION_LEF) > $(TOP)/picture_routed.log 2>&1 \
+	    || { tail -20 $(TOP)/picture_routed.log; exit 1; }
+	grep -h "^picture:" $(TOP)/picture_routed.log
