@@ -22,3 +22,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 008,d2d_extender,groute,21.47,0.00,15.03,0,,3053.4,23667,36b90dd
 008,d2d_extender,route,27.82,0.00,11.79,0,1,3092.5,23792,36b90dd
 008,d2d_extender,signoff,28.40,0.00,10.10,0,4,,,36b90dd
+009,d2d_extender,signoff,28.42,0.00,10.05,0,1,3092.5,23792,95a2fc3
