@@ -71,3 +71,8 @@ min = 128
 [[goal]]
 figure = "bench_rx_payload_bits_per_cycle"
 min = 128
+
+# strip outline (1188.0 x 118.8 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 141200

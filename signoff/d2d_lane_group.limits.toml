@@ -34,3 +34,8 @@ min = 128
 [[goal]]
 figure = "bench_rx_payload_bits_per_cycle"
 min = 128
+
+# outline at 50% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 9100
