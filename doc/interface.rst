@@ -270,6 +270,34 @@ cycle c and dropped, ``err_dropped`` shows the count in cycle c + 2,
 ``dropped`` is set from cycle c + 2 on, and ``err_irq`` rises in cycle c + 3
 when the bit is unmasked.
 
+In the ECO revision, ERR_FLAGS has one more bit for each column, listed
+below. Bits 31:15 read 0.
+
+=======  =================  =================  =====  ================================================
+Bits     Field              ERR_FLAGS access   Reset  Set by
+=======  =================  =================  =====  ================================================
+14:11    ``discarded``      w1c                0      A word of column c dropped for a double error,
+                                                      bit 11+c
+=======  =================  =================  =====  ================================================
+
+A word of column c with a double error is dropped on ``tile_rx``. In the
+cycle in which it would have been delivered, ``tile_rx_valid[c]`` is 0 and
+column c of ``tile_rx_data`` is 0, for a valid word and an idle slot alike.
+``discarded[c]`` is set on the next edge, which also sets ``uncorrected[c]``
+and the ``err_uncorrected[c]`` port register. For a word dropped in cycle k,
+the bit reads 1 from cycle k + 1 on, and ``err_irq`` rises in cycle k + 2 when
+the bit is unmasked.
+
+ERR_MASK keeps its 11 bits and has no bits of its own for ``discarded``. Bit
+11+c is masked by ERR_MASK bit 4+c, the ``uncorrected`` bit of the same
+column, so ``err_irq`` is the OR of (ERR_FLAGS[10:0] and ERR_MASK) and of
+(ERR_FLAGS[14:11] and ERR_MASK[7:4]). Every bit is cleared alone by writing 1
+to it. A clear of ``uncorrected[c]`` leaves ``discarded[c]`` set, and
+``err_irq`` stays high until both are cleared or unmasked. When a double
+error sets a ``discarded`` bit on the same edge as a write of 1 clears it,
+the set wins and the bit stays set, as for the other flags (section 8). A
+core reset clears the bits, and a PHY receive reset leaves them as they are.
+
 3.7 PRESKEW, ALIGN and DESKEW
 -----------------------------
 

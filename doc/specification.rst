@@ -694,10 +694,38 @@ holds when the error includes the valid bit itself, and it holds for an idle
 slot, which is then delivered as a counted word. The valid is forced high so
 that the result does not depend on which bits failed.
 
-The functional ECO after netlist freeze changes this in the partition only. A
-double error then clears that column's valid and zeroes its data in the same
-cycle, and sets a sticky per-column flag that feeds ``err_irq``. The change
-lies between the SRAM output registers and the ``tile_rx`` port registers.
+11.1 ECO revision
+-----------------
+
+The functional ECO after netlist freeze changes this rule in the partition
+only, on the read path between the SRAM output registers and the ``tile_rx``
+port registers and in ERR_FLAGS. The top, its netlist and the partition's
+ports are unchanged. The outcomes of the ECO revision are listed below.
+
+===================  ======================  ================================  ==============================================
+Decode outcome       Column valid            Column data                       Event
+===================  ======================  ================================  ==============================================
+Clean                Received valid          Received data                     None
+Single error         Corrected valid         Corrected data                    ``err_corrected[c]``
+Double error         0                       0                                 ``err_uncorrected[c]``, ``discarded[c]`` set
+===================  ======================  ================================  ==============================================
+
+A double error drops the word in the cycle in which it would have been
+delivered. This holds whatever bits failed, the valid bit included, and for an
+idle slot. The word is still counted as uncorrected, and one cycle later it
+sets the sticky ``discarded`` flag of its column in ERR_FLAGS, which drives
+``err_irq`` under the column's ``uncorrected`` mask bit and is cleared by
+writing 1. The bits, their timing and the outcome of a set and a clear on one
+edge are given in the Kelso-D2D extender interface, section 3.6. The ECO adds
+four flops, one flag per column, on the core clock with the synchronous core
+reset.
+
+The ECO revision's testbench checks the rule in the existing runs.
+``+test=errors`` drops a double error on each column of every lane group, on
+the valid bit and in idle slots, and checks the flag, the interrupt and the
+clear. ``+test=meetings`` clears the flag one edge before, on and one edge
+after the edge that sets it. ``+test=phy_reset`` and ``+test=core_reset``
+inject double errors across a receive reset and a core reset.
 
 12. Resets
 ==========
