@@ -1180,6 +1180,53 @@ and M5 and M6 straps under them. The die's grid crosses every M7 strap in rows
 50 um apart, and the top's IR analysis is fed at those crossings. The 97.2 um
 strip holds one or two such rows, depending on where the die places them.
 
+16.1 Top straps over the partitions
+-----------------------------------
+
+The partitions draw nearly all of the top's supply current, so the top's M7
+straps are sized for it. Each partition takes 37.2 mW in the workload (run
+003), which is 53.1 mA on each rail at 0.7 V. The partition is 104.98 um wide
+and 86.4 um tall, and its M6 supply pins, 5.4 um apart on each rail, spread
+the current evenly along every M7 strap that crosses it. The partition row
+runs from y = 4.32 um to 90.72 um, and the die's grid rows lie at y = 34.4 um
+and 84.4 um. The longest stretch of strap fed from one end only is therefore
+the 30.1 um between the partition's south edge and the first row.
+
+For straps of width w at pitch p on each rail, a partition has 104.98 / p
+straps of a rail, each carrying a current per unit length of
+
+   j = 53.1 mA / ((104.98 um / p) x 86.4 um)
+
+and a strap of length L fed at one end under an even load drops j r L^2 / 2,
+where r = 0.401 ohm per square / w is the strap's resistance per unit length.
+The table below gives this estimate for the straps of run 009 and for the
+chosen ones.
+
+=====================  =======  =======  ==============  ===============
+Straps                 w        p        j               Drop at L = 30.1
+=====================  =======  =======  ==============  ===============
+Run 009                0.544    10.8     63.2 uA/um      21.1 mV (3.0%)
+Chosen                 0.544    5.4      31.6 uA/um      10.5 mV (1.5%)
+=====================  =======  =======  ==============  ===============
+
+M7 admits no strap wider than 0.544 um, so the straps are made denser rather
+than wider. Halving the pitch halves the drop, and brings the estimate to
+1.5% against the top's 2% share, which leaves room for the vias and for the
+partition's own 0.71% within the 3% of both levels. The estimate overstates
+the measured drop of run 009 (2.19% VDD, 2.37% VSS), because the partition's
+M6 pins also carry current across between straps.
+
+Each strap crosses 16 M6 pins of its rail on a partition, so every crossing
+carries about 0.17 mA. The vias between a strap and a pin follow the cut
+pitch of 0.34 by 0.08 um, which keeps the deck's V6 spacing. Every second
+strap serves only the partitions' current over the partition row, and its
+vias onto the top's own M6 straps in the north channel above are removed,
+because they took M6 room in the rows above the partitions that global
+routing needs.
+
+16.2 Drop budget
+----------------
+
 Static IR drop is within 3% of each rail in total. The drops of the two levels
 add, so the limit is shared as 1% inside a partition and 2% at the top. The
 cells' power comes from the sustained workload run at the signed-off period.

@@ -43,12 +43,62 @@ define_pdn_grid -name partition -macro -cells $partition_cell -voltage_domains C
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
+
+# Every second M7 strap over a partition is there for the partition's
+# current, so its vias onto the extender's own M6 straps in the north
+# channel above are taken out again: they took M6 room from the rows above
+# the partitions, which went over by a track in global routing once the
+# straps doubled. Elsewhere those straps feed the extender's own grid.
+set block [ord::get_db_block]
+set partition_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_cell} continue
+    $inst getBBox
+}]
+set removed 0
+foreach net {VDD VSS} {
+    set straps {}
+    set vias {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                if {[[$wire getTechLayer] getName] eq "M7"} { lappend straps [list [$wire xMin] [$wire xMax]] }
+                continue
+            }
+            set via [$wire getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+            lappend vias $wire
+        }
+    }
+    set straps [lsort -integer -index 0 -unique $straps]
+    set own {}
+    foreach strap $straps index [lsearch -all $straps *] {
+        if {$index % 2 == 1} { lappend own $strap }
+    }
+    foreach wire $vias {
+        set x [$wire xCenter]
+        set y [$wire yCenter]
+        set on_own 0
+        foreach strap $own {
+            if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} { set on_own 1; break }
+        }
+        if {!$on_own} continue
+        set above 0
+        foreach box $partition_boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y > [$box yMax]} { set above 1; break }
+        }
+        if {!$above} continue
+        odb::dbSBox_destroy $wire
+        incr removed
+    }
+}
+puts "pdn: $removed M6-M7 vias taken off the second straps over the partitions, in the north channel"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 set straps 0
 foreach net {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
             incr straps

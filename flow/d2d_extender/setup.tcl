@@ -67,8 +67,9 @@ set strap_m5_width     0.12
 set strap_m5_pitch     5.4
 set strap_m6_width     0.288
 set strap_m6_pitch     5.4
+# M7 straps over the partition row, sized in the specification (Power)
 set strap_m7_width     0.544
-set strap_m7_pitch     10.8
+set strap_m7_pitch     5.4
 set m6_m7_cut_pitch    {0.34 0.08}
 
 set tap_cell           TAPCELL_ASAP7_75t_R
