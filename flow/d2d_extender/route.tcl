@@ -19,8 +19,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Detailed route
 # ============================================================================
 
-# Signals on M1 to M7; the supply straps on M7 are the extender's pins.
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+# Signals on M2 to M7, as in the partition; the supply straps on M7 are
+# the extender's pins. Signal wires on M1 left vias narrower than their M1
+# wire on cell pins (V0.M1.AUX.3) and a corner-spacing marker on M1.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # ============================================================================
