@@ -305,13 +305,14 @@ $(TOP)/5_1_groute.odb: $(TOP)/groute.stamp
 	    || { tail -20 $(TOP)/groute.log; exit 1; }
 	grep -h "^groute:\|^worst slack\|^tns" $(TOP)/groute.log
 
-$(TOP)/route.stamp: $(TOP)/5_1_groute.odb $(TOP_TIMING) flow/d2d_extender/route.tcl
+$(TOP)/route.stamp: $(TOP)/5_1_groute.odb $(TOP_TIMING) flow/d2d_extender/clock_trim.tcl \
+                   flow/d2d_extender/clock_trim.py flow/d2d_extender/route.tcl
 	$(content_stamp)
 
 $(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.stamp
 	$(TOP_LAYOUT) flow/d2d_extender/route.tcl > $(TOP)/route.log 2>&1 \
 	    || { tail -20 $(TOP)/route.log; exit 1; }
-	grep -h "^route:\|DRT-9905\|^worst slack\|^tns" $(TOP)/route.log
+	grep -h "^route:\|DRT-9905\|^worst slack\|^tns\|core clock" $(TOP)/route.log
 
 # Supply feed points where the die's grid crosses the M7 straps, for the
 # sign-off configuration and the integration notes.

@@ -9,6 +9,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner [dict get $partition_libs $corner]
 }
 source flow/common/guards.tcl
+source flow/d2d_extender/clock_trim.tcl
 set_thread_count $env(LAYOUT_THREADS)
 set ::clock_tree_built 1
 guard_read_sdc $sdc_func
@@ -24,6 +25,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # wire on cell pins (V0.M1.AUX.3) and a corner-spacing marker on M1.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $build_dir/route_drc.rpt -verbose 1
+
+# ============================================================================
+# Clock trim on extracted wires
+# ============================================================================
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+clock_trim_report routed
+clock_trim routed
+clock_trim_report trimmed
 
 # ============================================================================
 # Repair on extracted wires
@@ -80,5 +90,6 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_design_area
+clock_trim_report final
 set violations [expr {[file exists $build_dir/route_drc.rpt] ? [regexp -all {violation type} [exec cat $build_dir/route_drc.rpt]] : 0}]
 puts "route: $violations router violations"

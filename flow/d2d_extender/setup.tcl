@@ -140,6 +140,13 @@ set clock_pin_rounds   8
 set clock_pin_reach    10.0
 set port_buffer        BUFx2_ASAP7_75t_R
 
+# Clock trim after detailed routing: skew and spread aimed at, below the
+# specification's 47.1 ps to leave room for sign-off's own extraction, the
+# most rounds and the most cells taken to the SL flavour.
+set clock_trim_limit   36.0
+set clock_trim_rounds  300
+set clock_trim_slvt    80
+
 # ============================================================================
 # Routing
 # ============================================================================
