@@ -141,10 +141,28 @@ index 60cc978..77176c7 100644
          err_uncorrected[column] <= deliver & double_error[column];
        end
 diff --git a/tb/d2d_extender_tb.sv b/tb/d2d_extender_tb.sv
-index 37b2640..accefd8 100644
+index 37b2640..6b84cf5 100644
 --- a/tb/d2d_extender_tb.sv
 +++ b/tb/d2d_extender_tb.sv
-@@ -612,6 +612,9 @@ module d2d_extender_tb;
+@@ -212,6 +212,8 @@ module d2d_extender_tb;
+   bit           strict_rx       [GROUPS];
+   bit           strict_tx       [GROUPS];
+   bit           rx_quiet        [GROUPS];
++  bit           rx_blank        [GROUPS];
++  longint       drop_seen       [GROUPS];
+   bit           check_tx        [GROUPS];
+   bit           latency_check   [GROUPS];
+   int           latency_w       [GROUPS];
+@@ -587,6 +589,8 @@ module d2d_extender_tb;
+       due   = sb[g].expected_rx(sched, offset_l[g], cycle);
+       if (rx_quiet[g] && rx_valid[g] !== 4'h0)
+         fail($sformatf("group %0d: tile_rx_valid %h while the lane group must be closed", g, rx_valid[g]));
++      if (rx_blank[g] && (rx_valid[g] !== 4'h0 || rx_data[g] !== 128'h0))
++        fail($sformatf("group %0d: tile_rx %h/%h while nothing may be delivered", g, rx_valid[g], rx_data[g]));
+       for (int c = 0; c < COLUMNS && reset_acted; c++) begin
+         if (rx_valid[g][c] === 1'b1) begin
+           if (!due.valid[c])
+@@ -612,7 +616,12 @@ module d2d_extender_tb;
          for (int c = 0; c < COLUMNS; c++) begin
            exp_corrected[g][c]   += int'(due.corrected[c]);
            exp_uncorrected[g][c] += int'(due.uncorrected[c]);
@@ -152,8 +170,339 @@ index 37b2640..accefd8 100644
 +            fail($sformatf("group %0d column %0d: data %08h left on a dropped double-error word at count %02h",
 +                           g, c, rx_data[g][32*c +: 32], sched));
          end
++      if (strict_rx[g] && due.uncorrected != 4'h0)
++        drop_seen[g] = cycle;
        if (latency_check[g] && due.valid != 4'h0) begin
          int latency;
+         latency = int'(8'(stamp + 8'(latency_w[g]) + 8'(RELEASE_DELAY) - neighbour.cap_sched[stamp]));
+@@ -652,6 +661,8 @@ module d2d_extender_tb;
+       strict_rx[g]      = 1'b0;
+       strict_tx[g]      = 1'b0;
+       rx_quiet[g]       = 1'b0;
++      rx_blank[g]       = 1'b0;
++      drop_seen[g]      = -1;
+       check_tx[g]       = 1'b1;
+       latency_check[g]  = 1'b0;
+       latency_w[g]      = 0;
+@@ -882,6 +893,203 @@ module d2d_extender_tb;
+     return least;
+   endfunction
+ 
++  // ==========================================================================
++  // Double errors dropped
++  // ==========================================================================
++  localparam logic [14:0] FLAGS_ALL = 15'h7FFF;
++
++  function automatic logic [31:0] discarded_bit(int column);
++    return 32'(1) << (11 + column);
++  endfunction
++
++  function automatic logic [31:0] uncorrected_bit(int column);
++    return 32'(1) << (4 + column);
++  endfunction
++
++  // Double errors of one column by kind: the valid bit and a data bit, two
++  // data bits, a check bit and the overall parity, or three check bits whose
++  // syndrome (41) names no position.
++  function automatic logic [159:0] double_mask(int column, int kind);
++    int           positions [3];
++    logic [159:0] mask;
++    case (kind % 4)
++      0:       positions = '{39, 21, -1};
++      1:       positions = '{6, 30, -1};
++      2:       positions = '{16, 0, -1};
++      default: positions = '{1, 8, 32};
++    endcase
++    mask = '0;
++    foreach (positions[i])
++      if (positions[i] >= 0)
++        mask[flit_bit(column, positions[i])] = 1'b1;
++    return mask;
++  endfunction
++
++  // An interrupt that is still pending sets IRQ_STATUS again after the clear.
++  task automatic expect_pending(logic [7:0] groups, string what);
++    cfg_write(TOP, R_IRQ_STATUS, 32'hFF);
++    cfg_sync();
++    run_cycles(4);
++    expect_reg(TOP, R_IRQ_STATUS, 32'hFF, 32'(groups), what);
++  endtask
++
++  // one flit with a double error in column on every lane group
++  task automatic drop_column(int column);
++    for (int g = 0; g < GROUPS; g++) begin
++      cfg_write(g, R_ERR_MASK, uncorrected_bit(column));
++      cfg_write(g, R_ERR_FLAGS, 32'(FLAGS_ALL));
++    end
++    expect_pending(8'h00, $sformatf("interrupts before the double error in column %0d", column));
++    for (int g = 0; g < GROUPS; g++)
++      flip_mask[g] = double_mask(column, g + column);
++    tick();
++    for (int g = 0; g < GROUPS; g++)
++      flip_mask[g] = '0;
++    run_cycles(offset_l[0] + 20);
++
++    for (int g = 0; g < GROUPS; g++)
++      expect_reg(g, R_ERR_FLAGS, 32'(FLAGS_ALL), discarded_bit(column) | uncorrected_bit(column),
++                 $sformatf("group %0d flags after a double error in column %0d", g, column));
++    expect_pending(8'hFF, $sformatf("interrupts after a double error in column %0d", column));
++    if (spine_irq !== 1'b1)
++      fail($sformatf("spine_irq low after a double error in column %0d", column));
++
++    // the discarded flag alone holds the interrupt through its column's mask
++    for (int g = 0; g < GROUPS; g++) begin
++      cfg_write(g, R_ERR_FLAGS, uncorrected_bit(column));
++      expect_reg(g, R_ERR_FLAGS, 32'(FLAGS_ALL), discarded_bit(column),
++                 $sformatf("group %0d flags after clearing the uncorrected bit of column %0d", g, column));
++    end
++    expect_pending(8'hFF, $sformatf("interrupts held by the discarded flag of column %0d", column));
++    for (int g = 0; g < GROUPS; g++)
++      cfg_write(g, R_ERR_MASK, 32'h7FF & ~uncorrected_bit(column));
++    expect_pending(8'h00, $sformatf("interrupts with every mask bit set but column %0d's", column));
++
++    // write one to clear
++    for (int g = 0; g < GROUPS; g++) begin
++      cfg_write(g, R_ERR_MASK, uncorrected_bit(column));
++      cfg_write(g, R_ERR_FLAGS, discarded_bit(column));
++      expect_reg(g, R_ERR_FLAGS, 32'(FLAGS_ALL), 32'h0,
++                 $sformatf("group %0d flags after clearing the discarded bit of column %0d", g, column));
++    end
++    expect_pending(8'h00, $sformatf("interrupts after the discarded flag of column %0d was cleared", column));
++    if (spine_irq !== 1'b0)
++      fail($sformatf("spine_irq high after the flags of column %0d were cleared", column));
++  endtask
++
++  // Idle columns 1 and 3 and valid column 0 get double errors in one flit,
++  // column 3 and column 0 on their valid bits.
++  task automatic drop_idle();
++    force_on = 1'b1;
++    for (int g = 0; g < GROUPS; g++) begin
++      forced_valid[g] = 4'b0101;
++      cfg_write(g, R_ERR_FLAGS, 32'(FLAGS_ALL));
++    end
++    cfg_sync();
++    run_cycles(8);
++    for (int g = 0; g < GROUPS; g++)
++      flip_mask[g] = double_mask(0, 0) | double_mask(1, g + 1) | double_mask(3, 0);
++    tick();
++    for (int g = 0; g < GROUPS; g++)
++      flip_mask[g] = '0;
++    run_cycles(8);
++    force_on = 1'b0;
++    run_cycles(offset_l[0] + 20);
++    for (int g = 0; g < GROUPS; g++) begin
++      expect_reg(g, R_ERR_FLAGS, 32'(FLAGS_ALL), 32'h58B0,
++                 $sformatf("group %0d flags after double errors in idle and valid columns", g));
++      cfg_write(g, R_ERR_FLAGS, 32'(FLAGS_ALL));
++    end
++  endtask
++
++  // every column on every lane group, then idle slots
++  task automatic drop_columns();
++    cfg_write(TOP, R_IRQ_MASK, 32'hFF);
++    for (int column = 0; column < COLUMNS; column++)
++      drop_column(column);
++    drop_idle();
++    cfg_write(TOP, R_IRQ_MASK, 32'h00);
++    cfg_sync();
++  endtask
++
++  // Receive reset of group 0 with its column 2 flag set and double errors
++  // on column 1 from the assertion to the first cycles after the release,
++  // which no release may deliver. The core-side flag and interrupt stay.
++  task automatic drop_phy_reset();
++    cfg_write(0, R_ERR_MASK, uncorrected_bit(2));
++    cfg_write(0, R_ERR_FLAGS, 32'(FLAGS_ALL));
++    cfg_sync();
++    flip_mask[0] = double_mask(2, 2);
++    tick();
++    flip_mask[0] = '0;
++    run_cycles(offset_l[0] + 20);
++    cfg_write(0, R_ERR_FLAGS, uncorrected_bit(2));
++    expect_reg(0, R_ERR_FLAGS, 32'(FLAGS_ALL), discarded_bit(2), "group 0 flags before its receive reset");
++
++    strict_rx[0]    = 1'b0;
++    strict_tx[0]    = 1'b0;
++    flip_mask[0]    = double_mask(1, 1);
++    phy_rx_rst_n[0] = 1'b0;
++    tick(12);
++    phy_rx_rst_n[0] = 1'b1;
++    rx_blank[0]     = 1'b1;
++    tick(4);
++    flip_mask[0]    = '0;
++    expect_reg(0, R_ERR_FLAGS, 32'h78F0, discarded_bit(2), "group 0 flags after its receive reset");
++    expect_pending(8'h01, "interrupt of group 0 over its receive reset");
++    rx_blank[0] = 1'b0;
++    wait_running(0, 4000);
++    run_cycles(offset_l[0] + 40);
++    strict_rx[0] = 1'b1;
++    strict_tx[0] = 1'b1;
++
++    flip_mask[0] = double_mask(1, 0);
++    tick();
++    flip_mask[0] = '0;
++    run_cycles(offset_l[0] + 20);
++    expect_reg(0, R_ERR_FLAGS, 32'h78F0, discarded_bit(1) | discarded_bit(2) | uncorrected_bit(1),
++               "group 0 flags after a double error once it runs again");
++    cfg_write(0, R_ERR_FLAGS, 32'(FLAGS_ALL));
++    expect_pending(8'h00, "interrupt of group 0 after its flags were cleared");
++  endtask
++
++  // Core reset with a double error in column 3 of every flit on group 0.
++  // The first packet after the release reads ERR_FLAGS, and neither a flag
++  // nor an interrupt may follow while the errors go on.
++  task automatic drop_core_reset();
++    logic [31:0] value;
++    traffic_on   = 1'b0;
++    flip_mask[0] = double_mask(3, 3);
++    run_cycles(offset_l[0] + 20);
++    expect_reg(0, R_ERR_FLAGS, 32'h78F0, discarded_bit(3) | uncorrected_bit(3), "group 0 flags before the core reset");
++    for (int g = 0; g < GROUPS; g++) begin
++      strict_rx[g] = 1'b0;
++      strict_tx[g] = 1'b0;
++      check_tx[g]  = 1'b0;
++    end
++    core_rst_n = 1'b0;
++    xcheck_on  = 1'b0;
++    tick(3);
++    for (int g = 0; g < GROUPS; g++)
++      rx_blank[g] = 1'b1;
++    tick(10);
++    core_rst_n = 1'b1;
++    tick(RESET_TO_ACCEPT - 1);
++    xcheck_on = 1'b1;
++    cfg_read(0, R_ERR_FLAGS, value);
++    if (value !== 32'h0)
++      fail($sformatf("group 0 flags 0x%08h in the first cycle after the core reset", value));
++    cfg_write(0, R_ERR_MASK, 32'h0F0);
++    cfg_write(TOP, R_IRQ_MASK, 32'h01);
++    cfg_sync();
++    run_cycles(offset_l[0] + 20);
++    expect_reg(0, R_ERR_FLAGS, 32'(FLAGS_ALL), 32'h0, "group 0 flags after the core reset");
++    expect_reg(TOP, R_IRQ_STATUS, 32'hFF, 32'h0, "interrupts after the core reset");
++    if (spine_irq !== 1'b0)
++      fail("spine_irq high after the core reset");
++    flip_mask[0] = '0;
++  endtask
++
+   // ==========================================================================
+   // Runs
+   // ==========================================================================
+@@ -1287,6 +1495,7 @@ module d2d_extender_tb;
+     run_cycles(offset_l[0] + 10);
+     check_counters(0, 1'b0);
+     check_counters(4, 1'b0);
++    drop_columns();
+     check_running(8'hFF, 8'h00);
+   endtask
+ 
+@@ -1337,6 +1546,8 @@ module d2d_extender_tb;
+     for (int g = 0; g < GROUPS; g++)
+       if (g != 3 && g != 6)
+         expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
++    drop_phy_reset();
++    check_running(8'hFF, 8'h00);
+   endtask
+ 
+   // every register of the lane groups and the top set before a core reset
+@@ -1412,6 +1623,7 @@ module d2d_extender_tb;
+     read_latencies();
+     run_cycles(200);
+     check_running(8'hFF, 8'h00);
++    drop_core_reset();
+   endtask
+ 
+   task automatic test_registers();
+@@ -1664,6 +1876,7 @@ module d2d_extender_tb;
+   // ==========================================================================
+   localparam int EVENT_DROPPED   = 0;
+   localparam int EVENT_CORRECTED = 1;
++  localparam int EVENT_DISCARDED = 2;
+ 
+   function automatic int event_counter(int kind);
+     return kind == EVENT_DROPPED ? K_DROPPED : K_CORRECTED;
+@@ -1673,13 +1886,15 @@ module d2d_extender_tb;
+     return kind == EVENT_DROPPED ? 3 : 1;
+   endfunction
+ 
+-  // one error event of lane group 0: three dropped words, or a corrected
+-  // error in column 0 of one flit from the neighbour
++  // one error event of lane group 0: three dropped words, a corrected error
++  // in column 0 or a double error in column 2 of one flit from the neighbour
+   task automatic drive_event(int kind, bit on);
+     if (kind == EVENT_DROPPED)
+       forced_valid[0] = on ? 4'b1011 : 4'b0000;
+-    else
++    else if (kind == EVENT_CORRECTED)
+       flip_mask[0] = on ? 160'(1) << flit_bit(0, 9) : '0;
++    else
++      flip_mask[0] = on ? double_mask(2, 1) : '0;
+   endtask
+ 
+   // An event in cycle event_cycle (none if negative) and one packet whose
+@@ -1860,6 +2075,54 @@ module d2d_extender_tb;
+     cfg_sync();
+   endtask
+ 
++  // A clear of the discarded bit of column 2 on group 0 in the cycle before,
++  // of and after the edge that sets it. The delay from the flip to the
++  // dropped word on tile_rx is measured first, and the flag must be seen by
++  // a read one cycle after that word and not before. A packet whose last
++  // word is in cycle w is at node 0 in cycle w + 4.
++  task automatic discard_meeting();
++    longint      start;
++    longint      delay;
++    logic [31:0] value;
++    logic [31:0] words [$];
++    cfg_write(0, R_ERR_MASK, 32'h0);
++    cfg_write(0, R_ERR_FLAGS, 32'(FLAGS_ALL));
++    cfg_sync();
++    start = cycle;
++    drive_event(EVENT_DISCARDED, 1'b1);
++    tick();
++    drive_event(EVENT_DISCARDED, 1'b0);
++    run_cycles(offset_l[0] + 20);
++    delay = drop_seen[0] - start;
++    if (drop_seen[0] < start)
++      fail("double error on group 0 never reached tile_rx");
++    else
++      $display("NOTE dropped word on tile_rx %0d cycles after its flip", delay);
++
++    for (int lead = 0; lead <= 1; lead++) begin
++      cfg_write(0, R_ERR_FLAGS, 32'(FLAGS_ALL));
++      cfg_sync();
++      start = cycle + 4;
++      planned_packet(EVENT_DISCARDED, start, 1'b0, 0, R_ERR_FLAGS, '0, start + delay + lead - 4);
++      cfg_wait_responses(1, words);
++      value = words.size() > 0 ? words[0] : 32'hDEAD_BEEF;
++      if ((value & discarded_bit(2)) != (lead == 1 ? discarded_bit(2) : 32'h0))
++        fail($sformatf("discarded flag read 0x%08h at node %0d cycles after the dropped word", value, lead));
++      run_cycles(offset_l[0] + 20);
++    end
++
++    for (int shift = -1; shift <= 1; shift++) begin
++      cfg_write(0, R_ERR_FLAGS, 32'(FLAGS_ALL));
++      cfg_sync();
++      start = cycle + 4;
++      planned_packet(EVENT_DISCARDED, start, 1'b1, 0, R_ERR_FLAGS, discarded_bit(2), start + delay + shift - 4);
++      run_cycles(offset_l[0] + 20);
++      expect_reg(0, R_ERR_FLAGS, discarded_bit(2), shift <= 0 ? discarded_bit(2) : 32'h0,
++                 $sformatf("discarded flag after a clear %0d edges from its set", shift));
++    end
++    cfg_write(0, R_ERR_FLAGS, 32'(FLAGS_ALL));
++  endtask
++
+   task automatic test_meetings();
+     full_valid = 1'b1;
+     force_on   = 1'b1;
+@@ -1871,6 +2134,7 @@ module d2d_extender_tb;
+     await_open();
+     read_latencies();
+     counter_meeting(EVENT_CORRECTED, 200);
++    discard_meeting();
+     run_cycles(100);
+     check_running(8'hFF, 8'h00);
+   endtask
 diff --git a/tb/d2d_ref_model.sv b/tb/d2d_ref_model.sv
 index ee06d3d..0243f1b 100644
 --- a/tb/d2d_ref_model.sv
