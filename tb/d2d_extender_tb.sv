@@ -1384,9 +1384,34 @@ module d2d_extender_tb;
       fail("spine_irq not low after reset");
   endtask
 
+  // status, error flags and framing counts, all clear after a core reset
+  task automatic check_reset_quiet(string when);
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(g, R_STATUS, 32'hFFFFFFFF, 0, $sformatf("group %0d status %s", g, when));
+      expect_reg(g, R_ERR_FLAGS, 32'h3FF, 0, $sformatf("group %0d error flags %s", g, when));
+      expect_reg(TOP, counter_address(g, K_FRAMING), 32'hFFFF, 0, $sformatf("group %0d framing count %s", g, when));
+    end
+  endtask
+
   task automatic test_core_reset();
     full_valid    = 1'b0;
     valid_percent = 85;
+
+    // A core reset of one cycle while every receiver is trained on its
+    // overrides and holds no timestamp: nothing may count as a loss.
+    for (int g = 0; g < GROUPS; g++)
+      cfg_write(g, R_CTRL, 32'h7);
+    cfg_sync();
+    run_cycles(40);
+    for (int g = 0; g < GROUPS; g++)
+      expect_reg(g, R_STATUS, 32'hFF, 32'h01, $sformatf("group %0d trained on its overrides", g));
+    core_rst_n = 1'b0;
+    xcheck_on  = 1'b0;
+    tick();
+    release_core_reset(1'b0);
+    run_cycles(50);
+    check_reset_quiet("after a one-cycle core reset");
+
     bring_up_plain(40);
     await_open();
     run_cycles(100);
@@ -1405,6 +1430,20 @@ module d2d_extender_tb;
     release_core_reset(1'b1);
     run_cycles(50);
     check_reset_values();
+
+    // A second core reset inside every receive reset. The framing events of
+    // the receive resets fall before it, and none may follow its release.
+    phy_rx_rst_n = '0;
+    run_cycles(20);
+    core_rst_n = 1'b0;
+    xcheck_on  = 1'b0;
+    tick(10);
+    release_core_reset(1'b0);
+    run_cycles(20);
+    phy_rx_rst_n = '1;
+    run_cycles(50);
+    check_reset_quiet("after a core reset inside the receive resets");
+
     for (int g = 0; g < GROUPS; g++)
       rx_quiet[g] = 1'b0;
     bring_up_plain(44);
