@@ -14,7 +14,7 @@ include eco/eco.mk
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES   := tb/models/fakeregfile_64x64.sv tb/d2d_ref_model.sv tb/d2d_neighbour_die.sv tb/d2d_extender_tb.sv
-BENCH_RUNS    := workload bringup skew drift errors phy_reset core_reset registers window disable meetings
+BENCH_RUNS    := workload bringup skew drift errors phy_reset core_reset registers window disable meetings exchange
 VERILATOR     := verilator --timing -j $(TOOL_THREADS) -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps
 
 .PHONY: all ci lint unit bench bench-four-state signoff-ci early signoff-lock

@@ -154,7 +154,8 @@
    "+test=registers",
    "+test=window",
    "+test=disable",
-   "+test=meetings"
+   "+test=meetings",
+   "+test=exchange"
   ]
  },
  "spec": "doc/specification.rst",

@@ -193,6 +193,7 @@ module d2d_extender_tb;
   int           echo_delay     [GROUPS];
   logic         hide_flag      [GROUPS];
   logic         nbr_retrain    [GROUPS];
+  logic         nbr_deaf;
   logic [7:0]   target_latency;
   logic         neighbour_arm;
 
@@ -252,6 +253,10 @@ module d2d_extender_tb;
   longint       lock_cycle      [GROUPS];
   longint       lock_echo       [GROUPS];
   bit           lock_late       [GROUPS];
+
+  // echo plan against the extender's marker pairs
+  bit           echo_plan;
+  int           pairs_out       [GROUPS];
 
   function automatic void fail(string text);
     errors++;
@@ -375,6 +380,9 @@ module d2d_extender_tb;
     int           rx_port_latency;
     logic [127:0] ntx_data;
     logic [3:0]   ntx_valid;
+    logic         stray_on    = 1'b0;
+    logic [7:0]   stray_stamp = '0;
+    logic         pair_on     = 1'b0;
 
     d2d_neighbour_die #(
       .OPEN_DELAY      (OPEN_DELAY)
@@ -410,6 +418,10 @@ module d2d_extender_tb;
       .echo_delay      (echo_delay[g]),
       .hide_flag       (hide_flag[g]),
       .retrain_now     (nbr_retrain[g]),
+      .ignore_echo     (nbr_deaf),
+      .stray_echo      (stray_on),
+      .stray_stamp     (stray_stamp),
+      .send_pair       (pair_on),
       .sent_strobe     (sent_strobe),
       .sent_stamp      (sent_stamp),
       .sent_lanes      (sent_lanes),
@@ -462,6 +474,44 @@ module d2d_extender_tb;
         if (rx_flit.flag)
           fail($sformatf("group %0d: first marker pair sent with lock state 1", g));
       end
+    end
+
+    // Echo plan. The extender resends its pair every 192 cycles while no echo
+    // comes back, so each pair tells the stamps of the next. Ahead of the third
+    // pair the neighbour sends echoes that carry its first stamp, and with the
+    // fourth it sends a pair of its own on the same stamps. Neither may count
+    // as the echo of the extender's pair.
+    longint     pair_cycle = -1;
+    logic [7:0] pair_stamp = '0;
+    logic       out_marker = 1'b0;
+
+    always @(posedge core_clk) begin
+      received_t  seen;
+      logic [7:0] next_stamp;
+      logic [7:0] ahead;
+      seen = $isunknown(phy_tx[g]) ? '0 : classify(phy_tx[g]);
+      if (!echo_plan) begin
+        pairs_out[g] = 0;
+        stray_on    <= 1'b0;
+        pair_on     <= 1'b0;
+      end else begin
+        if (seen.kind == KIND_MARKER && !out_marker) begin
+          if ((pairs_out[g] == 2 || pairs_out[g] == 3) &&
+              (cycle != pair_cycle + 192 || seen.stamp != pair_stamp + 8'd192))
+            fail($sformatf("group %0d: marker pair %0d left at stamp %02h, planned at %02h",
+                           g, pairs_out[g] + 1, seen.stamp, pair_stamp + 8'd192));
+          pairs_out[g]++;
+          pair_cycle = cycle;
+          pair_stamp = seen.stamp;
+        end
+        // cycles from the next one to the first marker of the next pair
+        next_stamp   = pair_stamp + 8'd192;
+        ahead        = next_stamp - (sched + 8'd1);
+        stray_stamp <= next_stamp;
+        stray_on    <= pairs_out[g] == 2 && ahead >= 8'd1 && ahead <= 8'd40;
+        pair_on     <= pairs_out[g] == 3 && ahead == 8'd0;
+      end
+      out_marker = seen.kind == KIND_MARKER;
     end
 
     // The status lag holds a marker pair back by the retrain holdoff, so none
@@ -672,6 +722,8 @@ module d2d_extender_tb;
     end
     target_latency   = 8'd40;
     neighbour_arm    = 1'b0;
+    nbr_deaf         = 1'b0;
+    echo_plan        = 1'b0;
     traffic_on       = 1'b0;
     force_on         = 1'b0;
     watch_lock       = 1'b0;
@@ -681,6 +733,7 @@ module d2d_extender_tb;
       lock_cycle[g]   = -1;
       lock_echo[g]    = -1;
       lock_late[g]    = 1'b0;
+      pairs_out[g]    = 0;
     end
     full_valid       = 1'b1;
     bait_on          = 1'b0;
@@ -1698,6 +1751,45 @@ module d2d_extender_tb;
       expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip after two entries of drift", g));
   endtask
 
+  task automatic test_exchange();
+    full_valid = 1'b1;
+
+    // echoes held back, stray echoes and pairs on the extender's stamps
+    for (int g = 0; g < GROUPS; g++)
+      echo_delay[g] = 1 << 20;
+    nbr_deaf   = 1'b1;
+    echo_plan  = 1'b1;
+    watch_lock = 1'b1;
+    bring_up_plain(40);
+    begin
+      bit done;
+      do begin
+        run_cycles(16);
+        done = 1'b1;
+        for (int g = 0; g < GROUPS; g++)
+          done &= pairs_out[g] >= 4;
+      end while (!done && epoch < START_COUNT - 800);
+      if (!done)
+        fail("the extender sent fewer than four marker pairs while its echoes were held back");
+    end
+    run_cycles(100);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (lock_cycle[g] >= 0)
+        fail($sformatf("group %0d announced its lock with every echo held back", g));
+      expect_reg(g, R_LATENCY, 32'hFF00, 32'h0, $sformatf("group %0d round trip with every echo held back", g));
+    end
+    expect_reg(TOP, R_LOCK_STATUS, 32'hFF, 32'h0, "lock status with every echo held back");
+    echo_plan  = 1'b0;
+    nbr_deaf   = 1'b0;
+    watch_lock = 1'b0;
+    for (int g = 0; g < GROUPS; g++)
+      echo_delay[g] = 4;
+    await_open();
+    read_latencies();
+    run_cycles(200);
+    check_running(8'hFF, 8'h00);
+  endtask
+
   // ==========================================================================
   // Meeting cases
   // ==========================================================================
@@ -1943,6 +2035,7 @@ module d2d_extender_tb;
       "window":     test_window();
       "disable":    test_disable();
       "meetings":   test_meetings();
+      "exchange":   test_exchange();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     cfg_sync();

@@ -56,6 +56,12 @@ module d2d_neighbour_die
   input  logic          hide_flag,
   input  logic          retrain_now,
 
+  // planned flits and ignored echoes
+  input  logic          ignore_echo,
+  input  logic          stray_echo,
+  input  logic [7:0]    stray_stamp,
+  input  logic          send_pair,
+
   // flits sent, as the extender should receive them
   output logic          sent_strobe,
   output logic [7:0]    sent_stamp,
@@ -422,7 +428,7 @@ module d2d_neighbour_die
       end
 
       // only the echo of the latest pair counts, and only while exchanging
-      if (rec.kind == KIND_ECHO && state == S_MARKER && rec.stamp == second_stamp) begin
+      if (rec.kind == KIND_ECHO && state == S_MARKER && rec.stamp == second_stamp && !ignore_echo) begin
         echo_got   = 1'b1;
         round_trip = int'(8'(sched - rec.stamp));
       end
@@ -461,6 +467,8 @@ module d2d_neighbour_die
     // ------------------------------------------------------------------------
     // Framer, on the controller outputs of the cycle
     // ------------------------------------------------------------------------
+    if (send_pair)
+      request_markers();
     lock_bit    = state == S_LOCKED || state == S_RUN;
     request_bit = !w_known || (state == S_LOCKED && !peer_locked);
     is_marker   = 1'b0;
@@ -484,6 +492,8 @@ module d2d_neighbour_die
         lock_marker_cycle = cycle;
       marker_request = 1'b0;
       marker_second  = 1'b1;
+    end else if (stray_echo) begin
+      flit = echo_flit(stray_stamp);
     end else if (state == S_TRAIN) begin
       flit = status_flit(rx_trained && !hide_flag);
     end else if (tx_open) begin
