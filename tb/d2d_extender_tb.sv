@@ -825,7 +825,9 @@ module d2d_extender_tb;
     end
   endtask
 
-  task automatic bring_up(int offset, logic [2:0] ctrl [GROUPS]);
+  // A restart in mid-traffic keeps the schedule, so its sync carries the
+  // count that the counters hold anyway.
+  task automatic bring_up(int offset, logic [2:0] ctrl [GROUPS], bit keep_count = 1'b0);
     for (int g = 0; g < GROUPS; g++)
       cfg_write(g, R_CTRL, {29'h0, ctrl[g]});
     cfg_write(TOP, R_TARGET_LATENCY, offset);
@@ -844,14 +846,14 @@ module d2d_extender_tb;
       check_tx[g]        = 1'b1;
     end
     epoch_armed = 1'b1;
-    spine_pulse(8'hA7);
+    spine_pulse(keep_count ? sched + 8'd1 : 8'hA7);
   endtask
 
-  task automatic bring_up_plain(int offset);
+  task automatic bring_up_plain(int offset, bit keep_count = 1'b0);
     logic [2:0] ctrl [GROUPS];
     for (int g = 0; g < GROUPS; g++)
       ctrl[g] = 3'b001;
-    bring_up(offset, ctrl);
+    bring_up(offset, ctrl, keep_count);
   endtask
 
   // waits for the start count and turns the strict checks on
@@ -1784,6 +1786,28 @@ module d2d_extender_tb;
     watch_lock = 1'b0;
     for (int g = 0; g < GROUPS; g++)
       echo_delay[g] = 4;
+    await_open();
+    read_latencies();
+    run_cycles(200);
+    check_running(8'hFF, 8'h00);
+
+    // Both dies restart while running. A dead lane on every link keeps the
+    // receivers from finding a frame, so none may show training or a timestamp.
+    for (int g = 0; g < GROUPS; g++) begin
+      strict_rx[g] = 1'b0;
+      strict_tx[g] = 1'b0;
+    end
+    bring_up_plain(40, 1'b1);
+    for (int g = 0; g < GROUPS; g++) begin
+      dead_lane[g]    = 5'(2 * g + 3);
+      dead_value[g]   = 1'b1;
+      dead_lane_en[g] = 1'b1;
+    end
+    run_cycles(64);
+    for (int g = 0; g < GROUPS; g++)
+      expect_reg(g, R_STATUS, 32'h7D, 32'h00, $sformatf("group %0d status after a restart with no frame", g));
+    for (int g = 0; g < GROUPS; g++)
+      dead_lane_en[g] = 1'b0;
     await_open();
     read_latencies();
     run_cycles(200);
