@@ -254,9 +254,11 @@ module d2d_extender_tb;
   longint       lock_echo       [GROUPS];
   bit           lock_late       [GROUPS];
 
-  // echo plan against the extender's marker pairs
+  // echo plan against the extender's marker pairs, and stops of delivery
   bit           echo_plan;
   int           pairs_out       [GROUPS];
+  bit           stop_watch;
+  longint       last_rx         [GROUPS];
 
   function automatic void fail(string text);
     errors++;
@@ -514,6 +516,11 @@ module d2d_extender_tb;
       out_marker = seen.kind == KIND_MARKER;
     end
 
+    // last cycle with a word on tile_rx
+    always @(posedge core_clk)
+      if (stop_watch && rx_valid[g] != 4'h0)
+        last_rx[g] = cycle;
+
     // The status lag holds a marker pair back by the retrain holdoff, so none
     // leaves within ten cycles of the first training flit.
     longint training_from = -1;
@@ -724,6 +731,7 @@ module d2d_extender_tb;
     neighbour_arm    = 1'b0;
     nbr_deaf         = 1'b0;
     echo_plan        = 1'b0;
+    stop_watch       = 1'b0;
     traffic_on       = 1'b0;
     force_on         = 1'b0;
     watch_lock       = 1'b0;
@@ -734,6 +742,7 @@ module d2d_extender_tb;
       lock_echo[g]    = -1;
       lock_late[g]    = 1'b0;
       pairs_out[g]    = 0;
+      last_rx[g]      = -1;
     end
     full_valid       = 1'b1;
     bait_on          = 1'b0;
@@ -1753,7 +1762,22 @@ module d2d_extender_tb;
       expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip after two entries of drift", g));
   endtask
 
+  // waits until every lane group runs again
+  task automatic wait_all_running(int limit);
+    logic [31:0] value;
+    int          waited;
+    waited = 0;
+    do begin
+      run_cycles(32);
+      waited += 32;
+      cfg_read(TOP, R_LOCK_STATUS, value);
+    end while (value[23:16] != 8'hFF && waited < limit);
+    if (value[23:16] != 8'hFF)
+      fail($sformatf("lane groups 0x%02h not running again", ~value[23:16]));
+  endtask
+
   task automatic test_exchange();
+    logic [31:0] framing [GROUPS];
     full_valid = 1'b1;
 
     // echoes held back, stray echoes and pairs on the extender's stamps
@@ -1812,6 +1836,36 @@ module d2d_extender_tb;
     read_latencies();
     run_cycles(200);
     check_running(8'hFF, 8'h00);
+
+    // Every receive reset in one cycle. The lane groups share one channel and
+    // one phase, so each must stop delivering in the same cycle.
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_read(TOP, counter_address(g, K_FRAMING), framing[g]);
+      strict_rx[g] = 1'b0;
+      strict_tx[g] = 1'b0;
+      last_rx[g]   = -1;
+    end
+    stop_watch   = 1'b1;
+    phy_rx_rst_n = '0;
+    run_cycles(12);
+    phy_rx_rst_n = '1;
+    run_cycles(20);
+    stop_watch   = 1'b0;
+    for (int g = 0; g < GROUPS; g++)
+      if (last_rx[g] < 0 || last_rx[g] != last_rx[0])
+        fail($sformatf("group %0d delivered its last word in cycle %0d after the receive reset, group 0 in %0d",
+                       g, last_rx[g], last_rx[0]));
+    wait_all_running(4000);
+    run_cycles(offset_l[0] + 40);
+    for (int g = 0; g < GROUPS; g++) begin
+      strict_rx[g] = 1'b1;
+      strict_tx[g] = 1'b1;
+    end
+    run_cycles(200);
+    check_running(8'hFF, 8'h00);
+    for (int g = 0; g < GROUPS; g++)
+      expect_reg(TOP, counter_address(g, K_FRAMING), 32'hFFFF, framing[g] + 1,
+                 $sformatf("group %0d framing count after its receive reset", g));
   endtask
 
   // ==========================================================================
@@ -2046,6 +2100,10 @@ module d2d_extender_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     watchdog_cycles = 16000;
+    // lane groups compared cycle by cycle share one receive phase
+    if (test == "exchange")
+      for (int g = 0; g < GROUPS; g++)
+        fwd_phase_ps[g] = 330;
     power_up();
     case (test)
       "workload":   test_workload();
