@@ -10,6 +10,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include flow/eco.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
