@@ -260,6 +260,19 @@ module d2d_extender_tb;
   bit           stop_watch;
   longint       last_rx         [GROUPS];
 
+  // planned neighbour pairs, and the extender's flits from a given cycle
+  longint       pair_plan       [GROUPS][2];
+  bit           pair_plan_ask   [GROUPS][2];
+  longint       sync_cycle;
+  longint       watch_from;
+  int           frame_phase     [GROUPS];
+  longint       first_echo      [GROUPS];
+  longint       first_marker    [GROUPS];
+  longint       first_closed    [GROUPS];
+  longint       first_training  [GROUPS];
+  bit           pair_held;
+  flit_kind_t   tx_seq          [GROUPS][64];
+
   function automatic void fail(string text);
     errors++;
     if (error_prints < 40) begin
@@ -385,6 +398,7 @@ module d2d_extender_tb;
     logic         stray_on    = 1'b0;
     logic [7:0]   stray_stamp = '0;
     logic         pair_on     = 1'b0;
+    logic         pair_ask_on = 1'b0;
 
     d2d_neighbour_die #(
       .OPEN_DELAY      (OPEN_DELAY)
@@ -424,6 +438,7 @@ module d2d_extender_tb;
       .stray_echo      (stray_on),
       .stray_stamp     (stray_stamp),
       .send_pair       (pair_on),
+      .pair_request    (pair_ask_on),
       .sent_strobe     (sent_strobe),
       .sent_stamp      (sent_stamp),
       .sent_lanes      (sent_lanes),
@@ -491,11 +506,21 @@ module d2d_extender_tb;
       received_t  seen;
       logic [7:0] next_stamp;
       logic [7:0] ahead;
-      seen = $isunknown(phy_tx[g]) ? '0 : classify(phy_tx[g]);
+      logic       planned;
+      logic       planned_ask;
+      seen        = $isunknown(phy_tx[g]) ? '0 : classify(phy_tx[g]);
+      planned     = 1'b0;
+      planned_ask = 1'b0;
+      for (int i = 0; i < 2; i++)
+        if (cycle + 1 == pair_plan[g][i]) begin
+          planned     = 1'b1;
+          planned_ask = pair_plan_ask[g][i];
+        end
+      pair_ask_on <= planned_ask;
       if (!echo_plan) begin
         pairs_out[g] = 0;
         stray_on    <= 1'b0;
-        pair_on     <= 1'b0;
+        pair_on     <= planned;
       end else begin
         if (seen.kind == KIND_MARKER && !out_marker) begin
           if ((pairs_out[g] == 2 || pairs_out[g] == 3) &&
@@ -511,7 +536,7 @@ module d2d_extender_tb;
         ahead        = next_stamp - (sched + 8'd1);
         stray_stamp <= next_stamp;
         stray_on    <= pairs_out[g] == 2 && ahead >= 8'd1 && ahead <= 8'd40;
-        pair_on     <= pairs_out[g] == 3 && ahead == 8'd0;
+        pair_on     <= planned || (pairs_out[g] == 3 && ahead == 8'd0);
       end
       out_marker = seen.kind == KIND_MARKER;
     end
@@ -521,8 +546,41 @@ module d2d_extender_tb;
       if (stop_watch && rx_valid[g] != 4'h0)
         last_rx[g] = cycle;
 
+    // The extender's flits from watch_from on, with no pre-skew. Every marker
+    // must leave as one of a pair with consecutive stamps.
+    logic       pair_open  = 1'b0;
+    logic [7:0] open_stamp = '0;
+
+    always @(posedge core_clk) begin
+      received_t seen;
+      if (reset_acted && core_rst_n && ret_preskew[g] == '0 && !$isunknown(phy_tx[g])) begin
+        seen = classify(phy_tx[g]);
+        if (seen.kind == KIND_FRAME)
+          frame_phase[g] = int'(cycle % 32);
+        if (cycle >= watch_from) begin
+          if (cycle - watch_from < 64)
+            tx_seq[g][cycle - watch_from] = seen.kind;
+          if (first_echo[g] < 0 && seen.kind == KIND_ECHO)
+            first_echo[g] = cycle;
+          if (first_marker[g] < 0 && seen.kind == KIND_MARKER)
+            first_marker[g] = cycle;
+          if (first_closed[g] < 0 && !(seen.kind == KIND_DATA && seen.words.valid == 4'hF))
+            first_closed[g] = cycle;
+          if (first_training[g] < 0 && (seen.kind == KIND_STATUS || seen.kind == KIND_FRAME))
+            first_training[g] = cycle;
+        end
+        if (pair_open && (seen.kind != KIND_MARKER || seen.stamp != open_stamp + 8'd1))
+          fail($sformatf("group %0d: marker with stamp %02h left without its second", g, open_stamp));
+        pair_open  = !pair_open && seen.kind == KIND_MARKER;
+        open_stamp = seen.stamp;
+      end else begin
+        pair_open = 1'b0;
+      end
+    end
+
     // The status lag holds a marker pair back by the retrain holdoff, so none
-    // leaves within ten cycles of the first training flit.
+    // leaves within ten cycles of the first training flit. A pair held in the
+    // framer across a restart is the exception.
     longint training_from = -1;
     longint training_last = -1000;
 
@@ -534,7 +592,8 @@ module d2d_extender_tb;
           if (cycle - training_last > 64)
             training_from = cycle;
           training_last = cycle;
-        end else if (seen.kind == KIND_MARKER && training_from >= 0 && cycle - training_from < 10) begin
+        end else if (seen.kind == KIND_MARKER && training_from >= 0 && cycle - training_from < 10 &&
+                     !pair_held) begin
           fail($sformatf("group %0d: marker sent %0d cycles after training began", g, cycle - training_from));
         end
       end
@@ -732,6 +791,9 @@ module d2d_extender_tb;
     nbr_deaf         = 1'b0;
     echo_plan        = 1'b0;
     stop_watch       = 1'b0;
+    sync_cycle       = -1;
+    pair_held        = 1'b0;
+    watch_from       = 1 << 30;
     traffic_on       = 1'b0;
     force_on         = 1'b0;
     watch_lock       = 1'b0;
@@ -743,6 +805,11 @@ module d2d_extender_tb;
       lock_late[g]    = 1'b0;
       pairs_out[g]    = 0;
       last_rx[g]      = -1;
+      frame_phase[g]  = -1;
+      for (int i = 0; i < 2; i++) begin
+        pair_plan[g][i]     = -1;
+        pair_plan_ask[g][i] = 1'b0;
+      end
     end
     full_valid       = 1'b1;
     bait_on          = 1'b0;
@@ -814,6 +881,7 @@ module d2d_extender_tb;
   endtask
 
   task automatic spine_pulse(logic [7:0] value);
+    sync_cycle     = cycle;
     spine_sync     = 1'b1;
     spine_timebase = value;
     tick();
@@ -835,8 +903,9 @@ module d2d_extender_tb;
   endtask
 
   // A restart in mid-traffic keeps the schedule, so its sync carries the
-  // count that the counters hold anyway.
-  task automatic bring_up(int offset, logic [2:0] ctrl [GROUPS], bit keep_count = 1'b0);
+  // count that the counters hold anyway. The sync waits for cycle sync_at.
+  task automatic bring_up(int offset, logic [2:0] ctrl [GROUPS], bit keep_count = 1'b0,
+                          longint sync_at = -1);
     for (int g = 0; g < GROUPS; g++)
       cfg_write(g, R_CTRL, {29'h0, ctrl[g]});
     cfg_write(TOP, R_TARGET_LATENCY, offset);
@@ -854,15 +923,17 @@ module d2d_extender_tb;
       nbr_first_offer[g] = -1;
       check_tx[g]        = 1'b1;
     end
+    while (cycle < sync_at)
+      tick();
     epoch_armed = 1'b1;
     spine_pulse(keep_count ? sched + 8'd1 : 8'hA7);
   endtask
 
-  task automatic bring_up_plain(int offset, bit keep_count = 1'b0);
+  task automatic bring_up_plain(int offset, bit keep_count = 1'b0, longint sync_at = -1);
     logic [2:0] ctrl [GROUPS];
     for (int g = 0; g < GROUPS; g++)
       ctrl[g] = 3'b001;
-    bring_up(offset, ctrl, keep_count);
+    bring_up(offset, ctrl, keep_count, sync_at);
   endtask
 
   // waits for the start count and turns the strict checks on
@@ -1776,8 +1847,23 @@ module d2d_extender_tb;
       fail($sformatf("lane groups 0x%02h not running again", ~value[23:16]));
   endtask
 
+  task automatic watch_tx(longint from);
+    for (int g = 0; g < GROUPS; g++) begin
+      first_echo[g]     = -1;
+      first_marker[g]   = -1;
+      first_closed[g]   = -1;
+      first_training[g] = -1;
+    end
+    watch_from = from;
+  endtask
+
   task automatic test_exchange();
-    logic [31:0] framing [GROUPS];
+    logic [31:0] framing        [GROUPS];
+    longint      echo_delay_g   [GROUPS];
+    longint      answer_delay_g [GROUPS];
+    longint      restart_delay;
+    longint      start;
+    longint      meet;
     full_valid = 1'b1;
 
     // echoes held back, stray echoes and pairs on the extender's stamps
@@ -1821,13 +1907,26 @@ module d2d_extender_tb;
       strict_rx[g] = 1'b0;
       strict_tx[g] = 1'b0;
     end
-    bring_up_plain(40, 1'b1);
+    // The restart delay is measured here for the meeting below. The sync is
+    // placed four cycles before a frame, so the first training flit is a
+    // status flit whatever the delay.
+    start = cycle + 160;
+    while ((start + 4 - frame_phase[0]) % 32 != 0)
+      start++;
+    bring_up_plain(40, 1'b1, start);
+    watch_tx(sync_cycle + 1);
     for (int g = 0; g < GROUPS; g++) begin
       dead_lane[g]    = 5'(2 * g + 3);
       dead_value[g]   = 1'b1;
       dead_lane_en[g] = 1'b1;
     end
     run_cycles(64);
+    restart_delay = first_training[0] - sync_cycle;
+    for (int g = 0; g < GROUPS; g++)
+      if (first_training[g] < 0 || first_training[g] - sync_cycle != restart_delay ||
+          (first_training[g] - frame_phase[g]) % 32 == 0)
+        fail($sformatf("group %0d began training %0d cycles after the restart, group 0 after %0d",
+                       g, first_training[g] - sync_cycle, restart_delay));
     for (int g = 0; g < GROUPS; g++)
       expect_reg(g, R_STATUS, 32'h7D, 32'h00, $sformatf("group %0d status after a restart with no frame", g));
     for (int g = 0; g < GROUPS; g++)
@@ -1866,6 +1965,60 @@ module d2d_extender_tb;
     for (int g = 0; g < GROUPS; g++)
       expect_reg(TOP, counter_address(g, K_FRAMING), 32'hFFFF, framing[g] + 1,
                  $sformatf("group %0d framing count after its receive reset", g));
+
+    // An echo, the answer to a request pair and a restart meet in the framer:
+    // the echo takes the answer's slot, and the restart turns the next flit
+    // into training at the end of a sequence. The held pair must then leave
+    // whole after the frame. The delays are measured first, from one request
+    // pair in running traffic.
+    for (int g = 0; g < GROUPS; g++)
+      strict_tx[g] = 1'b0;
+    start = cycle + 20;
+    watch_tx(start);
+    for (int g = 0; g < GROUPS; g++) begin
+      pair_plan[g][0]     = start;
+      pair_plan_ask[g][0] = 1'b1;
+    end
+    run_cycles(100);
+    for (int g = 0; g < GROUPS; g++) begin
+      echo_delay_g[g]   = first_echo[g] - start;
+      answer_delay_g[g] = first_marker[g] - start;
+      if (first_echo[g] < 0 || first_marker[g] < 0 || answer_delay_g[g] < echo_delay_g[g] + 2)
+        fail($sformatf("group %0d: request pair echoed after %0d and answered after %0d cycles",
+                       g, echo_delay_g[g], answer_delay_g[g]));
+    end
+    cfg_write(TOP, R_LOCK_CTRL, 32'h1);
+    cfg_sync();
+    for (int g = 0; g < GROUPS; g++)
+      strict_rx[g] = 1'b0;
+
+    // the echo in cycle meet on phy_tx, and position 31 of the sequence next
+    meet = cycle + 64;
+    while ((meet + 2 - frame_phase[0]) % 32 != 0)
+      meet++;
+    for (int g = 0; g < GROUPS; g++) begin
+      pair_plan[g][0]     = meet - answer_delay_g[g];
+      pair_plan_ask[g][0] = 1'b1;
+      pair_plan[g][1]     = meet - echo_delay_g[g];
+      pair_plan_ask[g][1] = 1'b0;
+    end
+    watch_tx(meet);
+    pair_held = 1'b1;
+    while (cycle < meet + 1 - restart_delay)
+      tick();
+    spine_pulse(sched + 8'd1);
+    run_cycles(60);
+    for (int g = 0; g < GROUPS; g++) begin
+      int frame_at;
+      frame_at = -1;
+      for (int i = 2; i < 40 && frame_at < 0; i++)
+        if (tx_seq[g][i] == KIND_FRAME)
+          frame_at = i;
+      if (tx_seq[g][0] != KIND_ECHO || frame_at < 0 || first_marker[g] < 0 || first_marker[g] - meet < frame_at)
+        fail($sformatf("group %0d: echo, answer and restart did not meet in the framer", g));
+      else if (tx_seq[g][frame_at + 1] != KIND_MARKER || tx_seq[g][frame_at + 2] != KIND_MARKER)
+        fail($sformatf("group %0d: the held marker pair did not leave whole after the frame", g));
+    end
   endtask
 
   // ==========================================================================

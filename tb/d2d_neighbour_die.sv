@@ -61,6 +61,7 @@ module d2d_neighbour_die
   input  logic          stray_echo,
   input  logic [7:0]    stray_stamp,
   input  logic          send_pair,
+  input  logic          pair_request,
 
   // flits sent, as the extender should receive them
   output logic          sent_strobe,
@@ -142,6 +143,7 @@ module d2d_neighbour_die
   int           framing_errors;
   int           pairs_seen;
   logic         request_pair;
+  logic         pair_asks;
 
   // ==========================================================================
   // PHY receive clock of the extender
@@ -258,6 +260,7 @@ module d2d_neighbour_die
     position            = '0;
     marker_request      = 1'b0;
     marker_second       = 1'b0;
+    pair_asks           = 1'b0;
     echo_pending        = 1'b0;
     echo_stamp          = '0;
     echo_due            = 0;
@@ -467,16 +470,19 @@ module d2d_neighbour_die
     // ------------------------------------------------------------------------
     // Framer, on the controller outputs of the cycle
     // ------------------------------------------------------------------------
-    if (send_pair)
+    if (send_pair) begin
       request_markers();
+      pair_asks = pair_request;
+    end
     lock_bit    = state == S_LOCKED || state == S_RUN;
-    request_bit = !w_known || (state == S_LOCKED && !peer_locked);
+    request_bit = !w_known || (state == S_LOCKED && !peer_locked) || pair_asks;
     is_marker   = 1'b0;
     if (marker_second) begin
       is_marker     = 1'b1;
       flit          = marker_flit(lock_bit, request_bit, sched);
       second_stamp  = sched;
       marker_second = 1'b0;
+      pair_asks     = 1'b0;
       marker_pairs_sent++;
     end else if (state == S_TRAIN && position == 5'd0) begin
       flit = frame_flit();
