@@ -73,6 +73,8 @@ bench-four-state:
 	    $(SIMULATE) $(DESIGN_FILES) $(KIT_SEQ_MODEL) $(BENCH_FILES) --top d2d_extender_tb --seed 1 \
 	        --threads $(TOOL_THREADS) +test=$$run > $(FLOW_BUILD)/bench4/$$run.log 2>&1 \
 	        || { echo "bench $$run: FAIL (four-state)"; tail -5 $(FLOW_BUILD)/bench4/$$run.log; exit 1; }; \
+	    grep -v "^- " $(FLOW_BUILD)/bench4/$$run.log | tail -1 | grep -q "^BENCH PASS" \
+	        || { echo "bench $$run: FAIL (four-state)"; tail -5 $(FLOW_BUILD)/bench4/$$run.log; exit 1; }; \
 	    echo "bench $$run: pass (four-state)"; \
 	done
 
