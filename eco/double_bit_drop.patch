@@ -141,7 +141,7 @@ index 60cc978..77176c7 100644
          err_uncorrected[column] <= deliver & double_error[column];
        end
 diff --git a/tb/d2d_extender_tb.sv b/tb/d2d_extender_tb.sv
-index c6bf141..2bee61c 100644
+index a0b3b3e..d2956a2 100644
 --- a/tb/d2d_extender_tb.sv
 +++ b/tb/d2d_extender_tb.sv
 @@ -213,6 +213,8 @@ module d2d_extender_tb;
@@ -153,7 +153,7 @@ index c6bf141..2bee61c 100644
    bit           check_tx        [GROUPS];
    bit           latency_check   [GROUPS];
    int           latency_w       [GROUPS];
-@@ -644,6 +646,8 @@ module d2d_extender_tb;
+@@ -703,6 +705,8 @@ module d2d_extender_tb;
        due   = sb[g].expected_rx(sched, offset_l[g], cycle);
        if (rx_quiet[g] && rx_valid[g] !== 4'h0)
          fail($sformatf("group %0d: tile_rx_valid %h while the lane group must be closed", g, rx_valid[g]));
@@ -162,7 +162,7 @@ index c6bf141..2bee61c 100644
        for (int c = 0; c < COLUMNS && reset_acted; c++) begin
          if (rx_valid[g][c] === 1'b1) begin
            if (!due.valid[c])
-@@ -669,7 +673,12 @@ module d2d_extender_tb;
+@@ -728,7 +732,12 @@ module d2d_extender_tb;
          for (int c = 0; c < COLUMNS; c++) begin
            exp_corrected[g][c]   += int'(due.corrected[c]);
            exp_uncorrected[g][c] += int'(due.uncorrected[c]);
@@ -175,7 +175,7 @@ index c6bf141..2bee61c 100644
        if (latency_check[g] && due.valid != 4'h0) begin
          int latency;
          latency = int'(8'(stamp + 8'(latency_w[g]) + 8'(RELEASE_DELAY) - neighbour.cap_sched[stamp]));
-@@ -709,6 +718,8 @@ module d2d_extender_tb;
+@@ -768,6 +777,8 @@ module d2d_extender_tb;
        strict_rx[g]      = 1'b0;
        strict_tx[g]      = 1'b0;
        rx_quiet[g]       = 1'b0;
@@ -184,7 +184,7 @@ index c6bf141..2bee61c 100644
        check_tx[g]       = 1'b1;
        latency_check[g]  = 1'b0;
        latency_w[g]      = 0;
-@@ -946,6 +957,203 @@ module d2d_extender_tb;
+@@ -1017,6 +1028,203 @@ module d2d_extender_tb;
      return least;
    endfunction
  
@@ -388,7 +388,7 @@ index c6bf141..2bee61c 100644
    // ==========================================================================
    // Runs
    // ==========================================================================
-@@ -1351,6 +1559,7 @@ module d2d_extender_tb;
+@@ -1422,6 +1630,7 @@ module d2d_extender_tb;
      run_cycles(offset_l[0] + 10);
      check_counters(0, 1'b0);
      check_counters(4, 1'b0);
@@ -396,7 +396,7 @@ index c6bf141..2bee61c 100644
      check_running(8'hFF, 8'h00);
    endtask
  
-@@ -1401,6 +1610,8 @@ module d2d_extender_tb;
+@@ -1472,6 +1681,8 @@ module d2d_extender_tb;
      for (int g = 0; g < GROUPS; g++)
        if (g != 3 && g != 6)
          expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
@@ -405,7 +405,7 @@ index c6bf141..2bee61c 100644
    endtask
  
    // every register of the lane groups and the top set before a core reset
-@@ -1515,6 +1726,7 @@ module d2d_extender_tb;
+@@ -1586,6 +1797,7 @@ module d2d_extender_tb;
      read_latencies();
      run_cycles(200);
      check_running(8'hFF, 8'h00);
@@ -413,7 +413,7 @@ index c6bf141..2bee61c 100644
    endtask
  
    task automatic test_registers();
-@@ -1873,6 +2085,7 @@ module d2d_extender_tb;
+@@ -2026,6 +2238,7 @@ module d2d_extender_tb;
    // ==========================================================================
    localparam int EVENT_DROPPED   = 0;
    localparam int EVENT_CORRECTED = 1;
@@ -421,7 +421,7 @@ index c6bf141..2bee61c 100644
  
    function automatic int event_counter(int kind);
      return kind == EVENT_DROPPED ? K_DROPPED : K_CORRECTED;
-@@ -1882,13 +2095,15 @@ module d2d_extender_tb;
+@@ -2035,13 +2248,15 @@ module d2d_extender_tb;
      return kind == EVENT_DROPPED ? 3 : 1;
    endfunction
  
@@ -440,7 +440,7 @@ index c6bf141..2bee61c 100644
    endtask
  
    // An event in cycle event_cycle (none if negative) and one packet whose
-@@ -2069,6 +2284,54 @@ module d2d_extender_tb;
+@@ -2222,6 +2437,54 @@ module d2d_extender_tb;
      cfg_sync();
    endtask
  
@@ -495,7 +495,7 @@ index c6bf141..2bee61c 100644
    task automatic test_meetings();
      full_valid = 1'b1;
      force_on   = 1'b1;
-@@ -2080,6 +2343,7 @@ module d2d_extender_tb;
+@@ -2233,6 +2496,7 @@ module d2d_extender_tb;
      await_open();
      read_latencies();
      counter_meeting(EVENT_CORRECTED, 200);
