@@ -23,3 +23,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 008,d2d_extender,route,27.82,0.00,11.79,0,1,3092.5,23792,36b90dd
 008,d2d_extender,signoff,28.40,0.00,10.10,0,4,,,36b90dd
 009,d2d_extender,signoff,28.42,0.00,10.05,0,1,3092.5,23792,95a2fc3
+010,d2d_lane_group_eco,eco,90.19,0.00,12.44,,0,,25525,2a947a6
+010,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,2a947a6

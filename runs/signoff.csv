@@ -19,3 +19,23 @@ d2d_lane_group,setup_slack_ns,0.107989
 d2d_lane_group,synth_cells,20492
 d2d_lane_group,timed_endpoints,28357
 d2d_lane_group,wire_length_um,120067
+d2d_lane_group_eco,bench_cycles,4064
+d2d_lane_group_eco,bench_rx_latency_cycles,12
+d2d_lane_group_eco,bench_rx_payload_bits_per_cycle,128
+d2d_lane_group_eco,bench_steady_end_ns,2887
+d2d_lane_group_eco,bench_steady_start_ns,2405
+d2d_lane_group_eco,bench_tx_latency_cycles,3
+d2d_lane_group_eco,bench_tx_payload_bits_per_cycle,128
+d2d_lane_group_eco,cell_area_um2,4086.79
+d2d_lane_group_eco,core_area_um2,8661.22
+d2d_lane_group_eco,die_area_um2,9069.93
+d2d_lane_group_eco,excepted_endpoints,728
+d2d_lane_group_eco,exceptions,14
+d2d_lane_group_eco,hold_slack_ns,0.010566
+d2d_lane_group_eco,max_delays_ns,0.943
+d2d_lane_group_eco,period_ns,0.943
+d2d_lane_group_eco,power_mw,37.1957
+d2d_lane_group_eco,setup_slack_ns,0.09359
+d2d_lane_group_eco,synth_cells,20599
+d2d_lane_group_eco,timed_endpoints,28365
+d2d_lane_group_eco,wire_length_um,122001
