@@ -107,7 +107,7 @@ equivalence-d2d_lane_group_eco: $(LGE)/final.v $(LGE)/synth.v
 	$(EQUIVALENCE_CHECK) d2d_lane_group $(LGE)/rtl.f $(LGE)/final.v $(LGE)/stages $(LGE)/equivalence $(LG_CLOCKS)
 
 # The whole run that the extender's levels check reads.
-signoff-d2d_lane_group_eco: eco-layout $(LGE)/synth.v
+signoff-d2d_lane_group_eco: $(LGE)/d2d_lane_group.gds $(LGE)/synth.v
 	signoff run $(LGE_SIGNOFF)
 
 # ============================================================================
