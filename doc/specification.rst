@@ -1287,7 +1287,7 @@ die and its PHY. The model runs the same bring-up, echoes markers, and injects
 lane skew, clock phase drift, bit errors and resets of each domain alone. A
 reference model checks every delivered word, its cycle and the transmit and
 receive latencies. Error injection, overrides, slips and retrains are
-rotated over every lane group. The eleven bench runs are listed below. Each
+rotated over every lane group. The twelve bench runs are listed below. Each
 is run by ``make bench`` and by the sign-off's ``bench`` check.
 
 ==========================  ===================================================================================
@@ -1308,7 +1308,9 @@ Run                         Content
                             offset kept
 ``+test=core_reset``        Every register of every level written, then a core reset in mid-traffic, a packet
                             and a spine sync at the 4th and the 5th edge after it, every register read back
-                            as its reset value, then a full bring-up of both dies
+                            as its reset value, then a full bring-up of both dies, a one-cycle core reset
+                            over trained receivers, and a core reset released while every receive reset is
+                            still held
 ``+test=registers``         Reset values, access types, unmapped addresses and targets, packets back to back,
                             a burst beyond the queue, a counter cleared while it counts, interrupt masks
 ``+test=window``            L - W at each edge of the window and one entry outside it, then two entries of
@@ -1318,6 +1320,10 @@ Run                         Content
 ``+test=meetings``          A ring write to OFFSET in the cycle of the lock controller's load, one cycle
                             before and one after, and a counter clear on, before and after an increment of
                             dropped words and of corrected errors
+``+test=exchange``          Echoes held back so that marker pairs are sent again, stray echoes and a marker
+                            pair on the extender's own stamps, an echo, an answer and a restart meeting in the
+                            framer, a restart of both dies with a dead lane on every link, and every receive
+                            reset in one cycle on one channel phase
 ==========================  ===================================================================================
 
 The throughput is measured by ``+test=workload`` as the figures
