@@ -70,27 +70,39 @@ def main():
         skew, spread = figures(arrival, registers, partitions)[corner]
         print(f"before {name}: skew {skew:.1f} ps, spread {spread:.1f} ps")
 
+    # A cell may change its pick in a later round: its move is then the
+    # difference between the new flavour's move and the one taken.
+    moves = {}
+    for cell, master, late, early, below in swaps:
+        moves.setdefault(cell, {})[master] = (late, early, below)
+    current = {}
     best = cost(arrival, registers, partitions, args.limit)
-    taken = set()
     slvt = 0
     for _ in range(args.rounds):
         choice = None
-        for number, (cell, master, late, early, below) in enumerate(swaps):
-            if cell in taken or (master.endswith("_SL") and slvt >= args.max_slvt):
-                continue
-            trial = arrival.copy()
-            trial[below, 0] += late
-            trial[below, 1] += early
-            value = cost(trial, registers, partitions, args.limit)
-            if value < best and (choice is None or value < choice[0]):
-                choice = (value, number, trial)
+        for cell, options in moves.items():
+            taken = current.get(cell)
+            base_late, base_early = (options[taken][0], options[taken][1]) if taken else (0.0, 0.0)
+            for master, (late, early, below) in options.items():
+                if master == taken:
+                    continue
+                gained_slvt = master.endswith("_SL") - (taken or "").endswith("_SL")
+                if slvt + gained_slvt > args.max_slvt:
+                    continue
+                trial = arrival.copy()
+                trial[below, 0] += late - base_late
+                trial[below, 1] += early - base_early
+                value = cost(trial, registers, partitions, args.limit)
+                if value < best and (choice is None or value < choice[0]):
+                    choice = (value, cell, master, trial, gained_slvt)
         if choice is None:
             break
-        best, number, arrival = choice
-        cell, master = swaps[number][:2]
-        taken.add(cell)
-        slvt += master.endswith("_SL")
-        print(f"pick {cell} {master}")
+        best, cell, master, arrival, gained_slvt = choice
+        current[cell] = master
+        slvt += gained_slvt
+
+    for cell in sorted(current):
+        print(f"pick {cell} {current[cell]}")
 
     for corner, name in ((0, "slow"), (1, "fast")):
         skew, spread = figures(arrival, registers, partitions)[corner]

@@ -122,7 +122,7 @@ proc clock_trim {stage} {
     foreach entry $cells {
         lassign $entry inst below
         set below [lmap sink $below { if {![dict exists $index $sink]} continue; set sink }]
-        if {[llength $below] == 0 || [string match ICG* [[$inst getMaster] getName]]} continue
+        if {[llength $below] == 0} continue
         set probe  [lindex $below 0]
         set master [$inst getMaster]
         lassign [trim_arrival $probe] late0 early0
