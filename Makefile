@@ -98,21 +98,53 @@ signoff-ci-%:
 
 early: early-d2d_lane_group early-d2d_extender
 
-# Every level from a clean checkout to GDS, each whole sign-off run, then the
-# project's own checks. A failure does not stop the later steps; the target
-# fails at the end if any step failed.
+# Both revisions of every level from a clean checkout to GDS, each whole
+# sign-off run, then the project's own checks. The runs go side by side as
+# their inputs allow: the extender's levels check reads its partition's
+# whole run. A run that fails does not stop the others; the target fails at
+# the end unless every run gave SIGNOFF PASS and every own check passed. SIGNOFF_ARGS passes options to every whole
+# run, such as --record.
+SIGNOFF_ARGS       ?=
+SIGNOFF_RUNS       := signoff-run-d2d_lane_group signoff-run-d2d_extender \
+                      signoff-run-d2d_lane_group_eco signoff-run-d2d_extender_eco
 SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-scan-shift-top check-reset-x check-vt-share \
-                      check-flat-timing check-ir-total check-clock-tree handoff
+                      check-flat-timing check-ir-total check-clock-tree check-eco check-flat-timing-eco check-ir-total-eco \
+                      handoff
 
-.PHONY: signoff
+.PHONY: signoff $(SIGNOFF_RUNS) check-flat-timing-eco check-ir-total-eco
+
 signoff:
 	@status=0; \
-	$(MAKE) gds-d2d_lane_group views-d2d_lane_group || status=1; \
-	signoff run signoff/d2d_lane_group.toml || status=1; \
-	$(MAKE) gds-d2d_extender views-d2d_extender || status=1; \
-	signoff run signoff/d2d_extender.toml || status=1; \
+	rm -f $(foreach run,$(SIGNOFF_RUNS),$(FLOW_BUILD)/$(subst signoff-run-,signoff-,$(run)).log); \
+	$(MAKE) -k -j 4 $(SIGNOFF_RUNS) || status=1; \
+	for run in $(subst signoff-run-,,$(SIGNOFF_RUNS)); do \
+	    verdict=$$(tail -1 $(FLOW_BUILD)/signoff-$$run.log 2>/dev/null); \
+	    echo "$$run: $${verdict:-no whole run}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+signoff-run-d2d_lane_group: gds-d2d_lane_group views-d2d_lane_group
+	-signoff run signoff/d2d_lane_group.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_lane_group.log 2>&1
+	tail -1 $(FLOW_BUILD)/signoff-d2d_lane_group.log
+
+signoff-run-d2d_extender: signoff-run-d2d_lane_group gds-d2d_extender views-d2d_extender
+	-signoff run signoff/d2d_extender.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender.log 2>&1
+	tail -1 $(FLOW_BUILD)/signoff-d2d_extender.log
+
+signoff-run-d2d_lane_group_eco: eco-layout synth-d2d_lane_group_eco
+	-signoff run $(LGE_SIGNOFF) $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_lane_group_eco.log 2>&1
+	tail -1 $(FLOW_BUILD)/signoff-d2d_lane_group_eco.log
+
+signoff-run-d2d_extender_eco: signoff-run-d2d_lane_group_eco gds-d2d_extender views-d2d_extender
+	-signoff run signoff/d2d_extender_eco.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender_eco.log 2>&1
+	tail -1 $(FLOW_BUILD)/signoff-d2d_extender_eco.log
+
+# The ECO revision's flat timing and combined drop, on its own whole runs.
+check-flat-timing-eco check-ir-total-eco: check-%-eco:
+	$(MAKE) check-$* LG_SIGNED=$(SIGNED)/d2d_lane_group_eco TOP_SIGNED=$(SIGNED)/d2d_extender_eco \
+	    CHECKS=$(FLOW_BUILD)/checks_eco
 
 # ============================================================================
 # Continuous integration

@@ -14,16 +14,21 @@ LGE_VIEW_FILES   := $(LGE_VIEWS)/d2d_lane_group.lef \
                     $(foreach corner,slow typical fast,$(LGE_VIEWS)/d2d_lane_group_$(corner).lib)
 LGE_SIGNOFF      ?= signoff/d2d_lane_group_eco.toml
 TOPE             := $(FLOW_BUILD)/d2d_extender_eco
+TOPE_VIEWS       := $(TOPE)/views
+TOPE_VIEW_FILES  := $(TOPE_VIEWS)/d2d_extender.lef \
+                    $(foreach corner,slow typical fast,$(TOPE_VIEWS)/d2d_extender_$(corner).lib)
 
 .PHONY: synth-d2d_lane_group_eco route-d2d_lane_group_eco gds-d2d_lane_group_eco views-d2d_lane_group_eco \
-        equivalence-d2d_lane_group_eco gds-d2d_extender_eco signoff-d2d_lane_group_eco eco-layout
+        equivalence-d2d_lane_group_eco gds-d2d_extender_eco views-d2d_extender_eco signoff-d2d_lane_group_eco \
+        eco-layout
 
 synth-d2d_lane_group_eco: $(LGE)/synth.v
 route-d2d_lane_group_eco: $(LGE)/6_final.odb
 gds-d2d_lane_group_eco:   $(LGE)/d2d_lane_group.gds
 views-d2d_lane_group_eco: $(LGE_VIEW_FILES)
 gds-d2d_extender_eco:     $(TOPE)/d2d_extender.gds
-eco-layout:               gds-d2d_lane_group_eco views-d2d_lane_group_eco gds-d2d_extender_eco
+views-d2d_extender_eco:   $(TOPE_VIEW_FILES)
+eco-layout:               gds-d2d_lane_group_eco views-d2d_lane_group_eco gds-d2d_extender_eco views-d2d_extender_eco
 
 all: synth-d2d_lane_group_eco eco-layout
 
@@ -48,13 +53,14 @@ $(LGE)/synth.v: $(LGE)/synth.stamp
 # ECO on the routed partition
 # ============================================================================
 
-$(LGE)/eco.stamp: $(LG)/6_final.odb $(LGE_CHANGES) $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/eco.tcl
+$(LGE)/eco.stamp: $(LG)/6_final.odb $(LGE_CHANGES) $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) scripts/sram_congestion.tcl \
+                  flow/d2d_lane_group/eco.tcl
 	$(content_stamp)
 
 $(LGE)/6_final.odb $(LGE)/final.def $(LGE)/final.v &: $(LGE)/eco.stamp
 	ECO_CHANGE_LIST=$(LGE_CHANGES) $(LAYOUT) flow/d2d_lane_group/eco.tcl > $(LGE)/eco.log 2>&1 \
 	    || { tail -20 $(LGE)/eco.log; exit 1; }
-	grep -h "^eco:" $(LGE)/eco.log | grep -v "^eco: gate \|^eco: moved "
+	grep -h "^eco:\|^sram congestion:" $(LGE)/eco.log | grep -v "^eco: gate \|^eco: moved "
 
 # ============================================================================
 # Views of the ECO revision
@@ -96,6 +102,21 @@ $(TOPE)/d2d_extender.gds: $(TOP)/final.def $(LGE_VIEWS)/d2d_lane_group.lef $(LGE
 	    --allow-empty 'fakeregfile.*' > $(TOPE)/gds.log 2>&1 \
 	    || { tail -20 $(TOPE)/gds.log; exit 1; }
 	grep -h "^stream:" $(TOPE)/gds.log
+
+# The extender's layout is the same in both revisions, so its abstract is
+# the base's; its timing views are written again on the ECO partition's
+# views, each corner in a session of its own.
+$(TOPE_VIEWS)/d2d_extender.lef: $(TOP_VIEWS_DIR)/d2d_extender.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOPE_VIEWS)/d2d_extender_%.lib: $(TOP)/6_final.odb $(TOP_VIEWS_DIR)/views.sdc $(TOP_TIMING) \
+                                  $(LGE_VIEWS)/d2d_lane_group_%.lib flow/d2d_extender/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(TOPE_VIEWS) PARTITION_LIB_VIEW=$(LGE_VIEWS)/d2d_lane_group_$*.lib \
+	    $(TOP_LAYOUT) flow/d2d_extender/views.tcl > $(TOPE_VIEWS)/$*.log 2>&1 \
+	    || { tail -20 $(TOPE_VIEWS)/$*.log; exit 1; }
+	grep -h "^worst slack" $(TOPE_VIEWS)/$*.log
 
 # ============================================================================
 # Equivalence and sign-off

@@ -193,21 +193,28 @@ check-top-floorplan-bad:
 # Hand-off views
 # ============================================================================
 
-# source and name in the hand-off folder, per level
+# Source and name in the hand-off folder, per level: $(1) the level's
+# build folder, $(2) its views and $(3) its whole sign-off run.
 LG_HANDOFF = \
-    $(LG)/d2d_lane_group.gds:d2d_lane_group.gds \
-    $(1)/d2d_lane_group.lef:d2d_lane_group.lef \
-    $(foreach view,slow typical fast,$(1)/d2d_lane_group_$(view).lib:d2d_lane_group_$(view).lib) \
-    $(LG)/final.v:d2d_lane_group.v \
-    $(foreach corner,SS TT FF,$(LG_SIGNED)/parasitics/$(corner).spef:d2d_lane_group_$(corner).spef) \
+    $(1)/6_final.odb:d2d_lane_group.odb \
+    $(1)/final.def:d2d_lane_group.def \
+    $(1)/d2d_lane_group.gds:d2d_lane_group.gds \
+    $(2)/d2d_lane_group.lef:d2d_lane_group.lef \
+    $(foreach view,slow typical fast,$(2)/d2d_lane_group_$(view).lib:d2d_lane_group_$(view).lib) \
+    $(1)/final.v:d2d_lane_group.v \
+    $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef:d2d_lane_group_$(corner).spef) \
     $(foreach mode,func shift,constraints/d2d_lane_group.$(mode).sdc:d2d_lane_group.$(mode).sdc)
 
+# $(1) the extender's GDS, $(2) its views and $(3) its whole sign-off run;
+# the routed database, DEF and netlist are the same in both revisions.
 TOP_HANDOFF = \
-    $(TOP)/d2d_extender.gds:d2d_extender.gds \
-    $(TOP)/views/d2d_extender.lef:d2d_extender.lef \
-    $(foreach view,slow typical fast,$(TOP)/views/d2d_extender_$(view).lib:d2d_extender_$(view).lib) \
+    $(TOP)/6_final.odb:d2d_extender.odb \
+    $(TOP)/final.def:d2d_extender.def \
+    $(1):d2d_extender.gds \
+    $(2)/d2d_extender.lef:d2d_extender.lef \
+    $(foreach view,slow typical fast,$(2)/d2d_extender_$(view).lib:d2d_extender_$(view).lib) \
     $(TOP)/final.v:d2d_extender.v \
-    $(foreach corner,SS TT FF,$(TOP_SIGNED)/parasitics/$(corner).spef:d2d_extender_$(corner).spef) \
+    $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef:d2d_extender_$(corner).spef) \
     $(foreach mode,func shift,constraints/d2d_extender.$(mode).sdc:d2d_extender.$(mode).sdc)
 
 # Copies level $(1)'s list $(2) into $(3)/$(1), with the pin order from
@@ -227,17 +234,18 @@ handoff_level = ( \
 
 handoff:
 	@status=0; \
-	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LG_VIEWS)),$(HANDOFF),$(LG_VIEWS)/d2d_lane_group.lef) || status=1; \
-	$(call handoff_level,d2d_extender,$(TOP_HANDOFF),$(HANDOFF),$(TOP)/final.def) || status=1; \
+	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LG),$(LG_VIEWS),$(LG_SIGNED)),$(HANDOFF)/base,$(LG_VIEWS)/d2d_lane_group.lef) || status=1; \
+	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOP)/d2d_extender.gds,$(TOP)/views,$(TOP_SIGNED)),$(HANDOFF)/base,$(TOP)/final.def) || status=1; \
+	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LGE),$(LGE_VIEWS),$(SIGNED)/d2d_lane_group_eco),$(HANDOFF)/eco,$(LGE_VIEWS)/d2d_lane_group.lef) || status=1; \
+	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPE)/d2d_extender.gds,$(TOPE_VIEWS),$(SIGNED)/d2d_extender_eco),$(HANDOFF)/eco,$(TOP)/final.def) || status=1; \
 	if [ $$status = 0 ]; then \
-	    echo "handoff: PASS (GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in $(HANDOFF))"; \
+	    echo "handoff: PASS (databases, GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels and both revisions in $(HANDOFF))"; \
 	else \
 	    echo "handoff: FAIL (views missing, see above)"; exit 1; \
 	fi
 
-# The bad case is a views folder that holds the abstract and no Liberty.
 handoff-bad:
-	@if $(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,tests/cases/handoff_bad),$(CHECKS)/handoff_bad,tests/cases/handoff_bad/d2d_lane_group.lef); then \
+	@if $(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,tests/cases/handoff_bad,tests/cases/handoff_bad,tests/cases/handoff_bad),$(CHECKS)/handoff_bad,tests/cases/handoff_bad/d2d_lane_group.lef); then \
 	    echo "handoff passed the bad case"; exit 1; \
 	else \
 	    echo "handoff refused the bad case, as it must"; \

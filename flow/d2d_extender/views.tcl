@@ -6,6 +6,7 @@
 # clock-to-output and hides hold misses at the die.
 source flow/d2d_extender/setup.tcl
 set view_corner    $env(VIEW_CORNER)
+set view_dir       [expr {[info exists env(VIEW_DIR)] ? $env(VIEW_DIR) : "$build_dir/views"}]
 set timing_corners [list $view_corner]
 read_db $build_dir/6_final.odb
 source flow/common/corners.tcl
@@ -21,9 +22,9 @@ guard_constraints
 
 # Extracted wires reach the timer only through a SPEF read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/views/d2d_extender_$view_corner.spef
-read_spef $build_dir/views/d2d_extender_$view_corner.spef
+write_spef $view_dir/d2d_extender_$view_corner.spef
+read_spef $view_dir/d2d_extender_$view_corner.spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name d2d_extender_$view_corner -cell_name d2d_extender \
-    $build_dir/views/d2d_extender_$view_corner.lib
+    $view_dir/d2d_extender_$view_corner.lib

@@ -434,6 +434,14 @@ puts "eco: $rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
+# The base's rule holds after the ECO's routes: no gcell beside a register
+# file above 100% demand on any layer.
+set congestion_report $eco_dir/sram_congestion.rpt
+source scripts/sram_congestion.tcl
+if {$sram_overflows > 0} {
+    error "eco: $sram_overflows gcell layers beside the register files above 100%, see $congestion_report"
+}
+
 # A route on a routed block can stop on a pin without an access point
 # (DRT-1231) on a net that the ECO did not touch. That net's wires go too,
 # and the route runs again.
