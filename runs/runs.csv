@@ -25,3 +25,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 009,d2d_extender,signoff,28.42,0.00,10.05,0,1,3092.5,23792,95a2fc3
 010,d2d_lane_group_eco,eco,90.19,0.00,12.44,,0,,25525,2a947a6
 010,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,2a947a6
+011,d2d_extender,place,87.26,0.00,,,,,,7a9f39d
+011,d2d_extender,cts,21.96,0.00,-57.28,,,,,7a9f39d
+011,d2d_extender,groute,30.33,0.00,15.16,0,,,,7a9f39d
+011,d2d_extender,route,26.79,0.00,14.51,0,0,,,7a9f39d
+011,d2d_extender,signoff,21.56,0.00,14.31,0,0,3126.1,,7a9f39d
