@@ -9,17 +9,18 @@ Kelso-D2D extender integration notes
 1. Layout
 =========
 
-The extender ``d2d_extender`` is a strip of 1188.00 um by 118.80 um, about
-10 to 1, with the PHY on its south edge, the tile array on its north edge and
-the chip spine at its west end. The core is inset 1.08 um from the die on
-every side. The eight lane-group partitions stand in one row on the south
-side of the core, in R0, with plain channels of 8.64 um between them and one
-more east of partition 7, which takes that partition's ring output up to
-the return stages. The extender's own logic fills the west end, and its
-relay and ring return stages stand in the north channel above the row.
+The extender ``d2d_extender`` is a strip of 1188.00 um by 118.80 um, 10 to 1,
+which is placed on the compute die with the PHY along its south edge, the
+tile array along its north edge and the chip spine at its west end. Every
+coordinate in these notes is in the extender's own frame (R0, origin at the
+lower left corner of the outline). The core is inset 1.08 um on every side.
+The eight lane-group partitions ``d2d_lane_group`` stand in one row on the
+south side of the core, in R0, with plain channels of 8.64 um between them
+and one more east of partition 7. The extender's own logic fills the west
+end, and its relay and ring return stages stand in the north channel above
+the row.
 
-The regions of the core are listed below (x and y in um, from the die's
-lower left corner).
+The regions of the core are listed below (x and y in um).
 
 =====================  ===================  ===============  ===================================================
 Region                 x                    y                Contents
@@ -33,99 +34,350 @@ North channel          277.78 to 1186.92    90.72 to 117.72  Relay stage of each
                                                              trunk and the wires to the west end
 =====================  ===================  ===============  ===================================================
 
-2. Ports
-========
+The extender uses M1 to M7, and its abstract blocks all seven layers over
+the whole outline. The die's wires can cross it on M8 and M9 only, and no
+pin, supply shape or wire of the extender lies above M7
+(``make check-top-floorplan``).
 
-Each lane group's tile ports stand on the north edge straight above its
-partition (transmit over the west half, receive over the east half), and its
-PHY, receive clock and receive reset ports on the south edge straight below
-it. The core clock, core reset, scan enable, the extender's own scan pairs
-(bits 32 and 33) and the spine ports stand on the west edge, and the
-configuration column on the north edge over the west end. Pins are on M4
-(west edge) and M5 (north and south edges).
+2. Pins
+=======
 
-Partition g's four scan pairs (``scan_in`` and ``scan_out`` bits 4g to
-4g+3) stand on the north edge over the channel east of partition g, so that
-their paths in ``func`` stay within the channel. Their positions are listed
-below (x of the pin centres in um, y 118.758 um, on M5).
+Every signal pin stands on the edge of the outline as a 0.024 um by
+0.084 um shape, at a pitch of 96 nm or more (two tracks), and is reached
+from outside the edge on its own layer. The east edge has no pins. The
+edges are listed below.
 
-=========  ===========  ======================
-Partition  Bits         x (um)
-=========  ===========  ======================
-0           0 to 3       382.764 to  383.436
-1           4 to 7       496.428 to  497.100
-2           8 to 11      609.996 to  610.668
-3          12 to 15      723.660 to  724.332
-4          16 to 19      837.228 to  837.900
-5          20 to 23      950.892 to  951.564
-6          24 to 27     1064.460 to 1065.132
-7          28 to 31     1178.124 to 1178.796
-=========  ===========  ======================
+=====  =====  =====  ============================================================================
+Edge   Layer  Pins   Ports
+=====  =====  =====  ============================================================================
+West   M4     17     ``core_clk``, ``core_rst_n``, ``scan_en``, ``spine_sync``, ``spine_timebase``,
+                     ``spine_irq``, ``scan_in`` and ``scan_out`` bits 32 and 33
+North  M5     2,242  ``tile_tx_*_g`` and ``tile_rx_*_g`` over partition g, ``tile_cfg_*`` over the
+                     west end next to partition 0, ``scan_in`` and ``scan_out`` bits 4g to 4g+3
+                     over the channel east of partition g
+South  M5     2,576  ``phy_tx_data_g``, ``phy_rx_data_g``, ``phy_rx_clk_g`` and ``phy_rx_rst_n_g``
+                     under partition g
+=====  =====  =====  ============================================================================
+
+The pins of lane group 0 and of the shared ports lie as below, on the routed
+layout of run 011 (centres in um). Each later lane group g repeats lane
+group 0 shifted east by 113.616 g um, within one pin track.
+
+==================================  =====  ======  =========================
+Ports                               Edge   Pins    Position
+==================================  =====  ======  =========================
+``scan_in``, ``scan_out`` 32, 33    west   4       y 58.956 to 59.820
+``spine_timebase``                  west   8       y 91.212 to 92.652
+``core_rst_n``                      west   1       y 93.036
+``spine_sync``                      west   1       y 94.188
+``core_clk``                        west   1       y 94.284
+``scan_en``                         west   1       y 95.724
+``spine_irq``                       west   1       y 96.204
+``tile_cfg_out_*``                  north  33      x 271.500 to 274.572
+``tile_cfg_in_*``                   north  33      x 274.668 to 277.740
+``tile_tx_data_0``, ``_valid_0``    north  132     x 291.852 to 305.292
+``tile_rx_data_0``, ``_valid_0``    north  132     x 333.420 to 371.820
+``scan_in``, ``scan_out`` 0 to 3    north  8       x 382.764 to 383.436
+``phy_tx_data_0``                   south  160     x 286.476 to 312.396
+``phy_rx_data_0``                   south  160     x 330.348 to 368.748
+``phy_rx_rst_n_0``                  south  1       x 336.108
+``phy_rx_clk_0``                    south  1       x 341.484
+==================================  =====  ======  =========================
+
+The hand-off folder (``build/handoff``) holds the pin order of each level,
+written by ``make handoff`` as ``d2d_extender.pins.txt`` (from the routed
+layout) and ``d2d_lane_group.pins.txt`` (from the partition's abstract),
+and section 8 gives the folders of each revision. Each file lists every
+signal pin with its edge, its place in the order along that edge (west and
+east edges from south to north, north and south edges from west to east),
+its layer and the x and y of its centre. Supply pins are not
+listed, because they are the M7 straps of section 4.
+
+``scan_en`` must be held at 0 in operation. The 34 scan pairs carry full
+chains that each stay in one clock domain. Bits 4g and 4g+1 run on the core
+clock and bits 4g+2 and 4g+3 on ``phy_rx_clk_g``, and bits 32 and 33 are
+the extender's own core chains (the Kelso-D2D extender specification,
+section 17).
 
 3. Clocks
 =========
 
-The core clock enters at the west edge (``core_clk`` on M4, y 94.28 um)
-and reaches every register of the extender and of the partitions through
-one trunk of ``BUFx12f_ASAP7_75t_L`` buffers on M6 and M7. A root buffer at
-the port drives an express run along the middle of the north channel
-(y 104.76 um) to the centre of the partition row, where a binary tree with
-branches of equal length ends in one tap above each partition's
-``core_clk`` pin. No run between two trunk buffers is longer than 120 um.
-The west end's registers take their branch from the node above partitions
-0 and 1, and the west end's clock gates have a buffer of their own, so
-that both see the edge with the partitions' registers.
+The core clock enters at the west edge on ``core_clk`` (M4, y 94.284 um),
+whose only load is the root buffer of the trunk. The trunk of ``BUFx12f``
+buffers runs on M6 and M7 along the middle of the north channel to the
+centre of the partition row, where a tree of equal branches ends in one tap
+above each partition's ``core_clk`` pin. The west end's registers take
+their branch from the node above partitions 0 and 1.
+After routing, the clock cells' flavours (R, L and SL of one footprint) are
+trimmed so that the extender's registers and the partitions' registers see
+the edge together at both corners. The trunk is described in the
+specification, section 15.2.
 
-The tree under each tap takes in the partition's insertion delay from its
-timing view (210 ps late at the slow corner, 89 ps early at the fast
-corner, for an edge of 20 ps), so that the relay stage above a partition
-sees the edge with the partition's registers. After global routing, each
-partition pin gets delay buffers until the partition's total insertion at
-the fast corner lies within 10 ps of an aim 22 ps after the mean arrival at
-the extender's registers. A partition's 292 tile and PHY outputs then meet
-hold at the ports, and its 132 tile inputs carry most of the hold cells.
+The insertion delay from the ``core_clk`` port on the routed layout of
+run 011 is listed below, from the clock-tree check on extracted wires with
+the derates of the constraints. It is the late arrival at SS and the early
+arrival at FF, with the port driven by a ``BUFx2_ASAP7_75t_R``. A
+partition's registers are reached at its pin's arrival plus the insertion
+delay of its timing view, and a partition's total takes the middle of that
+view's range.
 
-The insertion seen from the ``core_clk`` port on the routed layout is
-listed below (ps, extracted wires, derates of the constraints included).
-For a partition it is the arrival at its pin plus the insertion delay of
-its view.
+==================================================  ================  ================
+Figure (ps)                                         SS                FF
+==================================================  ================  ================
+Extender's registers (3,130), first to last         749.2 to 797.2    407.6 to 436.1
+Extender's registers, mean                          779.4             430.5
+Skew over the extender's registers                  48.0              28.5
+Partition clock pins                                627.2 to 633.3    355.8 to 363.0
+Partition insertion in its view                     162.4 to 210.6    86.2 to 109.7
+Partition registers, first to last                  789.5 to 843.7    442.0 to 472.7
+Partition totals                                    813.5 to 819.7    453.7 to 461.0
+Spread of the partition totals and the mean above   40.4              30.4
+==================================================  ================  ================
 
-==========  ====================  ====================  ======
-Corner      Extender registers    Partition registers   Spread
-==========  ====================  ====================  ======
-Slow (SS)   670 to 771 (late)     808 to 824 (late)     154
-Fast (FF)   379 to 412 (early)    419 to 429 (early)    50
-==========  ====================  ====================  ======
+The die's clock tree must treat the ``core_clk`` pin as a sink with this
+insertion delay, so that the tile array and the spine see the edge with the
+extender's registers. The port budgets of section 5 count from the mean
+arrival at the extender's registers. Each timing view gives the insertion
+of its own corner as the minimum and maximum clock tree path of
+``core_clk``. The clock-tree check allows 47.1 ps (5% of the period) of
+skew and of spread, and the skew at SS exceeds it by 0.9 ps, which is
+open.
 
-The figures take the port's driver from the constraints
-(``BUFx2_ASAP7_75t_R``).
-
-Each PHY receive clock reaches only its partition, through one port buffer
-of the same cell as its data ports' buffers (``BUFx2_ASAP7_75t_R``) and with
-no tree, which keeps clock and data within the partition's 4 ps of mismatch.
+Each PHY receive clock ``phy_rx_clk_g`` enters on the south edge (M5)
+under partition g, about 63.7 um east of the partition's west edge
+(x 341.484 um for lane group 0). It reaches only its partition, through one
+port buffer of the same cell as its data ports' buffers
+(``BUFx2_ASAP7_75t_R``) and with no tree at the top, which keeps clock and
+data within the 4 ps of mismatch that the partition's budget allows. The
+partition's receive tree measures 166.7 to 179.4 ps at SS and 72.1 to
+80.1 ps at FF from its pin (run 003). The port buffer and wire in front of
+it have not been measured alone (not run). The receive clock has the core
+clock's frequency and an unknown, slowly drifting phase.
 
 4. Supply
 =========
 
-The supply grid has M1 and M2 rails under the extender's own rows, with M5
-and M6 straps over them (M5 0.12 um wide, M6 0.288 um wide, both at a pitch
-of 5.4 um), and M7 straps along the whole strip (0.544 um wide, VDD and VSS
-each at a pitch of 10.8 um). The M7 straps cross the partitions and join
-their M6 supply pins through vias with a cut pitch of 0.34 um by 0.08 um,
-which keeps the V6 cut spacing. The M7 straps are the extender's supply
-pins.
+The extender's supply pins are its M7 straps, which run over the whole
+height of the strip. Each is 0.544 um wide, and each rail has one strap
+every 5.4 um, 219 for VDD at x = 4.78 + 5.4 k um and 220 for VSS at
+x = 2.08 + 5.4 k um. The straps cross the partitions and join their M6
+supply pins. The extender's own regions have M1 and M2 rails under M5
+straps (0.12 um) and M6 straps (0.288 um), both at a pitch of 5.4 um. The
+specification, section 16.1, sizes the M7 straps for the partitions'
+current.
 
 The die's grid feeds the extender where its rows cross the M7 straps. The
-rows are 50 um apart and centred on the strip, and each crosses every strap
-of its net. These crossings are the feed points of the IR drop analysis, and
-they are listed under ``[power]`` in the sign-off configuration.
+rows are 50 um apart and centred on the strip, at y = 34.40 um and
+84.40 um, and each row must connect to every strap of its net at the
+crossing. These 438 VDD and 440 VSS crossings are the feed points of the IR
+drop analysis. The layout flow writes them after routing, and the
+extender's sign-off configuration holds a copy under ``[power]``. A die
+whose rows fall elsewhere over the strip changes the drop, and the list and
+the analysis must then be made again.
 
-=====  =========  =====================  ==============  =============
-Net    Straps     Strap x (um)           Row y (um)      Feed points
-=====  =========  =====================  ==============  =============
-VDD    110        7.48 + 10.8 k          34.40, 84.40    220
-VSS    110        2.08 + 10.8 k          34.40, 84.40    220
-=====  =========  =====================  ==============  =============
+The supply figures are listed below at 0.7 V. The power counts each
+register file at its planned 1.2 mW, because the register file has no
+power model, so the power and every figure taken from it are estimates.
+The currents are the power divided by the supply. A partition's current is
+shared by the 19.4 straps of each rail that cross it and by their two feed
+points each. The drops of the two levels add (the specification,
+section 16.2).
 
-Here k runs from 0 to 109. The budget for static drop is 2% at the top and
-1% inside a partition, 3% in all.
+==================================================  ==================  ==========
+Figure                                              Value               Run
+==================================================  ==================  ==========
+Extender power in the workload (TT)                 305.5 mW, estimate  011
+Partition power in the workload (TT)                37.2 mW, estimate   003
+Current on each rail, extender                      436 mA, estimate    011
+Current on each rail, one partition                 53.1 mA, estimate   003
+Mean current per feed point                         1.0 mA, estimate    011
+Current per feed point over a partition             1.4 mA, estimate    003
+Static drop at the top, VDD                         1.16%, estimate     011
+Static drop at the top, VSS                         1.52%, estimate     011
+Static drop inside a partition                      0.71%, estimate     003
+Static drop of both levels, worst of each added     2.23%, estimate     003, 011
+==================================================  ==================  ==========
+
+The drop budget is 3% of each rail, shared as 2% at the top and 1% inside a
+partition. In run 011 the top's worst drop lies in partition 6 on VDD
+and in partition 0 on VSS.
+
+5. Port budgets
+===============
+
+The port budgets are those of the specification, section 14.5, and are
+locked. Each is an external delay that the die's side of the path may take.
+It counts from the mean arrival of its clock at the extender's registers
+(mean in the table), except on ``phy_rx_data_g``, which is source-synchronous
+and counts from the edge of ``phy_rx_clk_g`` at its pin (pin). Every input is
+driven by a ``BUFx2_ASAP7_75t_R``, and every output drives 5 fF. The
+budgets in ``func`` are listed below (g is 0 to 7).
+
+=============================================  =======  ==============  ========  ========  =========
+Ports                                          Dir      Clock           Max (ps)  Min (ps)  Reference
+=============================================  =======  ==============  ========  ========  =========
+``tile_tx_data_g``, ``tile_tx_valid_g``        in       core            425       0         mean
+``tile_cfg_in_data``, ``tile_cfg_in_valid``    in       core            425       0         mean
+``tile_rx_data_g``, ``tile_rx_valid_g``        out      core            425       0         mean
+``tile_cfg_out_data``, ``tile_cfg_out_valid``  out      core            425       0         mean
+``phy_tx_data_g``                              out      core            330       0         mean
+``phy_rx_data_g``                              in       phy_rx_clk_g    330       0         pin
+``spine_sync``, ``spine_timebase``             in       core            470       0         mean
+``spine_irq``                                  out      core            470       0         mean
+``scan_in``, ``scan_out`` 4g, 4g+1, 32, 33     in, out  core            377       0         mean
+``scan_in``, ``scan_out`` 4g+2, 4g+3           in, out  phy_rx_clk_g    377       0         mean
+=============================================  =======  ==============  ========  ========  =========
+
+The extender's side of each path is timed with 28 ps of setup and 8 ps of
+hold uncertainty and 5% derates on cells and wires. In ``shift`` every
+clock port carries the 100 MHz tester clock and every data and scan port
+has 4,000 ps (40% of the period), with a minimum of 0. The resets
+``core_rst_n`` and ``phy_rx_rst_n_g`` are asynchronous. Each reaches only a
+reset synchronizer, within one core period and with no hold check, and its
+rise must meet that synchronizer's setup time to be counted from a given
+edge.
+
+6. Reset and bring-up
+=====================
+
+Both resets act through synchronous stages behind their synchronizers, so
+``core_clk`` and every ``phy_rx_clk_g`` must run while the resets are
+asserted. The die brings the extender up as follows.
+
+#. Assert ``core_rst_n`` and every ``phy_rx_rst_n_g`` (active low). Two
+   core cycles later every ``tile_rx_valid_g``, ``tile_cfg_out_valid``,
+   ``spine_irq`` and every partition control is 0, and from the 16th
+   ``core_clk`` edge (D + 4 at D = 12) ``phy_tx_data_g`` carries idle flits.
+#. Release the resets. The extender accepts ``tile_cfg_in`` and
+   ``tile_tx`` from the 5th ``core_clk`` edge after ``core_rst_n`` rises,
+   and a word at the 4th edge is ignored. Lane group g's receive
+   domain leaves reset at the 5th ``phy_rx_clk_g`` edge after
+   ``phy_rx_rst_n_g`` rises, and it stays stopped until ``CTRL.enable`` is
+   set, so the order of the releases does not matter.
+#. On both dies, software writes the registers of the table below through
+   configuration packets on ``tile_cfg_in``, ``LOCK_CTRL.start`` last.
+#. The spine sends ``spine_sync`` for one cycle with ``spine_timebase``,
+   in the same cycle of the shared schedule at both dies. The first sync
+   after ``LOCK_CTRL.start`` clears the epoch and starts every lane group in
+   training. After a sync with timebase T in cycle n, every schedule
+   counter holds T + 4 in cycle n + 5.
+#. Training, marker exchange and lock follow without software (the
+   specification, section 10.2). When the epoch reaches ``START_COUNT`` a
+   locked lane group opens on both dies together, and the first word sent
+   is the one offered on ``tile_tx`` at epoch ``START_COUNT`` + 6.
+#. Software reads ``LOCK_STATUS``, whose bits 23:16 show the lane groups
+   in RUN and bits 15:8 those in lock error. A lane group in lock error
+   stays closed until ``LOCK_CTRL.start`` is written again on both dies.
+
+The registers that bring-up needs are listed below. Targets 0 to 7 are the
+lane groups and target 8 is the top (the Kelso-D2D extender interface,
+sections 3 and 4).
+
+====================  ======  =======  ===============================================
+Register              Target  Address  Value
+====================  ======  =======  ===============================================
+``CTRL``              g       0x00     bit 0 ``enable`` = 1 for every lane group used
+``TARGET_LATENCY``    8       0x01     L, bits 7:0, equal on both dies
+``START_COUNT``       8       0x02     2048 or more, bits 23:0, equal on both dies
+``IRQ_MASK``          8       0x04     lane groups that drive ``spine_irq``
+``LOCK_CTRL``         8       0x00     bit 0 ``start`` = 1, on both dies before the
+                                       same spine sync
+====================  ======  =======  ===============================================
+
+A word offered on ``tile_tx`` at schedule count s reaches the neighbour's
+``tile_rx`` at s + L + 5. A lane group locks only when 4 <= L - W <= 53,
+where W is its measured latency.
+
+A receive reset of one lane group needs no software. The controller
+retrains that lane group alone with its offset kept, and the neighbour's
+lane group follows. A core reset of either die returns its registers to
+their reset values and sends no retrain request to the neighbour, so
+software enables the lane groups again and writes ``LOCK_CTRL.start`` on
+both dies for the same spine sync (the specification, section 12.2).
+
+7. What the views leave out
+===========================
+
+The register file ``fakeregfile_64x64`` (three in each partition, 24 in
+the extender) has a typical timing view only, and no layout or power model.
+Timing through it is taken from that view with 10% derates at every corner,
+the GDS holds an empty cell in its place, and its power is the planned
+1.2 mW. Every figure that rests on it is an estimate: timing through the
+register files, the power, the currents and the drop of section 4. The
+layout of the real register file must be merged before the die's own DRC
+and LVS can judge those areas.
+
+The abstracts give the outline, the pins and blockages, and nothing of the
+layout inside. The partition's abstract blocks M1 to M6 over its whole area
+and has its supply pins on M6, and the extender's blocks M1 to M7. Neither
+carries antenna data, because the ASAP7 kit has no antenna rules and the
+antenna check was not applicable at either level. The die's own antenna
+check therefore sees no gate or diffusion area behind a pin.
+
+The extender's timing views are written one corner to a session from the
+routed layout, with its extracted wires and the partitions' own views. The
+corners are listed below.
+
+============================  ======  ========  ===========
+View                          Corner  Supply    Temperature
+============================  ======  ========  ===========
+``d2d_extender_slow.lib``     SS      0.63 V    100 C
+``d2d_extender_typical.lib``  TT      0.70 V    25 C
+``d2d_extender_fast.lib``     FF      0.77 V    0 C
+============================  ======  ========  ===========
+
+The views model ``func`` alone, with ``scan_en`` at 0, so ``shift`` must be
+timed on the netlists with their SPEF and the shift SDC. They hold no power
+data. The resets appear as setup arcs, which come from the one-period bound
+on each reset and do not make the resets synchronous.
+
+ASAP7 has no LVS deck. Sign-off LVS traces the GDS's metal and vias to the
+cells' pins and extracts no device. It takes each register file as its LEF
+pins, and at the top each partition as its pins, which the partition's own
+run traces inside. The design rule deck runs on a sample of windows, and
+markers of rules that the kit's own blocks also break are not judged. In
+run 011 it ran on 286 of the extender's 1,428 windows and found no marker
+in the rules it judges, and the router left no violation.
+
+8. Revisions
+============
+
+The extender is delivered in two revisions. The base revision holds the
+partition of run 003. The ECO revision holds the partition of run 010, which
+changes only its read path and its error flags (the specification, section
+11.1). The die sees no difference in outline, pins, clocks, supply or port
+budgets, because the ECO partition's abstract is the base's and the
+extender's routed layout is the same in both.
+
+Software sees two differences. In the ECO revision a word of column c with
+a double error is dropped, with ``tile_rx_valid[c]`` at 0 and its data at 0,
+where the base delivers it with its valid forced to 1. Each lane group's
+ERR_FLAGS also gains the sticky ``discarded`` bits 14:11, masked by the
+``uncorrected`` bits 7:4 of ERR_MASK (the interface, section 3.6). In the
+base revision these bits read 0.
+
+``make handoff`` writes each revision's files to its own folder, ``base``
+or ``eco`` under the hand-off folder, one folder per level. The files are
+listed below with whether they differ between the revisions.
+
+====================================================  =========================================================
+Files                                                 In the ECO revision
+====================================================  =========================================================
+``d2d_extender.lef``, ``d2d_extender.pins.txt``       the same
+``d2d_extender.odb``, ``.def``, ``.v``                the same
+``d2d_extender.func.sdc``, ``.shift.sdc``             the same
+``d2d_extender_SS.spef``, ``_TT``, ``_FF``            the same wires, extracted in the ECO revision's own run
+``d2d_extender.gds``                                  differs, with the ECO partition merged
+``d2d_extender_slow.lib``, ``_typical``, ``_fast``    differ, written on the ECO partition's views
+``d2d_lane_group.lef``, ``d2d_lane_group.pins.txt``   the same
+``d2d_lane_group.func.sdc``, ``.shift.sdc``           the same
+``d2d_lane_group.odb``, ``.def``, ``.gds``, ``.v``    differ
+``d2d_lane_group_slow.lib``, ``_typical``, ``_fast``  differ
+``d2d_lane_group_SS.spef``, ``_TT``, ``_FF``          differ
+====================================================  =========================================================
+
+The ECO partition passed its whole sign-off run with 93.6 ps of setup and
+10.6 ps of hold, at 37.20 mW in the workload (estimate), in run 010. The
+base partition gave 108.0 ps, 10.6 ps and 37.18 mW in run 003. The
+extender's own sign-off run with the ECO partition has not been made (not
+run), and its GDS has not been checked by the design rule deck.
