@@ -321,10 +321,11 @@ $(TOP)/feed_points.toml: $(TOP)/6_final.odb $(TOP_SETUP) flow/d2d_extender/feed_
 	    || { tail -20 $(TOP)/feed_points.log; exit 1; }
 	grep -h "^feed points:" $(TOP)/feed_points.log
 
-# The partition's layout is merged where it exists; until then the
-# partition stays an empty cell, as the register files do.
-TOP_GDS_PARTS := $(wildcard $(LG)/d2d_lane_group.gds)
-TOP_GDS_EMPTY := $(if $(TOP_GDS_PARTS),fakeregfile.*,fakeregfile.*|d2d_lane_group)
+# The routed partition's layout is always merged. It is named as a
+# prerequisite, not found by a wildcard, which make expands before anything
+# is built and which left the partition an empty cell in a clean build.
+TOP_GDS_PARTS := $(LG)/d2d_lane_group.gds
+TOP_GDS_EMPTY := fakeregfile.*
 
 $(TOP)/d2d_extender.gds: $(TOP)/final.def $(TOP_PARTITION_LEF) $(TOP_GDS_PARTS) scripts/stream_gds.py
 	$(LAYOUT_PYTHON) scripts/stream_gds.py d2d_extender $< $@ --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
