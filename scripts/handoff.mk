@@ -172,6 +172,7 @@ TOP_FLOORPLAN    = CHECK_LEFS="$(ASAP7_LEFS) $(LG_VIEWS)/d2d_lane_group.lef" $(O
 check-top-floorplan:
 	@test -n "$(TOP_CHECK_DEF)" || { echo "check-top-floorplan: FAIL (no DEF of the top under $(TOP))"; exit 1; }
 	@echo "top floorplan: $(TOP_CHECK_DEF)"
+	@mkdir -p $(CHECKS)
 	@CHECK_DEF=$(TOP_CHECK_DEF) $(TOP_FLOORPLAN) > $(CHECKS)/top_floorplan.log 2>&1; status=$$?; \
 	grep -h "^PASS\|^FAIL\|^FIGURE" $(CHECKS)/top_floorplan.log; \
 	if [ $$status = 0 ]; then \
