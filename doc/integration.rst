@@ -110,28 +110,29 @@ above each partition's ``core_clk`` pin. The west end's registers take
 their branch from the node above partitions 0 and 1.
 After routing, the clock cells' flavours (R, L and SL of one footprint) are
 trimmed so that the extender's registers and the partitions' registers see
-the edge together at both corners. The trunk is described in the
-specification, section 15.2.
+the edge together at both corners. The trunk and the trim are described in
+the specification, sections 15.2 and 15.3.
 
-The insertion delay from the ``core_clk`` port on the routed layout of
-run 011 is listed below, from the clock-tree check on extracted wires with
-the derates of the constraints. It is the late arrival at SS and the early
-arrival at FF, with the port driven by a ``BUFx2_ASAP7_75t_R``. A
-partition's registers are reached at its pin's arrival plus the insertion
-delay of its timing view, and a partition's total takes the middle of that
-view's range.
+The insertion delay from the ``core_clk`` port on the released layout
+(run 013) is listed below, from the clock-tree check on the sign-off's
+extracted wires with the derates of the constraints. It is the late arrival
+at SS and the early arrival at FF, with the port driven by a
+``BUFx2_ASAP7_75t_R``. A partition's registers are reached at its pin's
+arrival plus the insertion delay of its timing view, and a partition's
+total takes the middle of that view's range. The layout and these figures
+are the same in both revisions.
 
 ==================================================  ================  ================
 Figure (ps)                                         SS                FF
 ==================================================  ================  ================
-Extender's registers (3,130), first to last         749.2 to 797.2    407.6 to 436.1
-Extender's registers, mean                          779.4             430.5
-Skew over the extender's registers                  48.0              28.5
-Partition clock pins                                627.2 to 633.3    355.8 to 363.0
-Partition insertion in its view                     162.4 to 210.6    86.2 to 109.7
-Partition registers, first to last                  789.5 to 843.7    442.0 to 472.7
-Partition totals                                    813.5 to 819.7    453.7 to 461.0
-Spread of the partition totals and the mean above   40.4              30.4
+Extender's registers (3,130), first to last         739.7 to 780.3    405.0 to 433.1
+Extender's registers, mean                          765.6             426.9
+Skew over the extender's registers                  40.6              28.0
+Partition clock pins                                600.4 to 608.5    349.2 to 357.8
+Partition insertion in its view                     161.5 to 209.7    86.1 to 109.6
+Partition registers, first to last                  761.9 to 818.2    435.4 to 467.5
+Partition totals                                    785.9 to 794.2    447.1 to 455.8
+Spread of the partition totals and the mean above   28.6              28.9
 ==================================================  ================  ================
 
 The die's clock tree must treat the ``core_clk`` pin as a sink with this
@@ -140,8 +141,7 @@ extender's registers. The port budgets of section 5 count from the mean
 arrival at the extender's registers. Each timing view gives the insertion
 of its own corner as the minimum and maximum clock tree path of
 ``core_clk``. The clock-tree check allows 47.1 ps (5% of the period) of
-skew and of spread, and the skew at SS exceeds it by 0.9 ps, which is
-open.
+skew and of spread, and both corners are within it.
 
 Each PHY receive clock ``phy_rx_clk_g`` enters on the south edge (M5)
 under partition g, about 63.7 um east of the partition's west edge
@@ -336,8 +336,9 @@ cells' pins and extracts no device. It takes each register file as its LEF
 pins, and at the top each partition as its pins, which the partition's own
 run traces inside. The design rule deck runs on a sample of windows, and
 markers of rules that the kit's own blocks also break are not judged. In
-run 011 it ran on 286 of the extender's 1,428 windows and found no marker
-in the rules it judges, and the router left no violation.
+run 013 it ran on 286 of the extender's 1,428 windows and found no marker
+in the rules it judges; a second draw of 286 windows on the same layout
+found none either, and the router left no violation.
 
 8. Revisions
 ============

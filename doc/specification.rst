@@ -1145,22 +1145,35 @@ delay cells until the partition's total insertion, its pin arrival plus its
 view's insertion delay, lies 22 ps after the mean arrival at the top's
 registers at FF, where hold binds.
 
-The routed trunk gives the figures below, on extracted wires and against the
-partitions' views.
+15.3 Balance at both corners
+----------------------------
+
+The trunk and the west end's branch are long wires with few cells, while
+each partition's own tree is all cells. Cell delay about doubles from FF to
+SS and wire delay hardly moves, so a tree balanced at FF comes apart at SS:
+the layout of run 009 had 95.0 ps of skew over the top's registers at SS.
+The ratio of a buffer's delay at SS to FF depends on its flavour, about 2.0
+for R, 1.8 for L and 1.7 for SL, and the flavours of one cell share its
+footprint and pins.
+
+After detailed routing the flow therefore trims the core clock by flavour.
+It measures every top register and partition clock pin at both corners on
+extracted wires (a partition counts its pin's arrival plus the middle of its
+view's insertion delay), measures each clock cell's move to its other
+flavours, and picks swaps by a greedy search until the skew over the top's
+registers and the spread of the partitions against the top's mean are as
+small as the cells allow at both corners, aiming at 36 ps. A swap changes
+no wire. Timing repair on extracted wires follows. The table below gives
+the core clock of the released layout, from ``make check-clock-tree`` on the
+sign-off's parasitics of run 013; the limit is 5% of the period, 47.1 ps.
 
 =========================================  ================  ================
 Figure                                     SS                FF
 =========================================  ================  ================
-Total insertion, every register            670 to 824 ps     379 to 429 ps
-Top's own registers                        670 to 771 ps
-Partition clock pins                       598 to 614 ps     330 to 340 ps
-Partition total insertion                  808 to 824 ps
-Trunk stage                                37 to 40 ps
+Skew over the top's registers              40.6 ps           28.0 ps
+Spread, partitions against the top's mean  28.6 ps           28.9 ps
+Insertion, top's registers                 740 to 780 ps     405 to 433 ps
 =========================================  ================  ================
-
-The balance is set at FF. At SS the west end's ungated registers come 70 to
-100 ps before the gated ones and the partitions, so the spread there is
-154 ps against 50 ps at FF.
 
 16. Power
 =========
@@ -1235,18 +1248,25 @@ The measured figures are below.
 =========================================  ==============  ==========  ======
 Figure                                     Share or plan   Measured    Run
 =========================================  ==============  ==========  ======
-Partition power in the workload            none            37.2 mW     003
-Partition static IR drop                   1%              0.71%       003
-Top static IR drop                         2%              not run
+Partition power in the workload            none            37.2 mW     013
+Partition static IR drop, VDD and VSS      1%              0.71%,      013
+                                                           0.65%
+Extender power in the workload             none            305.5 mW    011
+Top static IR drop, VDD and VSS            2%              1.16%,      013
+                                                           1.52%
+Both levels, VDD and VSS                   3%              1.87%,      013
+                                                           2.17%
 Power of one SRAM                          1.2 mW          not run
 =========================================  ==============  ==========  ======
 
 The register file has a typical-only timing view and no power model of its
 own, so the SRAM's 1.2 mW is a planning estimate, and the partition's power
 and drop, which count the SRAMs at what their view states, are estimates
-as well. The drop is taken with ideal supplies on the partition's 48 VDD and
-48 VSS pin shapes on M6. The combined drop of both levels is checked by
-``make check-ir-total`` once the top has a whole sign-off run.
+as well. The partition's drop is taken with ideal supplies on its 48 VDD and
+48 VSS pin shapes on M6, the top's at the die grid's crossings with the M7
+straps. The combined drop of both levels is checked by ``make
+check-ir-total``. The ECO revision draws 37.2 mW in each partition as well
+and gives the same drops.
 
 17. Scan
 ========

@@ -30,3 +30,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 011,d2d_extender,groute,30.33,0.00,15.16,0,,,,7a9f39d
 011,d2d_extender,route,26.79,0.00,14.51,0,0,,,7a9f39d
 011,d2d_extender,signoff,21.56,0.00,14.31,0,0,3126.1,,7a9f39d
+013,d2d_lane_group,signoff,107.99,0.00,10.58,0,0,4072.6,20492,3804b8b
+013,d2d_extender,route,30.78,0.00,12.89,0,0,,,3804b8b
+013,d2d_extender,signoff,26.88,0.00,12.86,0,0,3121.3,11776,3804b8b
+013,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,3804b8b
+013,d2d_extender_eco,signoff,26.88,0.00,12.86,0,0,3121.3,11776,3804b8b
