@@ -1416,8 +1416,8 @@ Occupancy monitor limit of 5 entries                 8.6
 The targets are listed below with the check that holds each. Sign-off
 checks are named as the ``signoff`` command reports them, and the
 project's own checks by their make targets. ``make signoff`` builds both
-levels to GDS, runs both whole sign-off runs and then every own check of
-the table.
+levels of both revisions to GDS, runs the four whole sign-off runs and then
+every own check of the table, for the ECO revision too.
 
 ==============================  ================================================  ============================================
 Target                          Value                                             Check
@@ -1449,7 +1449,9 @@ Reset                           no unknown control output after either reset    
 Mutants and coverage            caught mutants and line and branch coverage       ``mutants`` and ``coverage``, also in
                                 at their locked bars                              ``make ci``
 Hand-off views                  GDS, LEF, Liberty, netlist, SPEF, SDC and pin     ``make handoff``
-                                order of both levels
+                                order of both levels and both revisions
+ECO revision                    at most 300 cells moved, no clock tree change,    ``frozen`` of the ECO partition,
+                                top unchanged, equal to the patched RTL           ``make check-eco``
 ==============================  ================================================  ============================================
 
 Timing through the SRAMs, the release compare included, rests on the
@@ -1459,18 +1461,20 @@ power and IR drop figures of section 16.
 18.4 Sign-off figures
 ---------------------
 
-The partition passed a whole sign-off run in run 003, and the top has been
-routed to GDS and timed in sign-off (runs 007 and 008). The timing figures
-are below, setup at SS and hold at FF in ``func``.
+Release 1.0 was signed off in run 013, a ``make signoff`` run from a clean
+checkout. The timing figures are below, setup at SS and hold at FF in
+``func``, with each configuration's verdict.
 
-===========================================  ==========  ==========  ======
-Level and step                               Setup       Hold        Run
-===========================================  ==========  ==========  ======
-Partition, whole sign-off run                +108.0 ps   +10.6 ps    003
-Top, sign-off timing of the first route      +4.1 ps     +12.3 ps    007
-Top, route with the hand-laid trunk          +27.8 ps    +11.8 ps    008
-===========================================  ==========  ==========  ======
+=========================================  ==========  ==========  ======  ==============
+Configuration                              Setup       Hold        Run     Verdict
+=========================================  ==========  ==========  ======  ==============
+Partition                                  +108.0 ps   +10.6 ps    013     SIGNOFF PASS
+Extender                                   +26.9 ps    +12.9 ps    013     SIGNOFF PASS
+Partition, ECO revision                    +93.6 ps    +10.6 ps    013     SIGNOFF PASS
+Extender with the ECO partition            +26.9 ps    +12.9 ps    013     SIGNOFF PASS
+Both levels flat, base                     +14.3 ps    +12.9 ps    013     own check
+Both levels flat, ECO revision             +13.6 ps    +12.9 ps    013     own check
+=========================================  ==========  ==========  ======  ==============
 
 The partition's sign-off timed 28,357 endpoints, 728 of them under 14
-exceptions. The top's figure of run 008 is the router's, on its own
-extraction, and the top's whole sign-off run is still to be made.
+exceptions, and the extender's 23,257, 40 of them under 6.

@@ -100,7 +100,7 @@ The drop, DRC and router figures below come from the same runs.
 Configuration             Drop VDD         Drop VSS         DRC        Router    Power
 ========================  ===============  ===============  =========  ========  ==========
 Partition                 0.711% (1%)      0.646% (1%)      0          0         37.2 mW
-Extender                  1.164%      (2%)       1.522%      (2%)       0          0         305.5 mW
+Extender                  1.164% (2%)      1.522% (2%)      0          0         305.5 mW
 ECO partition             0.711% (1%)      0.646% (1%)      0          0         37.2 mW
 ECO extender              1.165% (2%)      1.523% (2%)      0          0         305.7 mW
 ========================  ===============  ===============  =========  ========  ==========
