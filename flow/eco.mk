@@ -40,7 +40,7 @@ all: synth-d2d_lane_group_eco eco-layout
 # the patched RTL is what sign-off proves the ECO's final netlist against.
 $(LGE_RTL): $(ECO_SRC)/applied ;
 
-$(LGE)/synth.stamp: $(LGE_RTL) $(LG_SDC) tools/synthesize.tcl tools/tools.mk
+$(LGE)/synth.stamp: $(LGE_RTL) $(LG_SDC_FILES) tools/synthesize.tcl tools/tools.mk
 	$(content_stamp)
 
 $(LGE)/synth.v: $(LGE)/synth.stamp
@@ -53,7 +53,7 @@ $(LGE)/synth.v: $(LGE)/synth.stamp
 # ECO on the routed partition
 # ============================================================================
 
-$(LGE)/eco.stamp: $(LG)/6_final.odb $(LGE_CHANGES) $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) scripts/sram_congestion.tcl \
+$(LGE)/eco.stamp: $(LG)/6_final.odb $(LGE_CHANGES) $(LG_SDC_FILES) $(LG_SETUP) $(LG_CORNERS) scripts/sram_congestion.tcl \
                   flow/d2d_lane_group/eco.tcl
 	$(content_stamp)
 
@@ -82,9 +82,9 @@ $(LGE_VIEWS)/d2d_lane_group.lef: $(LGE)/6_final.odb flow/d2d_lane_group/eco_abst
 	python3 scripts/order_lef_pins.py rtl/lane_group/d2d_lane_group.sv $(LGE_VIEWS)/d2d_lane_group.unordered.lef $@
 
 # generated from the functional SDC without its driving cells
-$(LGE_VIEWS)/views.sdc: $(LG_SDC)
+$(LGE_VIEWS)/views.sdc: $(LG_SDC_FILES) scripts/flatten_sdc.py
 	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	python3 scripts/flatten_sdc.py $(LG_SDC) $@ --no-driving-cell
 
 # Each corner's view is written in a session of its own.
 $(LGE_VIEWS)/d2d_lane_group_%.lib: $(LGE)/6_final.odb $(LGE_VIEWS)/views.sdc $(LG_SETUP) $(LG_CORNERS) \

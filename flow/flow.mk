@@ -26,8 +26,13 @@ FLOW_COMMON := flow/common/views.tcl flow/common/timing.tcl
 
 LG            := $(FLOW_BUILD)/d2d_lane_group
 LG_RTL        := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane_group/*.sv))
+# The partition's layout is built at the 1,060 MHz grade's constraints and
+# signed off at both grades (specification, section on speed grades). A
+# grade's entry file reads its source under constraints/modes, so stamps
+# take both.
 LG_SDC        := constraints/d2d_lane_group.func.sdc
 LG_SHIFT_SDC  := constraints/d2d_lane_group.shift.sdc
+LG_SDC_FILES  := $(LG_SDC) constraints/modes/d2d_lane_group.func.sdc
 LG_CLOCKS     := core_clk phy_rx_clk
 LG_SETUP      := flow/d2d_lane_group/setup.tcl
 LG_SIGNOFF    ?= signoff/d2d_lane_group.toml
@@ -47,7 +52,7 @@ cts-d2d_lane_group:       $(LG)/5_cts.odb
 groute-d2d_lane_group:    $(LG)/5_1_groute.odb
 route-d2d_lane_group:     $(LG)/6_final.odb
 
-$(LG)/synth.stamp: $(LG_RTL) $(LG_SDC) tools/synthesize.tcl tools/tools.mk
+$(LG)/synth.stamp: $(LG_RTL) $(LG_SDC_FILES) tools/synthesize.tcl tools/tools.mk
 	$(content_stamp)
 
 $(LG)/synth.v: $(LG)/synth.stamp
@@ -56,7 +61,7 @@ $(LG)/synth.v: $(LG)/synth.stamp
 	    || { tail -20 $(LG)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(LG)/synth.log
 
-$(LG)/floorplan.stamp: $(LG)/synth.v $(LG_SDC) $(LG_SETUP) $(FLOW_COMMON) $(LG_GUARDS) flow/common/scan_swap.tcl \
+$(LG)/floorplan.stamp: $(LG)/synth.v $(LG_SDC_FILES) $(LG_SETUP) $(FLOW_COMMON) $(LG_GUARDS) flow/common/scan_swap.tcl \
                        flow/d2d_lane_group/floorplan.tcl
 	$(content_stamp)
 
@@ -72,7 +77,7 @@ $(LG)/3_pdn.odb: $(LG)/pdn.stamp
 	$(LAYOUT) flow/d2d_lane_group/pdn.tcl > $(LG)/pdn.log 2>&1 \
 	    || { tail -20 $(LG)/pdn.log; exit 1; }
 
-$(LG)/place.stamp: $(LG)/3_pdn.odb $(LG_SDC) $(LG_SETUP) $(FLOW_COMMON) $(LG_GUARDS) flow/common/scan_stitch.tcl \
+$(LG)/place.stamp: $(LG)/3_pdn.odb $(LG_SDC_FILES) $(LG_SETUP) $(FLOW_COMMON) $(LG_GUARDS) flow/common/scan_stitch.tcl \
                    flow/d2d_lane_group/spares.tcl flow/d2d_lane_group/place.tcl
 	$(content_stamp)
 
@@ -81,7 +86,7 @@ $(LG)/4_place.odb $(LG)/placed.def $(LG)/placed.v $(LG)/d2d_lane_group.lef &: $(
 	    || { tail -20 $(LG)/place.log; exit 1; }
 	grep -h "^scan chain\|^spares:\|^worst slack\|^tns" $(LG)/place.log
 
-$(LG)/cts.stamp: $(LG)/4_place.odb $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/cts.tcl
+$(LG)/cts.stamp: $(LG)/4_place.odb $(LG_SDC_FILES) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/cts.tcl
 	$(content_stamp)
 
 $(LG)/5_cts.odb $(LG)/cts.def &: $(LG)/cts.stamp
@@ -91,7 +96,7 @@ $(LG)/5_cts.odb $(LG)/cts.def &: $(LG)/cts.stamp
 
 # Global route stops the flow where a gcell beside a register file passes
 # 100% demand; the floorplan is mended then, not the router's effort.
-$(LG)/groute.stamp: $(LG)/5_cts.odb $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) scripts/sram_congestion.tcl \
+$(LG)/groute.stamp: $(LG)/5_cts.odb $(LG_SDC_FILES) $(LG_SETUP) $(LG_CORNERS) scripts/sram_congestion.tcl \
                     flow/d2d_lane_group/groute.tcl
 	$(content_stamp)
 
@@ -100,7 +105,7 @@ $(LG)/5_1_groute.odb: $(LG)/groute.stamp
 	    || { tail -20 $(LG)/groute.log; exit 1; }
 	grep -h "^sram congestion\|GRT-9011\|^worst slack\|^tns" $(LG)/groute.log
 
-$(LG)/route.stamp: $(LG)/5_1_groute.odb $(LG_SDC) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/route.tcl
+$(LG)/route.stamp: $(LG)/5_1_groute.odb $(LG_SDC_FILES) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/route.tcl
 	$(content_stamp)
 
 $(LG)/6_final.odb $(LG)/final.def $(LG)/final.v &: $(LG)/route.stamp
@@ -143,9 +148,9 @@ $(LG_VIEWS)/d2d_lane_group.lef: $(LG)/6_final.odb flow/d2d_lane_group/abstract.t
 	python3 scripts/order_lef_pins.py rtl/lane_group/d2d_lane_group.sv $(LG_VIEWS)/d2d_lane_group.unordered.lef $@
 
 # generated from the functional SDC without its driving cells
-$(LG_VIEWS)/views.sdc: $(LG_SDC)
+$(LG_VIEWS)/views.sdc: $(LG_SDC_FILES) scripts/flatten_sdc.py
 	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	python3 scripts/flatten_sdc.py $(LG_SDC) $@ --no-driving-cell
 
 # Each corner's view is written in a session of its own.
 $(LG_VIEWS)/d2d_lane_group_%.lib: $(LG)/6_final.odb $(LG_VIEWS)/views.sdc $(LG_SETUP) $(LG_CORNERS) \
@@ -226,6 +231,7 @@ check-guards-bad:
 TOP           := $(FLOW_BUILD)/d2d_extender
 TOP_RTL       := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/lane_group/d2d_lane_group.sv
 TOP_SDC       := constraints/d2d_extender.func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/modes/d2d_extender.func.sdc
 TOP_SETUP     := flow/d2d_extender/setup.tcl
 TOP_SIGNOFF   ?= signoff/d2d_extender.toml
 TOP_VIEWS     ?= routed
@@ -238,7 +244,7 @@ endif
 TOP_PARTITION_LIBS := $(LG_VIEWS)/d2d_lane_group_slow.lib $(LG_VIEWS)/d2d_lane_group_fast.lib
 TOP_LAYOUT    := PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB_SLOW=$(word 1,$(TOP_PARTITION_LIBS)) \
                  PARTITION_LIB_FAST=$(word 2,$(TOP_PARTITION_LIBS)) $(LAYOUT)
-TOP_TIMING    := $(TOP_SDC) $(TOP_SETUP) $(TOP_PARTITION_LIBS) $(LG_CORNERS)
+TOP_TIMING    := $(TOP_SDC_FILES) $(TOP_SETUP) $(TOP_PARTITION_LIBS) $(LG_CORNERS)
 
 .PHONY: synth-d2d_extender floorplan-d2d_extender pdn-d2d_extender place-d2d_extender cts-d2d_extender \
         groute-d2d_extender route-d2d_extender gds-d2d_extender early-d2d_extender
@@ -252,7 +258,7 @@ groute-d2d_extender:    $(TOP)/5_1_groute.odb
 route-d2d_extender:     $(TOP)/6_final.odb
 gds-d2d_extender:       $(TOP)/d2d_extender.gds
 
-$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC) tools/synthesize.tcl tools/tools.mk
+$(TOP)/synth.stamp: $(TOP_RTL) $(TOP_SDC_FILES) tools/synthesize.tcl tools/tools.mk
 	$(content_stamp)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
@@ -355,9 +361,9 @@ $(TOP_VIEWS_DIR)/d2d_extender.lef: $(TOP)/6_final.odb flow/d2d_extender/abstract
 	    || { tail -20 $(TOP_VIEWS_DIR)/abstract.log; exit 1; }
 
 # generated from the functional SDC without its driving cells
-$(TOP_VIEWS_DIR)/views.sdc: $(TOP_SDC)
+$(TOP_VIEWS_DIR)/views.sdc: $(TOP_SDC_FILES) scripts/flatten_sdc.py
 	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	python3 scripts/flatten_sdc.py $(TOP_SDC) $@ --no-driving-cell
 
 # Each corner's view is written in a session of its own.
 $(TOP_VIEWS_DIR)/d2d_extender_%.lib: $(TOP)/6_final.odb $(TOP_VIEWS_DIR)/views.sdc $(TOP_TIMING) \
