@@ -150,7 +150,7 @@ check-flat-timing-eco check-ir-total-eco: check-%-eco:
 # Continuous integration
 # ============================================================================
 
-OWN_CHECKS := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share check-vt-share-bad
+OWN_CHECKS := check-scan-shift-placed check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share-placed check-vt-share-bad check-vt-share-missing-bad
 
 ci: lint unit flow-ci $(OWN_CHECKS)
 	$(MAKE) -j 2 signoff-ci

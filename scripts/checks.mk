@@ -10,11 +10,17 @@ KIT_CELLS       := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_RVT_MODELS  := $(wildcard $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v)
 CHECK_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: check-scan-shift check-scan-shift-bad check-scan-shift-top check-scan-shift-top-bad \
-        check-reset-x check-reset-x-bad check-vt-share check-vt-share-bad
+.PHONY: check-scan-shift check-scan-shift-placed check-scan-shift-bad check-scan-shift-top check-scan-shift-top-bad \
+        check-reset-x check-reset-x-bad check-vt-share check-vt-share-placed check-vt-share-bad \
+        check-vt-share-missing-bad
+
+# The sign-off checks read the routed netlists without making them
+# prerequisites, so a missing netlist fails the check instead of starting a
+# layout run. LGE is set later, in flow/eco.mk, hence the deferred =.
+ROUTED_PARTITIONS  = $(LG)/final.v $(LGE)/final.v
 
 # ============================================================================
-# Scan shift through the placed partition
+# Scan shift through the partition
 # ============================================================================
 
 SCAN_CHAINS     := 0:core_clk,1:core_clk,2:phy_rx_clk,3:phy_rx_clk
@@ -31,10 +37,12 @@ $(CHECKS)/cells_vt.v: $(KIT_CELLS)/empty.v $(KIT_RVT_MODELS)
 	    sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_$$vt/" $(KIT_CELLS)/empty.v $(KIT_RVT_MODELS); \
 	done > $@
 
-# Traces the chains of netlist $(1), then shifts them in work folder $(2).
-# Both steps run even when the trace finds a fault, and either fails it.
+# Traces the chains of netlist $(1), then shifts them in work folder $(2);
+# $(3) names the check in the verdict. Both steps run even when the trace
+# finds a fault, and either fails it.
 scan_shift = ( \
     mkdir -p $(2); \
+    rm -f $(2)/chains.args $(2)/sim.log; \
     printf '%s\n' $(SCAN_MODELS) $(1) $(SCAN_TB) > $(2)/files.f; \
     traced=0; \
     python3 scripts/scan_chains.py $(1) --chains $(SCAN_CHAINS) --plusargs $(2)/chains.args || traced=1; \
@@ -44,22 +52,38 @@ scan_shift = ( \
     grep -h "^chain\|^FAIL\|^FIGURE" $(2)/sim.log | head -16; \
     grep -q "^PASS scan_shift_tb" $(2)/sim.log || shifted=1; \
     if [ $$traced$$shifted = 00 ]; then \
-        echo "check-scan-shift: PASS (every chain of $(1) shifts its traced length)"; \
+        echo "$(or $(3),check-scan-shift): PASS (every chain of $(1) shifts its traced length)"; \
     else \
-        echo "check-scan-shift: FAIL ($(1): trace $$([ $$traced = 0 ] && echo clean || echo faulty), shift $$([ $$shifted = 0 ] && echo clean || echo faulty))"; \
+        echo "$(or $(3),check-scan-shift): FAIL ($(1): trace $$([ $$traced = 0 ] && echo clean || echo faulty), shift $$([ $$shifted = 0 ] && echo clean || echo faulty))"; \
         exit 1; \
     fi )
 
-check-scan-shift: $(LG)/placed.v $(CHECKS)/cells_vt.v $(SCAN_TB) scripts/scan_chains.py
-	@$(call scan_shift,$(LG)/placed.v,$(CHECKS)/scan_shift)
+# routed base and ECO partitions
+check-scan-shift: $(CHECKS)/cells_vt.v $(SCAN_TB) scripts/scan_chains.py
+	@status=0; \
+	for netlist in $(ROUTED_PARTITIONS); do \
+	    if [ ! -f $$netlist ]; then \
+	        echo "check-scan-shift: FAIL ($$netlist is missing)"; status=1; continue; \
+	    fi; \
+	    $(call scan_shift,$$netlist,$(CHECKS)/scan_shift/$$(basename $$(dirname $$netlist))) || status=1; \
+	done; \
+	exit $$status
+
+# Continuous integration builds the partition through placement only, so it
+# shifts the placed netlist. Cells added after placement are not in it.
+check-scan-shift-placed: $(LG)/placed.v $(CHECKS)/cells_vt.v $(SCAN_TB) scripts/scan_chains.py
+	@$(call scan_shift,$(LG)/placed.v,$(CHECKS)/scan_shift_placed,check-scan-shift-placed)
 
 # The bad case is the placed netlist with one chain cut at a port register.
-check-scan-shift-bad: $(LG)/placed.v $(CHECKS)/cells_vt.v
+# SCAN_BAD_SOURCE=$(LG)/final.v cuts the routed netlist instead.
+SCAN_BAD_SOURCE := $(LG)/placed.v
+
+check-scan-shift-bad: $(SCAN_BAD_SOURCE) $(CHECKS)/cells_vt.v
 	@mkdir -p $(CHECKS)/scan_shift_bad
-	@sed -f tests/cases/scan_shift_bad/cut_chain.sed $(LG)/placed.v > $(CHECKS)/scan_shift_bad/placed.v
-	@grep -q "\.SI(1'b0)" $(CHECKS)/scan_shift_bad/placed.v \
+	@sed -f tests/cases/scan_shift_bad/cut_chain.sed $(SCAN_BAD_SOURCE) > $(CHECKS)/scan_shift_bad/$(notdir $(SCAN_BAD_SOURCE))
+	@grep -q "\.SI(1'b0)" $(CHECKS)/scan_shift_bad/$(notdir $(SCAN_BAD_SOURCE)) \
 	    || { echo "check-scan-shift-bad: the cut found no flop to cut"; exit 1; }
-	@if $(call scan_shift,$(CHECKS)/scan_shift_bad/placed.v,$(CHECKS)/scan_shift_bad); then \
+	@if $(call scan_shift,$(CHECKS)/scan_shift_bad/$(notdir $(SCAN_BAD_SOURCE)),$(CHECKS)/scan_shift_bad); then \
 	    echo "check-scan-shift passed the bad case"; exit 1; \
 	else \
 	    echo "check-scan-shift refused the bad case, as it must"; \
@@ -155,19 +179,48 @@ check-reset-x-bad:
 	fi
 
 # ============================================================================
-# SLVT share at both levels
+# SLVT share of the routed netlists
 # ============================================================================
 
-# the top's synthesized netlist stands in until the top is placed
-VT_TOP_NETLIST   = $(if $(wildcard $(TOP)/placed.v),$(TOP)/placed.v,$(TOP)/synth.v)
+# The top's routed netlist is the same in both revisions.
+VT_NETLISTS      = $(ROUTED_PARTITIONS) $(TOP)/final.v
 VT_LIMIT_PCT    := 35
 
-check-vt-share: $(LG)/placed.v $(VT_TOP_NETLIST)
-	@python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) $(LG)/placed.v $(VT_TOP_NETLIST)
+check-vt-share: scripts/vt_share.py
+	@python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) $(VT_NETLISTS)
 
+# Continuous integration builds the partition through placement only. The
+# clock trim and hold repair add cells after it, low-Vt clock cells among
+# them, so this share is a lower bound.
+check-vt-share-placed: $(LG)/placed.v scripts/vt_share.py
+	@python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) --name check-vt-share-placed $(LG)/placed.v
+
+# netlist over the limit
 check-vt-share-bad:
-	@if python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) tests/cases/vt_share_bad/netlist.v; then \
-	    echo "check-vt-share passed the bad case"; exit 1; \
-	else \
-	    echo "check-vt-share refused the bad case, as it must"; \
+	@mkdir -p $(CHECKS)/vt_share_bad
+	@if python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) tests/cases/vt_share_bad/netlist.v \
+	        > $(CHECKS)/vt_share_bad/check.log 2>&1; then \
+	    cat $(CHECKS)/vt_share_bad/check.log; echo "check-vt-share passed the bad case"; exit 1; \
 	fi
+	@grep "^check-vt-share: FAIL (SLVT share over" $(CHECKS)/vt_share_bad/check.log \
+	    || { cat $(CHECKS)/vt_share_bad/check.log; echo "check-vt-share refused the bad case for another cause"; exit 1; }
+	@echo "check-vt-share refused the bad case, as it must"
+
+# The bad case is a build folder with both partitions routed but the top
+# only placed and synthesized, neither of which may stand in for it. Only
+# files under VT_MISSING are written.
+VT_MISSING      := $(CHECKS)/vt_share_missing
+VT_MISSING_FILES = $(filter $(VT_MISSING)/%,$(patsubst $(FLOW_BUILD)/%,$(VT_MISSING)/%,$(1)))
+
+check-vt-share-missing-bad:
+	@rm -rf $(VT_MISSING)
+	@for netlist in $(call VT_MISSING_FILES,$(ROUTED_PARTITIONS) $(TOP)/placed.v $(TOP)/synth.v); do \
+	    mkdir -p $$(dirname $$netlist); cp tests/cases/vt_share_missing/netlist.v $$netlist; \
+	done
+	@if python3 scripts/vt_share.py --limit $(VT_LIMIT_PCT) $(call VT_MISSING_FILES,$(VT_NETLISTS)) \
+	        > $(VT_MISSING)/check.log 2>&1; then \
+	    cat $(VT_MISSING)/check.log; echo "check-vt-share passed the bad case"; exit 1; \
+	fi
+	@grep "^vt_share: $(call VT_MISSING_FILES,$(TOP)/final.v) is missing" $(VT_MISSING)/check.log \
+	    || { cat $(VT_MISSING)/check.log; echo "check-vt-share refused the bad case for another cause"; exit 1; }
+	@echo "check-vt-share refused the bad case, as it must"

@@ -5,8 +5,10 @@
 """Trace the scan chains of a flat netlist and write the shift test's plusargs."""
 
 import argparse
+import os
 import re
 import sys
+from collections import Counter
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
@@ -21,12 +23,14 @@ def net_name(text):
 
 
 def read_netlist(path):
+    if not os.path.isfile(path):
+        sys.exit(f"scan_chains: {path} is missing")
     with open(path) as handle:
         text = handle.read()
-    match = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
-    if not match:
-        sys.exit(f"scan_chains: no module in {path}")
-    body = match.group(3)
+    modules = re.findall(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if len(modules) != 1:
+        sys.exit(f"scan_chains: {path} holds {len(modules)} modules, not one flat module")
+    body = modules[0][2]
 
     ports = {}
     for direction, msb, lsb, name in PORT.findall(body):
@@ -48,6 +52,19 @@ def read_netlist(path):
                 drivers[net] = (name, pin)
     for target, source in ASSIGN.findall(body):
         drivers[net_name(target)] = ("assign", net_name(source))
+
+    # Every statement must be read, or a missed flop or driver could pass.
+    statements = Counter()
+    for statement in re.sub(r"\\\S+", "escaped ", body).split(";")[:-1]:
+        word = statement.split(None, 1)[0] if statement.strip() else ""
+        statements[word if word in ("input", "output", "wire", "assign") else "instance"] += 1
+    read = {"input": sum(direction == "input" for direction, *_ in PORT.findall(body)),
+            "output": sum(direction == "output" for direction, *_ in PORT.findall(body)),
+            "assign": len(ASSIGN.findall(body)),
+            "instance": len(INSTANCE.findall(body))}
+    unread = [f"{statements[kind] - count} {kind}" for kind, count in read.items() if statements[kind] != count]
+    if unread:
+        sys.exit(f"scan_chains: {path} has statements not parsed: {', '.join(unread)}")
     return ports, cells, drivers
 
 

@@ -2,87 +2,153 @@
 # ----------------------------------------------------------------------------
 # vt_share.py : threshold-voltage mix of gate netlists
 # ----------------------------------------------------------------------------
-"""Count cells by threshold voltage and fail on too large an SLVT share."""
+"""Count cells by threshold voltage and fail on too large an SLVT share in any netlist."""
 
 import argparse
+import os
 import re
 import sys
+from collections import Counter
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILL|DECAP)")
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
-            "assign", "supply0", "supply1", "tri", "parameter", "localparam"}
-MODULE = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.S | re.M)
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1",
+                "parameter", "localparam", "assign"}
+NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+TOKENS = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|\"[^\"\n]*\"", re.S)
+MODULE = re.compile(rf"\bmodule\s+({NAME})(.*?)\bendmodule\b", re.S)
+INSTANCE = re.compile(rf"({NAME})\s*(?:#\s*\(.*\)\s*)?({NAME})\s*\(.*\)", re.S)
 VT_NAMES = (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT"))
+
+
+class NetlistError(Exception):
+    pass
+
+
+def clean(text):
+    """Comments blanked, and semicolons in escaped names and strings hidden."""
+    def replace(match):
+        token = match.group(0)
+        if token.startswith(("//", "/*")):
+            return re.sub(r"[^\n]", " ", token)
+        return token.replace(";", "_")
+    return TOKENS.sub(replace, text)
+
+
+def parse_netlist(path):
+    """Masters of every module, each statement recognized or refused."""
+    with open(path) as handle:
+        text = clean(handle.read())
+
+    def line_of(offset):
+        return text.count("\n", 0, offset) + 1
+
+    modules = {}
+    end = 0
+    for module in MODULE.finditer(text):
+        if text[end:module.start()].strip():
+            raise NetlistError(f"{path}:{line_of(end)}: text outside a module")
+        end = module.end()
+        name = module.group(1)
+        masters = []
+        offset = module.start(2)
+        statements = module.group(2).split(";")
+        if statements[-1].strip():
+            raise NetlistError(f"{path}:{line_of(module.end(2))}: statement without a semicolon")
+        # the first statement is the port list of the header
+        offset += len(statements[0]) + 1
+        for statement in statements[1:-1]:
+            start = offset + len(statement) - len(statement.lstrip())
+            offset += len(statement) + 1
+            words = statement.split(None, 1)
+            if not words or words[0] in DECLARATIONS:
+                continue
+            instance = INSTANCE.fullmatch(statement.strip())
+            if not instance:
+                raise NetlistError(f"{path}:{line_of(start)}: unparsed statement "
+                                   f"'{' '.join(statement.split())[:60]}'")
+            masters.append(instance.group(1))
+        modules[name] = masters
+    if text[end:].strip():
+        raise NetlistError(f"{path}:{line_of(end)}: text outside a module")
+    if not modules:
+        raise NetlistError(f"{path}: no module")
+    return modules
 
 
 def count_netlist(path):
     """Cells per Vt of the top module, submodules expanded, black boxes apart."""
-    with open(path) as handle:
-        text = handle.read()
-    modules = {name: [master for master, _ in INSTANCE.findall(body) if master not in KEYWORDS]
-               for name, body in MODULE.findall(text)}
-    if not modules:
-        sys.exit(f"vt_share: no module in {path}")
+    modules = parse_netlist(path)
     used = {master for masters in modules.values() for master in masters}
     tops = [name for name in modules if name not in used]
     if len(tops) != 1:
-        sys.exit(f"vt_share: {path} has {len(tops)} top modules")
+        raise NetlistError(f"{path}: {len(tops)} top modules")
 
-    def walk(name, counts):
+    counts = Counter()
+    blocks = Counter()
+
+    def walk(name):
         for master in modules[name]:
             suffix = VT_SUFFIX.search(master)
             if master in modules:
-                walk(master, counts)
+                walk(master)
             elif PHYSICAL.match(master):
                 counts["physical"] += 1
             elif suffix:
                 counts[suffix.group(1)] += 1
             else:
-                counts["blocks"] += 1
-        return counts
+                blocks[master] += 1
 
-    counts = walk(tops[0], {"SL": 0, "L": 0, "R": 0, "physical": 0, "blocks": 0})
-    return tops[0], counts
+    walk(tops[0])
+    if counts["SL"] + counts["L"] + counts["R"] == 0:
+        raise NetlistError(f"{path}: no cells of the kit")
+    return tops[0], counts, blocks
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--limit", type=float, default=35.0, help="largest SLVT share in percent")
+    parser.add_argument("--name", default="check-vt-share", help="check named in the verdict")
     args = parser.parse_args()
 
-    levels = [count_netlist(path) for path in args.netlists]
-    shares = []
-    for _, counts in levels:
-        logic = counts["SL"] + counts["L"] + counts["R"]
-        if logic == 0:
-            sys.exit("vt_share: a netlist holds no cells of the kit")
-        shares.append(100.0 * counts["SL"] / logic)
+    missing = [path for path in args.netlists if not os.path.isfile(path)]
+    errors = [f"{path} is missing" for path in missing]
+    levels = []
+    for path in args.netlists:
+        if path in missing:
+            continue
+        try:
+            levels.append((path, *count_netlist(path)))
+        except NetlistError as error:
+            errors.append(str(error))
 
     # table
-    header = f"{'Vt':<10}" + "".join(f"{name:>18} {'share':>7}" for name, _ in levels)
-    print(header)
-    print("-" * len(header))
-    for suffix, label in VT_NAMES:
-        row = f"{label:<10}"
-        for _, counts in levels:
-            logic = counts["SL"] + counts["L"] + counts["R"]
-            row += f"{counts[suffix]:>18} {100.0 * counts[suffix] / logic:>6.2f}%"
-        print(row)
-    print(f"{'counted':<10}" + "".join(f"{c['SL'] + c['L'] + c['R']:>18} {'':>7}" for _, c in levels))
-    print(f"{'tap, fill':<10}" + "".join(f"{c['physical']:>18} {'':>7}" for _, c in levels))
-    print(f"{'blocks':<10}" + "".join(f"{c['blocks']:>18} {'':>7}" for _, c in levels))
+    width = max(len(path) for path in args.netlists)
+    print(f"{'netlist':<{width}} {'module':<16}" + "".join(f"{label:>8}" for _, label in VT_NAMES)
+          + f"{'counted':>9}{'tap, fill':>11}{'SLVT share':>12}")
+    print("-" * (width + 76))
+    shares = {}
+    for path, top, counts, blocks in levels:
+        logic = counts["SL"] + counts["L"] + counts["R"]
+        shares[path] = 100.0 * counts["SL"] / logic
+        print(f"{path:<{width}} {top:<16}" + "".join(f"{counts[suffix]:>8}" for suffix, _ in VT_NAMES)
+              + f"{logic:>9}{counts['physical']:>11}{shares[path]:>11.2f}%")
+        if blocks:
+            print(f"{'':<{width}} blocks: " + ", ".join(f"{master} x{count}" for master, count in sorted(blocks.items())))
+        print(f"FIGURE slvt_share_pct {path} {shares[path]:.2f}")
 
-    worst = max(range(len(levels)), key=lambda index: shares[index])
-    worst_name = levels[worst][0]
-    passed = shares[worst] <= args.limit
-    print(f"FIGURE slvt_share_pct {shares[worst]:.2f}")
-    print(f"check-vt-share: {'PASS' if passed else 'FAIL'} "
-          f"(largest SLVT share {shares[worst]:.2f}% at {worst_name}, limit {args.limit:g}%)")
-    sys.exit(0 if passed else 1)
-
+    for error in errors:
+        print(f"vt_share: {error}")
+    if errors:
+        print(f"{args.name}: FAIL ({len(errors)} of {len(args.netlists)} netlists not counted)")
+        sys.exit(1)
+    over = [f"{path} at {share:.2f}%" for path, share in shares.items() if share > args.limit]
+    if over:
+        print(f"{args.name}: FAIL (SLVT share over {args.limit:g}% in {', '.join(over)})")
+        sys.exit(1)
+    worst = max(shares, key=shares.get)
+    print(f"{args.name}: PASS (every SLVT share within {args.limit:g}%, largest {shares[worst]:.2f}% in {worst})")
 
 if __name__ == "__main__":
     main()
