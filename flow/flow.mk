@@ -111,7 +111,7 @@ $(LG)/route.stamp: $(LG)/5_1_groute.odb $(LG_SDC_FILES) $(LG_SETUP) $(LG_CORNERS
 $(LG)/6_final.odb $(LG)/final.def $(LG)/final.v &: $(LG)/route.stamp
 	$(LAYOUT) flow/d2d_lane_group/route.tcl > $(LG)/route.log 2>&1 \
 	    || { tail -20 $(LG)/route.log; exit 1; }
-	grep -h "RCX-0910\|check_wiring\|^worst slack\|^tns" $(LG)/route.log
+	grep -h "RCX-0910\|check_wiring\|^route:\|^worst slack\|^tns" $(LG)/route.log
 
 # ============================================================================
 # Lane-group views for the extender and sign-off
@@ -230,7 +230,9 @@ check-guards-bad:
 # partition's route; the stages from placement on need its Liberty views.
 TOP           := $(FLOW_BUILD)/d2d_extender
 TOP_RTL       := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/lane_group/d2d_lane_group.sv
-TOP_SDC       := constraints/d2d_extender.func.sdc
+# The extender's layout is built at the 1,150 MHz grade's constraints and
+# signed off at both grades.
+TOP_SDC       := constraints/d2d_extender_1150.func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/modes/d2d_extender.func.sdc
 TOP_SETUP     := flow/d2d_extender/setup.tcl
 TOP_SIGNOFF   ?= signoff/d2d_extender.toml

@@ -130,6 +130,26 @@ verdict pins:sides [expr {[llength $misplaced] == 0 && [dict get $counts left] >
     "[dict get $counts left] spine, [dict get $counts bottom] PHY and [dict get $counts top] tile pins,\
      [llength $misplaced] off their edge [lrange $misplaced 0 4]"
 
+# core clock at the row's middle
+set middle [expr {[llength $partitions] / 2}]
+set channel_x0 [um [[[lindex $partitions $middle-1 1] getBBox] xMax]]
+set channel_x1 [lindex $partitions $middle 0]
+set clock_term [$block findBTerm core_clk]
+set clock_at ""
+set clock_ok 0
+if {$clock_term ne "NULL"} {
+    foreach bpin [$clock_term getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set clock_at [format "x %.2f y %.2f um" $x $y]
+            set clock_ok [expr {$y >= [um [$die yMax]] - 0.2 && $x >= $channel_x0 && $x <= $channel_x1}]
+        }
+    }
+}
+verdict pins:clock $clock_ok [format "core_clk at %s, channel %.2f to %.2f um on the north edge" \
+    [expr {$clock_at eq "" ? "no pin" : $clock_at}] $channel_x0 $channel_x1]
+
 # ============================================================================
 # Routing layers
 # ============================================================================

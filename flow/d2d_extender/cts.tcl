@@ -31,13 +31,12 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # Core clock trunk
 # ============================================================================
 
-# The clock enters at the west edge and must reach partition 7, 1,100 um
-# away, so the trunk is laid by hand: a root buffer at the port, an express
-# run along the middle of the north channel to the centre of the partition
-# row, and from there a binary tree with one tap above each partition's
-# clock pin. Every tap is the same length of wire and the same number of
-# stages from the root. The builder only grows the trees under the taps,
-# the west end's root and its clock gates.
+# The clock enters on the north edge at the middle of the partition row.
+# The trunk is laid by hand: a root buffer under the port, in the middle of
+# the north channel, and from there a binary tree with one tap above each
+# partition's clock pin. Every tap is the same length of wire and the same
+# number of stages from the root. The builder only grows the trees under
+# the taps, the west end's root and its clock gates.
 set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
@@ -97,20 +96,24 @@ set channel_y0 [expr {[lindex [dict get $partition_pins 0] 2] + $partition_halo}
 set trunk_y  [expr {($channel_y0 + [$core yMax] / double($dbu)) / 2}]
 set west_x1  [expr {[lindex [dict get $partition_pins 0] 3] - $partition_channel / 2}]
 
-# The clock port's net keeps only the root buffer; its sinks go to the
-# west end's root or to the nearest tap.
+# The clock port's net keeps only the root; its sinks go to the west end's
+# branch or to the nearest tap.
 set clock_net  [[$block findBTerm core_clk] getNet]
 set port_box   [[$block findBTerm core_clk] getBBox]
-set root_x     [expr {[$core xMin] / double($dbu) + 1.0}]
-set root_y     [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set sinks      [$clock_net getITerms]
 foreach iterm $sinks { $iterm disconnect }
 
+# The tree's first node is the root. The port stands over the channel in
+# the row's middle, and the node over the middle of the taps, which lie 21
+# um west of the partitions' middles.
 set trunk_cells {}
-set root_net  [clock_buffer clk_root $root_x $root_y $clock_net]
 set centre_x  [expr {([lindex $tap_xs 0] + [lindex $tap_xs end]) / 2.0}]
-set express   [trunk_run clk_express $root_x $centre_x $trunk_y $root_net]
-set tap_nets  [trunk_tree clk_trunk $groups $tap_xs $trunk_y $express]
+set tap_pitch [expr {([lindex $tap_xs end] - [lindex $tap_xs 0]) / ([llength $tap_xs] - 1)}]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+if {abs($port_x - $centre_x) > $tap_pitch / 4} {
+    error "cts: core_clk at x [format %.2f $port_x] um, not over the row's middle at [format %.2f $centre_x] um"
+}
+set tap_nets  [trunk_tree clk_trunk $groups $tap_xs $trunk_y $clock_net]
 
 # The west end's registers sit next to the root, but must see the same
 # edge as the partitions' registers, over 200 ps behind their pins. Their

@@ -102,6 +102,9 @@ foreach name $partitions box $partition_boxes {
     set_io_pin_constraint -pin_names [get_ports $bits] \
         -region [format "top:%.3f-%.3f" $x1 [expr {$x1 + $partition_channel}]]
 }
+set middle_x1 [lindex [lindex $partition_boxes $clock_pin_group] 2]
+set_io_pin_constraint -pin_names [get_ports core_clk] \
+    -region [format "top:%.3f-%.3f" $middle_x1 [expr {$middle_x1 + $partition_channel}]]
 foreach {interface edge patterns} $west_pin_sides {
     set span [expr {$edge eq "left" ? $die_height : $partition_x0}]
     set_io_pin_constraint -pin_names [get_ports $patterns] -region [format "%s:0-%.3f" $edge $span]

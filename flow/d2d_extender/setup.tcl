@@ -5,7 +5,7 @@
 set design         d2d_extender
 set build_dir      $env(FLOW_BUILD)/$design
 set netlist        $build_dir/synth.v
-set sdc_func       constraints/d2d_extender.func.sdc
+set sdc_func       constraints/d2d_extender_1150.func.sdc
 
 # partition views: the routed abstract and its Liberty once they exist
 set partition_lef      $env(PARTITION_LEF)
@@ -50,9 +50,14 @@ set group_scan_bits    4
 # the extender's own interfaces, at the west end
 set west_pin_sides {
     spine    left    {spine_sync spine_timebase[*] spine_irq}
-    control  left    {core_clk core_rst_n scan_en scan_in[32] scan_in[33] scan_out[32] scan_out[33]}
+    control  left    {core_rst_n scan_en scan_in[32] scan_in[33] scan_out[32] scan_out[33]}
     config   top     {tile_cfg_in_data[*] tile_cfg_in_valid tile_cfg_out_data[*] tile_cfg_out_valid}
 }
+
+# The core clock enters on the north edge over the channel at the middle of
+# the partition row, east of partition 3, so that the trunk starts where
+# its tree branches.
+set clock_pin_group    3
 
 # ============================================================================
 # Layers, grid and taps
@@ -155,7 +160,10 @@ set clock_trim_slvt    80
 # the long straight wires in the north channel. At 10% on M4 to M7, the
 # first rows over partitions 0 to 2 went over by one M4 track in about ten
 # gcells, or not, as small changes to the tree moved the repair buffers.
-set route_adjustment   {M2-M3 0.25 M4-M7 0.05}
+# With the clock entering at the row's middle, 5% on M4 left one track
+# over in the halo gcell at partition 0's north-east corner, and 3% rounds
+# to the same track, so M4 keeps its full capacity.
+set route_adjustment   {M2-M3 0.25 M4 0.0 M5-M7 0.05}
 
 set routed_setup_margin 20
 set routed_hold_margin  12

@@ -36,6 +36,41 @@ set_case_analysis 0 [get_ports scan_en]
 write_db $build_dir/5_3_repair.odb
 
 # ============================================================================
+# Scan outputs
+# ============================================================================
+
+# At the extender each scan output crosses the north channel to a port
+# with no register between, and a receive chain's port budget counts from
+# the receive clock at the port, since no register of the extender runs on
+# it (specification, port budgets). The last flop of each chain and the
+# buffers to its pin take the SL flavour, which shares their footprints
+# and pins, so no wire changes.
+proc flavour_master {master vt} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] "_ASAP7_75t_$vt" name
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} { error "route: no $vt flavour of [$master getName]" }
+    return $found
+}
+set block [ord::get_db_block]
+foreach {chain clock} $scan_chains {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set swapped {}
+    while {1} {
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL"} { error "route: scan_out\[$chain\] has no driver" }
+        set master [$driver getMaster]
+        $driver swapMaster [flavour_master $master SL]
+        lappend swapped "[$driver getName] ([$master getName])"
+        if {[string match ${scan_cell_prefix}* [$master getName]]} break
+        if {![regexp {^(BUF|INV)} [$master getName]]} {
+            error "route: scan_out\[$chain\] passes [$master getName] before its flop"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    puts "route: scan_out\[$chain\] to SL: [join $swapped {, }]"
+}
+
+# ============================================================================
 # Fill
 # ============================================================================
 

@@ -20,7 +20,7 @@ COMPONENTS 8 ;
     - u_lane_group_6 d2d_lane_group + FIXED ( 970848 4320 ) N ;
     - u_lane_group_7 d2d_lane_group + FIXED ( 1084464 4320 ) N ;
 END COMPONENTS
-PINS 4 ;
+PINS 5 ;
     - spine_sync + NET spine_sync + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -37,11 +37,16 @@ PINS 4 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 330000 42 ) N ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 94284 ) N ;
 END PINS
-NETS 4 ;
+NETS 5 ;
     - spine_sync ( PIN spine_sync ) + USE SIGNAL ;
     - phy_tx_data_0[0] ( PIN phy_tx_data_0[0] ) + USE SIGNAL ;
     - tile_tx_data_0[0] ( PIN tile_tx_data_0[0] ) + USE SIGNAL ;
     - phy_rx_clk_0 ( PIN phy_rx_clk_0 ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) + USE SIGNAL ;
 END NETS
 END DESIGN
