@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/grade.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -146,11 +147,79 @@ check-flat-timing-eco check-ir-total-eco: check-%-eco:
 	$(MAKE) check-$* LG_SIGNED=$(SIGNED)/d2d_lane_group_eco TOP_SIGNED=$(SIGNED)/d2d_extender_eco \
 	    CHECKS=$(FLOW_BUILD)/checks_eco
 
+# The same layouts signed off at the faster grade, with its constraints and
+# limits, the runs side by side as for make signoff. Only the own checks
+# that read the period run again. The floorplans, scan shift, reset, SLVT
+# share and the ECO's checks depend on the layout alone and run once, in
+# make signoff. The grade's Liberty views for the hand-off are written in
+# the same make as the runs, so that a layout they share is built once.
+SIGNOFF_1150_RUNS       := signoff-run-d2d_lane_group_1150 signoff-run-d2d_extender_1150 \
+                           signoff-run-d2d_lane_group_eco_1150 signoff-run-d2d_extender_eco_1150
+SIGNOFF_1150_OWN_CHECKS := check-flat-timing-1150 check-flat-timing-eco-1150 check-ir-total-1150 check-ir-total-eco-1150 \
+                           check-clock-tree-1150 handoff-1150
+
+.PHONY: signoff-1150 $(SIGNOFF_1150_RUNS) check-flat-timing-1150 check-ir-total-1150 check-flat-timing-eco-1150 \
+        check-ir-total-eco-1150 check-grade-missing-bad
+
+signoff-1150:
+	@status=0; \
+	rm -f $(foreach run,$(SIGNOFF_1150_RUNS),$(FLOW_BUILD)/$(subst signoff-run-,signoff-,$(run)).log); \
+	$(MAKE) -k -j 4 $(SIGNOFF_1150_RUNS) views-1150 || status=1; \
+	for run in $(subst signoff-run-,,$(SIGNOFF_1150_RUNS)); do \
+	    verdict=$$(tail -1 $(FLOW_BUILD)/signoff-$$run.log 2>/dev/null); \
+	    echo "$$run: $${verdict:-no whole run}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for check in $(SIGNOFF_1150_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# The extender's levels check reads its partition's whole run of the
+# same grade.
+signoff-run-d2d_lane_group_1150:     gds-d2d_lane_group views-d2d_lane_group
+signoff-run-d2d_extender_1150:       signoff-run-d2d_lane_group_1150 gds-d2d_extender views-d2d_extender
+signoff-run-d2d_lane_group_eco_1150: eco-layout synth-d2d_lane_group_eco
+signoff-run-d2d_extender_eco_1150:   signoff-run-d2d_lane_group_eco_1150 gds-d2d_extender views-d2d_extender
+
+$(SIGNOFF_1150_RUNS): signoff-run-%:
+	-signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-$*.log 2>&1
+	tail -1 $(FLOW_BUILD)/signoff-$*.log
+
+# Flat timing and combined drop of both revisions at the grade's
+# constraints, on the grade's whole runs.
+SDC_1150 := FLAT_LG_STEM=constraints/d2d_lane_group_1150 FLAT_TOP_STEM=constraints/d2d_extender_1150 \
+            FLAT_CROSSINGS_SDC=constraints/flat_crossings_1150.sdc
+
+check-flat-timing-1150 check-ir-total-1150: check-%-1150:
+	$(MAKE) check-$* $(SDC_1150) LG_SIGNED=$(SIGNED)/d2d_lane_group_1150 TOP_SIGNED=$(SIGNED)/d2d_extender_1150 \
+	    CHECKS=$(CHECKS)_1150
+
+check-flat-timing-eco-1150 check-ir-total-eco-1150: check-%-eco-1150:
+	$(MAKE) check-$* $(SDC_1150) LG_SIGNED=$(SIGNED)/d2d_lane_group_eco_1150 TOP_SIGNED=$(SIGNED)/d2d_extender_eco_1150 \
+	    CHECKS=$(CHECKS)_eco_1150
+
+# The bad case points every own check of the grade at an empty folder of
+# whole runs. Each must fail, and name a file of that folder as missing.
+GRADE_MISSING := $(CHECKS)/grade_missing
+
+check-grade-missing-bad:
+	@rm -rf $(GRADE_MISSING); mkdir -p $(GRADE_MISSING)/signoff
+	@for check in $(SIGNOFF_1150_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check SIGNED=$(GRADE_MISSING)/signoff HANDOFF=$(GRADE_MISSING)/handoff \
+	            CHECKS=$(GRADE_MISSING)/checks > $(GRADE_MISSING)/$$check.log 2>&1; then \
+	        cat $(GRADE_MISSING)/$$check.log; echo "$$check passed without its whole runs"; exit 1; \
+	    fi; \
+	    reason=$$(grep -h "^check-[a-z0-9-]*: FAIL\|^handoff [a-z0-9_]*: missing" $(GRADE_MISSING)/$$check.log \
+	        | grep "$(GRADE_MISSING)/signoff/" | head -1); \
+	    [ -n "$$reason" ] || { tail -5 $(GRADE_MISSING)/$$check.log; echo "$$check failed for another cause"; exit 1; }; \
+	    echo "$$check refused the missing runs: $$reason"; \
+	done
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-OWN_CHECKS := check-scan-shift-placed check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share-placed check-vt-share-bad check-vt-share-missing-bad
+OWN_CHECKS := check-scan-shift-placed check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share-placed check-vt-share-bad check-vt-share-missing-bad \
+              check-designs check-designs-bad check-grade-missing-bad
 
 ci: lint unit flow-ci $(OWN_CHECKS)
 	$(MAKE) -j 2 signoff-ci

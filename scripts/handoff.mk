@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Needs the variables of flow/flow.mk and scripts/checks.mk (LG, LG_VIEWS,
-# TOP, ASAP7_DIR, ASAP7_LEFS, CHECKS), so it is included after both.
+# TOP, ASAP7_DIR, ASAP7_LEFS, CHECKS), so it is included after both. Those
+# of flow/eco.mk and flow/grade.mk are read in recipes only.
 
 SIGNED          := $(FLOW_BUILD)/signoff
 LG_SIGNED       := $(SIGNED)/d2d_lane_group
@@ -13,8 +14,8 @@ OPEN_STA        := sta -no_init -no_splash -threads 1 -exit
 OPEN_ROAD       := openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: check-flat-timing check-flat-timing-bad check-ir-total check-ir-total-bad \
-        check-clock-tree check-clock-tree-bad check-top-floorplan check-top-floorplan-bad \
-        handoff handoff-bad
+        check-clock-tree check-clock-tree-bad check-clock-tree-1150 check-top-floorplan check-top-floorplan-bad \
+        handoff handoff-bad handoff-1150
 
 # ============================================================================
 # Sequential cells for the open timer
@@ -35,8 +36,12 @@ $(CHECKS)/liberty/asap7sc7p5t_SEQ_%.lib:
 # Flat timing across the hierarchy
 # ============================================================================
 
-FLAT_TOP_FILES  := $(TOP_SIGNED)/layout/final.v $(TOP_SIGNED)/parasitics/SS.spef $(TOP_SIGNED)/parasitics/FF.spef
-FLAT_LG_FILES   := $(LG_SIGNED)/layout/final.v $(LG_SIGNED)/parasitics/SS.spef $(LG_SIGNED)/parasitics/FF.spef
+# SDC stems and crossings of the 1,060 MHz grade
+FLAT_LG_STEM        := constraints/d2d_lane_group
+FLAT_TOP_STEM       := constraints/d2d_extender
+FLAT_CROSSINGS_SDC  := constraints/flat_crossings.sdc
+FLAT_TOP_FILES      := $(TOP_SIGNED)/layout/final.v $(TOP_SIGNED)/parasitics/SS.spef $(TOP_SIGNED)/parasitics/FF.spef
+FLAT_LG_FILES       := $(LG_SIGNED)/layout/final.v $(LG_SIGNED)/parasitics/SS.spef $(LG_SIGNED)/parasitics/FF.spef
 
 # Times both modes, setup at SS and hold at FF, in work folder $(1) with
 # SDC stem $(2), top netlist $(3) and SPEF folder $(4) (both empty for the
@@ -49,7 +54,7 @@ flat_timing = ( \
             FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(2).$$mode.sdc FLAT_LIB_DIR=$(CHECKS)/liberty \
             FLAT_PARTITION_NETLIST=$(LG_SIGNED)/layout/final.v FLAT_PARTITION_SPEF=$(LG_SIGNED)/parasitics/$$corner.spef \
             FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(if $(4),$(4)/$$corner.spef) FLAT_EXTRA_SDC=$(5) \
-            FLAT_CROSSINGS_SDC=constraints/flat_crossings.sdc \
+            FLAT_CROSSINGS_SDC=$(FLAT_CROSSINGS_SDC) \
             FLAT_REPORT=$(1)/$$mode.$$corner.rpt \
                 $(OPEN_STA) scripts/flat_timing.tcl > $(1)/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
         done; \
@@ -70,11 +75,11 @@ check-flat-timing: $(TIMER_LIBS)
 	for file in $(FLAT_TOP_FILES); do test -f $$file || top_missing="$$top_missing $$file"; done; \
 	if [ -n "$$top_missing" ]; then \
 	    echo "flat timing: top not routed yet, partition alone for reference"; \
-	    $(call flat_timing,$(CHECKS)/flat_timing,constraints/d2d_lane_group,,,) || true; \
+	    $(call flat_timing,$(CHECKS)/flat_timing,$(FLAT_LG_STEM),,,) || true; \
 	    echo "check-flat-timing: FAIL (top not routed yet, no sign-off netlist or parasitics:$$top_missing)"; \
 	    exit 1; \
 	fi; \
-	if $(call flat_timing,$(CHECKS)/flat_timing,constraints/d2d_extender,$(TOP_SIGNED)/layout/final.v,$(TOP_SIGNED)/parasitics,); then \
+	if $(call flat_timing,$(CHECKS)/flat_timing,$(FLAT_TOP_STEM),$(TOP_SIGNED)/layout/final.v,$(TOP_SIGNED)/parasitics,); then \
 	    echo "check-flat-timing: PASS (setup at SS and hold at FF in func and shift, both levels flat)"; \
 	else \
 	    echo "check-flat-timing: FAIL (negative slack or a run that stopped, see $(CHECKS)/flat_timing)"; \
@@ -115,8 +120,13 @@ check-ir-total-bad:
 # Clock trees of both levels
 # ============================================================================
 
+# The limit is a share of the period read from the SDC, so each grade
+# passes its own entry files. These are named here rather than taken from
+# the layout's LG_SDC and TOP_SDC, which may be built at another grade.
 CLOCK_SKEW_PCT  := 5
 CLOCK_CORNERS   := SS:slow FF:fast
+CLOCK_LG_SDC    := constraints/d2d_lane_group.func.sdc
+CLOCK_TOP_SDC   := constraints/d2d_extender.func.sdc
 
 # Runs the clock-tree check of level $(1) on DEF $(2) with SDC $(3), LEF
 # list $(4), SPEF folder $(5) and work folder $(6), both corners side by side.
@@ -138,11 +148,11 @@ clock_tree = ( \
 check-clock-tree: $(TIMER_LIBS)
 	@test -f $(LG)/final.def || { echo "check-clock-tree: FAIL (partition not routed, no $(LG)/final.def)"; exit 1; }
 	@status=0; \
-	$(call clock_tree,partition,$(LG)/final.def,$(LG_SDC),$(ASAP7_LEFS),$(LG_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
+	$(call clock_tree,partition,$(LG)/final.def,$(CLOCK_LG_SDC),$(ASAP7_LEFS),$(LG_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
 	if [ ! -f $(TOP)/final.def ]; then \
 	    echo "check-clock-tree: FAIL (top not routed yet, no $(TOP)/final.def)"; exit 1; \
 	fi; \
-	$(call clock_tree,top,$(TOP)/final.def,$(TOP_SDC),$(ASAP7_LEFS) $(LG_VIEWS)/d2d_lane_group.lef,$(TOP_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
+	$(call clock_tree,top,$(TOP)/final.def,$(CLOCK_TOP_SDC),$(ASAP7_LEFS) $(LG_VIEWS)/d2d_lane_group.lef,$(TOP_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
 	if [ $$status = 0 ]; then \
 	    echo "check-clock-tree: PASS (skew and partition insertion within $(CLOCK_SKEW_PCT)% of the period at SS and FF)"; \
 	else \
@@ -156,11 +166,23 @@ check-clock-tree-bad: $(TIMER_LIBS)
 	@sed -f tests/cases/clock_tree_bad/slow_branch.sed $(LG)/final.def > $(CHECKS)/clock_tree_bad/final.def
 	@grep -q "clkbuf_2_0__f_core_clk HB4xp67" $(CHECKS)/clock_tree_bad/final.def \
 	    || { echo "check-clock-tree-bad: the branch to slow down was not found"; exit 1; }
-	@if $(call clock_tree,partition,$(CHECKS)/clock_tree_bad/final.def,$(LG_SDC),$(ASAP7_LEFS),$(LG_SIGNED)/parasitics,$(CHECKS)/clock_tree_bad); then \
+	@if $(call clock_tree,partition,$(CHECKS)/clock_tree_bad/final.def,$(CLOCK_LG_SDC),$(ASAP7_LEFS),$(LG_SIGNED)/parasitics,$(CHECKS)/clock_tree_bad); then \
 	    echo "check-clock-tree passed the bad case"; exit 1; \
 	else \
 	    echo "check-clock-tree refused the bad case, as it must"; \
 	fi
+
+# The same DEFs and partition views at the grade's SDC, with the parasitics
+# of the grade's whole runs. A missing SPEF fails the grade's check, where
+# the check above would estimate the wires from placement.
+CLOCK_SPEFS_1150 = $(foreach run,d2d_lane_group_1150 d2d_extender_1150,$(SIGNED)/$(run)/parasitics/SS.spef $(SIGNED)/$(run)/parasitics/FF.spef)
+
+check-clock-tree-1150:
+	@for file in $(CLOCK_SPEFS_1150); do \
+	    test -s $$file || { echo "check-clock-tree-1150: FAIL (no whole run of the grade, no $$file)"; exit 1; }; \
+	done
+	$(MAKE) check-clock-tree CLOCK_LG_SDC=$(LG_SDC_1150) CLOCK_TOP_SDC=$(TOP_SDC_1150) \
+	    LG_SIGNED=$(SIGNED)/d2d_lane_group_1150 TOP_SIGNED=$(SIGNED)/d2d_extender_1150 CHECKS=$(CHECKS)_1150
 
 # ============================================================================
 # Top floorplan
@@ -195,31 +217,36 @@ check-top-floorplan-bad:
 # ============================================================================
 
 # Source and name in the hand-off folder, per level: $(1) the level's
-# build folder, $(2) its views and $(3) its whole sign-off run.
+# build folder, $(2) its views, $(3) its whole sign-off run, $(4) its
+# Liberty views when they are not in $(2), and $(5) the grade's suffix of
+# the SDC entry files (empty at 1,060 MHz).
 LG_HANDOFF = \
     $(1)/6_final.odb:d2d_lane_group.odb \
     $(1)/final.def:d2d_lane_group.def \
     $(1)/d2d_lane_group.gds:d2d_lane_group.gds \
     $(2)/d2d_lane_group.lef:d2d_lane_group.lef \
-    $(foreach view,slow typical fast,$(2)/d2d_lane_group_$(view).lib:d2d_lane_group_$(view).lib) \
+    $(foreach view,slow typical fast,$(or $(4),$(2))/d2d_lane_group_$(view).lib:d2d_lane_group_$(view).lib) \
     $(1)/final.v:d2d_lane_group.v \
     $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef:d2d_lane_group_$(corner).spef) \
-    $(foreach mode,func shift,constraints/d2d_lane_group.$(mode).sdc:d2d_lane_group.$(mode).sdc)
+    $(foreach mode,func shift,constraints/d2d_lane_group$(5).$(mode).sdc:d2d_lane_group.$(mode).sdc)
 
-# $(1) the extender's GDS, $(2) its views and $(3) its whole sign-off run;
-# the routed database, DEF and netlist are the same in both revisions.
+# $(1) the extender's GDS, $(2) its views, $(3) its whole sign-off run,
+# $(4) and $(5) as above; the routed database, DEF and netlist are the
+# same in both revisions.
 TOP_HANDOFF = \
     $(TOP)/6_final.odb:d2d_extender.odb \
     $(TOP)/final.def:d2d_extender.def \
     $(1):d2d_extender.gds \
     $(2)/d2d_extender.lef:d2d_extender.lef \
-    $(foreach view,slow typical fast,$(2)/d2d_extender_$(view).lib:d2d_extender_$(view).lib) \
+    $(foreach view,slow typical fast,$(or $(4),$(2))/d2d_extender_$(view).lib:d2d_extender_$(view).lib) \
     $(TOP)/final.v:d2d_extender.v \
     $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef:d2d_extender_$(corner).spef) \
-    $(foreach mode,func shift,constraints/d2d_extender.$(mode).sdc:d2d_extender.$(mode).sdc)
+    $(foreach mode,func shift,constraints/d2d_extender$(5).$(mode).sdc:d2d_extender.$(mode).sdc)
 
 # Copies level $(1)'s list $(2) into $(3)/$(1), with the pin order from
 # $(4), only when every file is there, so that no partial set is handed off.
+# An entry file reads its mode's source by a relative path, so SDCs are
+# written flattened, with their driving cells kept.
 handoff_level = ( \
     missing=0; \
     for pair in $(2) $(4):pins; do \
@@ -229,7 +256,14 @@ handoff_level = ( \
     echo "FIGURE handoff_missing_$(1) $$missing"; \
     if [ $$missing -ne 0 ]; then exit 1; fi; \
     rm -rf $(3)/$(1); mkdir -p $(3)/$(1); \
-    for pair in $(2); do IFS=: read source name <<< "$$pair"; cp $$source $(3)/$(1)/$$name; done; \
+    for pair in $(2); do \
+        IFS=: read source name <<< "$$pair"; \
+        case $$name in \
+            *.sdc) python3 scripts/flatten_sdc.py $$source $(3)/$(1)/$$name > /dev/null \
+                       || { echo "handoff $(1): cannot flatten $$source"; rm -rf $(3)/$(1); exit 1; } ;; \
+            *)     cp $$source $(3)/$(1)/$$name ;; \
+        esac; \
+    done; \
     python3 scripts/pin_order.py $(4) $(3)/$(1)/$(1).pins.txt; \
     echo "FIGURE handoff_files_$(1) $$(ls $(3)/$(1) | wc -l)" )
 
@@ -243,6 +277,22 @@ handoff:
 	    echo "handoff: PASS (databases, GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels and both revisions in $(HANDOFF))"; \
 	else \
 	    echo "handoff: FAIL (views missing, see above)"; exit 1; \
+	fi
+
+# The grade's hand-off differs from the one above in its Liberty views,
+# SPEF and SDC only, since the layouts are shared.
+HANDOFF_1150 := $(HANDOFF)/1150
+
+handoff-1150:
+	@status=0; \
+	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LG),$(LG_VIEWS),$(SIGNED)/d2d_lane_group_1150,$(LG_VIEWS_1150),_1150),$(HANDOFF_1150)/base,$(LG_VIEWS)/d2d_lane_group.lef) || status=1; \
+	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOP)/d2d_extender.gds,$(TOP)/views,$(SIGNED)/d2d_extender_1150,$(TOP_VIEWS_1150),_1150),$(HANDOFF_1150)/base,$(TOP)/final.def) || status=1; \
+	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LGE),$(LGE_VIEWS),$(SIGNED)/d2d_lane_group_eco_1150,$(LGE_VIEWS_1150),_1150),$(HANDOFF_1150)/eco,$(LGE_VIEWS)/d2d_lane_group.lef) || status=1; \
+	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPE)/d2d_extender.gds,$(TOPE_VIEWS),$(SIGNED)/d2d_extender_eco_1150,$(TOPE_VIEWS_1150),_1150),$(HANDOFF_1150)/eco,$(TOP)/final.def) || status=1; \
+	if [ $$status = 0 ]; then \
+	    echo "handoff-1150: PASS (both levels and both revisions at 1,150 MHz in $(HANDOFF_1150))"; \
+	else \
+	    echo "handoff-1150: FAIL (files missing, see above)"; exit 1; \
 	fi
 
 handoff-bad:

@@ -7,6 +7,7 @@
 source flow/d2d_extender/setup.tcl
 set view_corner    $env(VIEW_CORNER)
 set view_dir       [expr {[info exists env(VIEW_DIR)] ? $env(VIEW_DIR) : "$build_dir/views"}]
+set view_sdc       [expr {[info exists env(VIEW_SDC)] ? $env(VIEW_SDC) : "$build_dir/views/views.sdc"}]
 set timing_corners [list $view_corner]
 read_db $build_dir/6_final.odb
 source flow/common/corners.tcl
@@ -16,7 +17,7 @@ set_thread_count $env(LAYOUT_THREADS)
 
 # functional SDC without set_driving_cell, as for the partition's views
 set ::clock_tree_built 1
-guard_read_sdc $build_dir/views/views.sdc
+guard_read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 guard_constraints
 

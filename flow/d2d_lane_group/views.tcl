@@ -6,6 +6,8 @@
 # clock-to-output and hides hold misses at the extender.
 source flow/d2d_lane_group/setup.tcl
 set view_corner    $env(VIEW_CORNER)
+set view_dir       [expr {[info exists env(VIEW_DIR)] ? $env(VIEW_DIR) : "$build_dir/views"}]
+set view_sdc       [expr {[info exists env(VIEW_SDC)] ? $env(VIEW_SDC) : "$build_dir/views/views.sdc"}]
 set timing_corners [list $view_corner]
 read_db $build_dir/6_final.odb
 source flow/common/corners.tcl
@@ -15,15 +17,15 @@ set_thread_count $env(LAYOUT_THREADS)
 # The view's SDC is the functional one without set_driving_cell, which
 # the model would otherwise add to every arc from an input.
 set ::clock_tree_built 1
-guard_read_sdc $build_dir/views/views.sdc
+guard_read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 guard_constraints
 
 # Extracted wires reach the timer only through a SPEF read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/views/d2d_lane_group_$view_corner.spef
-read_spef $build_dir/views/d2d_lane_group_$view_corner.spef
+write_spef $view_dir/d2d_lane_group_$view_corner.spef
+read_spef $view_dir/d2d_lane_group_$view_corner.spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name d2d_lane_group_$view_corner -cell_name d2d_lane_group \
-    $build_dir/views/d2d_lane_group_$view_corner.lib
+    $view_dir/d2d_lane_group_$view_corner.lib
