@@ -21,6 +21,7 @@ set target_aspect_tol    0.15
 set channel_max          12.0
 set south_gap_max        5.4
 set north_channel_min    5.0
+set clock_clearance_min  2.0
 set partition_count      8
 set partition_cell       d2d_lane_group
 set target_top_layer     M7
@@ -147,8 +148,24 @@ if {$clock_term ne "NULL"} {
         }
     }
 }
-verdict pins:clock $clock_ok [format "core_clk at %s, channel %.2f to %.2f um on the north edge" \
-    [expr {$clock_at eq "" ? "no pin" : $clock_at}] $channel_x0 $channel_x1]
+set clearance 1e9
+if {$clock_at ne ""} {
+    regexp {x (\S+) y (\S+)} $clock_at -> clock_x clock_y
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq "core_clk" || [$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+                set clearance [expr {min($clearance, hypot($x - $clock_x, $y - $clock_y))}]
+            }
+        }
+    }
+}
+set clock_ok [expr {$clock_ok && $clearance >= $clock_clearance_min}]
+verdict pins:clock $clock_ok [format "core_clk at %s, channel %.2f to %.2f um on the north edge,\
+    %.2f um from the nearest pin (at least %.1f)" [expr {$clock_at eq "" ? "no pin" : $clock_at}] \
+    $channel_x0 $channel_x1 $clearance $clock_clearance_min]
 
 # ============================================================================
 # Routing layers

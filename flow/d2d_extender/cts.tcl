@@ -115,10 +115,10 @@ if {abs($port_x - $centre_x) > $tap_pitch / 4} {
 }
 set tap_nets  [trunk_tree clk_trunk $groups $tap_xs $trunk_y $clock_net]
 
-# The west end's registers sit next to the root, but must see the same
-# edge as the partitions' registers, over 200 ps behind their pins. Their
-# branch leaves the trunk at the node above partitions 0 and 1 and runs
-# back west, which takes the place of a long chain of delay cells.
+# The west end's registers must see the same edge as the partitions'
+# registers, about 200 ps behind their pins. Their branch leaves the trunk
+# at the node above partitions 0 and 1 and runs back west, which takes the
+# place of a long chain of delay cells.
 set branch_net [[[$block findInst clk_tap_0] findITerm A] getNet]
 set branch_x   [expr {[lindex [[$branch_net getFirstDriverInst] getLocation] 0] / double($dbu)}]
 set west_x     [expr {$west_x1 / 2}]

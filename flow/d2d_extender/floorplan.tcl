@@ -99,12 +99,16 @@ foreach name $partitions box $partition_boxes {
         set index [expr {$group * $group_scan_bits + $bit}]
         lappend bits "scan_in\[$index\]" "scan_out\[$index\]"
     }
-    set_io_pin_constraint -pin_names [get_ports $bits] \
-        -region [format "top:%.3f-%.3f" $x1 [expr {$x1 + $partition_channel}]]
+    set scan_x1 [expr {$x1 + $partition_channel / ($group == $clock_pin_group ? 2.0 : 1.0)}]
+    set_io_pin_constraint -pin_names [get_ports $bits] -region [format "top:%.3f-%.3f" $x1 $scan_x1]
 }
+
+# The core clock shares its channel with a partition's scan pins, whose
+# receive chains toggle on an unrelated clock in func. The scan pins keep
+# to the channel's west half and the clock pin to its east quarter.
 set middle_x1 [lindex [lindex $partition_boxes $clock_pin_group] 2]
-set_io_pin_constraint -pin_names [get_ports core_clk] \
-    -region [format "top:%.3f-%.3f" $middle_x1 [expr {$middle_x1 + $partition_channel}]]
+set_io_pin_constraint -pin_names [get_ports core_clk] -region [format "top:%.3f-%.3f" \
+    [expr {$middle_x1 + 0.75 * $partition_channel}] [expr {$middle_x1 + $partition_channel}]]
 foreach {interface edge patterns} $west_pin_sides {
     set span [expr {$edge eq "left" ? $die_height : $partition_x0}]
     set_io_pin_constraint -pin_names [get_ports $patterns] -region [format "%s:0-%.3f" $edge $span]
