@@ -50,29 +50,30 @@ edges are listed below.
 =====  =====  =====  ============================================================================
 Edge   Layer  Pins   Ports
 =====  =====  =====  ============================================================================
-West   M4     17     ``core_clk``, ``core_rst_n``, ``scan_en``, ``spine_sync``, ``spine_timebase``,
+West   M4     16     ``core_rst_n``, ``scan_en``, ``spine_sync``, ``spine_timebase``,
                      ``spine_irq``, ``scan_in`` and ``scan_out`` bits 32 and 33
-North  M5     2,242  ``tile_tx_*_g`` and ``tile_rx_*_g`` over partition g, ``tile_cfg_*`` over the
+North  M5     2,243  ``tile_tx_*_g`` and ``tile_rx_*_g`` over partition g, ``tile_cfg_*`` over the
                      west end next to partition 0, ``scan_in`` and ``scan_out`` bits 4g to 4g+3
-                     over the channel east of partition g
+                     over the channel east of partition g, ``core_clk`` over the channel between
+                     partitions 3 and 4
 South  M5     2,576  ``phy_tx_data_g``, ``phy_rx_data_g``, ``phy_rx_clk_g`` and ``phy_rx_rst_n_g``
                      under partition g
 =====  =====  =====  ============================================================================
 
 The pins of lane group 0 and of the shared ports lie as below, on the routed
-layout of run 011 (centres in um). Each later lane group g repeats lane
+layout of run 014 (centres in um). Each later lane group g repeats lane
 group 0 shifted east by 113.616 g um, within one pin track.
 
 ==================================  =====  ======  =========================
 Ports                               Edge   Pins    Position
 ==================================  =====  ======  =========================
-``scan_in``, ``scan_out`` 32, 33    west   4       y 58.956 to 59.820
-``spine_timebase``                  west   8       y 91.212 to 92.652
-``core_rst_n``                      west   1       y 93.036
-``spine_sync``                      west   1       y 94.188
-``core_clk``                        west   1       y 94.284
-``scan_en``                         west   1       y 95.724
-``spine_irq``                       west   1       y 96.204
+``scan_in``, ``scan_out`` 32, 33    west   4       y 59.436 to 60.012
+``spine_timebase``                  west   8       y 91.500 to 92.556
+``core_rst_n``                      west   1       y 92.460
+``spine_sync``                      west   1       y 93.804
+``scan_en``                         west   1       y 95.148
+``spine_irq``                       west   1       y 95.340
+``core_clk``                        north  1       x 724.428
 ``tile_cfg_out_*``                  north  33      x 271.500 to 274.572
 ``tile_cfg_in_*``                   north  33      x 274.668 to 277.740
 ``tile_tx_data_0``, ``_valid_0``    north  132     x 291.852 to 305.292
@@ -102,12 +103,15 @@ section 17).
 3. Clocks
 =========
 
-The core clock enters at the west edge on ``core_clk`` (M4, y 94.284 um),
-whose only load is the root buffer of the trunk. The trunk of ``BUFx12f``
-buffers runs on M6 and M7 along the middle of the north channel to the
-centre of the partition row, where a tree of equal branches ends in one tap
-above each partition's ``core_clk`` pin. The west end's registers take
-their branch from the node above partitions 0 and 1.
+The core clock enters on the north edge on ``core_clk`` (M5, x 724.4 um),
+over the channel between partitions 3 and 4 at the middle of the partition
+row. Its only load is the root of the trunk, a ``BUFx12f`` buffer 17 um
+west of the pin in the middle of the north channel. From there a tree of
+equal branches on M6 and M7 ends in one tap above each partition's
+``core_clk`` pin, and the west end's registers take their branch from the
+node above partitions 0 and 1. Up to release 1.0 the pin sat on the west
+edge (M4, y 94.284 um) and an express run of six buffers carried the clock
+to the root, so the die's clock tree must now reach the strip's middle.
 After routing, the clock cells' flavours (R, L and SL of one footprint) are
 trimmed so that the extender's registers and the partitions' registers see
 the edge together at both corners. The trunk and the trim are described in
@@ -206,10 +210,14 @@ and in partition 0 on VSS.
 ===============
 
 The port budgets are those of the specification, section 14.5, and are
-locked. Each is an external delay that the die's side of the path may take.
+locked. They are the same in ps at both speed grades, 1,060 MHz (period
+943 ps) and 1,150 MHz (869 ps). Each is an external delay that the die's side of the path may take.
 It counts from the mean arrival of its clock at the extender's registers
 (mean in the table), except on ``phy_rx_data_g``, which is source-synchronous
-and counts from the edge of ``phy_rx_clk_g`` at its pin (pin). Every input is
+and counts from the edge of ``phy_rx_clk_g`` at its pin (pin). The receive
+chains' scan ports also count from ``phy_rx_clk_g`` at its pin, because no
+register of the extender runs on that clock, so their data leaves about
+175 ps (SS) after that edge, behind the partition's own receive tree. Every input is
 driven by a ``BUFx2_ASAP7_75t_R``, and every output drives 5 fF. The
 budgets in ``func`` are listed below (g is 0 to 7).
 
@@ -225,7 +233,7 @@ Ports                                          Dir      Clock           Max (ps)
 ``spine_sync``, ``spine_timebase``             in       core            470       0         mean
 ``spine_irq``                                  out      core            470       0         mean
 ``scan_in``, ``scan_out`` 4g, 4g+1, 32, 33     in, out  core            377       0         mean
-``scan_in``, ``scan_out`` 4g+2, 4g+3           in, out  phy_rx_clk_g    377       0         mean
+``scan_in``, ``scan_out`` 4g+2, 4g+3           in, out  phy_rx_clk_g    377       0         pin
 =============================================  =======  ==============  ========  ========  =========
 
 The extender's side of each path is timed with 28 ps of setup and 8 ps of

@@ -90,12 +90,14 @@ The ports of ``d2d_extender`` are listed below. The suffix g runs from 0 to 7
 and names the lane group. The top registers ``tile_cfg_*`` and ``spine_*`` at
 its ports. The scan pins of partition g (bits 4g to 4g+3) sit on the north
 edge over the channel east of that partition, and bits 32 and 33 sit on the
-west edge.
+west edge. ``core_clk`` sits on the north edge over the channel between
+partitions 3 and 4, at the middle of the partition row, where the core
+clock tree has its root. Up to release 1.0 it sat on the west edge.
 
 ==========================  ===  ========  ================  ========  =========================================================
 Port                        Dir  Width     Clock             Edge      Function
 ==========================  ===  ========  ================  ========  =========================================================
-``core_clk``                in   1                           west      Core clock
+``core_clk``                in   1                           north     Core clock, over the channel between partitions 3 and 4
 ``core_rst_n``              in   1         async             west      Core reset, active low
 ``scan_en``                 in   1                           west      Shift mode
 ``scan_in``                 in   34                          see text  Bits 4g to 4g+3 partition g, bits 32 and 33 top chains

@@ -65,14 +65,15 @@ per lane on the transmit side. Even the largest depth stays below the planned
 ``d2d_lane_group`` and every figure below is given at D = 12. The top never
 overrides it.
 
-The clocks are listed below. The SDC clock names equal the port names.
+The clocks are listed below with their periods at both speed grades. The
+SDC clock names equal the port names.
 
-===========  ===============  ====================================  ========  ========
-Clock        Partition port   Top ports                             func      shift
-===========  ===============  ====================================  ========  ========
-Core         ``core_clk``     ``core_clk``                          0.943 ns  10 ns
-PHY receive  ``phy_rx_clk``   ``phy_rx_clk_0`` to ``phy_rx_clk_7``  0.943 ns  10 ns
-===========  ===============  ====================================  ========  ========
+===========  ===============  ====================================  ==============  ==============  ========
+Clock        Partition port   Top ports                             func, 1.06 GHz  func, 1.15 GHz  shift
+===========  ===============  ====================================  ==============  ==============  ========
+Core         ``core_clk``     ``core_clk``                          0.943 ns        0.869 ns        10 ns
+PHY receive  ``phy_rx_clk``   ``phy_rx_clk_0`` to ``phy_rx_clk_7``  0.943 ns        0.869 ns        10 ns
+===========  ===============  ====================================  ==============  ==============  ========
 
 Each PHY receive clock is mesochronous to the core clock. It has the same
 frequency and an unknown, slowly drifting phase, and the eight receive clocks
@@ -89,6 +90,26 @@ There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en``
 is 1, every clock port carries the 100 MHz tester clock and the reset
 synchronizer outputs are held released. Full scan is used, with chains that
 stay in one clock domain (section 17).
+
+2.1 Speed grades
+----------------
+
+The extender is signed off at two speed grades, 1,060 MHz (0.943 ns) and
+1,150 MHz (0.869 ns). The grades differ only in the ``func`` period of the
+core and PHY receive clocks and in the bounds of one period, which are the
+crossing and reset ``set_max_delay`` values. Uncertainty, derates, port
+budgets in ns, IR shares, layers, outline and cell ceilings are the same.
+One layout of each level and revision is signed off at both grades, since a
+layout that closes at 0.869 ns with the same budgets in ns closes at
+0.943 ns too.
+
+The constraints of each level and mode have one source under
+``constraints/modes``. Each grade has an entry file per level and mode that
+sets ``core_period`` and reads that source, so the grades cannot drift
+apart. The top is laid out at the 1,150 MHz constraints. The partition is
+laid out at the 1,060 MHz constraints and meets 1,150 MHz as built (section
+18.4). Laying it out again at the faster grade would change the synthesized
+netlist whose gate names the ECO's change list uses (section 11.1).
 
 3. Transmit path
 ================
@@ -652,7 +673,8 @@ every 256 cycles. The start count is therefore compared with a 24-bit epoch
 counter at the top, which both dies clear at the same spine sync, the first
 one after ``LOCK_CTRL.start`` is written. Both dies then reach ``START_COUNT``
 in the same cycle, after any number of marker retries that fit before it. The
-epoch wraps after 2^24 cycles, 15.8 ms. The controller records when the epoch
+epoch wraps after 2^24 cycles, 15.8 ms at 1,060 MHz and 14.6 ms at
+1,150 MHz. The controller records when the epoch
 reaches ``START_COUNT``, and this record, cleared with the epoch, selects the
 initial or the retrain behaviour of LOCKED. ``LOCK_CTRL.start`` is accepted
 in every state.
@@ -1088,11 +1110,32 @@ decode and the outputs 343 ps for the flop and its buffer. The two add up to
 37 ps under the period, which the wire and the skew between partitions take.
 In ``shift`` every partition port has 40% of the period.
 
+At 1,150 MHz the budgets stay the same in ns, and so does the derivation
+of the table: the top's stretch is its port buffer and wire, and on the
+``tile_tx`` inputs also the hold cells it adds. Each level's sign-off judges
+its own share, and flat timing across both levels judges the sum at each
+grade (``make check-flat-timing-1150``). The control inputs then leave 489 ps inside the partition and the outputs
+269 ps, which add up to 111 ps under the period, more than the wire and the
+skew between partitions take. The partition meets both at the faster grade
+with 34.0 ps to spare at SS, on ``ring_in_addr`` into the ring node and on
+``ring_out_data`` (section 18.4).
+
+The scan ports have 377 ps at both levels. A partition counts its own from
+the mean arrival at its registers. At the top, a receive chain's port counts
+from the PHY receive clock at the port, because no register of the top runs
+on that clock, so the partition's own receive tree (about 175 ps at SS)
+comes on top of its path. At 0.869 ns this left the receive chains' scan
+outputs 37.8 ps short on the layout of release 1.0. The last flop of each
+chain and the buffers from it to the ``scan_out`` pin are therefore SL cells,
+which share the footprints of the R cells, so the swap changes no wire. It
+takes about 100 ps off each path (section 17).
+
 15. Clocking
 ============
 
-The core clock enters at the west end and runs along the north channel to a
-balanced tree. The tree reaches the eight partition clock pins and the top's
+The core clock enters on the north edge at the middle of the partition row,
+over the channel between partitions 3 and 4, and feeds a balanced tree from
+there. The tree reaches the eight partition clock pins and the top's
 registers with equal delay, allowing for the insertion delay in each
 partition's timing view. Each PHY receive clock enters its own partition
 directly from the south edge and its tree is built inside the partition. Clock
@@ -1126,15 +1169,28 @@ rests on their typical-only timing view, so it is an estimate.
 15.2 Top trunk
 --------------
 
-The top's core clock trunk is laid by hand (run 008). A root buffer at the
-port drives an express run along the middle of the north channel to the
-centre of the partition row, and a binary tree of equal branches ends in one
-tap above each partition's clock pin, eight taps at y = 104.76 um. The 26
-trunk cells are ``BUFx12f_ASAP7_75t_L``, no run between two of them is longer
-than 120 um, and the trunk nets keep to M6 and M7. Trees are grown only under
-the taps, under the west end's root and under the clock gates. Under each tap
-the relay stage's registers are delayed by the partition's insertion delay
-from its view, about 210 ps at SS.
+The top's core clock trunk is laid by hand. The ``core_clk`` pin stands on
+the north edge over the channel between partitions 3 and 4 (x 724.4 um on
+M5), and the trunk's first node, 17 um west of it in the middle of the north
+channel, is its root. The node stands above the middle of the eight
+partition clock pins, which lie 21 um west of their partitions' middles.
+From it a binary tree of equal branches ends in one tap above each
+partition's clock pin, eight taps at y = 104.76 um, 398 um of wire from the
+root. The 20 trunk cells are ``BUFx12f_ASAP7_75t_L``, no run between two of
+them is longer than 120 um, and the trunk nets keep to M6 and M7. Trees are
+grown only under the taps, under the west end's root and under the clock
+gates. Under each tap the relay stage's registers are delayed by the
+partition's insertion delay from its view, about 210 ps at SS.
+
+Up to release 1.0 the clock entered at the west edge, and a root buffer
+there drove an express run of six stages along the north channel to the
+tree's first node. Every register then saw about 725 um more trunk, and
+the insertion at SS was 740 to 780 ps, most of a 0.869 ns period. Paths
+from the tile ports, whose budget counts from a register of the top with
+no common clock path, paid the 5% derates on both clock paths at SS and the
+hold padding they needed at FF. At 0.869 ns the top missed setup by 47.1 ps
+on that layout. Moving the pin to the tree's root takes those six stages
+out of every clock path (run 014).
 
 The west end's registers take their branch from the trunk node above
 partitions 0 and 1, so they see the edge of the partitions' registers
@@ -1256,13 +1312,15 @@ Top static IR drop, VDD and VSS            2%              1.16%,      013
                                                            1.52%
 Both levels, VDD and VSS                   3%              1.87%,      013
                                                            2.17%
-Power of one SRAM                          1.2 mW          not run
+Register files of one partition            none            21.1 mW     013
 =========================================  ==============  ==========  ======
 
-The register file has a typical-only timing view and no power model of its
-own, so the SRAM's 1.2 mW is a planning estimate, and the partition's power
-and drop, which count the SRAMs at what their view states, are estimates
-as well. The partition's drop is taken with ideal supplies on its 48 VDD and
+The sign-off counts each register file at the power that its typical-only
+Liberty view gives for the workload's activity, about 5.8 mW, plus the
+1.2 mW that the limits add to each instance, so 7.0 mW each and 21.1 mW of
+the partition's 37.2 mW. The partition's drop, and through it the top's,
+is taken at that power. The view has no model of the array itself, so
+these figures are estimates. The partition's drop is taken with ideal supplies on its 48 VDD and
 48 VSS pin shapes on M6, the top's at the die grid's crossings with the M7
 straps. The combined drop of both levels is checked by ``make
 check-ir-total``. The ECO revision draws 37.2 mW in each partition as well
@@ -1289,6 +1347,9 @@ asynchronous-reset flops of each reset synchronizer, one at the top and one in
 each partition. They are left out because no ASAP7 scan flop has an
 asynchronous reset, and in ``shift`` their outputs are forced released
 (``rst_n_out`` = synchronizer output OR ``scan_en``).
+
+The last flop of each partition chain and the buffers from it to the
+``scan_out`` pin are SL cells (section 14.5).
 
 The chain lengths are those of the routed netlists of runs 003 and 008, as
 traced and shifted by ``make check-scan-shift-top``. Each partition holds
@@ -1416,20 +1477,26 @@ Occupancy monitor limit of 5 entries                 8.6
 The targets are listed below with the check that holds each. Sign-off
 checks are named as the ``signoff`` command reports them, and the
 project's own checks by their make targets. ``make signoff`` builds both
-levels of both revisions to GDS, runs the four whole sign-off runs and then
-every own check of the table, for the ECO revision too.
+levels of both revisions to GDS, runs the four whole sign-off runs at
+1,060 MHz and then every own check of the table, for the ECO revision too.
+``make signoff-1150`` runs the four whole runs of the same layouts at
+1,150 MHz, then the own checks that read the period (flat timing, combined
+drop and clock trees, as ``-1150`` targets) and the grade's hand-off. The
+checks that depend on the layout alone run once, in ``make signoff``.
 
 ==============================  ================================================  ============================================
 Target                          Value                                             Check
 ==============================  ================================================  ============================================
-Core and PHY clock period       0.943 ns in ``func`` at SS with 5% OCV, hold      ``slack`` and ``corners`` at each level
-                                at FF, 10 ns in ``shift``
+Core and PHY clock period       0.943 ns and 0.869 ns in ``func`` at SS with      ``slack`` and ``corners`` at each level
+                                5% OCV, hold at FF, 10 ns in ``shift``
 Clock uncertainty               28 ps setup, 8 ps hold                            ``sdc`` and ``clocks``
 Flat timing                     setup at SS and hold at FF in both modes          ``make check-flat-timing``
                                 across the hierarchy
-Clock trees                     skew and partition insertion spread at most       ``make check-clock-tree``
-                                5% of the period, at SS and FF
-SLVT cells                      at most 35% of cells at each level                ``make check-vt-share``
+Clock trees                     skew and partition insertion spread at most       ``make check-clock-tree``,
+                                5% of the period (47.1 and 43.5 ps), at SS and    ``make check-clock-tree-1150``
+                                FF
+SLVT cells                      at most 35% of the routed netlist's cells at      ``make check-vt-share``
+                                each level and revision
 Partition shape and start       about 1.2 to 1, 50% utilization, SRAMs facing     ``make check-floorplan``
                                 west north of the centre, chains whole
 Top shape                       about 10 to 1, channels between partitions        ``make check-top-floorplan``
@@ -1443,13 +1510,14 @@ Receive latency                 at most 16 cycles                               
 Release compare                 1 cycle                                           ``slack``, ``+test=window``
 Throughput                      128 payload bits per core cycle per               ``goals``, ``+test=workload``
                                 direction per lane group
-Scan                            shift through every chain                         ``make check-scan-shift`` (partition),
-                                                                                  ``make check-scan-shift-top`` (34 chains)
+Scan                            shift through every chain of the routed           ``make check-scan-shift`` (both
+                                netlists                                          partitions), ``make check-scan-shift-top``
 Reset                           no unknown control output after either reset      ``make check-reset-x``
 Mutants and coverage            caught mutants and line and branch coverage       ``mutants`` and ``coverage``, also in
                                 at their locked bars                              ``make ci``
-Hand-off views                  GDS, LEF, Liberty, netlist, SPEF, SDC and pin     ``make handoff``
-                                order of both levels and both revisions
+Hand-off views                  GDS, LEF, Liberty, netlist, SPEF, SDC and pin     ``make handoff``,
+                                order of both levels and both revisions, at       ``make handoff-1150``
+                                each grade
 ECO revision                    at most 300 cells moved, no clock tree change,    ``frozen`` of the ECO partition,
                                 top unchanged, equal to the patched RTL           ``make check-eco``
 ==============================  ================================================  ============================================
