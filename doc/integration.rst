@@ -73,7 +73,7 @@ Ports                               Edge   Pins    Position
 ``spine_sync``                      west   1       y 93.804
 ``scan_en``                         west   1       y 95.148
 ``spine_irq``                       west   1       y 95.340
-``core_clk``                        north  1       x 724.428
+``core_clk``                        north  1       x 730.092
 ``tile_cfg_out_*``                  north  33      x 271.500 to 274.572
 ``tile_cfg_in_*``                   north  33      x 274.668 to 277.740
 ``tile_tx_data_0``, ``_valid_0``    north  132     x 291.852 to 305.292
@@ -103,9 +103,9 @@ section 17).
 3. Clocks
 =========
 
-The core clock enters on the north edge on ``core_clk`` (M5, x 724.4 um),
+The core clock enters on the north edge on ``core_clk`` (M5, x 730.1 um),
 over the channel between partitions 3 and 4 at the middle of the partition
-row. Its only load is the root of the trunk, a ``BUFx12f`` buffer 17 um
+row. Its only load is the root of the trunk, a ``BUFx12f`` buffer 23 um
 west of the pin in the middle of the north channel. From there a tree of
 equal branches on M6 and M7 ends in one tap above each partition's
 ``core_clk`` pin, and the west end's registers take their branch from the

@@ -1170,9 +1170,10 @@ rests on their typical-only timing view, so it is an estimate.
 --------------
 
 The top's core clock trunk is laid by hand. The ``core_clk`` pin stands on
-the north edge over the channel between partitions 3 and 4 (x 724.4 um on
-M5), and the trunk's first node, 17 um west of it in the middle of the north
-channel, is its root. The node stands above the middle of the eight
+the north edge over the channel between partitions 3 and 4 (x 730.1 um on
+M5), in the channel's east quarter, at least 2 um from the scan pins of
+partition 3, which keep to its west half. The trunk's first node, 23 um
+west of the pin in the middle of the north channel, is its root. The node stands above the middle of the eight
 partition clock pins, which lie 21 um west of their partitions' middles.
 From it a binary tree of equal branches ends in one tap above each
 partition's clock pin, eight taps at y = 104.76 um, 398 um of wire from the

@@ -35,3 +35,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 013,d2d_extender,signoff,26.88,0.00,12.86,0,0,3121.3,11776,3804b8b
 013,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,3804b8b
 013,d2d_extender_eco,signoff,26.88,0.00,12.86,0,0,3121.3,11776,3804b8b
+014,d2d_lane_group,timing-1150,33.99,0.00,10.58,,,,,697a4d1
+014,d2d_lane_group_eco,timing-1150,19.59,0.00,10.57,,,,,697a4d1
+014,d2d_extender,timing-1150,-47.12,-11690.00,12.86,,,,,697a4d1
+014,d2d_extender,groute,29.43,0.00,15.02,0,,,,ddf7a48
+014,d2d_extender,route,36.48,0.00,12.48,0,0,,,ddf7a48
+014,d2d_extender,timing-1150,43.90,0.00,10.70,,,,,ddf7a48
+014,d2d_extender,timing,117.90,0.00,10.70,,,,,ddf7a48
+014,d2d_extender,groute,41.73,0.00,15.01,0,,,,d8813be
+014,d2d_extender,route,55.05,0.00,12.42,0,0,,,d8813be

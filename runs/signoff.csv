@@ -6,19 +6,19 @@ d2d_extender,bench_steady_end_ns,2887
 d2d_extender,bench_steady_start_ns,2405
 d2d_extender,bench_tx_latency_cycles,3
 d2d_extender,bench_tx_payload_bits_per_cycle,128
-d2d_extender,cell_area_um2,3121.34
+d2d_extender,cell_area_um2,3019.78
 d2d_extender,core_area_um2,138316
 d2d_extender,die_area_um2,141134
 d2d_extender,excepted_endpoints,40
 d2d_extender,exceptions,6
-d2d_extender,hold_slack_ns,0.012863
+d2d_extender,hold_slack_ns,0.008767
 d2d_extender,max_delays_ns,0.943
 d2d_extender,period_ns,0.943
-d2d_extender,power_mw,305.537
-d2d_extender,setup_slack_ns,0.026885
-d2d_extender,synth_cells,11776
+d2d_extender,power_mw,305.263
+d2d_extender,setup_slack_ns,0.133164
+d2d_extender,synth_cells,11827
 d2d_extender,timed_endpoints,23257
-d2d_extender,wire_length_um,364026
+d2d_extender,wire_length_um,363281
 d2d_extender_eco,bench_cycles,4064
 d2d_extender_eco,bench_rx_latency_cycles,12
 d2d_extender_eco,bench_rx_payload_bits_per_cycle,128
@@ -26,19 +26,19 @@ d2d_extender_eco,bench_steady_end_ns,2887
 d2d_extender_eco,bench_steady_start_ns,2405
 d2d_extender_eco,bench_tx_latency_cycles,3
 d2d_extender_eco,bench_tx_payload_bits_per_cycle,128
-d2d_extender_eco,cell_area_um2,3121.34
+d2d_extender_eco,cell_area_um2,3019.78
 d2d_extender_eco,core_area_um2,138316
 d2d_extender_eco,die_area_um2,141134
 d2d_extender_eco,excepted_endpoints,40
 d2d_extender_eco,exceptions,6
-d2d_extender_eco,hold_slack_ns,0.012863
+d2d_extender_eco,hold_slack_ns,0.008767
 d2d_extender_eco,max_delays_ns,0.943
 d2d_extender_eco,period_ns,0.943
-d2d_extender_eco,power_mw,305.744
-d2d_extender_eco,setup_slack_ns,0.026885
-d2d_extender_eco,synth_cells,11776
+d2d_extender_eco,power_mw,305.469
+d2d_extender_eco,setup_slack_ns,0.132958
+d2d_extender_eco,synth_cells,11827
 d2d_extender_eco,timed_endpoints,23257
-d2d_extender_eco,wire_length_um,364026
+d2d_extender_eco,wire_length_um,363281
 d2d_lane_group,bench_cycles,4064
 d2d_lane_group,bench_rx_latency_cycles,12
 d2d_lane_group,bench_rx_payload_bits_per_cycle,128
@@ -51,10 +51,10 @@ d2d_lane_group,core_area_um2,8661.22
 d2d_lane_group,die_area_um2,9069.93
 d2d_lane_group,excepted_endpoints,728
 d2d_lane_group,exceptions,14
-d2d_lane_group,hold_slack_ns,0.010583
+d2d_lane_group,hold_slack_ns,0.01058
 d2d_lane_group,max_delays_ns,0.943
 d2d_lane_group,period_ns,0.943
-d2d_lane_group,power_mw,37.1699
+d2d_lane_group,power_mw,37.1716
 d2d_lane_group,setup_slack_ns,0.107989
 d2d_lane_group,synth_cells,20492
 d2d_lane_group,timed_endpoints,28357
@@ -74,8 +74,8 @@ d2d_lane_group_eco,exceptions,14
 d2d_lane_group_eco,hold_slack_ns,0.010566
 d2d_lane_group_eco,max_delays_ns,0.943
 d2d_lane_group_eco,period_ns,0.943
-d2d_lane_group_eco,power_mw,37.1957
-d2d_lane_group_eco,setup_slack_ns,0.09359
+d2d_lane_group_eco,power_mw,37.1974
+d2d_lane_group_eco,setup_slack_ns,0.093586
 d2d_lane_group_eco,synth_cells,20599
 d2d_lane_group_eco,timed_endpoints,28365
 d2d_lane_group_eco,wire_length_um,122001
