@@ -218,3 +218,60 @@ when the fix is turned off.
 |      | open replays the entries written 256       |          | available while ``lock_loss`` is 1         | ``+test=drift`` with a stopped |
 |      | cycles earlier as valid words.             |          | (sections 8.3 and 8.6).                    | PHY clock                      |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+5. Review of the 1,150 MHz grade
+================================
+
+The 1,150 MHz grade moved the core clock pin from the west edge to the
+north edge at the middle of the partition row, which changes the die's
+interface, and turned the scan outputs' last cells to SL. Before the
+change landed it was reviewed against the requirements and the changed
+plan by a reviewer who had no part in it. The findings and their fixes
+are listed below.
+
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
++======+============================================+==========+============================================+================================+
+| R1   | The integration notes still gave release   | serious  | The integration notes give the insertion   | ``make check-clock-tree`` and  |
+|      | 1.0's insertion (765.6 ps mean at SS) for  |          | of the released layout at both corners,    | ``make check-clock-tree-1150`` |
+|      | the new pin. A die that balances to it     |          | the pin's layer and place, and the skew    | on run 015's parasitics        |
+|      | clocks the extender's registers about 200  |          | allowance of each grade (47.1 and 43.5     |                                |
+|      | ps early, and the tile and spine ports     |          | ps).                                       |                                |
+|      | fail setup and hold.                       |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R2   | The 1,150 MHz figures had no run behind    | serious  | Runs 014 and 015 record them, with rows in | the whole runs of run 015      |
+|      | them, and the ECO revision's slack at the  |          | runs/runs.csv, and section 18.4 gives both |                                |
+|      | grade was not stated.                      |          | grades and both revisions.                 |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R3   | The SL swap on the scan outputs changes    | medium   | Kept. The RTL is frozen, not the layout.   | ``slack`` (hold in func and    |
+|      | the partition's layout after release and   |          | The swap changes flavours only, no wire.   | shift at FF) of both           |
+|      | takes in functional cells (chain 0's last  |          | Hold is judged in both modes at FF by the  | partitions, ``frozen``, ``make |
+|      | flop and its inverter, a tile_rx port      |          | partition's sign-off, and the ECO revision | check-eco``                    |
+|      | register on chain 1). Their fan-out could  |          | is laid out again from the new base and    |                                |
+|      | lose hold at FF.                           |          | checked.                                   |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R4   | Flat timing at 1,150 MHz was unproven, and | medium   | Section 14.5 names the hold cells and      | ``make                         |
+|      | section 14.5 said that the top adds only   |          | leaves the sum to flat timing at each      | check-flat-timing-1150`` and   |
+|      | its port buffer and wire, while it also    |          | grade.                                     | ``make                         |
+|      | adds hold cells on the tile inputs.        |          |                                            | check-flat-timing-eco-1150``   |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R5   | The clock-tree limit at 1,150 MHz is 43.5  | medium   | The check takes the limit from each        | ``make check-clock-tree-1150`` |
+|      | ps, and release 1.0 had 40.6 ps of skew at |          | grade's SDC, and the documents state both  |                                |
+|      | SS.                                        |          | limits.                                    |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R6   | The clock pin stood 0.10 um from           | risk     | The scan pins of that channel keep to its  | ``make check-top-floorplan``   |
+|      | scan_out[15], a receive chain that toggles |          | west half and the clock pin to its east    | (2 um, fails the first         |
+|      | on an unrelated clock in func.             |          | quarter, 5.76 um from the nearest pin.     | layout), coupling from run     |
+|      |                                            |          |                                            | 015's SPEF                     |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R7   | The integration notes gave the receive     | low      | The notes give pin and state the           | the extender's ``slack``       |
+|      | chains' scan ports the mean as reference,  |          | partition's receive tree in front of the   | (output_setup) at both grades  |
+|      | while the top counts them from the receive |          | data.                                      |                                |
+|      | clock at the pin.                          |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| R8   | Stale text: the epoch's wrap time, the     | low      | Updated: section 10.5 gives both wrap      | reading against run 015        |
+|      | supply figures at the faster grade, the    |          | times, the integration notes the grade's   |                                |
+|      | hand-off of the grade, a clock-tree        |          | power and hand-off, and the README both    |                                |
+|      | comment and the README still held release  |          | grades.                                    |                                |
+|      | 1.0's values.                              |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

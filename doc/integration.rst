@@ -117,35 +117,40 @@ trimmed so that the extender's registers and the partitions' registers see
 the edge together at both corners. The trunk and the trim are described in
 the specification, sections 15.2 and 15.3.
 
-The insertion delay from the ``core_clk`` port on the released layout
-(run 013) is listed below, from the clock-tree check on the sign-off's
-extracted wires with the derates of the constraints. It is the late arrival
-at SS and the early arrival at FF, with the port driven by a
-``BUFx2_ASAP7_75t_R``. A partition's registers are reached at its pin's
-arrival plus the insertion delay of its timing view, and a partition's
-total takes the middle of that view's range. The layout and these figures
-are the same in both revisions.
+The insertion delay from the ``core_clk`` port is listed below, on the
+layout with the clock entering at the row's middle (run 015), from the
+clock-tree check on the sign-off's extracted wires with the derates of the
+constraints. It is the late arrival at SS and the early arrival at FF,
+with the port driven by a ``BUFx2_ASAP7_75t_R``. A partition's registers
+are reached at its pin's arrival plus the insertion delay of its timing
+view, and a partition's total takes the middle of that view's range. The
+layout and these figures are the same in both revisions and at both
+speed grades.
 
 ==================================================  ================  ================
 Figure (ps)                                         SS                FF
 ==================================================  ================  ================
-Extender's registers (3,130), first to last         739.7 to 780.3    405.0 to 433.1
-Extender's registers, mean                          765.6             426.9
-Skew over the extender's registers                  40.6              28.0
-Partition clock pins                                600.4 to 608.5    349.2 to 357.8
+Extender's registers (3,130), first to last         518.4 to 552.7    256.9 to 283.1
+Extender's registers, mean                          537.6             276.1
+Skew over the extender's registers                  34.3              26.2
+Partition clock pins                                369.8 to 377.6    197.1 to 201.6
 Partition insertion in its view                     161.5 to 209.7    86.1 to 109.6
-Partition registers, first to last                  761.9 to 818.2    435.4 to 467.5
-Partition totals                                    785.9 to 794.2    447.1 to 455.8
-Spread of the partition totals and the mean above   28.6              28.9
+Partition totals                                    555.4 to 563.4    294.9 to 299.5
+Spread of the partition totals and the mean above   25.8              23.4
 ==================================================  ================  ================
 
 The die's clock tree must treat the ``core_clk`` pin as a sink with this
 insertion delay, so that the tile array and the spine see the edge with the
-extender's registers. The port budgets of section 5 count from the mean
-arrival at the extender's registers. Each timing view gives the insertion
-of its own corner as the minimum and maximum clock tree path of
-``core_clk``. The clock-tree check allows 47.1 ps (5% of the period) of
-skew and of spread, and both corners are within it.
+extender's registers. Up to release 1.0 the mean was 765.6 ps at SS and
+426.9 ps at FF: a die balanced to those figures clocks the extender's
+registers about 230 ps (SS) too early, and its tile and spine ports then
+fail. The port budgets of section 5 count from the mean arrival at the
+extender's registers. Each timing view gives the insertion of its own
+corner as the minimum and maximum clock tree path of ``core_clk``. The
+clock-tree check allows 5% of the period for skew and for spread, 47.1 ps
+at 1,060 MHz and 43.5 ps at 1,150 MHz, and both corners are within both.
+The pin is an M5 shape on the north edge and, like every signal pin, is
+reached from outside the edge on its own layer (section 2).
 
 Each PHY receive clock ``phy_rx_clk_g`` enters on the south edge (M5)
 under partition g, about 63.7 um east of the partition's west edge
@@ -179,32 +184,30 @@ extender's sign-off configuration holds a copy under ``[power]``. A die
 whose rows fall elsewhere over the strip changes the drop, and the list and
 the analysis must then be made again.
 
-The supply figures are listed below at 0.7 V. The power counts each
-register file at its planned 1.2 mW, because the register file has no
-power model, so the power and every figure taken from it are estimates.
-The currents are the power divided by the supply. A partition's current is
-shared by the 19.4 straps of each rail that cross it and by their two feed
-points each. The drops of the two levels add (the specification,
-section 16.2).
+The supply figures are listed below at 0.7 V for both grades. The power
+counts each register file at its typical-only view's power plus the 1.2 mW
+that the limits add to each instance (the specification, section 16.2), so
+the power and every figure taken from it are estimates. The currents are
+the power divided by the supply. A partition's current is shared by the
+19.4 straps of each rail that cross it and by their two feed points each.
+The drops of the two levels add.
 
-==================================================  ==================  ==========
-Figure                                              Value               Run
-==================================================  ==================  ==========
-Extender power in the workload (TT)                 305.5 mW, estimate  011
-Partition power in the workload (TT)                37.2 mW, estimate   003
-Current on each rail, extender                      436 mA, estimate    011
-Current on each rail, one partition                 53.1 mA, estimate   003
-Mean current per feed point                         1.0 mA, estimate    011
-Current per feed point over a partition             1.4 mA, estimate    003
-Static drop at the top, VDD                         1.16%, estimate     011
-Static drop at the top, VSS                         1.52%, estimate     011
-Static drop inside a partition                      0.71%, estimate     003
-Static drop of both levels, worst of each added     2.23%, estimate     003, 011
-==================================================  ==================  ==========
+==================================================  ==========  ==========  ==========
+Figure (estimates)                                  1,060 MHz   1,150 MHz   Run
+==================================================  ==========  ==========  ==========
+Extender power in the workload (TT)                 305.3 mW    328.5 mW    015
+Partition power in the workload (TT)                37.2 mW     40.0 mW     015
+Current on each rail, extender                      436 mA      469 mA      015
+Current on each rail, one partition                 53.1 mA     57.1 mA     015
+Static drop at the top, VDD                         1.16%       1.25%       015
+Static drop at the top, VSS                         1.52%       1.64%       015
+Static drop inside a partition, VDD                 0.71%       0.76%       015
+Static drop of both levels, worst of each added     2.23%       2.40%       015
+==================================================  ==========  ==========  ==========
 
 The drop budget is 3% of each rail, shared as 2% at the top and 1% inside a
-partition. In run 011 the top's worst drop lies in partition 6 on VDD
-and in partition 0 on VSS.
+partition. In run 015 the top's worst drop lies in partition 6 on VDD
+and in partition 0 on VSS, at both grades.
 
 5. Port budgets
 ===============
@@ -352,11 +355,12 @@ found none either, and the router left no violation.
 ============
 
 The extender is delivered in two revisions. The base revision holds the
-partition of run 003. The ECO revision holds the partition of run 010, which
-changes only its read path and its error flags (the specification, section
-11.1). The die sees no difference in outline, pins, clocks, supply or port
-budgets, because the ECO partition's abstract is the base's and the
-extender's routed layout is the same in both.
+partition as laid out by the flow (run 015). The ECO revision holds the
+same partition changed by the ECO stage, which touches only its read path
+and its error flags (the specification, section 11.1). The die sees no
+difference in outline, pins, clocks, supply or port budgets, because the
+ECO partition's abstract is the base's and the extender's routed layout is
+the same in both.
 
 Software sees two differences. In the ECO revision a word of column c with
 a double error is dropped, with ``tile_rx_valid[c]`` at 0 and its data at 0,
@@ -366,8 +370,12 @@ ERR_FLAGS also gains the sticky ``discarded`` bits 14:11, masked by the
 base revision these bits read 0.
 
 ``make handoff`` writes each revision's files to its own folder, ``base``
-or ``eco`` under the hand-off folder, one folder per level. The files are
-listed below with whether they differ between the revisions.
+or ``eco`` under the hand-off folder, one folder per level, at 1,060 MHz.
+``make handoff-1150`` writes the same under ``1150/base`` and ``1150/eco``
+with the 1,150 MHz SDCs (0.869 ns), Liberty views written at that SDC and
+the parasitics of the 1,150 MHz runs. A die at 1,150 MHz takes these; the
+layout files are the same in both folders. The files are listed below with
+whether they differ between the revisions.
 
 ====================================================  =========================================================
 Files                                                 In the ECO revision
@@ -385,8 +393,7 @@ Files                                                 In the ECO revision
 ``d2d_lane_group_SS.spef``, ``_TT``, ``_FF``          differ
 ====================================================  =========================================================
 
-The ECO partition passed its whole sign-off run with 93.6 ps of setup and
-10.6 ps of hold, at 37.20 mW in the workload (estimate), in run 010. The
-base partition gave 108.0 ps, 10.6 ps and 37.18 mW in run 003. The
-extender's own sign-off run with the ECO partition has not been made (not
-run), and its GDS has not been checked by the design rule deck.
+Both revisions pass their whole sign-off runs at both grades (the README
+gives the verdicts and runs). The ECO partition keeps 93.6 ps of setup at
+1,060 MHz and 19.6 ps at 1,150 MHz, against 108.0 ps and 34.0 ps for the
+base, with 10.6 ps of hold at FF in both (run 015).

@@ -1221,16 +1221,19 @@ flavours, and picks swaps by a greedy search until the skew over the top's
 registers and the spread of the partitions against the top's mean are as
 small as the cells allow at both corners, aiming at 36 ps. A swap changes
 no wire. Timing repair on extracted wires follows. The table below gives
-the core clock of the released layout, from ``make check-clock-tree`` on the
-sign-off's parasitics of run 013; the limit is 5% of the period, 47.1 ps.
+the core clock of the layout with the clock entering at the row's middle,
+from ``make check-clock-tree`` on the sign-off's parasitics of run 015,
+beside that of release 1.0 (run 013). The limit is 5% of the period,
+47.1 ps at 1,060 MHz and 43.5 ps at 1,150 MHz; the layout and its
+parasitics are the same at both grades.
 
-=========================================  ================  ================
-Figure                                     SS                FF
-=========================================  ================  ================
-Skew over the top's registers              40.6 ps           28.0 ps
-Spread, partitions against the top's mean  28.6 ps           28.9 ps
-Insertion, top's registers                 740 to 780 ps     405 to 433 ps
-=========================================  ================  ================
+=========================================  ================  ================  ================  ================
+Figure                                     SS, run 015       FF, run 015       SS, run 013       FF, run 013
+=========================================  ================  ================  ================  ================
+Skew over the top's registers              34.3 ps           26.2 ps           40.6 ps           28.0 ps
+Spread, partitions against the top's mean  25.8 ps           23.4 ps           28.6 ps           28.9 ps
+Insertion, top's registers                 518 to 553 ps     257 to 283 ps     740 to 780 ps     405 to 433 ps
+=========================================  ================  ================  ================  ================
 
 16. Power
 =========
@@ -1531,19 +1534,26 @@ power and IR drop figures of section 16.
 ---------------------
 
 Release 1.0 was signed off in run 013, a ``make signoff`` run from a clean
-checkout. The timing figures are below, setup at SS and hold at FF in
-``func``, with each configuration's verdict.
+checkout, at 1,060 MHz. Run 015 took the layouts with the clock entering at
+the row's middle through the whole runs of both grades, built step by step
+in the working tree (no release run yet). The timing figures are below,
+setup at SS and hold at FF in ``func``, with each configuration's verdict.
 
-=========================================  ==========  ==========  ======  ==============
-Configuration                              Setup       Hold        Run     Verdict
-=========================================  ==========  ==========  ======  ==============
-Partition                                  +108.0 ps   +10.6 ps    013     SIGNOFF PASS
-Extender                                   +26.9 ps    +12.9 ps    013     SIGNOFF PASS
-Partition, ECO revision                    +93.6 ps    +10.6 ps    013     SIGNOFF PASS
-Extender with the ECO partition            +26.9 ps    +12.9 ps    013     SIGNOFF PASS
-Both levels flat, base                     +14.3 ps    +12.9 ps    013     own check
-Both levels flat, ECO revision             +13.6 ps    +12.9 ps    013     own check
-=========================================  ==========  ==========  ======  ==============
+=========================================  ==========  ==========  ==========  ==========  ==============
+Configuration                              Setup,      Setup,      Hold        Run         Verdict
+                                           1,060 MHz   1,150 MHz
+=========================================  ==========  ==========  ==========  ==========  ==============
+Partition                                  +108.0 ps   +34.0 ps    +10.6 ps    015         SIGNOFF PASS
+Extender                                   +133.2 ps   +59.2 ps    +8.8 ps     015         SIGNOFF PASS
+Partition, ECO revision                    +93.6 ps    +19.6 ps    +10.6 ps    015         SIGNOFF PASS
+Extender with the ECO partition            +133.0 ps   +59.0 ps    +8.8 ps     015         SIGNOFF PASS
+Both levels flat, base                     +109.0 ps   +35.0 ps    +12.7 ps    015         own check
+Both levels flat, ECO revision             not run     +35.0 ps    +12.7 ps    015         own check
+Extender, release 1.0 (west clock entry)   +26.9 ps    -47.1 ps    +12.9 ps    013, 014    1,060 MHz only
+=========================================  ==========  ==========  ==========  ==========  ==============
 
-The partition's sign-off timed 28,357 endpoints, 728 of them under 14
-exceptions, and the extender's 23,257, 40 of them under 6.
+The extender's hold at FF fell from 12.9 ps to 8.8 ps with the shorter
+insertion, on the ``tile_cfg_in`` inputs of the configuration decoder, which
+the flow repairs to 12 ps on its own extraction. At 1,150 MHz the partition
+draws 40.0 mW and the extender 328.5 mW in the workload, with drops of
+0.76% and 1.25% VDD / 1.64% VSS, 2.40% together.

@@ -44,3 +44,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 014,d2d_extender,timing,117.90,0.00,10.70,,,,,ddf7a48
 014,d2d_extender,groute,41.73,0.00,15.01,0,,,,d8813be
 014,d2d_extender,route,55.05,0.00,12.42,0,0,,,d8813be
+015,d2d_lane_group,signoff,107.99,0.00,10.58,0,0,4072.6,20492,d8813be
+015,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,d8813be
+015,d2d_extender,signoff,133.16,0.00,8.77,0,0,3019.8,11827,d8813be
+015,d2d_extender_eco,signoff,132.96,0.00,8.77,0,0,3019.8,11827,d8813be
+015,d2d_lane_group_1150,signoff,33.99,0.00,10.58,0,0,4072.6,20492,d8813be
+015,d2d_lane_group_eco_1150,signoff,19.59,0.00,10.57,0,0,4086.8,20599,d8813be
+015,d2d_extender_1150,signoff,59.16,0.00,8.77,0,0,3019.8,11827,d8813be
+015,d2d_extender_eco_1150,signoff,58.96,0.00,8.77,0,0,3019.8,11827,d8813be

@@ -19,6 +19,26 @@ d2d_extender,setup_slack_ns,0.133164
 d2d_extender,synth_cells,11827
 d2d_extender,timed_endpoints,23257
 d2d_extender,wire_length_um,363281
+d2d_extender_1150,bench_cycles,4064
+d2d_extender_1150,bench_rx_latency_cycles,12
+d2d_extender_1150,bench_rx_payload_bits_per_cycle,128
+d2d_extender_1150,bench_steady_end_ns,2661
+d2d_extender_1150,bench_steady_start_ns,2216
+d2d_extender_1150,bench_tx_latency_cycles,3
+d2d_extender_1150,bench_tx_payload_bits_per_cycle,128
+d2d_extender_1150,cell_area_um2,3019.78
+d2d_extender_1150,core_area_um2,138316
+d2d_extender_1150,die_area_um2,141134
+d2d_extender_1150,excepted_endpoints,40
+d2d_extender_1150,exceptions,6
+d2d_extender_1150,hold_slack_ns,0.008767
+d2d_extender_1150,max_delays_ns,0.869
+d2d_extender_1150,period_ns,0.869
+d2d_extender_1150,power_mw,328.529
+d2d_extender_1150,setup_slack_ns,0.059164
+d2d_extender_1150,synth_cells,11827
+d2d_extender_1150,timed_endpoints,23257
+d2d_extender_1150,wire_length_um,363281
 d2d_extender_eco,bench_cycles,4064
 d2d_extender_eco,bench_rx_latency_cycles,12
 d2d_extender_eco,bench_rx_payload_bits_per_cycle,128
@@ -39,6 +59,26 @@ d2d_extender_eco,setup_slack_ns,0.132958
 d2d_extender_eco,synth_cells,11827
 d2d_extender_eco,timed_endpoints,23257
 d2d_extender_eco,wire_length_um,363281
+d2d_extender_eco_1150,bench_cycles,4064
+d2d_extender_eco_1150,bench_rx_latency_cycles,12
+d2d_extender_eco_1150,bench_rx_payload_bits_per_cycle,128
+d2d_extender_eco_1150,bench_steady_end_ns,2661
+d2d_extender_eco_1150,bench_steady_start_ns,2216
+d2d_extender_eco_1150,bench_tx_latency_cycles,3
+d2d_extender_eco_1150,bench_tx_payload_bits_per_cycle,128
+d2d_extender_eco_1150,cell_area_um2,3019.78
+d2d_extender_eco_1150,core_area_um2,138316
+d2d_extender_eco_1150,die_area_um2,141134
+d2d_extender_eco_1150,excepted_endpoints,40
+d2d_extender_eco_1150,exceptions,6
+d2d_extender_eco_1150,hold_slack_ns,0.008767
+d2d_extender_eco_1150,max_delays_ns,0.869
+d2d_extender_eco_1150,period_ns,0.869
+d2d_extender_eco_1150,power_mw,328.753
+d2d_extender_eco_1150,setup_slack_ns,0.058958
+d2d_extender_eco_1150,synth_cells,11827
+d2d_extender_eco_1150,timed_endpoints,23257
+d2d_extender_eco_1150,wire_length_um,363281
 d2d_lane_group,bench_cycles,4064
 d2d_lane_group,bench_rx_latency_cycles,12
 d2d_lane_group,bench_rx_payload_bits_per_cycle,128
@@ -59,6 +99,26 @@ d2d_lane_group,setup_slack_ns,0.107989
 d2d_lane_group,synth_cells,20492
 d2d_lane_group,timed_endpoints,28357
 d2d_lane_group,wire_length_um,120067
+d2d_lane_group_1150,bench_cycles,4064
+d2d_lane_group_1150,bench_rx_latency_cycles,12
+d2d_lane_group_1150,bench_rx_payload_bits_per_cycle,128
+d2d_lane_group_1150,bench_steady_end_ns,2661
+d2d_lane_group_1150,bench_steady_start_ns,2216
+d2d_lane_group_1150,bench_tx_latency_cycles,3
+d2d_lane_group_1150,bench_tx_payload_bits_per_cycle,128
+d2d_lane_group_1150,cell_area_um2,4072.57
+d2d_lane_group_1150,core_area_um2,8661.22
+d2d_lane_group_1150,die_area_um2,9069.93
+d2d_lane_group_1150,excepted_endpoints,728
+d2d_lane_group_1150,exceptions,14
+d2d_lane_group_1150,hold_slack_ns,0.01058
+d2d_lane_group_1150,max_delays_ns,0.869
+d2d_lane_group_1150,period_ns,0.869
+d2d_lane_group_1150,power_mw,39.9969
+d2d_lane_group_1150,setup_slack_ns,0.033989
+d2d_lane_group_1150,synth_cells,20492
+d2d_lane_group_1150,timed_endpoints,28357
+d2d_lane_group_1150,wire_length_um,120067
 d2d_lane_group_eco,bench_cycles,4064
 d2d_lane_group_eco,bench_rx_latency_cycles,12
 d2d_lane_group_eco,bench_rx_payload_bits_per_cycle,128
@@ -79,3 +139,23 @@ d2d_lane_group_eco,setup_slack_ns,0.093586
 d2d_lane_group_eco,synth_cells,20599
 d2d_lane_group_eco,timed_endpoints,28365
 d2d_lane_group_eco,wire_length_um,122001
+d2d_lane_group_eco_1150,bench_cycles,4064
+d2d_lane_group_eco_1150,bench_rx_latency_cycles,12
+d2d_lane_group_eco_1150,bench_rx_payload_bits_per_cycle,128
+d2d_lane_group_eco_1150,bench_steady_end_ns,2661
+d2d_lane_group_eco_1150,bench_steady_start_ns,2216
+d2d_lane_group_eco_1150,bench_tx_latency_cycles,3
+d2d_lane_group_eco_1150,bench_tx_payload_bits_per_cycle,128
+d2d_lane_group_eco_1150,cell_area_um2,4086.79
+d2d_lane_group_eco_1150,core_area_um2,8661.22
+d2d_lane_group_eco_1150,die_area_um2,9069.93
+d2d_lane_group_eco_1150,excepted_endpoints,728
+d2d_lane_group_eco_1150,exceptions,14
+d2d_lane_group_eco_1150,hold_slack_ns,0.010566
+d2d_lane_group_eco_1150,max_delays_ns,0.869
+d2d_lane_group_eco_1150,period_ns,0.869
+d2d_lane_group_eco_1150,power_mw,40.0249
+d2d_lane_group_eco_1150,setup_slack_ns,0.019586
+d2d_lane_group_eco_1150,synth_cells,20599
+d2d_lane_group_eco_1150,timed_endpoints,28365
+d2d_lane_group_eco_1150,wire_length_um,122001
