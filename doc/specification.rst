@@ -1548,7 +1548,7 @@ Extender                                   +133.2 ps   +59.2 ps    +8.8 ps     0
 Partition, ECO revision                    +93.6 ps    +19.6 ps    +10.6 ps    015         SIGNOFF PASS
 Extender with the ECO partition            +133.0 ps   +59.0 ps    +8.8 ps     015         SIGNOFF PASS
 Both levels flat, base                     +109.0 ps   +35.0 ps    +12.7 ps    015         own check
-Both levels flat, ECO revision             not run     +35.0 ps    +12.7 ps    015         own check
+Both levels flat, ECO revision             +109.0 ps   +35.0 ps    +12.7 ps    015, 016    own check
 Extender, release 1.0 (west clock entry)   +26.9 ps    -47.1 ps    +12.9 ps    013, 014    1,060 MHz only
 =========================================  ==========  ==========  ==========  ==========  ==============
 

@@ -97,8 +97,8 @@ Flat timing of the ECO revision at 1,060 MHz (``make
 check-flat-timing-eco``) was running when the machine was shut down, and
 gave no figure. At 1,150 MHz the same netlists and wires gave the base's
 slack to 0.1 ps, and the ECO partition's own setup at 1,060 MHz is +93.6 ps,
-but that is no measurement of the flat check; the release run at 1,060 MHz
-runs it.
+but that is no measurement of the flat check. Run 016 ran it on the same
+layout's extracted wires.
 
 Review findings
 ===============
