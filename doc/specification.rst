@@ -1534,21 +1534,23 @@ power and IR drop figures of section 16.
 ---------------------
 
 Release 1.0 was signed off in run 013, a ``make signoff`` run from a clean
-checkout, at 1,060 MHz. Run 015 took the layouts with the clock entering at
-the row's middle through the whole runs of both grades, built step by step
-in the working tree (no release run yet). The timing figures are below,
-setup at SS and hold at FF in ``func``, with each configuration's verdict.
+checkout, at 1,060 MHz. Release 1.1 has the clock entering at the row's
+middle, and is signed off at both grades by runs 016 (``make
+signoff-1150``) and 017 (``make signoff``), each from a clean checkout of
+the same commit. Run 015 had built the same layouts step by step in the
+working tree, with the same figures. The timing figures are below, setup
+at SS and hold at FF in ``func``, with each configuration's verdict.
 
 =========================================  ==========  ==========  ==========  ==========  ==============
 Configuration                              Setup,      Setup,      Hold        Run         Verdict
                                            1,060 MHz   1,150 MHz
 =========================================  ==========  ==========  ==========  ==========  ==============
-Partition                                  +108.0 ps   +34.0 ps    +10.6 ps    015         SIGNOFF PASS
-Extender                                   +133.2 ps   +59.2 ps    +8.8 ps     015         SIGNOFF PASS
-Partition, ECO revision                    +93.6 ps    +19.6 ps    +10.6 ps    015         SIGNOFF PASS
-Extender with the ECO partition            +133.0 ps   +59.0 ps    +8.8 ps     015         SIGNOFF PASS
-Both levels flat, base                     +109.0 ps   +35.0 ps    +12.7 ps    015         own check
-Both levels flat, ECO revision             +109.0 ps   +35.0 ps    +12.7 ps    015, 016    own check
+Partition                                  +108.0 ps   +34.0 ps    +10.6 ps    016, 017    SIGNOFF PASS
+Extender                                   +133.2 ps   +59.2 ps    +8.8 ps     016, 017    SIGNOFF PASS
+Partition, ECO revision                    +93.6 ps    +19.6 ps    +10.6 ps    016, 017    SIGNOFF PASS
+Extender with the ECO partition            +133.0 ps   +59.0 ps    +8.8 ps     016, 017    SIGNOFF PASS
+Both levels flat, base                     +109.0 ps   +35.0 ps    +12.7 ps    016, 017    own check
+Both levels flat, ECO revision             +109.0 ps   +35.0 ps    +12.7 ps    016, 017    own check
 Extender, release 1.0 (west clock entry)   +26.9 ps    -47.1 ps    +12.9 ps    013, 014    1,060 MHz only
 =========================================  ==========  ==========  ==========  ==========  ==============
 
