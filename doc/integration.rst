@@ -346,10 +346,13 @@ ASAP7 has no LVS deck. Sign-off LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device. It takes each register file as its LEF
 pins, and at the top each partition as its pins, which the partition's own
 run traces inside. The design rule deck runs on a sample of windows, and
-markers of rules that the kit's own blocks also break are not judged. In
-run 013 it ran on 286 of the extender's 1,428 windows and found no marker
-in the rules it judges; a second draw of 286 windows on the same layout
-found none either, and the router left no violation.
+markers of rules that the kit's own blocks also break are not judged. A
+whole run draws 286 of the extender's 1,428 windows and 36 of the
+partition's 99. On the layouts of release 1.1, nine draws of the extender
+and seven of each partition revision found no marker in the rules it
+judges (runs 017 and 018), and the router left no violation. Which
+windows the draws covered together is not known, so parts of each die may
+not have been checked.
 
 8. Revisions
 ============

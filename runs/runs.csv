@@ -60,3 +60,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 017,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,ceb979c
 017,d2d_extender,signoff,133.16,0.00,8.77,0,0,3019.8,11827,ceb979c
 017,d2d_extender_eco,signoff,132.96,0.00,8.77,0,0,3019.8,11827,ceb979c
+018,d2d_extender,drc,,,,,0,,,ceb979c
+018,d2d_lane_group,drc,,,,,0,,,ceb979c
+018,d2d_lane_group_eco,drc,,,,,0,,,ceb979c
