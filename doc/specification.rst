@@ -389,14 +389,120 @@ flit. Every correct marker pair sets it, because the neighbour sends markers
 only after its own receiver has trained, and ``lock_retrain`` clears it. It
 is reported as ``lock_peer_trained``. A status flit with the flag 0 therefore
 takes it back, which tells the controller that the neighbour has started to
-train again.
+train again. The trained flag of a status flit is the sender's own receiver
+state, and a retrain clears that receiver's training (section 10.4), so every
+training that a neighbour starts from MARKER, LOCKED or RUN begins with
+status flits whose flag is 0.
 
 Each status flit also restarts an activity window of 8 receive cycles, and
 ``lock_peer_training`` is 1 while the window runs. The short window lets the
-level fall soon after the neighbour stops training. The window is also
-cleared when the release opens. Otherwise the last status flits of a retrain
-would still show as training when the controller reaches RUN, and it would
-retrain again without end.
+level fall soon after the neighbour stops training. The window also stops in
+the receive cycle in which the opening of the release arrives, unless a
+status flit arrives in that same cycle. Section 7.5 gives the cycles and what
+follows from them. With a neighbour of this design the stop changes nothing:
+the last status flits of a training arrive well over the window's 9 cycles
+before the release opens, so the window has run out, and the controller retrains on
+a rise of the level, not on the level, so a level still at 1 when it reaches
+RUN would not retrain it either. The stop matters only for status flits with
+the flag 1 that arrive across the opening, which such a neighbour does not
+send: a flit two or more cycles after the opening then raises the level
+again while the lane group runs, and the controller retrains once.
+
+7.5 Status flits around the release opening
+-------------------------------------------
+
+The cycles below are receive cycles of the lane group, counted at R4, where
+status flits are decoded. A status flit in cycle s restarts the window at 8.
+The receive-side level is then 1 in cycles s + 2 to s + 9, or longer while
+further flits restart the window. Two consecutive flits at s and s + g keep
+the level at 1 when g <= 8. When g >= 9, the level is 0 in cycles s + 10 to
+s + g + 1, a low of g - 8 cycles.
+
+The release opens when ``lock_rx_open`` rises at the partition pin. The port
+register takes it at the next core edge, the open toggle flips at the edge
+after, and the toggle reaches the receive domain through a two-flop
+synchronizer in 2 or 3 receive cycles. Call R the receive cycle in which it
+arrives. If no status flit is in cycle R, the window stops at the end of R:
+the level is 0 from R + 2 until s' + 1, where s' is the first status flit
+after R, a low of s' - R cycles. A status flit in cycle R restarts the window
+as usual and the level does not fall.
+
+The level reaches the ``lock_peer_training`` pin through a two-flop
+synchronizer into the core and two registers, 4 or 5 core cycles after it
+changes. A low of one receive cycle may or may not reach the pin. A low of
+two or more receive cycles always does, lasting at least one core cycle. The
+controller samples the pin at the west end a further 4 cycles later and acts
+on a rise, a 0 followed by a 1 in the next cycle.
+
+Fixed and free cycles are as follows.
+
+- Fixed: the window's length of 8, the low of g - 8 cycles between flits 9
+  or more cycles apart, the stop at R, and the low of s' - R cycles after it.
+  A flit at least two cycles after R therefore always gives the controller a
+  rise, and a flit at R, or flits at most 8 cycles apart before R, never
+  give one.
+- Free: R itself, within one receive cycle, because of the toggle's crossing.
+  A flit in the two receive cycles nearest the earliest R can therefore fall
+  in R, in R + 1, or two cycles after R, and whether the level dips and the
+  controller sees a rise is then not defined. The crossing of the level into
+  the core moves each edge at the pin by one core cycle, so a low of exactly
+  one receive cycle may be lost.
+
+A neighbour may send the sequences in the first column of the table below.
+The last rows are sequences that a neighbour of this design never sends; the
+table gives what the lane group does with them all the same. The controller's
+response follows section 10.4: in MARKER or LOCKED it retrains when
+``lock_peer_trained`` falls, in RUN when ``lock_peer_training`` rises, and in
+IDLE, TRAIN and ERROR it takes no action on either.
+
+==============================================  ==========================================================================
+Status flits around R                           What follows
+==============================================  ==========================================================================
+End before R, flag 1, the end of a training     Sent at the end of every bring-up and retrain. The neighbour's marker
+that both lane groups ran                       pair follows its last status flit, and the lane group needs that pair
+                                                (its W) before it can reach LOCKED and open. The pair, its crossing,
+                                                the measure of W, the status return, the controller, the command, the
+                                                port register and the toggle's crossing take about 18 receive cycles,
+                                                twice the window, and a probe of the twelve testbench runs found 26
+                                                at the least. The window has run out, and the level is 0 at R.
+                                                ``lock_peer_trained`` stays 1. No retrain
+End before R, last flit within 8 cycles of R    Not sent by a neighbour of this design (row above). The level falls
+                                                at R + 2 instead of 8 cycles after the flit. No retrain from the
+                                                level. A flag 0 among the flits is a new training (rows below)
+Start before R and run across it, flag 0 at     Sent when the neighbour retrains from MARKER, LOCKED or RUN just
+first, gaps of at most 8 (the training          before the lane group opens. The first flit's flag 0 drops
+sequence has gaps of 1, 2 and 4)                ``lock_peer_trained`` and raises ``lock_peer_training`` one receive
+                                                cycle later. Exactly one retrain: by the fall if the lane group is in
+                                                MARKER or LOCKED when the fall reaches the controller, else by the
+                                                rise, which reaches it in the same cycle or the next while the lane
+                                                group is in RUN. A low after R, and the rise after it, reach a
+                                                controller that is already in TRAIN and are ignored
+Start after R, flag 0 at first, any gaps        Sent when the neighbour retrains after the lane group opened.
+                                                Exactly one retrain, as in the row above
+Gaps of 9 or more, any flag, after R            Not sent by a neighbour of this design within one training. The level
+                                                falls between flits. A lane group in RUN retrains once at the first
+                                                rise that reaches it in RUN. With gaps of 10 or more the rise is
+                                                certain, with gaps of 9 it is free
+Start before R and run across it, flag 1        Not sent by a neighbour of this design. ``lock_peer_trained`` stays 1.
+throughout, gaps of at most 8                   The level rose before R. If the first flit after R is at R + 2 or
+                                                later, the level dips and rises again: one retrain if the lane group
+                                                is then in RUN, none if it is still in LOCKED. If a flit arrives at R
+                                                or R + 1, the level holds and there is no retrain. Which of the two
+                                                happens for a flit near R is free
+Start after R in LOCKED, flag 1, gaps of at     Not sent by a neighbour of this design. The level rises in LOCKED,
+most 8, running on after the lane group         where it is ignored, and stays 1 into RUN, so there is no rise in RUN
+reaches RUN                                     and no retrain while the flits go on. When they stop, the level falls.
+                                                No retrain
+==============================================  ==========================================================================
+
+No sequence retrains a lane group more than once. A retrain puts it in
+TRAIN, which ignores both levels, and it leaves TRAIN only with both trained
+flags, reaches LOCKED only with the neighbour's marker pair and an echo, and
+so opens again only after the neighbour's status flits have ended by the
+margin of the first row. A further retrain therefore needs a new training of
+the neighbour, which is a new cause. The bring-up model covers a neighbour's
+retrain across the opening (section 18.2), and ``+test=exchange`` runs the
+rows whose outcome is fixed (section 18.1).
 
 8. Elastic buffer
 =================
@@ -649,8 +755,12 @@ RUN               ``lock_loss`` is 1, or ``lock_peer_training`` rises
 ================  ===========================================================================
 
 A running lane group never receives training flits from a healthy neighbour,
-so a training flit received in RUN is a retrain request. The neighbour's lane
-group then retrains too, and the others of both dies are not disturbed.
+so status flits that raise ``lock_peer_training`` in RUN are a retrain
+request. The neighbour's lane group then retrains too, and the others of both
+dies are not disturbed. A level that rose before RUN and is kept up by
+further flits gives no rise in RUN. A neighbour of this design never sends
+such flits, and section 7.5 lists what follows from every sequence around the
+opening of the release.
 
 A retrain runs through TRAIN and MARKER as above. Once the epoch has passed
 ``START_COUNT``, LOCKED works as follows.
