@@ -80,6 +80,44 @@ bench-four-state:
 	done
 
 # ============================================================================
+# Peer-training window at each release opening
+# ============================================================================
+
+# The probe reaches inside the extender, which the sign-off's bench may not,
+# so it is bound into its own build of the bench.
+WINDOW_PROBE       := tests/window_probe/window_probe.sv
+WINDOW_PROBE_BUILD := $(FLOW_BUILD)/checks/window_probe
+
+$(WINDOW_PROBE_BUILD)/sim: $(DESIGN_FILES) $(BENCH_FILES) $(WINDOW_PROBE)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary -Wno-fatal --top-module d2d_extender_tb $(DESIGN_FILES) $(KIT_SEQ_MODEL) $(BENCH_FILES) \
+	    $(WINDOW_PROBE) --Mdir $(@D) -o sim > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# window_probe LIMIT: every bench run, judged on the probe's summary lines
+define window_probe
+	@for run in $(BENCH_RUNS); do \
+	    $(WINDOW_PROBE_BUILD)/sim +test=$$run +window_limit=$(1) > $(WINDOW_PROBE_BUILD)/$$run.$(1).log 2>&1 || true; \
+	done
+	@python3 scripts/window_probe.py $(BENCH_RUNS:%=$(WINDOW_PROBE_BUILD)/%.$(1).log)
+endef
+
+.PHONY: check-open-window check-open-window-bad check-open-window-limit
+
+check-open-window: $(WINDOW_PROBE_BUILD)/sim
+	$(call window_probe,9)
+
+# The bad case claims a margin beyond the one measured, so the probe must miss.
+check-open-window-bad: $(WINDOW_PROBE_BUILD)/sim
+	@if $(MAKE) --no-print-directory check-open-window-limit WINDOW_LIMIT=40 > $(WINDOW_PROBE_BUILD)/bad.log 2>&1; then \
+	    tail -3 $(WINDOW_PROBE_BUILD)/bad.log; echo "check-open-window passed the bad case"; exit 1; \
+	else \
+	    tail -1 $(WINDOW_PROBE_BUILD)/bad.log; echo "check-open-window refused the bad case, as it must"; \
+	fi
+
+check-open-window-limit: $(WINDOW_PROBE_BUILD)/sim
+	$(call window_probe,$(WINDOW_LIMIT))
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -108,7 +146,7 @@ early: early-d2d_lane_group early-d2d_extender
 SIGNOFF_ARGS       ?=
 SIGNOFF_RUNS       := signoff-run-d2d_lane_group signoff-run-d2d_extender \
                       signoff-run-d2d_lane_group_eco signoff-run-d2d_extender_eco
-SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-scan-shift-top check-reset-x check-vt-share \
+SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-scan-shift-top check-reset-x check-open-window check-vt-share \
                       check-flat-timing check-ir-total check-clock-tree check-eco check-flat-timing-eco check-ir-total-eco \
                       handoff
 
@@ -218,7 +256,7 @@ check-grade-missing-bad:
 # Continuous integration
 # ============================================================================
 
-OWN_CHECKS := check-scan-shift-placed check-scan-shift-bad check-reset-x check-reset-x-bad check-vt-share-placed check-vt-share-bad check-vt-share-missing-bad \
+OWN_CHECKS := check-scan-shift-placed check-scan-shift-bad check-reset-x check-reset-x-bad check-open-window check-open-window-bad check-vt-share-placed check-vt-share-bad check-vt-share-missing-bad \
               check-designs check-designs-bad check-grade-missing-bad
 
 ci: lint unit flow-ci $(OWN_CHECKS)
