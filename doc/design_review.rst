@@ -275,3 +275,122 @@ are listed below.
 |      | comment and the README still held release  |          | grades.                                    |                                |
 |      | 1.0's values.                              |          |                                            |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+6. Review of the status flits around the release opening
+=========================================================
+
+Release 1.2 settles in sections 7.4 and 7.5 what a lane group does with
+status flits that arrive around the opening of its release. The change to
+the lock protocol's specified behaviour was reviewed against the
+requirements, with the changed sections and sections 10.1 to 10.4 as its
+only other input, by a reviewer who had no part in it. The RTL is frozen,
+so each fix is to the text, and the two findings on the start count (P3 and
+P4) stay open as weaknesses of the design. The findings are listed below.
+
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
++======+============================================+==========+============================================+================================+
+| P1   | A flit at R + 1 and none in R was said to  | serious  | Section 7.5 now says that the level holds  | Section 7.5, fixed and free    |
+|      | hold the level. It leaves a low of one     |          | only with flits in both R0 and R0 + 1, and | cycles. The free placements    |
+|      | receive cycle in R + 2, which may or may   |          | that other placements in R0 to R0 + 2 are  | are not tested                 |
+|      | not reach the pin, so a lane group in RUN  |          | free.                                      |                                |
+|      | may retrain.                               |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P2   | At the start count RUN begins about six    | serious  | The rows now turn on whether the           | Section 7.5 table. Bench:      |
+|      | cycles before R, so a flag-1 flit shortly  |          | controller samples the rise in RUN, and    | flag-1 flits whose rise is     |
+|      | before R raises the level in RUN and       |          | section 10.4 speaks of a rise sampled      | sampled in LOCKED,             |
+|      | retrains the lane group. Two rows said     |          | before RUN.                                | ``+test=exchange``             |
+|      | that it did not.                           |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P3   | The start count and a fall of              | serious  | No change to the frozen RTL. Section 7.5   | Not covered. The bench cannot  |
+|      | ``lock_peer_trained`` in the same cycle    |          | states the precedence (a retrain wins,     | place a fall in that one       |
+|      | had no stated outcome. The design moves to |          | except in the start-count cycle), gives    | cycle, and the bring-up model  |
+|      | RUN and drops the fall, and if the rise is |          | the outcome as free, and names it a        | has no cycles                  |
+|      | sampled in the same cycle the lane group   |          | weakness. The README lists it as open, for |                                |
+|      | can run while its neighbour stops in       |          | a later change with its own review.        |                                |
+|      | ERROR.                                     |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P4   | A neighbour that retrains just before the  | serious  | Section 10.2 now bounds its two            | Section 7.5 table. Bench case  |
+|      | start count stops in ERROR, while the lane |          | statements, and section 7.5 gives the      | of a neighbour retrain just    |
+|      | group opens, retrains once and waits in    |          | outcome: the lane group waits in TRAIN and | before the start count,        |
+|      | TRAIN with no lock error. Section 10.2     |          | the neighbour's die reports the lock       | ``+test=exchange``             |
+|      | said that this never happens.              |          | error. Listed open with P3.                |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P5   | A neighbour that keeps sending flag-1      | serious  | The statement now covers the trainings of  | Section 7.5. Bench: flag-1     |
+|      | flits 12 cycles apart retrains the lane    |          | a neighbour of this design, and the last   | flits 12 cycles apart,         |
+|      | group each time it reaches RUN. The text   |          | row of the table says that other sequences | ``+test=exchange``             |
+|      | said that no sequence retrains more than   |          | can retrain again on every entry to RUN.   |                                |
+|      | once.                                      |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P6   | A marker pair sent before the neighbour's  | serious  | Section 7.4 now states why it cannot: the  | Section 7.4,                   |
+|      | training and arriving after                |          | receiver trains only on frames of the      | ``model/bringup.m`` (a         |
+|      | ``lock_retrain`` sets the peer trained     |          | training sequence, and the neighbour's     | receiver trains only on a live |
+|      | flag again. If the receiver trained before |          | first status flit, with the flag 0, clears | training stream)               |
+|      | the neighbour's status flits came, the     |          | the flag before the receiver can train.    |                                |
+|      | lane group could leave TRAIN and retrain   |          |                                            |                                |
+|      | again.                                     |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P7   | Nothing said that the first status flits   | medium   | Section 7.4 now states that the flag sent  | Bench: the neighbour model     |
+|      | after a retrain carry the flag 0, so they  |          | is the receiver's state as the core sees   | checks the flag of the         |
+|      | could carry the 1 from before it.          |          | it, 0 from the cycle in which              | extender's status flits after  |
+|      |                                            |          | ``lock_retrain`` is taken until the        | each retrain                   |
+|      |                                            |          | receiver has trained again.                |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P8   | The margin before R was an estimate and a  | medium   | The row now says that the outcome does not | ``make check-open-window``, 25 |
+|      | sample, and 18 is twice 9, not 8. The      |          | depend on the margin, and ``make check-    | receive cycles at the least    |
+|      | first row's outcome does not depend on it. |          | open-window`` measures it in every bench   | (run 019)                      |
+|      |                                            |          | run and fails if a window still runs at an |                                |
+|      |                                            |          | opening with the flag 1.                   |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P9   | Section 7.4 said that a flit after the     | medium   | Section 7.4 now says that the controller   | Section 7.4                    |
+|      | opening retrains the lane group, while     |          | retrains on the rise at the start count,   |                                |
+|      | after a retrain the lane group is in       |          | and that after a retrain the stop has no   |                                |
+|      | LOCKED at R.                               |          | effect on the controller.                  |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P10  | No purpose was given for the stop, and it  | medium   | Section 7.4 gives the purpose (flits still | Bench: flag-1 flits at most 8  |
+|      | does not act at the entry to RUN after a   |          | arriving after the opening raise the level | apart running from LOCKED into |
+|      | retrain.                                   |          | again, which retrains a lane group that is | RUN, no retrain,               |
+|      |                                            |          | in RUN at the start count) and says that   | ``+test=exchange``             |
+|      |                                            |          | it has no effect after a retrain. The      |                                |
+|      |                                            |          | table states that such a lane group runs   |                                |
+|      |                                            |          | while the neighbour sends status flits.    |                                |
+|      |                                            |          | The RTL is frozen.                         |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P11  | The port description of                    | medium   | The row now reads ''window stopped at the  | Interface, section 1.1         |
+|      | ``lock_peer_training`` disagreed with      |          | opening'' and section 7.5 gives the        |                                |
+|      | section 7.5.                               |          | cycles.                                    |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P12  | The timing of ``lock_peer_trained`` was    | medium   | Section 7.5 gives the flag's change in s + | Section 7.5                    |
+|      | not given, and the rise can follow its     |          | 1, the common crossing and the 0 to 2 core |                                |
+|      | fall by two core cycles, not one.          |          | cycles between the fall and the rise at    |                                |
+|      |                                            |          | the pins.                                  |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P13  | R cannot be placed from the ports, and the | medium   | Section 7.5 counts at R4 of the receive    | Section 7.5. Bench cases keep  |
+|      | free placements are R0 to R0 + 2, not two  |          | path of section 5, names R0, gives the     | their flits at least 60 cycles |
+|      | cycles. The table did not mark rows fixed  |          | free placements as R0 to R0 + 2, and the   | from R                         |
+|      | or free.                                   |          | table marks each row fixed or free.        |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P14  | What a close of the release or a short     | medium   | Section 7.5: only a rise flips the toggle, | Section 7.5                    |
+|      | opening does was not said.                 |          | a close does nothing to the window, and    |                                |
+|      |                                            |          | every rise gives one R.                    |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P15  | A reset of one domain alone was not        | medium   | Section 7.5 adds a paragraph on a receive  | ``+test=phy_reset``,           |
+|      | covered.                                   |          | reset and a core reset.                    | ``+test=core_reset``           |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P16  | The port notes looked cut off, and the     | low      | The interface's notes under the port table | Interface, section 1.1         |
+|      | effect of ``lock_retrain`` on the flags    |          | are whole. The excerpt of the change cut   |                                |
+|      | was missing.                               |          | them. Section 7.4 now states that          |                                |
+|      |                                            |          | ``lock_retrain`` does not stop the window. |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P17  | The row for a last flit within 8 cycles of | low      | The row now reads within 7 cycles, with    | Section 7.5                    |
+|      | R had wrong cycles.                        |          | the level 0 from R + 2 instead of from s + |                                |
+|      |                                            |          | 10.                                        |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P18  | ''Flits at most 8 cycles apart before R    | low      | Removed. The rows now turn on where the    | Section 7.5                    |
+|      | never give a rise'' ignored the first      |          | first rise is sampled.                     |                                |
+|      | flit.                                      |          |                                            |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| P19  | The row for gaps of 9 or more covered RUN  | low      | The row now gives LOCKED too: a flag 0     | Section 7.5                    |
+|      | only.                                      |          | retrains through the fall, a flag 1 is     |                                |
+|      |                                            |          | ignored.                                   |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

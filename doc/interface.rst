@@ -49,7 +49,7 @@ Port                      Dir  Width  Clock        Edge   Function
 ``lock_offset``           in   8      core         north  Release offset L
 ``lock_rx_trained``       out  1      core         north  Receiver trained (synchronized level)
 ``lock_peer_trained``     out  1      core         north  Trained flag of the latest status flit, set by a correct marker pair
-``lock_peer_training``    out  1      core         north  A status flit arrived in the last 8 receive cycles, not before the release opened
+``lock_peer_training``    out  1      core         north  A status flit arrived in the last 8 receive cycles, window stopped at the opening
 ``lock_peer_locked``      out  1      core         north  Lock state of the latest correct marker pair
 ``lock_peer_request``     out  1      core         north  Request bit of the latest correct marker pair
 ``lock_marker_pair``      out  1      core         north  Pulse, a correct marker pair arrived

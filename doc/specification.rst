@@ -389,120 +389,161 @@ flit. Every correct marker pair sets it, because the neighbour sends markers
 only after its own receiver has trained, and ``lock_retrain`` clears it. It
 is reported as ``lock_peer_trained``. A status flit with the flag 0 therefore
 takes it back, which tells the controller that the neighbour has started to
-train again. The trained flag of a status flit is the sender's own receiver
-state, and a retrain clears that receiver's training (section 10.4), so every
-training that a neighbour starts from MARKER, LOCKED or RUN begins with
-status flits whose flag is 0.
+train again. The flag that a lane group sends is its own receiver's trained
+state as the core sees it, and this reads 0 from the cycle in which
+``lock_retrain`` is taken until the receiver has trained again. Every
+training therefore begins with status flits whose flag is 0. A receiver
+trains only on frames of the training sequence (section 6.1), which come
+with these status flits, so a marker pair that was sent before the
+neighbour's training and arrives after ``lock_retrain`` cannot take a lane
+group out of TRAIN. The neighbour's first status flit clears the flag again
+before its receiver can train.
 
 Each status flit also restarts an activity window of 8 receive cycles, and
 ``lock_peer_training`` is 1 while the window runs. The short window lets the
-level fall soon after the neighbour stops training. The window also stops in
-the receive cycle in which the opening of the release arrives, unless a
-status flit arrives in that same cycle. Section 7.5 gives the cycles and what
-follows from them. With a neighbour of this design the stop changes nothing:
-the last status flits of a training arrive well over the window's 9 cycles
-before the release opens, so the window has run out, and the controller retrains on
-a rise of the level, not on the level, so a level still at 1 when it reaches
-RUN would not retrain it either. The stop matters only for status flits with
-the flag 1 that arrive across the opening, which such a neighbour does not
-send: a flit two or more cycles after the opening then raises the level
-again while the lane group runs, and the controller retrains once.
+level fall soon after the neighbour stops training. ``lock_retrain`` does not
+stop it. The window does stop when the opening of the release reaches the
+receive domain, unless a status flit arrives in that same cycle, so that
+status flits still arriving after the opening raise the level again. At the
+start count the lane group is in RUN by then, and the controller retrains on
+this rise. After a retrain the release opens on entry to LOCKED, before RUN,
+and the stop has no effect on the controller. With a neighbour of this
+design the stop changes nothing. The last status flits of a common training
+arrive long before the opening, and the first flits of a new training retrain
+the lane group through their flag 0. Section 7.5 gives the cycles and every
+case.
 
 7.5 Status flits around the release opening
 -------------------------------------------
 
-The cycles below are receive cycles of the lane group, counted at R4, where
-status flits are decoded. A status flit in cycle s restarts the window at 8.
-The receive-side level is then 1 in cycles s + 2 to s + 9, or longer while
-further flits restart the window. Two consecutive flits at s and s + g keep
-the level at 1 when g <= 8. When g >= 9, the level is 0 in cycles s + 10 to
-s + g + 1, a low of g - 8 cycles.
+Cycles in this section are receive cycles of the lane group, counted at R4,
+the decode stage of section 5, unless they are called core cycles. A status
+flit in cycle s restarts the window at 8, and the receive-side level is then
+1 in cycles s + 2 to s + 9, or longer while further flits restart the window.
+Two consecutive flits at s and s + g keep the level at 1 when g <= 8. When
+g >= 9, the level is 0 in cycles s + 10 to s + g + 1, a low of g - 8 cycles.
+The peer trained flag takes the flit's flag one cycle earlier, in s + 1.
 
-The release opens when ``lock_rx_open`` rises at the partition pin. The port
-register takes it at the next core edge, the open toggle flips at the edge
-after, and the toggle reaches the receive domain through a two-flop
-synchronizer in 2 or 3 receive cycles. Call R the receive cycle in which it
-arrives. If no status flit is in cycle R, the window stops at the end of R:
-the level is 0 from R + 2 until s' + 1, where s' is the first status flit
-after R, a low of s' - R cycles. A status flit in cycle R restarts the window
-as usual and the level does not fall.
+Only a rise of ``lock_rx_open`` at the partition pin opens the release. The
+port register takes it at the next core edge, and an open toggle flips at the
+edge after. The toggle reaches the receive domain through a two-flop
+synchronizer in 2 or 3 receive cycles, so the cycle R in which it arrives is
+R0 or R0 + 1, where R0 is the earliest. A close does nothing to the window,
+and every rise gives one R, even a rise that lasts one core cycle. If no
+status flit is in cycle R, the window stops at the end of R. The level is
+then 0 from R + 2 until s' + 1, where s' is the first status flit after R, a
+low of s' - R cycles. A status flit in cycle R restarts the window as usual,
+and the level does not fall.
 
-The level reaches the ``lock_peer_training`` pin through a two-flop
-synchronizer into the core and two registers, 4 or 5 core cycles after it
-changes. A low of one receive cycle may or may not reach the pin. A low of
-two or more receive cycles always does, lasting at least one core cycle. The
-controller samples the pin at the west end a further 4 cycles later and acts
-on a rise, a 0 followed by a 1 in the next cycle.
+Both levels reach their pins through one two-flop synchronizer into the core
+and two registers, 4 or 5 core cycles after they change. A low of one
+receive cycle may or may not reach the pin. A low of two or more receive
+cycles always does, for at least one core cycle. After a status flit with
+the flag 0, ``lock_peer_training`` rises at the pin 0, 1 or 2 core cycles
+after ``lock_peer_trained`` falls, and never before. The controller takes
+the pins through the relay stages of section 10.1 and compares each level
+with its value in the cycle before, in every state. A rise is a 0 followed
+by a 1, and a fall the reverse.
+
+The controller acts on the levels as follows (section 10.4). In MARKER and
+LOCKED it retrains when ``lock_peer_trained`` falls. In RUN it retrains when
+``lock_peer_training`` rises. In IDLE, TRAIN and ERROR it takes no action on
+either. A retrain takes precedence over a move to LOCKED or RUN in the same
+cycle, except in the cycle in which the epoch reaches ``START_COUNT``. In
+that cycle a lane group in LOCKED with the neighbour's lock moves to RUN
+whatever ``lock_peer_trained`` does (section 10.2).
 
 Fixed and free cycles are as follows.
 
-- Fixed: the window's length of 8, the low of g - 8 cycles between flits 9
-  or more cycles apart, the stop at R, and the low of s' - R cycles after it.
-  A flit at least two cycles after R therefore always gives the controller a
-  rise, and a flit at R, or flits at most 8 cycles apart before R, never
-  give one.
-- Free: R itself, within one receive cycle, because of the toggle's crossing.
-  A flit in the two receive cycles nearest the earliest R can therefore fall
-  in R, in R + 1, or two cycles after R, and whether the level dips and the
-  controller sees a rise is then not defined. The crossing of the level into
-  the core moves each edge at the pin by one core cycle, so a low of exactly
-  one receive cycle may be lost.
+- Fixed: the window of 8 cycles, the low of g - 8 cycles between flits 9 or
+  more cycles apart, the stop at R, and the low of s' - R cycles after it.
+- Fixed: the level holds across the opening when flits arrive in both R0
+  and R0 + 1. It dips for at least two cycles, and the controller sees a
+  rise, when no flit arrives in R0 to R0 + 2 and a later one does.
+- Free: any other placement of the first flits in R0 to R0 + 2, because R
+  is R0 or R0 + 1 and a low of one receive cycle may be lost.
+- Free: the cycle in which each level reaches the pin, within one core
+  cycle, and so whether a rise that reaches the controller near a change of
+  state is sampled before or after it.
 
-A neighbour may send the sequences in the first column of the table below.
-The last rows are sequences that a neighbour of this design never sends; the
-table gives what the lane group does with them all the same. The controller's
-response follows section 10.4: in MARKER or LOCKED it retrains when
-``lock_peer_trained`` falls, in RUN when ``lock_peer_training`` rises, and in
-IDLE, TRAIN and ERROR it takes no action on either.
+The table below lists the sequences that a neighbour of this design sends
+around the opening, and then those that it never sends, with what the lane
+group does with each. A common training is one that both lane groups ran
+before this opening. A new training is one that the neighbour starts from
+MARKER, LOCKED or RUN, and it begins with the flag 0 (section 7.4).
 
-==============================================  ==========================================================================
-Status flits around R                           What follows
-==============================================  ==========================================================================
-End before R, flag 1, the end of a training     Sent at the end of every bring-up and retrain. The neighbour's marker
-that both lane groups ran                       pair follows its last status flit, and the lane group needs that pair
-                                                (its W) before it can reach LOCKED and open. The pair, its crossing,
-                                                the measure of W, the status return, the controller, the command, the
-                                                port register and the toggle's crossing take about 18 receive cycles,
-                                                twice the window, and a probe of the twelve testbench runs found 26
-                                                at the least. The window has run out, and the level is 0 at R.
-                                                ``lock_peer_trained`` stays 1. No retrain
-End before R, last flit within 8 cycles of R    Not sent by a neighbour of this design (row above). The level falls
-                                                at R + 2 instead of 8 cycles after the flit. No retrain from the
-                                                level. A flag 0 among the flits is a new training (rows below)
-Start before R and run across it, flag 0 at     Sent when the neighbour retrains from MARKER, LOCKED or RUN just
-first, gaps of at most 8 (the training          before the lane group opens. The first flit's flag 0 drops
-sequence has gaps of 1, 2 and 4)                ``lock_peer_trained`` and raises ``lock_peer_training`` one receive
-                                                cycle later. Exactly one retrain: by the fall if the lane group is in
-                                                MARKER or LOCKED when the fall reaches the controller, else by the
-                                                rise, which reaches it in the same cycle or the next while the lane
-                                                group is in RUN. A low after R, and the rise after it, reach a
-                                                controller that is already in TRAIN and are ignored
-Start after R, flag 0 at first, any gaps        Sent when the neighbour retrains after the lane group opened.
-                                                Exactly one retrain, as in the row above
-Gaps of 9 or more, any flag, after R            Not sent by a neighbour of this design within one training. The level
-                                                falls between flits. A lane group in RUN retrains once at the first
-                                                rise that reaches it in RUN. With gaps of 10 or more the rise is
-                                                certain, with gaps of 9 it is free
-Start before R and run across it, flag 1        Not sent by a neighbour of this design. ``lock_peer_trained`` stays 1.
-throughout, gaps of at most 8                   The level rose before R. If the first flit after R is at R + 2 or
-                                                later, the level dips and rises again: one retrain if the lane group
-                                                is then in RUN, none if it is still in LOCKED. If a flit arrives at R
-                                                or R + 1, the level holds and there is no retrain. Which of the two
-                                                happens for a flit near R is free
-Start after R in LOCKED, flag 1, gaps of at     Not sent by a neighbour of this design. The level rises in LOCKED,
-most 8, running on after the lane group         where it is ignored, and stays 1 into RUN, so there is no rise in RUN
-reaches RUN                                     and no retrain while the flits go on. When they stop, the level falls.
-                                                No retrain
-==============================================  ==========================================================================
+=======================================  ==================================================================  ======
+Status flits around R                    What follows                                                        Cycles
+=======================================  ==================================================================  ======
+End of a common training, before R,      Sent at the end of every bring-up and retrain. The neighbour sends  Fixed
+flag 1                                   its marker pair after its last status flit, and the lane group
+                                         opens only after it has measured W from that pair. The window has
+                                         run out by R. ``lock_peer_trained`` stays 1 and the level rose
+                                         long before RUN, so the outcome does not depend on the margin,
+                                         which ``make check-open-window`` measures in every bench run.
+                                         No retrain
+New training, first flit before, across  Sent when the neighbour retrains. The flag 0 drops                  Fixed
+or after R, lane group in MARKER,        ``lock_peer_trained`` and the level rises 0 to 2 core cycles
+LOCKED or RUN                            later. Exactly one retrain: by the fall in MARKER or LOCKED, else
+                                         by the rise in RUN. A low after R and the rise after it reach a
+                                         controller that is already in TRAIN
+New training that reaches the            Sent when the neighbour retrains in the last cycles before the      Fixed
+controller after the start count         start count. The neighbour is in TRAIN at the start count and
+                                         stops in ERROR. The lane group moves to RUN, opens, retrains once
+                                         at the rise and waits in TRAIN without a lock error until
+                                         ``LOCK_CTRL.start`` is written again. Words sent before the
+                                         retrain reach a closed receiver. The neighbour's die reports the
+                                         lock error
+New training whose fall reaches the      The lane group moves to RUN, since the start count takes            Free
+controller in the start-count cycle      precedence. A rise one or two cycles later retrains it once. A
+                                         rise sampled in the same cycle is not seen in RUN. The lane group
+                                         then retrains once only if the level dips after R, and otherwise
+                                         runs while the neighbour stops in ERROR
+Flag 1 at most 8 apart, first flit       Not sent. ``lock_peer_trained`` stays 1. If the rise is sampled     Fixed
+before R                                 in RUN, one retrain. If it was sampled before RUN, which at the
+                                         start count needs the first flit well before R, the dip after R
+                                         decides. A flit in R0 and R0 + 1, no retrain. No flit in R0 to
+                                         R0 + 2 and a later one, one retrain if the lane group is then in
+                                         RUN, none in LOCKED. Other placements are free
+Flag 1 within 7 cycles before R, none    Not sent. The level is 0 from R + 2 instead of from s + 10. One     Fixed
+after                                    retrain if its rise was sampled in RUN, else none
+Flag 1 at most 8 apart, after R, rise    Not sent. After a retrain, when the release opened on entry to      Fixed
+sampled in LOCKED, running on into RUN   LOCKED. The level stays 1 into RUN, so there is no rise in RUN and
+                                         no retrain while the flits go on. The lane group runs while the
+                                         neighbour sends status flits. When they stop, the level falls
+Gaps of 9 or more, after R               Not sent within one training. The level falls between flits. In     Fixed
+                                         LOCKED, a flag 0 retrains through the fall and a flag 1 is
+                                         ignored. In RUN, one retrain at the first rise sampled there, and
+                                         again each time the lane group reaches RUN while the flits go on.
+                                         With gaps of 10 or more the rise is certain, with gaps of 9 it is
+                                         free
+=======================================  ==================================================================  ======
 
-No sequence retrains a lane group more than once. A retrain puts it in
-TRAIN, which ignores both levels, and it leaves TRAIN only with both trained
-flags, reaches LOCKED only with the neighbour's marker pair and an echo, and
-so opens again only after the neighbour's status flits have ended by the
-margin of the first row. A further retrain therefore needs a new training of
-the neighbour, which is a new cause. The bring-up model covers a neighbour's
-retrain across the opening (section 18.2), and ``+test=exchange`` runs the
-rows whose outcome is fixed (section 18.1).
+No training of a neighbour of this design retrains a lane group more than
+once. A retrain puts the lane group in TRAIN, which ignores both levels. It
+leaves TRAIN only with both trained flags, which needs the neighbour's
+training (section 7.4), and reaches LOCKED only with the neighbour's marker
+pair, which follows the neighbour's last status flit, and an echo. A further
+retrain therefore needs a further training of the neighbour. Sequences that
+such a neighbour never sends can retrain a lane group each time it reaches
+RUN, as the last row shows.
+
+The start count is a weakness of this rule set. A fall of
+``lock_peer_trained`` sampled in that one cycle is not acted on, and a
+neighbour that retrains in the last cycles before it can leave the lane group
+in RUN, or in TRAIN, with no lock error on this die. In both cases the
+neighbour's die reports the lock error, and software restarts both dies.
+
+A reset of the receive domain alone clears the window, the peer trained flag
+and the receive side's copy of the open toggle. The lane group's loss and
+its untrained receiver retrain it (sections 8.6 and 12.2), so the fall of
+the flag adds nothing. When the domain leaves reset with the release open,
+the copy takes the toggle's value again and the window stops once more,
+which changes nothing since it is not running. A core reset restarts the
+controller in IDLE.
+
+The bring-up model covers a new training of the neighbour across the opening
+(section 18.2), and ``+test=exchange`` runs the fixed rows (section 18.1).
 
 8. Elastic buffer
 =================
@@ -722,7 +763,10 @@ as follows.
 ``tile_tx`` at epoch ``START_COUNT`` + 6. Both dies open every lane group in
 the same cycle, so no word is sent to a closed receiver. Because the lock
 state is announced and a lane group opens only with its neighbour's lock, a
-lane group never opens alone while its neighbour stops in a lock error.
+lane group never opens alone while its neighbour stops in a lock error. Both
+hold unless the neighbour's lane group leaves LOCKED so close to the start
+count that its new training reaches this controller at or after it. Section
+7.5 gives what follows.
 
 The 192-cycle marker timeout must exceed the sum of the two directions'
 latencies W and the echo turnaround, so that a resent pair never overtakes
@@ -757,10 +801,11 @@ RUN               ``lock_loss`` is 1, or ``lock_peer_training`` rises
 A running lane group never receives training flits from a healthy neighbour,
 so status flits that raise ``lock_peer_training`` in RUN are a retrain
 request. The neighbour's lane group then retrains too, and the others of both
-dies are not disturbed. A level that rose before RUN and is kept up by
-further flits gives no rise in RUN. A neighbour of this design never sends
-such flits, and section 7.5 lists what follows from every sequence around the
-opening of the release.
+dies are not disturbed. A level whose rise the controller sampled before it
+entered RUN, and which further flits keep up, gives no rise in RUN. A
+neighbour of this design never sends such flits. Section 7.5 lists what
+follows from every sequence around the opening of the release, and the
+precedence of a retrain over the other moves.
 
 A retrain runs through TRAIN and MARKER as above. Once the epoch has passed
 ``START_COUNT``, LOCKED works as follows.
