@@ -193,6 +193,11 @@ module d2d_extender_tb;
   int           echo_delay     [GROUPS];
   logic         hide_flag      [GROUPS];
   logic         nbr_retrain    [GROUPS];
+  logic         hold_lock      [GROUPS];
+  logic         status_start   [GROUPS];
+  int           status_cycles  [GROUPS];
+  int           status_every   [GROUPS];
+  logic         status_flag    [GROUPS];
   logic         nbr_deaf;
   logic [7:0]   target_latency;
   logic         neighbour_arm;
@@ -272,6 +277,19 @@ module d2d_extender_tb;
   longint       first_training  [GROUPS];
   bit           pair_held;
   flit_kind_t   tx_seq          [GROUPS][64];
+
+  // extender retrains counted by the neighbour, and its status flits
+  int           status_left     [GROUPS];
+  int           retrains        [GROUPS];
+  longint       retrain_cycle   [GROUPS];
+  longint       open_cycle      [GROUPS];
+  int           retrains_due    [GROUPS];
+  string        nbr_state       [GROUPS];
+  bit           status_watch    [GROUPS];
+  longint       status_first    [GROUPS];
+  longint       status_last     [GROUPS];
+  int           status_gap      [GROUPS];
+  longint       echo_to_lock;
 
   function automatic void fail(string text);
     errors++;
@@ -403,57 +421,67 @@ module d2d_extender_tb;
     d2d_neighbour_die #(
       .OPEN_DELAY      (OPEN_DELAY)
     ) neighbour (
-      .core_clk        (core_clk),
-      .period_ps       (period_ps),
-      .spine_sync      (spine_sync),
-      .spine_timebase  (spine_timebase),
-      .arm             (neighbour_arm),
-      .start_count     (24'(START_COUNT)),
-      .target_latency  (target_latency),
-      .tile_tx_data    (ntx_data),
-      .tile_tx_valid   (ntx_valid),
-      .dut_phy_tx      (phy_tx[g]),
-      .dut_phy_rx      (phy_rx[g]),
-      .dut_phy_rx_clk  (phy_rx_clk[g]),
-      .fwd_latency     (fwd_latency[g]),
-      .fwd_skew        (fwd_skew[g]),
-      .fwd_bit_offset  (fwd_bit_offset[g]),
-      .fwd_phase_ps    (fwd_phase_ps[g]),
-      .drift_step_ps   (drift_step_ps[g]),
-      .phy_stop        (phy_stop[g]),
-      .phy_stop_lose   (phy_stop_lose[g]),
-      .ret_latency     (ret_latency[g]),
-      .ret_skew        (ret_skew[g]),
-      .ret_preskew     (ret_preskew[g]),
-      .flip_mask       (flip_mask[g]),
-      .dead_lane_en    (dead_lane_en[g]),
-      .dead_lane       (dead_lane[g]),
-      .dead_value      (dead_value[g]),
-      .marker_fault    (marker_fault[g]),
-      .train_frames    (train_frames[g]),
-      .echo_delay      (echo_delay[g]),
-      .hide_flag       (hide_flag[g]),
-      .retrain_now     (nbr_retrain[g]),
-      .ignore_echo     (nbr_deaf),
-      .stray_echo      (stray_on),
-      .stray_stamp     (stray_stamp),
-      .send_pair       (pair_on),
-      .pair_request    (pair_ask_on),
-      .sent_strobe     (sent_strobe),
-      .sent_stamp      (sent_stamp),
-      .sent_lanes      (sent_lanes),
-      .rx_strobe       (rx_strobe),
-      .rx_stamp        (rx_stamp),
-      .rx_flit         (rx_flit),
-      .rx_port_ok      (rx_port_ok),
-      .rx_port_latency (rx_port_latency)
+      .core_clk            (core_clk),
+      .period_ps           (period_ps),
+      .spine_sync          (spine_sync),
+      .spine_timebase      (spine_timebase),
+      .arm                 (neighbour_arm),
+      .start_count         (24'(START_COUNT)),
+      .target_latency      (target_latency),
+      .tile_tx_data        (ntx_data),
+      .tile_tx_valid       (ntx_valid),
+      .dut_phy_tx          (phy_tx[g]),
+      .dut_phy_rx          (phy_rx[g]),
+      .dut_phy_rx_clk      (phy_rx_clk[g]),
+      .fwd_latency         (fwd_latency[g]),
+      .fwd_skew            (fwd_skew[g]),
+      .fwd_bit_offset      (fwd_bit_offset[g]),
+      .fwd_phase_ps        (fwd_phase_ps[g]),
+      .drift_step_ps       (drift_step_ps[g]),
+      .phy_stop            (phy_stop[g]),
+      .phy_stop_lose       (phy_stop_lose[g]),
+      .ret_latency         (ret_latency[g]),
+      .ret_skew            (ret_skew[g]),
+      .ret_preskew         (ret_preskew[g]),
+      .flip_mask           (flip_mask[g]),
+      .dead_lane_en        (dead_lane_en[g]),
+      .dead_lane           (dead_lane[g]),
+      .dead_value          (dead_value[g]),
+      .marker_fault        (marker_fault[g]),
+      .train_frames        (train_frames[g]),
+      .echo_delay          (echo_delay[g]),
+      .hide_flag           (hide_flag[g]),
+      .retrain_now         (nbr_retrain[g]),
+      .hold_lock           (hold_lock[g]),
+      .status_start        (status_start[g]),
+      .status_cycles       (status_cycles[g]),
+      .status_every        (status_every[g]),
+      .status_flag         (status_flag[g]),
+      .status_left         (status_left[g]),
+      .ignore_echo         (nbr_deaf),
+      .stray_echo          (stray_on),
+      .stray_stamp         (stray_stamp),
+      .send_pair           (pair_on),
+      .pair_request        (pair_ask_on),
+      .sent_strobe         (sent_strobe),
+      .sent_stamp          (sent_stamp),
+      .sent_lanes          (sent_lanes),
+      .rx_strobe           (rx_strobe),
+      .rx_stamp            (rx_stamp),
+      .rx_flit             (rx_flit),
+      .rx_port_ok          (rx_port_ok),
+      .rx_port_latency     (rx_port_latency),
+      .peer_retrains       (retrains[g]),
+      .peer_retrain_cycle  (retrain_cycle[g]),
+      .peer_open_cycle     (open_cycle[g])
     );
 
     // neighbour bring-up, for the log
     int last_state = -1;
     always @(posedge core_clk)
       if (int'(neighbour.state) != last_state) begin
-        last_state = int'(neighbour.state);
+        last_state   = int'(neighbour.state);
+        nbr_state[g] = neighbour.state.name();
         if (verbose)
           $display("NOTE group %0d neighbour %s at epoch %0d", g, neighbour.state.name(), epoch);
       end
@@ -540,6 +568,16 @@ module d2d_extender_tb;
       end
       out_marker = seen.kind == KIND_MARKER;
     end
+
+    // status flits that the neighbour sends while watched
+    always @(posedge core_clk)
+      if (status_watch[g] && classify(sent_lanes).kind == KIND_STATUS) begin
+        if (status_first[g] < 0)
+          status_first[g] = cycle;
+        else if (cycle - status_last[g] > status_gap[g])
+          status_gap[g] = int'(cycle - status_last[g]);
+        status_last[g] = cycle;
+      end
 
     // last cycle with a word on tile_rx
     always @(posedge core_clk)
@@ -764,6 +802,13 @@ module d2d_extender_tb;
       echo_delay[g]     = 4;
       hide_flag[g]      = 1'b0;
       nbr_retrain[g]    = 1'b0;
+      hold_lock[g]      = 1'b0;
+      status_start[g]   = 1'b0;
+      status_cycles[g]  = 0;
+      status_every[g]   = 0;
+      status_flag[g]    = 1'b0;
+      retrains_due[g]   = 0;
+      status_watch[g]   = 1'b0;
       offset_l[g]       = 0;
       strict_rx[g]      = 1'b0;
       strict_tx[g]      = 1'b0;
@@ -793,6 +838,7 @@ module d2d_extender_tb;
     stop_watch       = 1'b0;
     sync_cycle       = -1;
     pair_held        = 1'b0;
+    echo_to_lock     = -1;
     watch_from       = 1 << 30;
     traffic_on       = 1'b0;
     force_on         = 1'b0;
@@ -1437,6 +1483,7 @@ module d2d_extender_tb;
     cfg_read(TOP, counter_address(3, K_FRAMING), framing);
     strict_rx[3]    = 1'b0;
     strict_tx[3]    = 1'b0;
+    retrains_due[3]++;
     phy_rx_rst_n[3] = 1'b0;
     tick(12);
     phy_rx_rst_n[3] = 1'b1;
@@ -1462,6 +1509,7 @@ module d2d_extender_tb;
     nbr_retrain[6] = 1'b1;
     tick();
     nbr_retrain[6] = 1'b0;
+    retrains_due[6]++;
     wait_running(6, 4000);
     run_cycles(offset_l[6] + 40);
     strict_rx[6] = 1'b1;
@@ -1469,6 +1517,7 @@ module d2d_extender_tb;
     run_cycles(200);
     expect_reg(6, R_OFFSET, 32'hFF, offset_l[6], "group 6 offset kept");
     check_running(8'hFF, 8'h00);
+    check_retrains("after the retrains of groups 3 and 6");
     for (int g = 0; g < GROUPS; g++)
       if (g != 3 && g != 6)
         expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
@@ -1857,6 +1906,320 @@ module d2d_extender_tb;
     watch_from = from;
   endtask
 
+  // ==========================================================================
+  // Status flits around the release opening
+  // ==========================================================================
+  // An echo held this long reaches the lane group after the neighbour's
+  // marker pair has given it W, so the echo alone moves it to LOCKED.
+  localparam int HELD_ECHO      = 60;
+  // about 100 cycles in LOCKED and 250 in RUN
+  localparam int STRETCH_CYCLES = 450;
+
+  task automatic check_retrains(string when);
+    for (int g = 0; g < GROUPS; g++)
+      if (retrains[g] != retrains_due[g])
+        fail($sformatf("group %0d retrained %0d times %s, %0d expected", g, retrains[g], when, retrains_due[g]));
+  endtask
+
+  task automatic await_retrains(int group, int limit);
+    int waited;
+    waited = 0;
+    while (retrains[group] < retrains_due[group] && waited < limit) begin
+      run_cycles(1);
+      waited++;
+    end
+    if (retrains[group] != retrains_due[group])
+      fail($sformatf("group %0d retrained %0d times, %0d expected", group, retrains[group], retrains_due[group]));
+  endtask
+
+  task automatic set_strict(int group, bit on);
+    strict_rx[group] = on;
+    strict_tx[group] = on;
+  endtask
+
+  task automatic watch_status(int group, bit on);
+    status_watch[group] = on;
+    if (on) begin
+      status_first[group] = -1;
+      status_last[group]  = -1;
+      status_gap[group]   = 0;
+    end
+  endtask
+
+  // running again, strict checks back on, and no further retrain
+  task automatic settle(int group);
+    logic [31:0] value;
+    int          waited;
+    waited = 0;
+    do begin
+      run_cycles(16);
+      waited += 16;
+      cfg_read(TOP, R_LOCK_STATUS, value);
+    end while (!value[16 + group] && waited < 1500);
+    if (!value[16 + group])
+      fail($sformatf("group %0d not running again", group));
+    run_cycles(offset_l[group] + 40);
+    set_strict(group, 1'b1);
+    if (retrains[group] != retrains_due[group])
+      fail($sformatf("group %0d retrained %0d times once running again, %0d expected",
+                     group, retrains[group], retrains_due[group]));
+  endtask
+
+  // new training of the neighbour from RUN
+  task automatic neighbour_retrain(int group);
+    set_strict(group, 1'b0);
+    lock_cycle[group]  = -1;
+    echo_cycle[group]  = -1;
+    nbr_retrain[group] = 1'b1;
+    tick();
+    nbr_retrain[group] = 1'b0;
+    retrains_due[group]++;
+    await_retrains(group, 300);
+  endtask
+
+  task automatic retrain_case(int group);
+    neighbour_retrain(group);
+    settle(group);
+    $display("NOTE group %0d: retrain count %0d after the neighbour's new training in RUN", group, retrains[group]);
+  endtask
+
+  // The neighbour, held in MARKER, sends status flits while the lane group
+  // waits in LOCKED with its release open. It then announces its lock and
+  // flits with the flag 1 run on into RUN. Gaps of 8 or less keep the level
+  // up, so nothing retrains. Gaps of 12 let it fall between flits, and the
+  // first rise in RUN retrains the lane group once. Flits with the flag 0
+  // retrain it in LOCKED through the fall of the trained flag.
+  task automatic stretch_case(int group, int every, bit flag);
+    longint start;
+    longint slot;
+    longint prepared;
+    int     waited;
+    int     planned_gap;
+
+    hold_lock[group]  = 1'b1;
+    echo_delay[group] = HELD_ECHO;
+    neighbour_retrain(group);
+    prepared = retrain_cycle[group];
+    waited   = 0;
+    while (lock_cycle[group] < 0 && waited < 1000) begin
+      run_cycles(1);
+      waited++;
+    end
+    echo_delay[group] = 4;
+    if (lock_cycle[group] < 0 || lock_echo[group] < 0) begin
+      fail($sformatf("group %0d did not announce its lock after the neighbour retrained", group));
+      hold_lock[group] = 1'b0;
+      return;
+    end
+    if (echo_to_lock >= 0 && lock_cycle[group] - lock_echo[group] != echo_to_lock)
+      fail($sformatf("group %0d announced its lock %0d cycles after the echo, the group before after %0d",
+                     group, lock_cycle[group] - lock_echo[group], echo_to_lock));
+    echo_to_lock = lock_cycle[group] - lock_echo[group];
+
+    // flits from 30 cycles after the lock marker, well after the opening
+    while (cycle < lock_cycle[group] + 30)
+      run_cycles(1);
+    status_flag[group]   = flag;
+    status_every[group]  = every;
+    status_cycles[group] = STRETCH_CYCLES;
+    watch_status(group, 1'b1);
+    start               = cycle;
+    status_start[group] = 1'b1;
+    tick();
+    status_start[group] = 1'b0;
+
+    // flag 0, retrain in LOCKED, and the neighbour's own retrain ends the stretch
+    if (!flag) begin
+      retrains_due[group]++;
+      waited = 0;
+      while (status_left[group] > 0 && waited < STRETCH_CYCLES) begin
+        run_cycles(1);
+        waited++;
+      end
+      watch_status(group, 1'b0);
+      hold_lock[group] = 1'b0;
+      await_retrains(group, 300);
+      if (open_cycle[group] > prepared)
+        fail($sformatf("group %0d opened tile_tx on status flits with the flag 0", group));
+      $display("NOTE group %0d: retrained in LOCKED on status flits with the flag 0, %0d cycles apart", group, every);
+      settle(group);
+      return;
+    end
+
+    run_cycles(100);
+    expect_reg(TOP, R_LOCK_STATUS, 32'h10001 << group, 32'h1 << group,
+               $sformatf("group %0d lock status while the neighbour holds its lock", group));
+    expect_reg(group, R_STATUS, 32'h30, 32'h20, $sformatf("group %0d open state in LOCKED", group));
+    if (retrains[group] != retrains_due[group])
+      fail($sformatf("group %0d retrained in LOCKED on status flits with the flag 1", group));
+
+    // The lock pair leaves the cycle after a status slot, so it takes none.
+    slot = every > 0 ? start + (cycle - start + every - 1) / every * every : cycle;
+    while (cycle < slot + 1)
+      tick();
+    hold_lock[group] = 1'b0;
+
+    waited = 0;
+    while (open_cycle[group] < prepared && waited < 400) begin
+      run_cycles(1);
+      waited++;
+    end
+    if (open_cycle[group] < prepared)
+      fail($sformatf("group %0d did not open tile_tx after the neighbour announced its lock", group));
+    waited = 0;
+    while (status_left[group] > 0 && waited < STRETCH_CYCLES) begin
+      run_cycles(1);
+      waited++;
+    end
+    watch_status(group, 1'b0);
+    planned_gap = every > 0 ? every : 8;
+    if (status_first[group] < 0 || status_gap[group] > planned_gap)
+      fail($sformatf("group %0d: the neighbour's status flits came %0d cycles apart, at most %0d planned",
+                     group, status_gap[group], planned_gap));
+
+    if (every > 8) begin
+      retrains_due[group]++;
+      await_retrains(group, 300);
+      if (retrain_cycle[group] < open_cycle[group])
+        fail($sformatf("group %0d retrained before it ran", group));
+      $display("NOTE group %0d: ran %0d cycles, then retrained once on status flits %0d cycles apart",
+               group, retrain_cycle[group] - open_cycle[group], every);
+    end else begin
+      // the neighbour counts the first words some 40 cycles after they leave
+      if (status_last[group] - open_cycle[group] < 200)
+        fail($sformatf("group %0d: status flits stopped %0d cycles into RUN, 200 planned",
+                       group, status_last[group] - open_cycle[group]));
+      $display("NOTE group %0d: status flits at most %0d cycles apart went on %0d cycles into RUN",
+               group, status_gap[group], status_last[group] - open_cycle[group]);
+    end
+    settle(group);
+  endtask
+
+  // A new training of the neighbour whose first status flit, with the flag 0,
+  // reaches the lane group just before its release opens in the retrain
+  // path. The held echo moves the lane group to LOCKED, and the lock marker
+  // leaves phy_tx echo_to_lock cycles later, with R at R4 in that cycle or
+  // the next. A flit sent W cycles before the lock marker is at R4 five to
+  // eight receive cycles before R. A neighbour held in MARKER has not
+  // announced its lock, so the lane group stays in LOCKED and retrains on
+  // the fall of the trained flag. A neighbour in LOCKED has, so the lane
+  // group goes on to RUN and retrains on the rise of the level.
+  task automatic opening_case(int group, bit hold);
+    longint predicted;
+    longint target;
+    longint prepared;
+    bit     opened;
+    int     waited;
+
+    hold_lock[group]  = hold;
+    echo_delay[group] = HELD_ECHO;
+    neighbour_retrain(group);
+    prepared = retrain_cycle[group];
+    waited   = 0;
+    while (echo_cycle[group] < 0 && waited < 1000) begin
+      run_cycles(1);
+      waited++;
+    end
+    predicted = echo_cycle[group] + echo_to_lock;
+    // the neighbour's sequence position is its cycle count modulo 32
+    target = predicted - latency_w[group];
+    while (target % 32 == 0 || target % 32 >= 30)
+      target--;
+    if (echo_cycle[group] < 0 || echo_to_lock < 0 || target - 1 <= cycle) begin
+      fail($sformatf("group %0d: new training not placed against the opening", group));
+      hold_lock[group]  = 1'b0;
+      echo_delay[group] = 4;
+      return;
+    end
+    while (cycle < target - 1)
+      tick();
+    if (nbr_state[group] != (hold ? "S_MARKER" : "S_LOCKED"))
+      fail($sformatf("group %0d: neighbour in %s at its new training", group, nbr_state[group]));
+    watch_status(group, 1'b1);
+    nbr_retrain[group] = 1'b1;
+    hold_lock[group]   = 1'b0;
+    echo_delay[group]  = 4;
+    tick();
+    nbr_retrain[group] = 1'b0;
+    retrains_due[group]++;
+    run_cycles(40);
+    watch_status(group, 1'b0);
+    if (lock_cycle[group] != predicted || status_first[group] != target + 1)
+      fail($sformatf("group %0d: lock marker in cycle %0d, %0d predicted, first status flit sent in %0d, %0d planned",
+                     group, lock_cycle[group], predicted, status_first[group] - 1, target));
+    else
+      $display("NOTE group %0d: the neighbour's new training from %s sent its first status flit %0d cycles before the lock marker",
+               group, hold ? "MARKER" : "LOCKED", lock_cycle[group] - target);
+    await_retrains(group, 300);
+    opened = open_cycle[group] > prepared && open_cycle[group] < retrain_cycle[group];
+    if (hold && opened)
+      fail($sformatf("group %0d opened tile_tx without the neighbour's lock", group));
+    if (opened)
+      $display("NOTE group %0d: tile_tx opened %0d cycles before the retrain", group, retrain_cycle[group] - open_cycle[group]);
+    else
+      $display("NOTE group %0d: retrained with tile_tx closed", group);
+    settle(group);
+  endtask
+
+  task automatic status_flit_cases();
+    watch_lock = 1'b1;
+    retrain_case(1);
+    stretch_case(3, 0, 1'b1);
+    stretch_case(4, 8, 1'b1);
+    stretch_case(5, 12, 1'b1);
+    stretch_case(0, 12, 1'b0);
+    opening_case(6, 1'b1);
+    opening_case(7, 1'b0);
+    watch_lock = 1'b0;
+    run_cycles(300);
+    check_retrains("after the status flit cases");
+    check_running(8'hFF, 8'h00);
+  endtask
+
+  // The neighbour starts a new training three cycles before the start count,
+  // and the fall of the trained flag reaches the controller after it. The
+  // lane group opens, retrains once at the rise and waits in TRAIN with no
+  // lock error, while the neighbour stops in ERROR.
+  task automatic start_count_case(int group);
+    logic [7:0] others;
+    longint     prepared;
+
+    bring_up_plain(40);
+    run_cycles(200);
+    // counted afresh, since the restarts above found the lane groups in any state
+    for (int g = 0; g < GROUPS; g++)
+      retrains_due[g] = retrains[g];
+    prepared = retrain_cycle[group];
+    while (epoch < START_COUNT - 3)
+      run_cycles(1);
+    if (nbr_state[group] != "S_LOCKED")
+      fail($sformatf("group %0d: neighbour in %s before the start count", group, nbr_state[group]));
+    watch_status(group, 1'b1);
+    nbr_retrain[group] = 1'b1;
+    tick();
+    nbr_retrain[group] = 1'b0;
+    retrains_due[group]++;
+
+    await_open(1'b0);
+    watch_status(group, 1'b0);
+    others = ~(8'h1 << group);
+    for (int g = 0; g < GROUPS; g++)
+      if (others[g])
+        set_strict(g, 1'b1);
+    await_retrains(group, 300);
+    if (!(open_cycle[group] > prepared && open_cycle[group] < retrain_cycle[group]))
+      fail($sformatf("group %0d did not open at the start count before its retrain", group));
+    $display("NOTE group %0d: first status flit sent %0d cycles before the start count, tile_tx open %0d cycles before the retrain",
+             group, START_COUNT - (epoch - (cycle - status_first[group] + 1)), retrain_cycle[group] - open_cycle[group]);
+    run_cycles(300);
+    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, {others, 8'h00, others},
+               $sformatf("lock status with group %0d in TRAIN after the start count", group));
+    expect_reg(group, R_STATUS, 32'h30, 32'h00, $sformatf("group %0d closed in TRAIN", group));
+    if (nbr_state[group] != "S_ERROR")
+      fail($sformatf("group %0d: neighbour in %s after the start count", group, nbr_state[group]));
+    check_retrains("after a new training at the start count");
+  endtask
+
   task automatic test_exchange();
     logic [31:0] framing        [GROUPS];
     longint      echo_delay_g   [GROUPS];
@@ -1900,6 +2263,7 @@ module d2d_extender_tb;
     read_latencies();
     run_cycles(200);
     check_running(8'hFF, 8'h00);
+    check_retrains("after the first bring-up");
 
     // Both dies restart while running. A dead lane on every link keeps the
     // receivers from finding a frame, so none may show training or a timestamp.
@@ -1913,6 +2277,8 @@ module d2d_extender_tb;
     start = cycle + 160;
     while ((start + 4 - frame_phase[0]) % 32 != 0)
       start++;
+    for (int g = 0; g < GROUPS; g++)
+      retrains_due[g]++;
     bring_up_plain(40, 1'b1, start);
     watch_tx(sync_cycle + 1);
     for (int g = 0; g < GROUPS; g++) begin
@@ -1935,6 +2301,7 @@ module d2d_extender_tb;
     read_latencies();
     run_cycles(200);
     check_running(8'hFF, 8'h00);
+    check_retrains("after the restart");
 
     // Every receive reset in one cycle. The lane groups share one channel and
     // one phase, so each must stop delivering in the same cycle.
@@ -1944,6 +2311,8 @@ module d2d_extender_tb;
       strict_tx[g] = 1'b0;
       last_rx[g]   = -1;
     end
+    for (int g = 0; g < GROUPS; g++)
+      retrains_due[g]++;
     stop_watch   = 1'b1;
     phy_rx_rst_n = '0;
     run_cycles(12);
@@ -1965,6 +2334,9 @@ module d2d_extender_tb;
     for (int g = 0; g < GROUPS; g++)
       expect_reg(TOP, counter_address(g, K_FRAMING), 32'hFFFF, framing[g] + 1,
                  $sformatf("group %0d framing count after its receive reset", g));
+    check_retrains("after every receive reset");
+
+    status_flit_cases();
 
     // An echo, the answer to a request pair and a restart meet in the framer:
     // the echo takes the answer's slot, and the restart turns the next flit
@@ -2019,6 +2391,9 @@ module d2d_extender_tb;
       else if (tx_seq[g][frame_at + 1] != KIND_MARKER || tx_seq[g][frame_at + 2] != KIND_MARKER)
         fail($sformatf("group %0d: the held marker pair did not leave whole after the frame", g));
     end
+
+    pair_held = 1'b0;
+    start_count_case(2);
   endtask
 
   // ==========================================================================

@@ -55,6 +55,14 @@ module d2d_neighbour_die
   input  int            echo_delay,
   input  logic          hide_flag,
   input  logic          retrain_now,
+  input  logic          hold_lock,
+
+  // status flits in place of idle and data flits
+  input  logic          status_start,
+  input  int            status_cycles,
+  input  int            status_every,
+  input  logic          status_flag,
+  output int            status_left,
 
   // planned flits and ignored echoes
   input  logic          ignore_echo,
@@ -73,12 +81,20 @@ module d2d_neighbour_die
   output logic [7:0]    rx_stamp,
   output received_t     rx_flit,
   output logic          rx_port_ok,
-  output int            rx_port_latency
+  output int            rx_port_latency,
+
+  // extender's retrains, counted on the link
+  output int            peer_retrains,
+  output longint        peer_retrain_cycle,
+  output longint        peer_open_cycle
 );
 
   typedef enum logic [2:0] {
     S_IDLE, S_TRAIN, S_MARKER, S_LOCKED, S_RUN, S_ERROR
   } lock_state_t;
+
+  // cycles from the extender's phy_tx to its retrain count, less ret_latency
+  localparam int LINK_SPAN = 32;
 
   // ==========================================================================
   // Core-side state
@@ -144,6 +160,18 @@ module d2d_neighbour_die
   int           pairs_seen;
   logic         request_pair;
   logic         pair_asks;
+  logic         status_arrived;
+
+  // status flit stretch
+  int           stretch_left;
+  int           stretch_elapsed;
+
+  // extender's retrains seen on the link
+  int           retrain_count;
+  longint       retrain_cycle;
+  longint       open_cycle;
+  longint       training_flit_cycle;
+  logic         link_busy;
 
   // ==========================================================================
   // PHY receive clock of the extender
@@ -221,11 +249,18 @@ module d2d_neighbour_die
     peer_request = 1'b0;
     w_known      = 1'b0;
     echo_got     = 1'b0;
-    answer_pending      = 1'b0;
-    peer_training_timer = 0;
+    answer_pending = 1'b0;
     for (int l = 0; l < LANES; l++)
       seen[l] = 1'b0;
   endtask
+
+  // status slots of a stretch: positions 1 to 29 of the training sequence,
+  // or one every status_every cycles
+  function automatic logic stretch_slot();
+    if (status_every > 0)
+      return stretch_elapsed % status_every == 0;
+    return position >= 5'd1 && position <= 5'd29;
+  endfunction
 
   task automatic request_markers();
     marker_request = 1'b1;
@@ -233,9 +268,12 @@ module d2d_neighbour_die
     answer_pending = 1'b0;
   endtask
 
+  // The peer-training window stops as the release opens, unless a status
+  // flit arrives in the same cycle.
   task automatic open_release();
-    rx_open             = 1'b1;
-    peer_training_timer = 0;
+    rx_open = 1'b1;
+    if (!status_arrived)
+      peer_training_timer = 0;
   endtask
 
   task automatic enter_train();
@@ -243,6 +281,7 @@ module d2d_neighbour_die
     tx_open        = 1'b0;
     rx_open        = 1'b0;
     marker_request = 1'b0;
+    stretch_left   = 0;
     retrain();
   endtask
 
@@ -273,6 +312,18 @@ module d2d_neighbour_die
     dropped_words       = 0;
     rx_time             = '0;
     peer_training_timer = 0;
+    status_arrived      = 1'b0;
+    stretch_left        = 0;
+    stretch_elapsed     = 0;
+    retrain_count       = 0;
+    retrain_cycle       = -1;
+    open_cycle          = -1;
+    training_flit_cycle = -1000;
+    link_busy           = 1'b0;
+    status_left         = 0;
+    peer_retrains       = 0;
+    peer_retrain_cycle  = -1;
+    peer_open_cycle     = -1;
     latency_w           = 0;
     round_trip          = 0;
     framing_errors      = 0;
@@ -318,9 +369,10 @@ module d2d_neighbour_die
     logic       deadline;
     logic       link_lost;
 
-    pair_now     = 1'b0;
-    pair_lock    = 1'b0;
-    request_pair = 1'b0;
+    pair_now       = 1'b0;
+    pair_lock      = 1'b0;
+    request_pair   = 1'b0;
+    status_arrived = 1'b0;
     rx_strobe  <= 1'b0;
 
     // ------------------------------------------------------------------------
@@ -332,6 +384,42 @@ module d2d_neighbour_die
       peer_training_timer--;
     if (ts_valid)
       rx_time = rx_time + 8'd1;
+
+    // Retrains of the extender, from its flits as they left phy_tx. A frame
+    // or status flit after marker pairs or words starts one, unless it comes
+    // within 8 cycles of the previous training flit, as after a pair held
+    // across a restart. No errors are injected on this link, so the valids
+    // and the kind in cw0 (codeword positions 35 to 38) are read from the
+    // lanes without decoding.
+    begin
+      flit_t      launched;
+      logic [3:0] code;
+      logic       carries_words;
+      for (int l = 0; l < LANES; l++) begin
+        longint index;
+        index = cycle - ret_latency - LINK_SPAN + int'(ret_preskew[4*l +: 4]);
+        launched[8*l +: 8] = rx_ring[index[7:0]][8*l +: 8];
+      end
+      carries_words = 1'b0;
+      for (int c = 0; c < COLUMNS; c++)
+        carries_words |= launched[flit_bit(c, 39)];
+      for (int b = 0; b < 4; b++)
+        code[b] = launched[flit_bit(0, 35 + b)];
+      if (launched == frame_flit() || (!carries_words && code == 4'h1)) begin
+        if (link_busy && cycle - training_flit_cycle > 8) begin
+          retrain_count++;
+          retrain_cycle = cycle;
+        end
+        link_busy           = 1'b0;
+        training_flit_cycle = cycle;
+      end else if (carries_words) begin
+        if (open_cycle < training_flit_cycle)
+          open_cycle = cycle;
+        link_busy = 1'b1;
+      end else if (code == 4'h2) begin
+        link_busy = 1'b1;
+      end
+    end
 
     if (!rx_trained) begin
       // frame hunt, window, verification
@@ -439,6 +527,7 @@ module d2d_neighbour_die
       if (rec.kind == KIND_STATUS) begin
         peer_training_timer = 8;
         peer_trained        = rec.flag;
+        status_arrived      = 1'b1;
       end
 
       // flits for the bench, with where each lane left the extender
@@ -474,6 +563,10 @@ module d2d_neighbour_die
       request_markers();
       pair_asks = pair_request;
     end
+    if (status_start) begin
+      stretch_left    = status_cycles;
+      stretch_elapsed = 0;
+    end
     lock_bit    = state == S_LOCKED || state == S_RUN;
     request_bit = !w_known || (state == S_LOCKED && !peer_locked) || pair_asks;
     is_marker   = 1'b0;
@@ -502,12 +595,21 @@ module d2d_neighbour_die
       flit = echo_flit(stray_stamp);
     end else if (state == S_TRAIN) begin
       flit = status_flit(rx_trained && !hide_flag);
+    end else if (stretch_left > 0 && stretch_slot()) begin
+      // a slot taken by a marker or an echo above is skipped
+      flit = status_flit(status_flag);
+      for (int c = 0; c < COLUMNS; c++)
+        dropped_words += int'(t1_valid[c]);
     end else if (tx_open) begin
       flit = data_flit(t1_valid, t1_data);
     end else begin
       flit = '0;
       for (int c = 0; c < COLUMNS; c++)
         dropped_words += int'(t1_valid[c]);
+    end
+    if (stretch_left > 0) begin
+      stretch_left--;
+      stretch_elapsed++;
     end
 
     if (flit != frame_flit()) begin
@@ -563,16 +665,17 @@ module d2d_neighbour_die
         S_MARKER:
           if (deadline) begin
             state = S_ERROR;
-          end else if (link_lost) begin
+          end else if (link_lost || retrain_now) begin
             enter_train();
           end else if (w_known && echo_got) begin
-            if (window_ok(int'(target_latency), latency_w)) begin
+            // a held lock announcement waits here
+            if (!hold_lock && window_ok(int'(target_latency), latency_w)) begin
               // lock announced on every entry
               state = S_LOCKED;
               request_markers();
               if (started)
                 open_release();
-            end else begin
+            end else if (!hold_lock) begin
               state = S_ERROR;
             end
           end else if (resend_gap >= 192 || (answer_pending && resend_gap >= 32)) begin
@@ -587,7 +690,7 @@ module d2d_neighbour_die
             end else begin
               state = S_ERROR;
             end
-          end else if (link_lost) begin
+          end else if (link_lost || retrain_now) begin
             enter_train();
           end else if (started && peer_locked) begin
             state   = S_RUN;
@@ -618,6 +721,7 @@ module d2d_neighbour_die
       marker_request = 1'b0;
       marker_second  = 1'b0;
       echo_pending   = 1'b0;
+      stretch_left   = 0;
       lock_marker_cycle = -1;
       retrain();
     end
@@ -631,6 +735,11 @@ module d2d_neighbour_die
     epoch    = epoch + 24'd1;
     sched    = spine_sync ? spine_timebase : sched + 8'd1;
     cycle    = cycle + 1;
+
+    status_left        <= stretch_left;
+    peer_retrains      <= retrain_count;
+    peer_retrain_cycle <= retrain_cycle;
+    peer_open_cycle    <= open_cycle;
   end
 
 endmodule
