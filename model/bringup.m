@@ -6,15 +6,18 @@
 -- Sizes and rule switches
 -- ============================================================================
 
+-- A depth of 6 overflows with three pair numbers, and two pair numbers let
+-- the echo of an earlier pair pass for the latest one.
 const
-  CHANNEL_DEPTH : 8;
+  CHANNEL_DEPTH : 7;
   FAULT_BUDGET  : 2;
-  PAIR_IDS      : 4;
+  PAIR_IDS      : 3;
   LINK_BACKLOG  : 2;
 
   -- Each switch turns on one rule of the specification. With a switch at
   -- false the model runs the rule set that was in force before it, and the
-  -- matching counterexample of the README can be replayed.
+  -- matching counterexample of the README can be replayed. The last two
+  -- switches hold timing facts, which a model without cycles cannot derive.
   PEER_UNTRAINED_RETRAINS  : true;
   RECEIVER_LOSS_RETRAINS   : true;
   RETRAIN_CLEARS_PEER_LOCK : true;
@@ -23,6 +26,10 @@ const
   RUN_ANSWERS_MARKERS      : true;
   MARKER_REQUESTS_W        : true;
   MARKER_REQUESTS_LOCK     : true;
+  OPEN_STOPS_WINDOW        : true;
+  RISE_RETRAINS_RUN        : true;
+  WINDOW_ENDS_BEFORE_LOCK  : true;
+  STREAM_STARTS_UNTRAINED  : true;
 
 -- ============================================================================
 -- Types
@@ -46,6 +53,7 @@ type
     request : boolean;
     good : boolean;
     live : boolean;
+    seen : boolean;
     pair : PairId;
   end;
 
@@ -55,16 +63,18 @@ type
   end;
 
   DieState : record
-    state        : Control;
-    rx_trained   : boolean;
-    ts_valid     : boolean;
-    ts_source    : Source;
-    peer_trained : boolean;
-    peer_locked  : boolean;
-    w_known      : boolean;
-    w_from       : Die;
-    echo_known   : boolean;
-    pair         : PairId;
+    state         : Control;
+    rx_trained    : boolean;
+    ts_valid      : boolean;
+    ts_source     : Source;
+    peer_trained  : boolean;
+    peer_training : boolean;
+    peer_locked   : boolean;
+    w_known       : boolean;
+    w_from        : Die;
+    echo_known    : boolean;
+    pair          : PairId;
+    opening       : boolean;
   end;
 
 -- ============================================================================
@@ -78,6 +88,8 @@ var
   started     : boolean;
   early_start : boolean;
   faults_left : 0..FAULT_BUDGET;
+  retrained   : array [Die] of boolean;
+  peer_round  : boolean;
 
 -- ============================================================================
 -- Channel operations
@@ -130,6 +142,7 @@ begin
   it.zero := !trained;
   it.good := true;
   it.live := true;
+  it.seen := false;
   Push(c, it);
 end;
 
@@ -172,6 +185,23 @@ begin
   return false;
 end;
 
+-- own training stream under way with the flag clear
+function SendingUntrained(d : Die) : boolean;
+begin
+  return channel[d].count > 0 &
+         channel[d].items[channel[d].count-1].kind = STATUS &
+         channel[d].items[channel[d].count-1].live &
+         !channel[d].items[channel[d].count-1].flag;
+end;
+
+-- status flits being decoded
+function StatusArriving(d : Die; p : Die) : boolean;
+begin
+  return die[d].state != IDLE & die[d].rx_trained &
+         channel[p].count > 0 &
+         channel[p].items[0].kind = STATUS & channel[p].items[0].live;
+end;
+
 -- ============================================================================
 -- Controller actions
 -- ============================================================================
@@ -193,9 +223,50 @@ begin
   die[d].echo_known := false;
 end;
 
+-- The model has no time, so a receiver can train on a stream that the
+-- neighbour is about to end, and one fault can send the exchange round more
+-- than once. These covers keep the case reachable. Its bound is measured in
+-- the testbench.
+procedure Retrain(d : Die; by_peer : boolean);
+begin
+  if faults_left = FAULT_BUDGET - 1 then
+    cover "a die retrains twice after one fault" retrained[d];
+    cover "the exchange goes round twice" by_peer & peer_round;
+    retrained[d] := true;
+    peer_round := peer_round | by_peer;
+  endif;
+  EnterTrain(d);
+end;
+
+-- The window runs out 8 to 10 receive cycles after the last status flit of
+-- a common training, long before the die enters LOCKED or RUN. Only a live
+-- stream that is already being decoded, which is a new training, keeps the
+-- level up.
+procedure EndCommonWindow(d : Die);
+begin
+  if WINDOW_ENDS_BEFORE_LOCK then
+    for p : Die do
+      if p != d & !(StatusArriving(d, p) & channel[p].items[0].seen) then
+        die[d].peer_training := false;
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure EnterRun(d : Die);
+begin
+  die[d].state := RUN;
+  EndCommonWindow(d);
+end;
+
+-- After the start count the release opens on entry to LOCKED.
 procedure EnterLocked(d : Die);
 begin
   die[d].state := LOCKED;
+  EndCommonWindow(d);
+  if started then
+    die[d].opening := true;
+  endif;
   if started | LOCK_ANNOUNCED then
     SendPair(d);
   endif;
@@ -209,11 +280,14 @@ end;
 -- reaction the controller needs is named by the model.
 procedure Receive(d : Die; p : Die; it : Item);
 var answer : boolean;
+var rise : boolean;
 begin
   switch it.kind
 
   -- A retrain clears the receiver, so the rest of a merged stream is lost.
   case STATUS:
+    rise := !die[d].peer_training;
+    die[d].peer_training := true;
     if PEER_UNTRAINED_RETRAINS then
       die[d].peer_trained := it.flag;
     else
@@ -221,11 +295,13 @@ begin
     endif;
     switch die[d].state
     case RUN:
-      EnterTrain(d);
+      if rise | !RISE_RETRAINS_RUN then
+        Retrain(d, true);
+      endif;
     case MARKER, LOCKED:
       if it.zero then
         if PEER_UNTRAINED_RETRAINS then
-          EnterTrain(d);
+          Retrain(d, true);
         else
           error "status flit with the trained flag clear in MARKER or LOCKED";
         endif;
@@ -288,11 +364,15 @@ begin
     undefine die[d];
     die[d].pair := 0;
     die[d].peer_locked := false;
+    die[d].peer_training := false;
+    die[d].opening := false;
     EnterTrain(d);
     undefine channel[d];
     channel[d].count := 0;
     window_ok[d] := !(one_bad & d = bad_direction);
+    retrained[d] := false;
   endfor;
+  peer_round := false;
   started := false;
   early_start := false;
   faults_left := FAULT_BUDGET;
@@ -369,14 +449,21 @@ ruleset d : Die do
     channel[d].count <= LINK_BACKLOG &
     started & die[d].state = LOCKED & die[d].peer_locked
   ==>
-    die[d].state := RUN;
+    EnterRun(d);
   end;
 
   rule "RUN loses lock"
     channel[d].count <= LINK_BACKLOG &
     die[d].state = RUN & !(die[d].rx_trained & die[d].ts_valid)
   ==>
-    EnterTrain(d);
+    Retrain(d, false);
+  end;
+
+  rule "RUN retrains on the peer training level"
+    channel[d].count <= LINK_BACKLOG &
+    !RISE_RETRAINS_RUN & die[d].state = RUN & die[d].peer_training
+  ==>
+    Retrain(d, true);
   end;
 
   rule "MARKER or LOCKED loses the receiver"
@@ -384,7 +471,7 @@ ruleset d : Die do
     RECEIVER_LOSS_RETRAINS &
     (die[d].state = MARKER | die[d].state = LOCKED) & !die[d].rx_trained
   ==>
-    EnterTrain(d);
+    Retrain(d, false);
   end;
 
 end;
@@ -395,10 +482,13 @@ end;
 
 ruleset d : Die; p : Die do
 
+  -- Training takes at least four frames, so every training stream starts
+  -- with flits that carry the flag clear.
   rule "receiver trains on a live stream"
     d != p & die[d].state != IDLE & !die[d].rx_trained &
     channel[p].count > 0 &
-    channel[p].items[0].kind = STATUS & channel[p].items[0].live
+    channel[p].items[0].kind = STATUS & channel[p].items[0].live &
+    (!STREAM_STARTS_UNTRAINED | die[d].state != TRAIN | SendingUntrained(d))
   ==>
     die[d].rx_trained := true;
   end;
@@ -417,10 +507,49 @@ ruleset d : Die; p : Die do
   var it : Item;
   begin
     it := channel[p].items[0];
-    if !(it.kind = STATUS & it.live) then
+    if it.kind = STATUS & it.live then
+      channel[p].items[0].seen := true;
+    else
       RemoveAt(channel[p], 0);
     endif;
     Receive(d, p, it);
+  end;
+
+  -- The 8-cycle window keeps running while a live stream is decoded and
+  -- runs out at some step after it.
+  rule "peer training window runs out"
+    d != p & die[d].peer_training & !StatusArriving(d, p)
+  ==>
+    die[d].peer_training := false;
+  end;
+
+end;
+
+-- ============================================================================
+-- Release opening at the receiver
+-- ============================================================================
+
+-- The opening reaches the receive domain a few cycles after the command and
+-- stops the window in that cycle R. A status flit decoded in R keeps the
+-- level up, which can only happen while a live stream is at the receiver.
+ruleset d : Die; p : Die; flit_at_opening : boolean do
+
+  rule "release opening reaches the receiver"
+    d != p & die[d].opening & (!flit_at_opening | StatusArriving(d, p))
+  ==>
+    cover "a retraining neighbour's status flits straddle the opening"
+      started & die[p].state = TRAIN & StatusArriving(d, p) &
+      channel[p].items[0].seen;
+    cover "a flit in R holds the level over the straddle"
+      started & die[p].state = TRAIN & flit_at_opening &
+      channel[p].items[0].seen;
+    cover "the level stops in R and the straddle raises it again"
+      started & die[p].state = TRAIN & !flit_at_opening &
+      StatusArriving(d, p) & channel[p].items[0].seen;
+    die[d].opening := false;
+    if OPEN_STOPS_WINDOW & !flit_at_opening then
+      die[d].peer_training := false;
+    endif;
   end;
 
 end;
@@ -457,7 +586,8 @@ rule "start count reached"
   for d : Die do
     if die[d].state = LOCKED then
       if !LOCK_ANNOUNCED | die[d].peer_locked then
-        die[d].state := RUN;
+        EnterRun(d);
+        die[d].opening := true;
       else
         die[d].state := LOCK_ERROR;
       endif;
@@ -473,7 +603,8 @@ rule "start count reached early after a fault"
   early_start := true;
   for d : Die do
     if die[d].state = LOCKED & (!LOCK_ANNOUNCED | die[d].peer_locked) then
-      die[d].state := RUN;
+      EnterRun(d);
+      die[d].opening := true;
     elsif die[d].state != LOCK_ERROR then
       die[d].state := LOCK_ERROR;
     endif;
@@ -484,21 +615,32 @@ end;
 -- Faults
 -- ============================================================================
 
+-- The retrain record of the covers spans the first fault only.
+procedure UseFault();
+begin
+  faults_left := faults_left - 1;
+  for d : Die do
+    retrained[d] := false;
+  endfor;
+  peer_round := false;
+end;
+
 ruleset d : Die do
 
   rule "receive reset"
     faults_left > 0 & die[d].state != IDLE
   ==>
-    faults_left := faults_left - 1;
+    UseFault();
     die[d].rx_trained := false;
     die[d].ts_valid := false;
     die[d].ts_source := NOTHING;
+    die[d].peer_training := false;
   end;
 
   rule "core reset"
     faults_left > 0 & die[d].state != IDLE
   ==>
-    faults_left := faults_left - 1;
+    UseFault();
     CloseStream(channel[d]);
     undefine die[d];
     die[d].state := IDLE;
@@ -508,8 +650,10 @@ ruleset d : Die do
     die[d].ts_valid := false;
     die[d].ts_source := NOTHING;
     die[d].peer_trained := false;
+    die[d].peer_training := false;
     die[d].w_known := false;
     die[d].echo_known := false;
+    die[d].opening := false;
   end;
 
   -- Software restarts both dies with LOCK_CTRL.start for one spine sync.
@@ -532,7 +676,7 @@ ruleset s : Die; position : 0..CHANNEL_DEPTH-1 do
     channel[s].items[position].kind = MARKERS &
     channel[s].items[position].good
   ==>
-    faults_left := faults_left - 1;
+    UseFault();
     channel[s].items[position].good := false;
   end;
 
@@ -540,7 +684,7 @@ ruleset s : Die; position : 0..CHANNEL_DEPTH-1 do
     faults_left > 0 & position < channel[s].count &
     !channel[s].items[position].live
   ==>
-    faults_left := faults_left - 1;
+    UseFault();
     RemoveAt(channel[s], position);
   end;
 
