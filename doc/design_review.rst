@@ -284,8 +284,9 @@ status flits that arrive around the opening of its release. The change to
 the lock protocol's specified behaviour was reviewed against the
 requirements, with the changed sections and sections 10.1 to 10.4 as its
 only other input, by a reviewer who had no part in it. The RTL is frozen,
-so each fix is to the text, and the two findings on the start count (P3 and
-P4) stay open as weaknesses of the design. The findings are listed below.
+so each fix is to the text. The findings on the start count (P3, P4 and
+the stale flag of P7) stay open as weaknesses of the design. The findings
+are listed below.
 
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
@@ -298,9 +299,9 @@ P4) stay open as weaknesses of the design. The findings are listed below.
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | P2   | At the start count RUN begins about six    | serious  | The rows now turn on whether the           | Section 7.5 table. Bench:      |
 |      | cycles before R, so a flag-1 flit shortly  |          | controller samples the rise in RUN, and    | flag-1 flits whose rise is     |
-|      | before R raises the level in RUN and       |          | section 10.4 speaks of a rise sampled      | sampled in LOCKED,             |
-|      | retrains the lane group. Two rows said     |          | before RUN.                                | ``+test=exchange``             |
-|      | that it did not.                           |          |                                            |                                |
+|      | before R raises the level in RUN and       |          | section 10.4 speaks of a rise sampled      | sampled in LOCKED run into RUN |
+|      | retrains the lane group. Two rows said     |          | before RUN.                                | with no retrain (groups 3 and  |
+|      | that it did not.                           |          |                                            | 4), ``+test=exchange``         |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | P3   | The start count and a fall of              | serious  | No change to the frozen RTL. Section 7.5   | Not covered. The bench cannot  |
 |      | ``lock_peer_trained`` in the same cycle    |          | states the precedence (a retrain wins,     | place a fall in that one       |
@@ -310,31 +311,43 @@ P4) stay open as weaknesses of the design. The findings are listed below.
 |      | can run while its neighbour stops in       |          | a later change with its own review.        |                                |
 |      | ERROR.                                     |          |                                            |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| P4   | A neighbour that retrains just before the  | serious  | Section 10.2 now bounds its two            | Section 7.5 table. Bench case  |
-|      | start count stops in ERROR, while the lane |          | statements, and section 7.5 gives the      | of a neighbour retrain just    |
-|      | group opens, retrains once and waits in    |          | outcome: the lane group waits in TRAIN and | before the start count,        |
-|      | TRAIN with no lock error. Section 10.2     |          | the neighbour's die reports the lock       | ``+test=exchange``             |
-|      | said that this never happens.              |          | error. Listed open with P3.                |                                |
+| P4   | A neighbour that retrains just before the  | serious  | Section 10.2 now bounds its two            | Section 7.5 table. Bench: a    |
+|      | start count stops in ERROR, while the lane |          | statements, and section 7.5 gives the      | new training of the neighbour  |
+|      | group opens, retrains once and waits in    |          | outcome: the lane group waits in TRAIN and | 3 cycles before the start      |
+|      | TRAIN with no lock error. Section 10.2     |          | the neighbour's die reports the lock       | count opens the lane group,    |
+|      | said that this never happens.              |          | error. Listed open with P3.                | retrains it once and leaves it |
+|      |                                            |          |                                            | in TRAIN without a lock error  |
+|      |                                            |          |                                            | (group 2), ``+test=exchange``  |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | P5   | A neighbour that keeps sending flag-1      | serious  | The statement now covers the trainings of  | Section 7.5. Bench: flag-1     |
-|      | flits 12 cycles apart retrains the lane    |          | a neighbour of this design, and the last   | flits 12 cycles apart,         |
-|      | group each time it reaches RUN. The text   |          | row of the table says that other sequences | ``+test=exchange``             |
-|      | said that no sequence retrains more than   |          | can retrain again on every entry to RUN.   |                                |
-|      | once.                                      |          |                                            |                                |
+|      | flits 12 cycles apart retrains the lane    |          | a neighbour of this design, and the last   | flits 12 cycles apart retrain  |
+|      | group each time it reaches RUN. The text   |          | row of the table says that other sequences | once in RUN (group 5),         |
+|      | said that no sequence retrains more than   |          | can retrain again on every entry to RUN.   | ``+test=exchange``. Repeated   |
+|      | once.                                      |          |                                            | retrains need a neighbour that |
+|      |                                            |          |                                            | also sends frames, which the   |
+|      |                                            |          |                                            | bench does not model           |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| P6   | A marker pair sent before the neighbour's  | serious  | Section 7.4 now states why it cannot: the  | Section 7.4,                   |
-|      | training and arriving after                |          | receiver trains only on frames of the      | ``model/bringup.m`` (a         |
-|      | ``lock_retrain`` sets the peer trained     |          | training sequence, and the neighbour's     | receiver trains only on a live |
-|      | flag again. If the receiver trained before |          | first status flit, with the flag 0, clears | training stream)               |
-|      | the neighbour's status flits came, the     |          | the flag before the receiver can train.    |                                |
-|      | lane group could leave TRAIN and retrain   |          |                                            |                                |
-|      | again.                                     |          |                                            |                                |
+| P6   | A marker pair sent before the neighbour's  | serious  | Section 7.4 now states why the retraining  | ``model/bringup.m`` (covers: a |
+|      | training and arriving after                |          | lane group cannot leave TRAIN on such a    | die retrains twice after one   |
+|      | ``lock_retrain`` sets the peer trained     |          | pair: its receiver trains only on frames   | fault, the exchange goes round |
+|      | flag again. If the receiver trained before |          | of the training sequence, and the          | twice). Bench: a receive reset |
+|      | the neighbour's status flits came, the     |          | neighbour's first status flits with the    | in MARKER on either side at W  |
+|      | lane group could leave TRAIN and retrain   |          | flag 0 clear the flag first. The other     | from 14 to 115 cycles,         |
+|      | again.                                     |          | lane group, still in TRAIN, can take the   | ``+test=phy_reset``            |
+|      |                                            |          | pair and leave, and section 7.5 now        |                                |
+|      |                                            |          | describes the rounds that follow on a long |                                |
+|      |                                            |          | link. The bring-up model reached them too. |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| P7   | Nothing said that the first status flits   | medium   | Section 7.4 now states that the flag sent  | Bench: the neighbour model     |
-|      | after a retrain carry the flag 0, so they  |          | is the receiver's state as the core sees   | checks the flag of the         |
-|      | could carry the 1 from before it.          |          | it, 0 from the cycle in which              | extender's status flits after  |
-|      |                                            |          | ``lock_retrain`` is taken until the        | each retrain                   |
-|      |                                            |          | receiver has trained again.                |                                |
+| P7   | Nothing said that the first status flits   | medium   | No change to the frozen RTL. Section 7.4   | Bench: after each retrain of   |
+|      | after a retrain carry the flag 0, so they  |          | states what the design does: the flag is 0 | an extender lane group that it |
+|      | could carry the 1 from before it. They     |          | from the cycle after the retrain is taken, | counts, the neighbour model    |
+|      | can: the training sequence keeps its slot  |          | and at most the first status flit carries  | checks that no status flit     |
+|      | count, and a status flit decided in the    |          | a stale 1. Section 7.5 counts the up to 4  | after the first carries the    |
+|      | retrain's own cycle still carries the 1.   |          | receive cycles that this can put between   | flag 1 before the extender's   |
+|      |                                            |          | the rise and the fall at the start count,  | receiver can have trained, in  |
+|      |                                            |          | and names it with P3.                      | every run. Its first form,     |
+|      |                                            |          |                                            | flag 0 from the first flit,    |
+|      |                                            |          |                                            | failed on the RTL (run 019)    |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | P8   | The margin before R was an estimate and a  | medium   | The row now says that the outcome does not | ``make check-open-window``, 25 |
 |      | sample, and 18 is twice 9, not 8. The      |          | depend on the margin, and ``make check-    | receive cycles at the least    |
@@ -347,10 +360,10 @@ P4) stay open as weaknesses of the design. The findings are listed below.
 |      | after a retrain the lane group is in       |          | and that after a retrain the stop has no   |                                |
 |      | LOCKED at R.                               |          | effect on the controller.                  |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| P10  | No purpose was given for the stop, and it  | medium   | Section 7.4 gives the purpose (flits still | Bench: flag-1 flits at most 8  |
-|      | does not act at the entry to RUN after a   |          | arriving after the opening raise the level | apart running from LOCKED into |
-|      | retrain.                                   |          | again, which retrains a lane group that is | RUN, no retrain,               |
-|      |                                            |          | in RUN at the start count) and says that   | ``+test=exchange``             |
+| P10  | No purpose was given for the stop, and it  | medium   | Section 7.4 gives the purpose (flits still | Bench: flag-1 flits 4 and 8    |
+|      | does not act at the entry to RUN after a   |          | arriving after the opening raise the level | cycles apart from LOCKED into  |
+|      | retrain.                                   |          | again, which retrains a lane group that is | RUN, no retrain (groups 3 and  |
+|      |                                            |          | in RUN at the start count) and says that   | 4), ``+test=exchange``         |
 |      |                                            |          | it has no effect after a retrain. The      |                                |
 |      |                                            |          | table states that such a lane group runs   |                                |
 |      |                                            |          | while the neighbour sends status flits.    |                                |
@@ -365,10 +378,13 @@ P4) stay open as weaknesses of the design. The findings are listed below.
 |      | fall by two core cycles, not one.          |          | cycles between the fall and the rise at    |                                |
 |      |                                            |          | the pins.                                  |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| P13  | R cannot be placed from the ports, and the | medium   | Section 7.5 counts at R4 of the receive    | Section 7.5. Bench cases keep  |
-|      | free placements are R0 to R0 + 2, not two  |          | path of section 5, names R0, gives the     | their flits at least 60 cycles |
-|      | cycles. The table did not mark rows fixed  |          | free placements as R0 to R0 + 2, and the   | from R                         |
-|      | or free.                                   |          | table marks each row fixed or free.        |                                |
+| P13  | R cannot be placed from the ports, and the | medium   | Section 7.5 counts at R4 of the receive    | Section 7.5. Bench: a new      |
+|      | free placements are R0 to R0 + 2, not two  |          | path of section 5, names R0, gives the     | training whose first flit      |
+|      | cycles. The table did not mark rows fixed  |          | free placements as R0 to R0 + 2, and the   | reaches R4 about 5 to 8        |
+|      | or free.                                   |          | table marks each row fixed or free.        | receive cycles before R        |
+|      |                                            |          |                                            | (groups 6 and 7). The rows     |
+|      |                                            |          |                                            | that need a flit within R0 to  |
+|      |                                            |          |                                            | R0 + 2 are not tested          |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | P14  | What a close of the release or a short     | medium   | Section 7.5: only a rise flips the toggle, | Section 7.5                    |
 |      | opening does was not said.                 |          | a close does nothing to the window, and    |                                |

@@ -390,9 +390,13 @@ only after its own receiver has trained, and ``lock_retrain`` clears it. It
 is reported as ``lock_peer_trained``. A status flit with the flag 0 therefore
 takes it back, which tells the controller that the neighbour has started to
 train again. The flag that a lane group sends is its own receiver's trained
-state as the core sees it, and this reads 0 from the cycle in which
-``lock_retrain`` is taken until the receiver has trained again. Every
-training therefore begins with status flits whose flag is 0. A receiver
+state as the core sees it, and this reads 0 from the cycle after
+``lock_retrain`` is taken until the receiver has trained again. The training
+sequence keeps its slot count across a retrain, so its first flit can be a
+status flit, decided in the cycle in which the retrain is taken. That one
+flit still carries the flag 1. Every later status flit carries 0 until the
+receiver has trained again, so every training has status flits with the flag
+0 within its first five cycles. A receiver
 trains only on frames of the training sequence (section 6.1), which come
 with these status flits, so a marker pair that was sent before the
 neighbour's training and arrives after ``lock_retrain`` cannot take a lane
@@ -482,9 +486,10 @@ flag 1                                   its marker pair after its last status f
                                          long before RUN, so the outcome does not depend on the margin,
                                          which ``make check-open-window`` measures in every bench run.
                                          No retrain
-New training, first flit before, across  Sent when the neighbour retrains. The flag 0 drops                  Fixed
+New training, first flit before, across  Sent when the neighbour retrains. The first flag 0 drops            Fixed
 or after R, lane group in MARKER,        ``lock_peer_trained`` and the level rises 0 to 2 core cycles
-LOCKED or RUN                            later. Exactly one retrain: by the fall in MARKER or LOCKED, else
+LOCKED or RUN                            later, or earlier when a first status flit still carries the
+                                         flag 1. Exactly one retrain: by the fall in MARKER or LOCKED, else
                                          by the rise in RUN. A low after R and the rise after it reach a
                                          controller that is already in TRAIN
 New training that reaches the            Sent when the neighbour retrains in the last cycles before the      Fixed
@@ -495,10 +500,12 @@ controller after the start count         start count. The neighbour is in TRAIN 
                                          retrain reach a closed receiver. The neighbour's die reports the
                                          lock error
 New training whose fall reaches the      The lane group moves to RUN, since the start count takes            Free
-controller in the start-count cycle      precedence. A rise one or two cycles later retrains it once. A
-                                         rise sampled in the same cycle is not seen in RUN. The lane group
-                                         then retrains once only if the level dips after R, and otherwise
-                                         runs while the neighbour stops in ERROR
+controller in the start-count cycle,     precedence. A rise sampled after the start count retrains it
+or whose rise reaches it before that     once. A rise sampled in or before that cycle is not seen in RUN.
+cycle and its fall in it or after it     The lane group then retrains once only if the level dips after R,
+                                         and otherwise runs while the neighbour stops in ERROR. A first
+                                         status flit with a stale flag 1 (section 7.4) puts up to 4
+                                         receive cycles between the rise and the fall
 Flag 1 at most 8 apart, first flit       Not sent. ``lock_peer_trained`` stays 1. If the rise is sampled     Fixed
 before R                                 in RUN, one retrain. If it was sampled before RUN, which at the
                                          start count needs the first flit well before R, the dip after R
@@ -528,11 +535,29 @@ retrain therefore needs a further training of the neighbour. Sequences that
 such a neighbour never sends can retrain a lane group each time it reaches
 RUN, as the last row shows.
 
+A further training of the neighbour can follow from the lane group's own
+retrain, so one fault can send retrains round both dies more than once. A
+lane group still in TRAIN, or only just out of it, takes a marker pair that
+its neighbour sent before a receive reset as the neighbour's trained flag,
+leaves TRAIN and retrains on the neighbour's new training. If the
+neighbour's receiver has meanwhile trained on the training flits still on
+the link, the neighbour has left TRAIN too, and the lane group's new
+training retrains it again. Each round needs a receiver to train, at least
+four frames, on training flits that are still on the link, so it needs a long
+link, and the bring-up model, which has no time, cannot bound the number of
+rounds. The testbench runs it in ``+test=phy_reset`` with a receive reset in MARKER on either side:
+one retrain of each side with W up to 34 cycles each way, and up to three of
+each side, with both running again within 1,300 cycles, with W from 73 to
+115 cycles.
+
 The start count is a weakness of this rule set. A fall of
-``lock_peer_trained`` sampled in that one cycle is not acted on, and a
-neighbour that retrains in the last cycles before it can leave the lane group
-in RUN, or in TRAIN, with no lock error on this die. In both cases the
-neighbour's die reports the lock error, and software restarts both dies.
+``lock_peer_trained`` sampled in that one cycle is not acted on, a rise
+sampled before it is lost to RUN, and a neighbour that retrains in the last
+cycles before it can leave the lane group in RUN, or in TRAIN, with no lock
+error on this die. In both cases the neighbour's die reports the lock error,
+and software restarts both dies. After a retrain the neighbour's lock pair
+reaches the controller at least one cycle before the status flits that
+follow it, so the lane group is in RUN when their rise arrives.
 
 A reset of the receive domain alone clears the window, the peer trained flag
 and the receive side's copy of the open toggle. The lane group's loss and
@@ -543,7 +568,9 @@ which changes nothing since it is not running. A core reset restarts the
 controller in IDLE.
 
 The bring-up model covers a new training of the neighbour across the opening
-(section 18.2), and ``+test=exchange`` runs the fixed rows (section 18.1).
+(section 18.2). ``+test=exchange`` runs the fixed rows (section 18.1), except
+the two rows of flag-1 flits just before R. These need a flit placed within a
+cycle or two of R, which the ports do not show, and they are not tested.
 
 8. Elastic buffer
 =================
@@ -1562,8 +1589,12 @@ Run                         Content
                             dropped words and of corrected errors
 ``+test=exchange``          Echoes held back so that marker pairs are sent again, stray echoes and a marker
                             pair on the extender's own stamps, an echo, an answer and a restart meeting in the
-                            framer, a restart of both dies with a dead lane on every link, and every receive
-                            reset in one cycle on one channel phase
+                            framer, a restart of both dies with a dead lane on every link, every receive
+                            reset in one cycle on one channel phase, and the fixed rows of section 7.5: a new
+                            training of the neighbour after the opening, across it from MARKER and from
+                            LOCKED, and just before the start count, and flag-1 status flits 4, 8 and 12
+                            cycles apart and flag-0 flits 12 apart from LOCKED into RUN, each with the
+                            retrain count seen on the link
 ==========================  ===================================================================================
 
 The throughput is measured by ``+test=workload`` as the figures
@@ -1582,9 +1613,10 @@ The models and their runs are below.
 =====================  ============  ==========  ======================================================
 Model                  States        Time        Holds
 =====================  ============  ==========  ======================================================
-``model/bringup.m``    3,385,282     36 s        Two dies, one lane group in both directions, the
-                                                 controller states, the receiver and peer flags, and
-                                                 links of up to 8 training streams, marker pairs and
+``model/bringup.m``    4,769,694     65 s        Two dies, one lane group in both directions, the
+                                                 controller states, the receiver and peer flags, the
+                                                 peer-training level and the release opening, and
+                                                 links of up to 7 training streams, marker pairs and
                                                  echoes
 ``model/buffer.m``     31,840        0.05 s      Write, crossing, release compare and SRAM read, one
                                                  core cycle per step, with 64 entries and 8-bit
@@ -1602,8 +1634,23 @@ in the cycle in which it or the entry 64 on is written, that no old entry is
 released as valid, and that within the drift limits every entry is released
 once, at its count, with the occupancy monitor quiet.
 
+The bring-up model also holds the peer-training window of section 7.5: a
+decoded status flit raises the level, the opening stops it unless the model
+chooses a flit in R, and RUN retrains only on a rise. It covers a new
+training of the neighbour whose status flits straddle the opening, and it
+checks that both dies can still reach RUN after it. Two timing facts enter
+as rules, since the model has no cycles: the window of a common training has
+run out when a die enters LOCKED or RUN (``make check-open-window`` measures
+the margin), and every training starts with the flag 0 (section 7.4).
+Without time the model also reaches an exchange in which one receive reset
+in MARKER retrains a die twice and sends the retrains round both dies more
+than once. Its bound rests on the receiver's training time against the
+link's round trip, and ``+test=phy_reset`` runs it at the longest links.
+
 The models leave out what follows. Frames, the word aligner and deskew are
-one training step. Data flits, the schedule counter, the echo turnaround and
+one training step, so the receiver's training time is not held. Cycle counts,
+the window's 8 cycles, the opening's crossing and the single start-count
+cycle of section 7.5 are not held either. Data flits, the schedule counter, the echo turnaround and
 timestamp values are not held in the bring-up model, and one lane group
 stands for all eight. The buffer model holds neither the codeword contents
 and correction nor the loads of the schedule counter and receive timestamp,
