@@ -1572,7 +1572,10 @@ Run                         Content
 ``+test=errors``            Single and double errors in the first marker pair and non-consecutive timestamps,
                             single errors, double errors on the valid bit and a dead lane in traffic
 ``+test=phy_reset``         PHY receive reset of one lane group in mid-traffic, which retrains alone with its
-                            offset kept
+                            offset kept, then a receive reset in MARKER on either side while the other side's
+                            training flits are still on the link, on short links and on the longest that
+                            the 192-cycle marker timeout allows, with the retrain counts and the return to
+                            RUN on both dies
 ``+test=core_reset``        Every register of every level written, then a core reset in mid-traffic, a packet
                             and a spine sync at the 4th and the 5th edge after it, every register read back
                             as its reset value, then a full bring-up of both dies, a one-cycle core reset

@@ -291,6 +291,17 @@ module d2d_extender_tb;
   int           status_gap      [GROUPS];
   longint       echo_to_lock;
 
+  // neighbour's own moves, its flag check, and the extender's MARKER entries
+  int           nbr_retrains    [GROUPS];
+  longint       nbr_marker_at   [GROUPS];
+  longint       nbr_run_at      [GROUPS];
+  int           nbr_latency     [GROUPS];
+  int           flag_faults     [GROUPS];
+  int           flag_frames     [GROUPS];
+  logic         rx_override     [GROUPS];
+  longint       dut_marker_at   [GROUPS];
+  int           dut_quick       [GROUPS];
+
   function automatic void fail(string text);
     errors++;
     if (error_prints < 40) begin
@@ -471,10 +482,31 @@ module d2d_extender_tb;
       .rx_flit             (rx_flit),
       .rx_port_ok          (rx_port_ok),
       .rx_port_latency     (rx_port_latency),
+      .peer_override       (rx_override[g]),
       .peer_retrains       (retrains[g]),
       .peer_retrain_cycle  (retrain_cycle[g]),
-      .peer_open_cycle     (open_cycle[g])
+      .peer_open_cycle     (open_cycle[g]),
+      .peer_flag_faults    (flag_faults[g]),
+      .peer_flag_frames    (flag_frames[g]),
+      .own_retrains        (nbr_retrains[g]),
+      .own_marker_cycle    (nbr_marker_at[g]),
+      .own_run_cycle       (nbr_run_at[g]),
+      .own_latency         (nbr_latency[g])
     );
+
+    // the extender's trained flag after each of its retrains
+    int faults_seen = 0;
+
+    always @(posedge core_clk)
+      if (flag_faults[g] != faults_seen) begin
+        faults_seen = flag_faults[g];
+        if (flag_frames[g] < 0)
+          fail($sformatf("group %0d: second status flit after the extender's retrain %0d carries the trained flag 1",
+                         g, retrains[g]));
+        else
+          fail($sformatf("group %0d: trained flag 1 after the extender's retrain %0d, with only %0d frames at its pins",
+                         g, retrains[g], flag_frames[g]));
+      end
 
     // neighbour bring-up, for the log
     int last_state = -1;
@@ -627,6 +659,10 @@ module d2d_extender_tb;
       if (reset_acted && !$isunknown(phy_tx[g]) && ret_preskew[g] == '0) begin
         seen = classify(phy_tx[g]);
         if (seen.kind == KIND_FRAME || seen.kind == KIND_STATUS) begin
+          // A pair sent on leaving TRAIN and training again within 8 cycles
+          // is a retrain that the neighbour's count passes over.
+          if (dut_marker_at[g] > training_last && cycle - training_last <= 8 && !pair_held)
+            dut_quick[g]++;
           if (cycle - training_last > 64)
             training_from = cycle;
           training_last = cycle;
@@ -634,6 +670,10 @@ module d2d_extender_tb;
                      !pair_held) begin
           fail($sformatf("group %0d: marker sent %0d cycles after training began", g, cycle - training_from));
         end
+        // first marker of the pair sent on leaving TRAIN
+        if (seen.kind == KIND_MARKER && cycle - training_last <= 16 && dut_marker_at[g] < training_last &&
+            !pair_held)
+          dut_marker_at[g] = cycle;
       end
     end
 
@@ -809,6 +849,9 @@ module d2d_extender_tb;
       status_flag[g]    = 1'b0;
       retrains_due[g]   = 0;
       status_watch[g]   = 1'b0;
+      rx_override[g]    = 1'b0;
+      dut_marker_at[g]  = -1;
+      dut_quick[g]      = 0;
       offset_l[g]       = 0;
       strict_rx[g]      = 1'b0;
       strict_tx[g]      = 1'b0;
@@ -952,8 +995,10 @@ module d2d_extender_tb;
   // count that the counters hold anyway. The sync waits for cycle sync_at.
   task automatic bring_up(int offset, logic [2:0] ctrl [GROUPS], bit keep_count = 1'b0,
                           longint sync_at = -1);
-    for (int g = 0; g < GROUPS; g++)
+    for (int g = 0; g < GROUPS; g++) begin
       cfg_write(g, R_CTRL, {29'h0, ctrl[g]});
+      rx_override[g] = ctrl[g][2:1] != 2'b00;
+    end
     cfg_write(TOP, R_TARGET_LATENCY, offset);
     cfg_write(TOP, R_START_COUNT, START_COUNT);
     cfg_write(TOP, R_LOCK_CTRL, 32'h1);
@@ -1471,11 +1516,202 @@ module d2d_extender_tb;
     check_running(8'hFF, 8'h00);
   endtask
 
+  // ==========================================================================
+  // Marker pair crossing a retrain
+  // ==========================================================================
+  // Lane group A leaves TRAIN, sends its marker pair and retrains at once,
+  // while B on the other die still waits in TRAIN on a trained receiver with
+  // its frames on the link. B takes A's pair for A's trained flag, leaves
+  // TRAIN and retrains on A's flag 0. If A's receiver trains on B's last
+  // frames and A reaches MARKER before B's new training arrives, A retrains
+  // again, and the exchange can go round. Both sides must run again.
+  localparam int         CROSSING_LIMIT  = 3000;
+  localparam int         CROSSING_LEAD   = 2000;
+  localparam int         RESET_CYCLES    = 12;
+  localparam int         MARKER_TIMEOUT  = 192;
+  // extender first on 0, 2 and 5, neighbour first on 1, 4 and 7
+  localparam logic [7:0] EXTENDER_FIRST  = 8'h25;
+  localparam logic [7:0] NEIGHBOUR_FIRST = 8'h92;
+  // the echo leaves phy_tx three cycles after its pair reaches the core
+  localparam int         ECHO_TURNAROUND = 3;
+
+  task automatic set_channel(int group, int forward, int back);
+    fwd_latency[group] = forward;
+    ret_latency[group] = back;
+  endtask
+
+  // both directions' W and the echo turnaround against the marker timeout
+  task automatic check_link_limits(int group);
+    logic [31:0] value;
+    int          total;
+    cfg_read(group, R_LATENCY, value);
+    total = latency_w[group] + nbr_latency[group] + ECHO_TURNAROUND;
+    if (total >= MARKER_TIMEOUT || int'(value[15:8]) >= MARKER_TIMEOUT)
+      fail($sformatf("group %0d: W %0d and %0d and the echo turnaround give %0d, round trip %0d, marker timeout %0d",
+                     group, latency_w[group], nbr_latency[group], total, value[15:8], MARKER_TIMEOUT));
+    $display("NOTE group %0d: W %0d to the extender and %0d to the neighbour, %0d with the echo turnaround, round trip %0d",
+             group, latency_w[group], nbr_latency[group], total, value[15:8]);
+  endtask
+
+  // retrains of the extender, with the short visits to MARKER that the
+  // neighbour's count passes over
+  function automatic int extender_retrains(int group);
+    return retrains[group] + dut_quick[group];
+  endfunction
+
+  // The extender is A in dut_first: a receive reset in RUN retrains both
+  // sides, and a second one follows its first marker after that training.
+  // The neighbour is A in nbr_first: it retrains from RUN and hides its
+  // trained flag, so the extender leaves TRAIN only on the neighbour's pair,
+  // and it retrains again in the cycle after it enters MARKER.
+  task automatic crossing_cases(logic [7:0] dut_first, logic [7:0] nbr_first);
+    logic [7:0]  cases;
+    logic [7:0]  waiting;
+    longint      lead;
+    longint      trigger    [GROUPS];
+    longint      running_at [GROUPS];
+    int          reset_left [GROUPS];
+    int          dut_from   [GROUPS];
+    int          quick_from [GROUPS];
+    int          nbr_from   [GROUPS];
+    int          dut_count  [GROUPS];
+    int          nbr_count  [GROUPS];
+    string       placed     [GROUPS];
+    logic [31:0] value;
+    bit          busy;
+    bit          late;
+
+    cases = dut_first | nbr_first;
+    for (int g = 0; g < GROUPS; g++) begin
+      trigger[g]    = -1;
+      running_at[g] = -1;
+      reset_left[g] = 0;
+      if (cases[g])
+        set_strict(g, 1'b0);
+    end
+
+    // lead-in, every case leaves RUN
+    lead = cycle;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (dut_first[g]) begin
+        phy_rx_rst_n[g] = 1'b0;
+        reset_left[g]   = RESET_CYCLES;
+      end
+      if (nbr_first[g]) begin
+        hide_flag[g]   = 1'b1;
+        nbr_retrain[g] = 1'b1;
+      end
+    end
+
+    // A retrains as soon as it is seen in MARKER
+    waiting = cases;
+    busy    = 1'b1;
+    while (busy && cycle - lead < CROSSING_LEAD) begin
+      tick();
+      busy = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        nbr_retrain[g] = 1'b0;
+        if (reset_left[g] > 0) begin
+          reset_left[g]--;
+          if (reset_left[g] == 0)
+            phy_rx_rst_n[g] = 1'b1;
+        end
+
+        // B may have left TRAIN, as long as its last training flits are on the link
+        if (waiting[g] && dut_first[g] && reset_left[g] == 0 && dut_marker_at[g] > lead) begin
+          if (nbr_state[g] == "S_TRAIN") begin
+            placed[g] = "neighbour in TRAIN";
+          end else begin
+            placed[g] = $sformatf("neighbour %0d cycles out of TRAIN", cycle - nbr_marker_at[g]);
+            if (nbr_marker_at[g] < lead || cycle - nbr_marker_at[g] > fwd_latency[g] + 3)
+              fail($sformatf("group %0d: %s, in %s, as the extender left it", g, placed[g], nbr_state[g]));
+          end
+          phy_rx_rst_n[g] = 1'b0;
+          reset_left[g]   = RESET_CYCLES;
+          waiting[g]      = 1'b0;
+        end
+
+        if (waiting[g] && nbr_first[g] && nbr_marker_at[g] > lead) begin
+          placed[g] = "extender in TRAIN";
+          if (dut_marker_at[g] > lead)
+            fail($sformatf("group %0d: extender left TRAIN before the neighbour's marker pair", g));
+          nbr_retrain[g] = 1'b1;
+          hide_flag[g]   = 1'b0;
+          waiting[g]     = 1'b0;
+        end
+
+        if (cases[g] && !waiting[g] && trigger[g] < 0) begin
+          trigger[g]    = cycle;
+          dut_from[g]   = extender_retrains(g);
+          quick_from[g] = dut_quick[g];
+          nbr_from[g]   = nbr_retrains[g];
+        end
+        busy |= waiting[g] || reset_left[g] > 0 || nbr_retrain[g];
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (waiting[g] && dut_first[g])
+        fail($sformatf("group %0d: extender not in MARKER %0d cycles after the lead-in", g, CROSSING_LEAD));
+      if (waiting[g] && nbr_first[g])
+        fail($sformatf("group %0d: neighbour not in MARKER %0d cycles after the lead-in", g, CROSSING_LEAD));
+      hide_flag[g] = 1'b0;
+    end
+    phy_rx_rst_n = '1;
+
+    // both sides running again
+    waiting = cases & ~waiting;
+    late    = 1'b0;
+    while (waiting != 0 && !late) begin
+      run_cycles(16);
+      cfg_read(TOP, R_LOCK_STATUS, value);
+      late = 1'b1;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (waiting[g] && value[16 + g] && nbr_state[g] == "S_RUN") begin
+          running_at[g] = cycle;
+          dut_count[g]  = extender_retrains(g) - dut_from[g];
+          nbr_count[g]  = nbr_retrains[g] - nbr_from[g];
+          waiting[g]    = 1'b0;
+        end
+        if (waiting[g] && cycle - trigger[g] < CROSSING_LIMIT)
+          late = 1'b0;
+      end
+    end
+
+    // and no retrain after that
+    run_cycles(300);
+    for (int g = 0; g < GROUPS; g++) begin
+      string first;
+      if (!cases[g] || trigger[g] < 0)
+        continue;
+      first = dut_first[g] ? "extender" : "neighbour";
+      if (running_at[g] < 0) begin
+        fail($sformatf("group %0d, %s first, W %0d in and %0d out: not running on both dies %0d cycles on, after %0d retrains of the extender and %0d of the neighbour, neighbour in %s",
+                       g, first, latency_w[g], nbr_latency[g], cycle - trigger[g],
+                       extender_retrains(g) - dut_from[g], nbr_retrains[g] - nbr_from[g], nbr_state[g]));
+        continue;
+      end
+      if (extender_retrains(g) - dut_from[g] != dut_count[g] || nbr_retrains[g] - nbr_from[g] != nbr_count[g])
+        fail($sformatf("group %0d: retrained again once both sides ran, extender %0d to %0d times, neighbour %0d to %0d",
+                       g, dut_count[g], extender_retrains(g) - dut_from[g], nbr_count[g], nbr_retrains[g] - nbr_from[g]));
+      $display("NOTE group %0d, %s first, W %0d in and %0d out, %s: extender retrained %0d times (%0d short), neighbour %0d times, neighbour in RUN after %0d cycles, both running by %0d",
+               g, first, latency_w[g], nbr_latency[g], placed[g], dut_count[g], dut_quick[g] - quick_from[g],
+               nbr_count[g], nbr_run_at[g] - trigger[g], running_at[g] - trigger[g]);
+      set_strict(g, 1'b1);
+      retrains_due[g] = retrains[g];
+    end
+    run_cycles(200);
+  endtask
+
   task automatic test_phy_reset();
     logic [31:0] value;
     logic [31:0] framing;
     full_valid    = 1'b0;
     valid_percent = 85;
+    // short and uneven links of the crossing cases
+    set_channel(2,  4, 22);
+    set_channel(4,  4, 22);
+    set_channel(5, 22, 20);
+    set_channel(7, 22, 20);
     bring_up_plain(40);
     await_open();
     read_latencies();
@@ -1521,6 +1757,42 @@ module d2d_extender_tb;
     for (int g = 0; g < GROUPS; g++)
       if (g != 3 && g != 6)
         expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
+
+    // marker pair crossing a retrain, short links
+    for (int g = 0; g < GROUPS; g++)
+      check_link_limits(g);
+    crossing_cases(EXTENDER_FIRST, NEIGHBOUR_FIRST);
+    check_running(8'hFF, 8'h00);
+    check_retrains("after the crossing cases on short links");
+
+    // The longest links, after a restart of both dies. Every receive reset is
+    // held across it, so that no word is released on the old offset and the
+    // links change while no receiver listens. W is the link latency plus 12
+    // into the extender and plus 9 into the neighbour, so each case's two W
+    // add up to 188, and the echo turnaround takes them to 191.
+    for (int g = 0; g < GROUPS; g++)
+      set_strict(g, 1'b0);
+    phy_rx_rst_n = '0;
+    bring_up_plain(124, 1'b1);
+    set_channel(0,  84,  83);
+    set_channel(1,  84,  83);
+    set_channel(2, 103,  64);
+    set_channel(4, 103,  64);
+    set_channel(5,  63, 104);
+    set_channel(7,  63, 104);
+    set_channel(3,  70,  70);
+    set_channel(6,  70,  70);
+    phy_rx_rst_n = '1;
+    await_open();
+    read_latencies();
+    for (int g = 0; g < GROUPS; g++) begin
+      check_link_limits(g);
+      retrains_due[g] = retrains[g];
+    end
+    run_cycles(200);
+    crossing_cases(EXTENDER_FIRST, NEIGHBOUR_FIRST);
+    check_running(8'hFF, 8'h00);
+    check_retrains("after the crossing cases on the longest links");
   endtask
 
   // every register of the lane groups and the top set before a core reset

@@ -83,10 +83,19 @@ module d2d_neighbour_die
   output logic          rx_port_ok,
   output int            rx_port_latency,
 
-  // extender's retrains, counted on the link
+  // extender's retrains, counted on the link, and its trained flag after each
+  input  logic          peer_override,
   output int            peer_retrains,
   output longint        peer_retrain_cycle,
-  output longint        peer_open_cycle
+  output longint        peer_open_cycle,
+  output int            peer_flag_faults,
+  output int            peer_flag_frames,
+
+  // own retrains and moves
+  output int            own_retrains,
+  output longint        own_marker_cycle,
+  output longint        own_run_cycle,
+  output int            own_latency
 );
 
   typedef enum logic [2:0] {
@@ -95,6 +104,13 @@ module d2d_neighbour_die
 
   // cycles from the extender's phy_tx to its retrain count, less ret_latency
   localparam int LINK_SPAN = 32;
+
+  // Frames at the extender after a retrain before its flag may rise: two to
+  // align and one to check the deskew. Frames up to RETRAIN_MARGIN cycles
+  // ahead of the first training flit count, as the retrain clears the
+  // receiver a little before that flit leaves.
+  localparam int FRAMES_TO_TRAIN = 3;
+  localparam int RETRAIN_MARGIN  = 8;
 
   // ==========================================================================
   // Core-side state
@@ -172,6 +188,21 @@ module d2d_neighbour_die
   longint       open_cycle;
   longint       training_flit_cycle;
   logic         link_busy;
+
+  // extender's trained flag after each counted retrain
+  logic         flag_first;
+  logic         flag_second;
+  logic         flag_watch;
+  logic         flag_low;
+  longint       retrain_sent;
+  longint       frame_arrivals [$];
+  int           flag_faults;
+  int           flag_frames;
+
+  // own retrains and moves
+  int           own_count;
+  longint       marker_entry;
+  longint       run_entry;
 
   // ==========================================================================
   // PHY receive clock of the extender
@@ -276,7 +307,40 @@ module d2d_neighbour_die
       peer_training_timer = 0;
   endtask
 
+  // A status flit of the extender in the training after a counted retrain.
+  // The first may still carry a 1 decided in the retrain's own cycle, the
+  // second carries 0, and the flag rises only once enough frames can have
+  // trained the extender's receiver.
+  task automatic check_flag(logic flag, longint sent);
+    int frames;
+    if (flag_first) begin
+      flag_first  = 1'b0;
+      flag_second = flag;
+      flag_low    = !flag;
+    end else if (flag_second) begin
+      if (flag) begin
+        flag_faults++;
+        flag_frames = -1;
+      end
+      flag_second = 1'b0;
+      flag_low    = !flag;
+    end else if (!flag) begin
+      flag_low = 1'b1;
+    end else if (flag_low) begin
+      frames = 0;
+      foreach (frame_arrivals[i])
+        if (frame_arrivals[i] >= retrain_sent - RETRAIN_MARGIN && frame_arrivals[i] <= sent)
+          frames++;
+      if (!peer_override && frames < FRAMES_TO_TRAIN) begin
+        flag_faults++;
+        flag_frames = frames;
+      end
+      flag_watch = 1'b0;
+    end
+  endtask
+
   task automatic enter_train();
+    own_count++;
     state          = S_TRAIN;
     tx_open        = 1'b0;
     rx_open        = 1'b0;
@@ -320,6 +384,22 @@ module d2d_neighbour_die
     open_cycle          = -1;
     training_flit_cycle = -1000;
     link_busy           = 1'b0;
+    flag_first          = 1'b0;
+    flag_second         = 1'b0;
+    flag_watch          = 1'b0;
+    flag_low            = 1'b0;
+    retrain_sent        = -1;
+    flag_faults         = 0;
+    flag_frames         = 0;
+    own_count           = 0;
+    marker_entry        = -1;
+    run_entry           = -1;
+    peer_flag_faults    = 0;
+    peer_flag_frames    = 0;
+    own_retrains        = 0;
+    own_marker_cycle    = -1;
+    own_run_cycle       = -1;
+    own_latency         = 0;
     status_left         = 0;
     peer_retrains       = 0;
     peer_retrain_cycle  = -1;
@@ -409,7 +489,13 @@ module d2d_neighbour_die
         if (link_busy && cycle - training_flit_cycle > 8) begin
           retrain_count++;
           retrain_cycle = cycle;
+          flag_first    = 1'b1;
+          flag_watch    = 1'b1;
+          retrain_sent  = cycle - ret_latency - LINK_SPAN;
         end
+        // the trained flag is cw0 data bit 27, codeword position 34
+        if (launched != frame_flit() && flag_watch)
+          check_flag(launched[flit_bit(0, 34)], cycle - ret_latency - LINK_SPAN);
         link_busy           = 1'b0;
         training_flit_cycle = cycle;
       end else if (carries_words) begin
@@ -579,6 +665,10 @@ module d2d_neighbour_die
       marker_pairs_sent++;
     end else if (state == S_TRAIN && position == 5'd0) begin
       flit = frame_flit();
+      // earliest cycle at the extender's pins, lane skew aside
+      frame_arrivals.push_back(cycle + 2 + fwd_latency);
+      if (frame_arrivals.size() > 16)
+        void'(frame_arrivals.pop_front());
     end else if (state == S_TRAIN && position >= 5'd30) begin
       flit = '0;
     end else if (echo_pending && cycle >= echo_due) begin
@@ -659,7 +749,8 @@ module d2d_neighbour_die
           if (deadline) begin
             state = S_ERROR;
           end else if (rx_trained && peer_trained) begin
-            state = S_MARKER;
+            state        = S_MARKER;
+            marker_entry = cycle;
             request_markers();
           end
         S_MARKER:
@@ -684,8 +775,9 @@ module d2d_neighbour_die
         S_LOCKED:
           if (deadline) begin
             if (peer_locked) begin
-              state   = S_RUN;
-              tx_open = 1'b1;
+              state     = S_RUN;
+              tx_open   = 1'b1;
+              run_entry = cycle;
               open_release();
             end else begin
               state = S_ERROR;
@@ -693,8 +785,9 @@ module d2d_neighbour_die
           end else if (link_lost || retrain_now) begin
             enter_train();
           end else if (started && peer_locked) begin
-            state   = S_RUN;
-            tx_open = 1'b1;
+            state     = S_RUN;
+            tx_open   = 1'b1;
+            run_entry = cycle;
           end else if ((resend_gap >= 192 && !peer_locked) || (answer_pending && resend_gap >= 32)) begin
             request_markers();
           end
@@ -740,6 +833,12 @@ module d2d_neighbour_die
     peer_retrains      <= retrain_count;
     peer_retrain_cycle <= retrain_cycle;
     peer_open_cycle    <= open_cycle;
+    peer_flag_faults   <= flag_faults;
+    peer_flag_frames   <= flag_frames;
+    own_retrains       <= own_count;
+    own_marker_cycle   <= marker_entry;
+    own_run_cycle      <= run_entry;
+    own_latency        <= latency_w;
   end
 
 endmodule
