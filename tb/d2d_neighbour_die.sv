@@ -188,6 +188,8 @@ module d2d_neighbour_die
   longint       open_cycle;
   longint       training_flit_cycle;
   logic         link_busy;
+  logic         link_counted;
+  logic         bringup_seen;
 
   // extender's trained flag after each counted retrain
   logic         flag_first;
@@ -384,6 +386,8 @@ module d2d_neighbour_die
     open_cycle          = -1;
     training_flit_cycle = -1000;
     link_busy           = 1'b0;
+    link_counted        = 1'b0;
+    bringup_seen        = 1'b0;
     flag_first          = 1'b0;
     flag_second         = 1'b0;
     flag_watch          = 1'b0;
@@ -498,6 +502,7 @@ module d2d_neighbour_die
           check_flag(launched[flit_bit(0, 34)], cycle - ret_latency - LINK_SPAN);
         link_busy           = 1'b0;
         training_flit_cycle = cycle;
+        link_counted        = link_counted | bringup_seen;
       end else if (carries_words) begin
         if (open_cycle < training_flit_cycle)
           open_cycle = cycle;
@@ -505,6 +510,12 @@ module d2d_neighbour_die
       end else if (code == 4'h2) begin
         link_busy = 1'b1;
       end
+
+      // A netlist starts from random flop values, so the extender can send
+      // anything before its reset acts. Counting starts with the first
+      // training flit after the first bring-up.
+      if (!link_counted)
+        link_busy = 1'b0;
     end
 
     if (!rx_trained) begin
@@ -738,6 +749,7 @@ module d2d_neighbour_die
     link_lost = !rx_trained || (peer_trained_last && !peer_trained);
     if (armed && spine_sync) begin
       // epoch zero in the cycle after the sync
+      bringup_seen = 1'b1;
       state   = S_TRAIN;
       armed   = 1'b0;
       epoch   = 24'hFFFFFF;
