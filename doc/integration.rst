@@ -280,6 +280,14 @@ asserted. The die brings the extender up as follows.
    in RUN and bits 15:8 those in lock error. A lane group in lock error
    stays closed until ``LOCK_CTRL.start`` is written again on both dies.
 
+Software must read ``LOCK_STATUS`` on both dies after the start count and
+compare them. A lane group whose neighbour loses its link in the last
+cycles before the start count can end in RUN or in TRAIN with no lock error
+on its own die, while the neighbour's die shows the lock error (the
+specification, section 7.5). A lane group that is neither running nor in
+lock error on one die, or in lock error on the other, means that both dies
+must write ``LOCK_CTRL.start`` again.
+
 The registers that bring-up needs are listed below. Targets 0 to 7 are the
 lane groups and target 8 is the top (the Kelso-D2D extender interface,
 sections 3 and 4).
