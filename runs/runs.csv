@@ -63,3 +63,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 018,d2d_extender,drc,,,,,0,,,ceb979c
 018,d2d_lane_group,drc,,,,,0,,,ceb979c
 018,d2d_lane_group_eco,drc,,,,,0,,,ceb979c
+019,d2d_lane_group,bench,,,,,,,,f756d7c
+019,d2d_extender,bench,,,,,,,,f756d7c
+020,d2d_lane_group,signoff,107.99,0.00,10.58,0,0,4072.6,20492,bdf7211
