@@ -66,3 +66,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 019,d2d_lane_group,bench,,,,,,,,f756d7c
 019,d2d_extender,bench,,,,,,,,f756d7c
 020,d2d_lane_group,signoff,107.99,0.00,10.58,0,0,4072.6,20492,bdf7211
+021,d2d_lane_group,signoff,107.99,0.00,10.58,0,0,4072.6,20492,90c327c
+021,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,90c327c
+021,d2d_extender,signoff,133.16,0.00,8.77,0,0,3019.8,11827,90c327c
+021,d2d_extender_eco,signoff,132.96,0.00,8.77,0,0,3019.8,11827,90c327c
