@@ -70,3 +70,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 021,d2d_lane_group_eco,signoff,93.59,0.00,10.57,0,0,4086.8,20599,90c327c
 021,d2d_extender,signoff,133.16,0.00,8.77,0,0,3019.8,11827,90c327c
 021,d2d_extender_eco,signoff,132.96,0.00,8.77,0,0,3019.8,11827,90c327c
+022,d2d_lane_group_1150,signoff,33.99,0.00,10.58,0,0,4072.6,20492,90c327c
+022,d2d_lane_group_eco_1150,signoff,19.59,0.00,10.57,0,0,4086.8,20599,90c327c
+022,d2d_extender_1150,signoff,59.16,0.00,8.77,0,0,3019.8,11827,90c327c
+022,d2d_extender_eco_1150,signoff,58.96,0.00,8.77,0,0,3019.8,11827,90c327c
