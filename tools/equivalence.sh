@@ -25,9 +25,12 @@ mapfile -t libs < <(ls "$lib_dir"/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib* "
 lib_words=()
 for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
 
-# reference without the scan outputs, which only the netlist drives
+# reference without the scan outputs, which only the netlist drives; a
+# partition named in EQUIVALENCE_BLACKBOX stays a box, compared at its pins
 mapfile -t sources < <(grep -v '^\s*#' "$file_list" | sed '/^\s*$/d')
-gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out --threads "$threads" \
+box_words=()
+for box in ${EQUIVALENCE_BLACKBOX:-}; do box_words+=(--blackbox "$box"); done
+gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" --remove-port scan_out --threads "$threads" \
     -o "$out/in/ref.v" --findings "$out/in/ref.findings" "${sources[@]}"
 
 # netlist copy with scan_out as an inner wire and without the taps
