@@ -12,6 +12,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/start.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -145,10 +146,12 @@ early: early-d2d_lane_group early-d2d_extender
 # run, such as --record.
 SIGNOFF_ARGS       ?=
 SIGNOFF_RUNS       := signoff-run-d2d_lane_group signoff-run-d2d_extender \
-                      signoff-run-d2d_lane_group_eco signoff-run-d2d_extender_eco
+                      signoff-run-d2d_lane_group_eco signoff-run-d2d_extender_eco \
+                      signoff-run-d2d_extender_start signoff-run-d2d_extender_eco_start
 SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-scan-shift-top check-reset-x check-open-window check-vt-share \
                       check-flat-timing check-ir-total check-clock-tree check-eco check-flat-timing-eco check-ir-total-eco \
-                      handoff
+                      check-eco-start check-top-floorplan-start check-flat-timing-start check-ir-total-start \
+                      check-clock-tree-start handoff
 
 .PHONY: signoff $(SIGNOFF_RUNS) check-flat-timing-eco check-ir-total-eco
 
@@ -180,6 +183,15 @@ signoff-run-d2d_extender_eco: signoff-run-d2d_lane_group_eco gds-d2d_extender vi
 	-signoff run signoff/d2d_extender_eco.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender_eco.log 2>&1
 	tail -1 $(FLOW_BUILD)/signoff-d2d_extender_eco.log
 
+# The start-count revision: one routed top, with each partition revision.
+signoff-run-d2d_extender_start: signoff-run-d2d_lane_group start-layout start-src
+	-signoff run signoff/d2d_extender_start.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender_start.log 2>&1
+	tail -1 $(FLOW_BUILD)/signoff-d2d_extender_start.log
+
+signoff-run-d2d_extender_eco_start: signoff-run-d2d_lane_group_eco start-layout eco-start-src
+	-signoff run signoff/d2d_extender_eco_start.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender_eco_start.log 2>&1
+	tail -1 $(FLOW_BUILD)/signoff-d2d_extender_eco_start.log
+
 # The ECO revision's flat timing and combined drop, on its own whole runs.
 check-flat-timing-eco check-ir-total-eco: check-%-eco:
 	$(MAKE) check-$* LG_SIGNED=$(SIGNED)/d2d_lane_group_eco TOP_SIGNED=$(SIGNED)/d2d_extender_eco \
@@ -192,9 +204,11 @@ check-flat-timing-eco check-ir-total-eco: check-%-eco:
 # make signoff. The grade's Liberty views for the hand-off are written in
 # the same make as the runs, so that a layout they share is built once.
 SIGNOFF_1150_RUNS       := signoff-run-d2d_lane_group_1150 signoff-run-d2d_extender_1150 \
-                           signoff-run-d2d_lane_group_eco_1150 signoff-run-d2d_extender_eco_1150
+                           signoff-run-d2d_lane_group_eco_1150 signoff-run-d2d_extender_eco_1150 \
+                           signoff-run-d2d_extender_start_1150 signoff-run-d2d_extender_eco_start_1150
 SIGNOFF_1150_OWN_CHECKS := check-flat-timing-1150 check-flat-timing-eco-1150 check-ir-total-1150 check-ir-total-eco-1150 \
-                           check-clock-tree-1150 handoff-1150
+                           check-clock-tree-1150 check-flat-timing-start-1150 check-ir-total-start-1150 \
+                           check-clock-tree-start-1150 handoff-1150
 
 .PHONY: signoff-1150 $(SIGNOFF_1150_RUNS) check-flat-timing-1150 check-ir-total-1150 check-flat-timing-eco-1150 \
         check-ir-total-eco-1150 check-grade-missing-bad
@@ -202,7 +216,7 @@ SIGNOFF_1150_OWN_CHECKS := check-flat-timing-1150 check-flat-timing-eco-1150 che
 signoff-1150:
 	@status=0; \
 	rm -f $(foreach run,$(SIGNOFF_1150_RUNS),$(FLOW_BUILD)/$(subst signoff-run-,signoff-,$(run)).log); \
-	$(MAKE) -k -j 4 $(SIGNOFF_1150_RUNS) views-1150 || status=1; \
+	$(MAKE) -k -j 4 $(SIGNOFF_1150_RUNS) views-1150 views-start-1150 || status=1; \
 	for run in $(subst signoff-run-,,$(SIGNOFF_1150_RUNS)); do \
 	    verdict=$$(tail -1 $(FLOW_BUILD)/signoff-$$run.log 2>/dev/null); \
 	    echo "$$run: $${verdict:-no whole run}"; \
@@ -217,6 +231,8 @@ signoff-run-d2d_lane_group_1150:     gds-d2d_lane_group views-d2d_lane_group
 signoff-run-d2d_extender_1150:       signoff-run-d2d_lane_group_1150 gds-d2d_extender views-d2d_extender
 signoff-run-d2d_lane_group_eco_1150: eco-layout synth-d2d_lane_group_eco
 signoff-run-d2d_extender_eco_1150:   signoff-run-d2d_lane_group_eco_1150 gds-d2d_extender views-d2d_extender
+signoff-run-d2d_extender_start_1150:     signoff-run-d2d_lane_group_1150 start-layout start-src
+signoff-run-d2d_extender_eco_start_1150: signoff-run-d2d_lane_group_eco_1150 start-layout eco-start-src
 
 $(SIGNOFF_1150_RUNS): signoff-run-%:
 	-signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-$*.log 2>&1

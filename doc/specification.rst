@@ -455,7 +455,9 @@ LOCKED it retrains when ``lock_peer_trained`` falls. In RUN it retrains when
 either. A retrain takes precedence over a move to LOCKED or RUN in the same
 cycle, except in the cycle in which the epoch reaches ``START_COUNT``. In
 that cycle a lane group in LOCKED with the neighbour's lock moves to RUN
-whatever ``lock_peer_trained`` does (section 10.2).
+whatever ``lock_peer_trained`` does (section 10.2). The start-count revision
+(section 11.2) drops this exception, and in RUN it also retrains when
+``lock_peer_trained`` falls.
 
 Fixed and free cycles are as follows.
 
@@ -470,8 +472,9 @@ Fixed and free cycles are as follows.
   cycle, and so whether a rise that reaches the controller near a change of
   state is sampled before or after it.
 
-The table below lists the sequences that a neighbour of this design sends
-around the opening, and then those that it never sends, with what the lane
+The table gives the base revision's outcomes, and section 11.2.3 those of
+the start-count revision where they differ. The table below lists the
+sequences that a neighbour of this design sends around the opening, and then those that it never sends, with what the lane
 group does with each. A common training is one that both lane groups ran
 before this opening. A new training is one that the neighbour starts from
 MARKER, LOCKED or RUN, and it begins with the flag 0 (section 7.4).
@@ -558,6 +561,7 @@ error on this die. In both cases the neighbour's die reports the lock error,
 and software restarts both dies. After a retrain the neighbour's lock pair
 reaches the controller at least one cycle before the status flits that
 follow it, so the lane group is in RUN when their rise arrives.
+The start-count revision of section 11.2 closes this weakness.
 
 A reset of the receive domain alone clears the window, the peer trained flag
 and the receive side's copy of the open toggle. The lane group's loss and
@@ -784,6 +788,7 @@ as follows.
    ``lock_peer_locked`` = 1 moves to RUN and opens ``tile_tx`` and the release
    together. A lane group in LOCKED without the neighbour's lock, or in any
    other state, moves to ERROR, raises its lock error and stays closed.
+   The start-count revision replaces this step (section 11.2).
 
 ``lock_tx_open`` and ``lock_rx_open`` reach the partition pins at epoch
 ``START_COUNT`` + 2, and the first word sent is the one offered on
@@ -793,7 +798,8 @@ state is announced and a lane group opens only with its neighbour's lock, a
 lane group never opens alone while its neighbour stops in a lock error. Both
 hold unless the neighbour's lane group leaves LOCKED so close to the start
 count that its new training reaches this controller at or after it. Section
-7.5 gives what follows.
+7.5 gives what follows. The start-count revision of section 11.2 changes
+the rule at the start count so that both hold in that case too.
 
 The 192-cycle marker timeout must exceed the sum of the two directions'
 latencies W and the echo turnaround, so that a resent pair never overtakes
@@ -824,6 +830,9 @@ MARKER, LOCKED    ``lock_rx_trained`` is 0, or ``lock_peer_trained`` falls, whic
                   flit with the trained flag 0 causes
 RUN               ``lock_loss`` is 1, or ``lock_peer_training`` rises
 ================  ===========================================================================
+
+In the start-count revision a fall of ``lock_peer_trained`` in RUN retrains
+too, and a retrain after the start count has a limit (section 11.2).
 
 A running lane group never receives training flits from a healthy neighbour,
 so status flits that raise ``lock_peer_training`` in RUN are a retrain
@@ -930,6 +939,181 @@ the valid bit and in idle slots, and checks the flag, the interrupt and the
 clear. ``+test=meetings`` clears the flag one edge before, on and one edge
 after the edge that sets it. ``+test=phy_reset`` and ``+test=core_reset``
 inject double errors across a receive reset and a core reset.
+
+11.2 Start-count revision
+-------------------------
+
+The start-count revision changes the latency-lock controller at the top
+only, as a functional ECO of the routed top. Both partitions, the top's
+ports and pins, its clock tree and every software register are unchanged.
+It replaces the start-count rule of the base revision (sections 7.5, 10.2
+and 10.4), under which a neighbour that retrains in the last cycles before
+the start count stops in ERROR on its die while this die's lane group
+runs, or retrains and waits in TRAIN with no lock error.
+
+The outcome that the revision must give is stated first. For every
+sequence of section 7.5 that a neighbour of this design sends, both dies'
+lane groups end in RUN, or both report the lock error (``lock_error`` in
+LOCK_STATUS and the IRQ_STATUS bit of the interface, section 4.4), within
+6,400 core cycles of the start count. No lane group runs while its
+neighbour's die reports the lock error, and none waits in TRAIN, MARKER or
+LOCKED after the start count without a lock error. A retrain of one lane
+group in RUN (section 10.4) still returns it to RUN, on the longest links
+that the 192-cycle marker timeout allows, and no training of a neighbour of
+this design retrains a lane group more than once.
+
+11.2.1 Rule
+~~~~~~~~~~~
+
+The start count is the cycle in which the epoch first equals
+``START_COUNT`` after ``LOCK_CTRL.start`` restarts the lane groups, which
+sets the record of section 10.5. ''After the start count'' means while that
+record is set. Only a restart and a core reset clear it, and the epoch's
+wrap does not act on it. The rule of the revision is as follows.
+
+#. A retrain takes precedence over every other move, in the start-count
+   cycle too. A lane group in MARKER or LOCKED whose receiver is untrained,
+   or whose ``lock_peer_trained`` falls, in the start-count cycle returns
+   to TRAIN.
+#. In RUN, a fall of ``lock_peer_trained`` retrains the lane group, as a
+   rise of ``lock_peer_training`` and ``lock_loss`` do.
+#. The controller records for each lane group whether it has announced its
+   lock, that is entered LOCKED, since the restart.
+#. At the start count, a lane group in LOCKED with ``lock_peer_locked`` = 1
+   and no retrain moves to RUN. A lane group that has announced its lock
+   goes on under the rules that follow the start count (section 10.4), in
+   whatever state it is: TRAIN, MARKER, or LOCKED without the neighbour's
+   lock, where it opens its release at once and keeps resending its pair
+   with the request bit. Every other lane group moves to ERROR, as in the
+   base revision. Its neighbour cannot be running, because it has never
+   had this lane group's lock.
+#. After the start count, each lane group counts limit ticks, the cycles in
+   which the low 10 bits of the epoch are 0, while it is in TRAIN, in
+   MARKER or in LOCKED without the neighbour's lock. The count is cleared
+   at the restart, at the start count and on every retrain from RUN. A
+   retrain from MARKER or LOCKED keeps it, so the rounds that follow one
+   fault (section 7.5) count together.
+#. At a tick that finds the count at 3, the lane group gives up: it
+   retrains into a closing TRAIN, in which it sends the training sequence
+   and does not leave TRAIN, and the count starts again from 0. At the
+   second tick after that it moves to ERROR. A neighbour that runs on the
+   lane group's last lock announcement therefore receives its training and
+   retrains at least 1,025 cycles before the lock error is reported.
+
+The counter's cycles are given below. A tick is counted in the cycle in
+which it occurs, and a clear in the same cycle wins. A restart takes
+precedence over every move, and a give-up over a retrain in the same
+cycle.
+
+=====================================  ======================================================
+Event                                  Count and state
+=====================================  ======================================================
+Restart, start count, retrain from     Count cleared
+RUN
+Tick after the start count, in TRAIN,  Count advances, up to 3
+MARKER or LOCKED without the lock
+Tick with the count at 3               Give-up: closing TRAIN, ``lock_retrain``, count cleared,
+                                       3,073 to 4,096 cycles after the clear
+Second tick in the closing TRAIN       ERROR and the error event, 1,025 to 2,048 cycles after
+                                       the give-up
+=====================================  ======================================================
+
+11.2.2 Limits and bound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit covers a retrain that the base revision completes. A retrain
+that starts d cycles after its neighbour's waits up to d for the
+neighbour's flag 1, trains its receiver in up to 256 cycles, takes up to
+nine marker rounds of 192 cycles (1,728 cycles) and waits up to d more in
+LOCKED for the neighbour's lock, about 2,450 cycles on the longest link,
+against the shortest limit of 3,073. ``+test=phy_reset`` measures three
+rounds after one receive reset at 1,281 cycles on a link with W from 73 to
+115 cycles (run 019), and the rounds share one count.
+
+Here d is the number of cycles from a retrain on one die to the fall of
+``lock_peer_trained`` at the other die's controller. It is the sum of the
+command's path to the framer (the controller's output register, the west
+end and the relay, 3 cycles), the first status flit with the flag 0 (at
+most 5 cycles, section 7.4), the link and receive path up to R4, the flag's
+crossing into the core (4 or 5 cycles, section 7.5) and the status path
+back to the controller (3 cycles). The link and receive path is at most the
+receive latency W of that direction, and W in one direction stays below the
+192-cycle marker timeout, which covers both directions and the echo
+turnaround (section 10.2). So d is less than 192 + 16, and 200 is taken.
+
+The bound follows. Let B be a lane group that retrains k cycles before the
+start count and A its neighbour on the other die. B's count is cleared at
+the start count, so B is in RUN, or has given up, within 4,096 cycles of it,
+and reports the lock error at most 2,048 cycles later. A is in RUN at the
+start count or goes on. It retrains at most d cycles after the start count,
+and gives up and reports the lock error at most 4,096 + 2,048 cycles after
+that. LOCK_STATUS shows the state 3 cycles later. Both dies are therefore
+in RUN, or both in ERROR, within 200 + 6,144 + 3 < 6,400 core cycles of the
+start count, and software reads a final LOCK_STATUS from then on.
+
+11.2.3 Cases
+~~~~~~~~~~~~
+
+The cases of section 7.5 then go as follows, with A this die and B the
+neighbour that retrains k core cycles before the start count. Both lane
+groups have announced their lock before.
+
+=======================================  ==================================================================  ==================================================================
+Case                                     Base revision                                                       Start-count revision
+=======================================  ==================================================================  ==================================================================
+k > d: the fall or the rise reaches A    A retrains in LOCKED and is in TRAIN or MARKER at the start         Both go on at the start count, retrain to LOCKED, open on entry
+before the start count                   count. Both move to ERROR, unless both have locked again            and move to RUN, or both are in LOCKED with the lock and run
+The fall reaches A in the start-count    A moves to RUN, B to ERROR. A retrains once if the rise is          A retrains at the fall (rule 1). Both go on and return to RUN
+cycle                                    sampled in RUN, and then waits in TRAIN with no lock error
+k < d: the training reaches A after the  A moves to RUN, B to ERROR. A retrains at the rise and waits in     A moves to RUN, B goes on (rule 4). A retrains at the first of the
+start count                              TRAIN with no lock error                                            fall and the rise (rule 2), and both return to RUN
+The rise reaches A before the start      A moves to RUN and drops the fall. A rise sampled in LOCKED is not  A retrains at the fall, in LOCKED, in the start-count cycle or in
+count and the fall in it or after it     seen in RUN, so A can run while B stops in ERROR                    RUN (rules 1 and 2)
+(stale flag 1 of section 7.4)
+B retrains before it has announced its   Both move to ERROR at the start count, unless both have locked      B moves to ERROR at the start count. A goes on, cannot run without
+lock                                     again                                                               B's lock, and gives up at its limit
+A has B's lock at the start count and B  A moves to RUN and B to ERROR, and A runs on while B reports the    B goes on in LOCKED, opens, and resends its pair with the request
+waits for A's (a lost lock pair)         lock error                                                          bit. A answers from RUN and B moves to RUN
+B's retrain cannot finish                Both in TRAIN at the start count move to ERROR, or A waits in       Both give up at their limits. Each retrains into a closing TRAIN,
+                                         TRAIN after a retrain in RUN                                        so the other leaves RUN before either reports the lock error
+=======================================  ==================================================================  ==================================================================
+
+The stale flag 1 of the first status flit (section 7.4) comes from the
+partition's framer and is unchanged. It no longer matters at the start
+count, since the controller acts on the fall of the flag whichever of the
+two levels reaches it last. The rows of section 7.5 for sequences that a
+neighbour of this design never sends are unchanged, since a flag-1 flit
+gives no fall.
+
+11.2.4 What software sees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No software register, field or reset value changes. LOCK_STATUS and the
+interrupt behave as at the start count of the base revision, with two
+differences. A lane group that goes on at the start count reads neither
+locked nor in error until it returns to RUN or gives up, so LOCK_STATUS is
+final only 6,400 cycles after the start count. A lane group whose retrain
+after the start count cannot finish reports the lock error within 6,144
+cycles of the retrain, where the base revision left it in TRAIN. Software
+restarts both dies for one spine sync after a lock error, as before
+(sections 10.2 and 12.2). A core reset or a restart of one die alone is
+outside this revision and behaves as in the base revision (section 12.2).
+The words that A sends between the start count and its retrain reach B's
+closed release and are lost, as in any retrain in RUN (section 10.4).
+
+11.2.5 Implementation and tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision adds 32 flops to the top, the lock announced, the closing
+flag and the 2-bit count of each lane group, on the core clock with the
+synchronous core reset, and one decode of the epoch's low 10 bits shared by
+the eight state machines. Its testbench checks the rule in the existing
+runs. ``+test=exchange`` sweeps the neighbour's retrain over every
+core-cycle offset around the start count and checks the outcome and the
+bound at each, and drops a lock pair so that a lane group waits in LOCKED
+at the start count. ``+test=phy_reset`` runs a retrain after the start
+count that cannot finish and checks the give-up, the closing TRAIN and the
+lock error on both dies.
 
 12. Resets
 ==========

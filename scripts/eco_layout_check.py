@@ -85,9 +85,12 @@ def main():
     parser.add_argument("--base", nargs=2, required=True, metavar=("DEF", "LEF"))
     parser.add_argument("--eco", nargs=2, required=True, metavar=("DEF", "LEF"))
     parser.add_argument("--max-moved", type=int, required=True)
-    parser.add_argument("--top-config", required=True)
-    parser.add_argument("--top-eco-config", required=True)
+    parser.add_argument("--top-config", help="extender configuration of the base, for a partition's ECO")
+    parser.add_argument("--top-eco-config", help="extender configuration of the ECO, for a partition's ECO")
+    parser.add_argument("--ports", action="store_true", help="the ECO is of the top: ports and outline kept")
     args = parser.parse_args()
+    if bool(args.top_config) != bool(args.top_eco_config):
+        sys.exit("eco_layout_check: --top-config and --top-eco-config go together")
 
     base_cells, base_nets, base_clocks, base_pin_net = read_def(args.base[0])
     eco_cells, eco_nets, eco_clocks, eco_pin_net = read_def(args.eco[0])
@@ -161,15 +164,34 @@ def main():
             f"{': ' + ', '.join(pin_changes[:5]) if pin_changes else ''}", failures)
     verdict(eco_obstruction == base_obstruction, "abstract obstructions equal the base's", failures)
 
-    with open(args.top_config, "rb") as handle:
-        top = tomllib.load(handle)
-    with open(args.top_eco_config, "rb") as handle:
-        top_eco = tomllib.load(handle)
-    same = {key: top["files"].get(key) == top_eco["files"].get(key) for key in ("synth", "def")}
-    verdict(all(same.values()), "extender netlist and DEF: "
-            + ", ".join(f"{key} {'same' if ok else 'differs'}" for key, ok in same.items()), failures)
+    checks = 7
+    if args.top_config:
+        with open(args.top_config, "rb") as handle:
+            top = tomllib.load(handle)
+        with open(args.top_eco_config, "rb") as handle:
+            top_eco = tomllib.load(handle)
+        same = {key: top["files"].get(key) == top_eco["files"].get(key) for key in ("synth", "def")}
+        verdict(all(same.values()), "extender netlist and DEF: "
+                + ", ".join(f"{key} {'same' if ok else 'differs'}" for key, ok in same.items()), failures)
+        checks += 1
 
-    print(f"eco layout: {'PASS' if not failures else 'FAIL'} ({len(failures)} of 8 checks failed)")
+    # ========================================================================
+    # Ports and outline of a top
+    # ========================================================================
+
+    if args.ports:
+        base_ports = list(statements(args.base[0], "PINS"))
+        eco_ports = list(statements(args.eco[0], "PINS"))
+        differ = [text.split()[1] for text in eco_ports if text not in set(base_ports)]
+        verdict(eco_ports == base_ports and len(base_ports) > 0,
+                f"ports: {len(eco_ports)}, base {len(base_ports)}, {len(differ)} with other shapes or order"
+                f"{': ' + ', '.join(differ[:5]) if differ else ''}", failures)
+        outline = [re.search(r"^DIEAREA .*", open(path).read(), re.M) for path in (args.base[0], args.eco[0])]
+        verdict(all(outline) and outline[0].group(0) == outline[1].group(0),
+                f"outline: {outline[1].group(0) if outline[1] else 'none'}", failures)
+        checks += 2
+
+    print(f"eco layout: {'PASS' if not failures else 'FAIL'} ({len(failures)} of {checks} checks failed)")
     sys.exit(1 if failures else 0)
 
 

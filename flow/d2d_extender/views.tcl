@@ -9,7 +9,7 @@ set view_corner    $env(VIEW_CORNER)
 set view_dir       [expr {[info exists env(VIEW_DIR)] ? $env(VIEW_DIR) : "$build_dir/views"}]
 set view_sdc       [expr {[info exists env(VIEW_SDC)] ? $env(VIEW_SDC) : "$build_dir/views/views.sdc"}]
 set timing_corners [list $view_corner]
-read_db $build_dir/6_final.odb
+read_db [expr {[info exists env(VIEW_DB)] ? $env(VIEW_DB) : "$build_dir/6_final.odb"}]
 source flow/common/corners.tcl
 read_liberty -corner $view_corner $env(PARTITION_LIB_VIEW)
 source flow/common/guards.tcl
