@@ -404,6 +404,30 @@ Files                                                 In the ECO revision
 ``d2d_lane_group_SS.spef``, ``_TT``, ``_FF``          differ
 ====================================================  =========================================================
 
+8.1 Start-count revision
+------------------------
+
+The start-count revision changes the extender's latency-lock controller
+(the specification, section 11.2) by an ECO on the routed top, and it comes
+with either partition revision. ``make handoff`` writes it to ``start``
+(with the base partition) and ``eco_start`` (with the ECO partition), and
+``make handoff-1150`` to ``1150/start`` and ``1150/eco_start``. The
+extender's outline, pins, pin order and abstract are the base's, byte for
+byte, and its clock tree, supply grid and port budgets are unchanged, so a
+die places and connects it as the base. ``make check-start-layout``
+compares the ports, outline, clock tree and abstract with the base's, and
+the partitions' layouts are the same files as in the other revisions. The
+extender's database, DEF, netlist, parasitics, GDS and Liberty views
+differ.
+
+Software sees the rule of the specification, section 11.2.4. No register
+changes. LOCK_STATUS is final 6,400 core cycles after the start count, and
+a retrain after the start count that cannot finish ends in the lock error
+and its interrupt within 6,144 cycles, where the base revision left the
+lane group in TRAIN. Both dies must run the same revision, because each
+die's controller relies on its neighbour's following the same rule at the
+start count.
+
 Both revisions pass their whole sign-off runs at both grades (the README
 gives the verdicts and runs). The ECO partition keeps 93.6 ps of setup at
 1,060 MHz and 19.6 ps at 1,150 MHz, against 108.0 ps and 34.0 ps for the

@@ -367,6 +367,11 @@ Bits     Field              Access  Reset  Function
 23:16    ``running``        ro      0      Bit 16+g, lane group g in RUN
 =======  =================  ======  =====  ===========================================
 
+In the start-count revision a lane group can go on after the start count
+in TRAIN, MARKER or LOCKED and reads neither locked nor in error until it
+returns to RUN or gives up, so LOCK_STATUS is final 6,400 core cycles after
+the start count (the specification, section 11.2).
+
 4.4 IRQ_STATUS and IRQ_MASK
 ---------------------------
 

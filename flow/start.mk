@@ -340,3 +340,18 @@ check-top-floorplan-start: $(TOPS)/final.def
 	$(MAKE) check-top-floorplan TOP_CHECK_DEF=$(TOPS)/final.def CHECKS=$(FLOW_BUILD)/checks_start
 
 VT_NETLISTS += $(TOPS)/final.v
+
+# ============================================================================
+# Picture of the change
+# ============================================================================
+
+.PHONY: picture-d2d_extender_start
+picture-d2d_extender_start: doc/images/d2d_extender_start_west.png
+
+# The west end around the lock controller, with the cones' new gates and
+# the new registers marked.
+doc/images/d2d_extender_start_west.png: $(TOPS)/final.def scripts/layout_picture.py
+	$(LAYOUT_PYTHON) scripts/layout_picture.py d2d_extender $< $@ --lef $(ASAP7_LEFS) $(TOP_PARTITION_LEF) \
+	    --window 225 55 295 118.8 --mark '^eco_start_' '.*u_lock_fsm\.(closing|limit_count|lock_announced)' \
+	    > $(TOPS)/picture.log 2>&1 || { tail -20 $(TOPS)/picture.log; exit 1; }
+	grep -h "^picture:" $(TOPS)/picture.log

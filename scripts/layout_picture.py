@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # layout_picture.py : partition picture with cells coloured by function
 # ----------------------------------------------------------------------------
-"""Usage: python layout_picture.py TOP DEF OUT.png --lef F.. [--width PIXELS]"""
+"""Usage: python layout_picture.py TOP DEF OUT.png --lef F.. [--width PIXELS] [--window X0 Y0 X1 Y1]
+[--mark REGEX..]"""
 
 import argparse
 import os
@@ -30,6 +31,9 @@ GROUPS = [
     ("logic and repair", "#bcbd22", lambda inst, cell: True),
 ]
 PIN_COLOUR = "#000000"
+
+
+MARK_COLOUR = "#e377c2"
 
 
 def group_of(inst_name, cell_name):
@@ -66,7 +70,13 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=760)
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to show, in um")
+    parser.add_argument("--mark", nargs="+", default=[], help="instances to show as changed cells")
     args = parser.parse_args()
+    marks = [re.compile(pattern) for pattern in args.mark]
+    if marks:
+        GROUPS.insert(2, ("changed cells", MARK_COLOUR, lambda inst, cell: any(m.match(inst) for m in marks)))
 
     # ------------------------------------------------------------------------
     # Read the DEF through the LEF views
@@ -155,8 +165,12 @@ def main():
     add(pin_layer, PIN_COLOUR)
 
     view.max_hier()
-    view.zoom_box(db.DBox(die.left * dbu - 1, die.bottom * dbu - 1, die.right * dbu + 1, die.top * dbu + 1))
-    height = int(args.width * (die.height() + 2 / dbu) / (die.width() + 2 / dbu))
+    if args.window:
+        x0, y0, x1, y1 = args.window
+    else:
+        x0, y0, x1, y1 = die.left * dbu - 1, die.bottom * dbu - 1, die.right * dbu + 1, die.top * dbu + 1
+    view.zoom_box(db.DBox(x0, y0, x1, y1))
+    height = int(args.width * (y1 - y0) / (x1 - x0))
     view.save_image(args.out, args.width, height)
     note_generator(args.out)
 
