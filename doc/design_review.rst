@@ -410,3 +410,82 @@ are listed below.
 |      | only.                                      |          | retrains through the fall, a flag 1 is     |                                |
 |      |                                            |          | ignored.                                   |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+
+7. Review of the start-count revision
+=====================================
+
+The start-count revision of section 11.2 changes the architecture of the
+latency-lock controller. Its first draft was reviewed against the
+requirements, with the changed sections (7.4, 7.5, 10.1 to 10.5 and 11.2)
+as the only other input, by a reviewer who had no part in it. The draft let
+a lane group that had reached LOCKED with its neighbour's lock go on at the
+start count, and gave a retrain after it up at the third limit tick, into
+ERROR at once. The findings changed the rule to the one that section 11.2
+now gives, and they are listed below.
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
++======+============================================+==========+============================================+================================+
+| S1   | When the 24-bit epoch wraps and equals     | serious  | Section 11.2.1 defines the start count as  | Unit bench                     |
+|      | START_COUNT again, the rule could act a    |          | the first match after the restart, with    | tests/cases/lock_ctrl (make    |
+|      | second time on running lane groups, and a  |          | the record of section 10.5 cleared only by | start-unit): the epoch wraps   |
+|      | retrain then would have no limit.          |          | a restart or a core reset. The RTL already | past START_COUNT with seven    |
+|      |                                            |          | holds the record until then.               | lane groups in RUN and one     |
+|      |                                            |          |                                            | retraining; nothing changes,   |
+|      |                                            |          |                                            | and the retrain gives up at    |
+|      |                                            |          |                                            | its limit                      |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S2   | A lost lock pair leaves A in LOCKED with   | serious  | Rule 4: a lane group that has announced    | +test=exchange, lost lock      |
+|      | B's lock and B in LOCKED without A's at    |          | its lock goes on in any state, LOCKED      | pairs in both directions: both |
+|      | the start count. A ran and B went to       |          | without the lock included, opens its       | end in RUN with no word lost.  |
+|      | ERROR, and A ran on for good.              |          | release and resends its pair with the      | Model cover: a die goes on in  |
+|      |                                            |          | request bit. A answers from RUN.           | LOCKED without the lock        |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S3   | The requirements name one functional ECO,  | serious  | No change to the plan: the release plan of | The frozen table of the start- |
+|      | of the partition; this revision is a       |          | 1.3 asks for this ECO of the top, and the  | count configurations and make  |
+|      | second one, of the top. The text also said |          | partition revisions stay as they are. The  | check-start-layout             |
+|      | every register was unchanged next to 24    |          | text now says every software register.     |                                |
+|      | new flops.                                 |          | Listed in the README's open items.         |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S4   | A lane group that gave up in LOCKED after  | medium   | Rule 6: a give-up first retrains into a    | +test=phy_reset limit case.    |
+|      | announcing its lock went to ERROR while    |          | closing TRAIN that sends training and does | Model: GIVE_UP_CLOSES_TRAIN    |
+|      | its neighbour, taking that announcement,   |          | not leave TRAIN; the lock error follows    | off finds the case             |
+|      | moved to RUN and ran on.                   |          | 2,048 cycles later, after the neighbour    |                                |
+|      |                                            |          | has retrained.                             |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S5   | The third tick (2,049 cycles) was shorter  | medium   | Give-up at the fourth tick, 3,073 to 4,096 | +test=phy_reset returns to RUN |
+|      | than a retrain that the base completes on  |          | cycles after the clear; section 11.2.2     | after three rounds. A retrain  |
+|      | the longest link with lost marker pairs,   |          | derives the retrain budget.                | with lost pairs near the limit |
+|      | about 2,450 cycles.                        |          |                                            | is not tested                  |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S6   | Every entry to TRAIN cleared the count, so | medium   | The count is cleared only at the restart,  | +test=phy_reset rounds on the  |
+|      | rounds of retrains after one fault had no  |          | the start count and a retrain from RUN;    | longest links return to RUN.   |
+|      | bound.                                     |          | retrains from MARKER or LOCKED keep it.    | Repeated resets every 400      |
+|      |                                            |          |                                            | cycles are not run             |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S7   | The bring-up model was not updated for the | medium   | bringup.m holds the start count as a step  | make model, make model-start-  |
+|      | changed protocol.                          |          | of its own and the revised rule with its   | base                           |
+|      |                                            |          | switches; make model-start-base finds the  |                                |
+|      |                                            |          | base rule's disagreement.                  |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S8   | d < 200 and the bound were not derived,    | low      | Section 11.2.2 builds d from its parts and | +test=exchange measures d (21  |
+|      | and the bound left out the status path.    |          | the bound as limit, closing TRAIN, d and   | to 24 cycles on its link)      |
+|      |                                            |          | status path (6,400 cycles).                |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S9   | The limit was not defined to the cycle,    | low      | Table of section 11.2.1: clear wins over a | +test=phy_reset: give-up at a  |
+|      | nor the order of a give-up against other   |          | tick, restart over every move, give-up     | tick, error 2,048 cycles       |
+|      | moves.                                     |          | over a retrain; MARKER without an          | later; unit bench lock_ctrl    |
+|      |                                            |          | announcement goes to ERROR at the start    |                                |
+|      |                                            |          | count.                                     |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S10  | LOCK_STATUS at the start count is no       | low      | Section 11.2.4 and the interface, section  | Section 11.2.4                 |
+|      | longer final.                              |          | 4.3: final 6,400 cycles after the start    |                                |
+|      |                                            |          | count.                                     |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S11  | A core reset or a restart of one die alone | low      | No change: it behaves as in the base       | Section 12.2, +test=core_reset |
+|      | was not covered.                           |          | revision (section 12.2), which already     |                                |
+|      |                                            |          | asks software to restart both dies.        |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
+| S12  | Base text in sections 7.5, 10.2 and 10.4   | low      | Each base rule now names section 11.2; the | Sections 7.5, 10.2, 10.4 and   |
+|      | still read as the rule, and a case was     |          | table gains the rows of a retrain before   | 11.2.3                         |
+|      | missing from the table.                    |          | the announcement and a lost lock pair.     |                                |
++------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+

@@ -996,14 +996,17 @@ wrap does not act on it. The rule of the revision is as follows.
 #. At a tick that finds the count at 3, the lane group gives up: it
    retrains into a closing TRAIN, in which it sends the training sequence
    and does not leave TRAIN, and the count starts again from 0. At the
-   second tick after that it moves to ERROR. A neighbour that runs on the
-   lane group's last lock announcement therefore receives its training and
-   retrains at least 1,025 cycles before the lock error is reported.
+   second tick after that, 2,048 cycles later, it moves to ERROR. A
+   neighbour that runs on the lane group's last lock announcement therefore
+   receives its training and retrains long before the lock error is
+   reported.
 
 The counter's cycles are given below. A tick is counted in the cycle in
 which it occurs, and a clear in the same cycle wins. A restart takes
 precedence over every move, and a give-up over a retrain in the same
-cycle.
+cycle. In the start-count cycle a lane group in MARKER that has not
+announced its lock moves to ERROR, even if a retrain falls in the same
+cycle, since its neighbour cannot be running.
 
 =====================================  ======================================================
 Event                                  Count and state
@@ -1014,8 +1017,8 @@ Tick after the start count, in TRAIN,  Count advances, up to 3
 MARKER or LOCKED without the lock
 Tick with the count at 3               Give-up: closing TRAIN, ``lock_retrain``, count cleared,
                                        3,073 to 4,096 cycles after the clear
-Second tick in the closing TRAIN       ERROR and the error event, 1,025 to 2,048 cycles after
-                                       the give-up
+Second tick in the closing TRAIN       ERROR and the error event, 2,048 cycles after the
+                                       give-up
 =====================================  ======================================================
 
 11.2.2 Limits and bound
@@ -1784,6 +1787,14 @@ Run                         Content
                             retrain count seen on the link
 ==========================  ===================================================================================
 
+The start-count revision's bench patch (section 11.2.5) adds to
+``+test=exchange`` a sweep of the neighbour's retrain over 40 core-cycle
+offsets around the start count, with and without a stale flag 1, and two
+lost lock pairs, and to ``+test=phy_reset`` a retrain that cannot finish.
+Its unit bench ``tests/cases/lock_ctrl`` drives the controller's epoch
+through a wrap. ``make start-unit``, ``make start-bench`` and ``make
+eco-start-bench`` run them.
+
 The throughput is measured by ``+test=workload`` as the figures
 ``tx_payload_bits_per_cycle`` and ``rx_payload_bits_per_cycle``, the least
 over lane groups in the steady window. Both must be 128, and both measured
@@ -1800,7 +1811,7 @@ The models and their runs are below.
 =====================  ============  ==========  ======================================================
 Model                  States        Time        Holds
 =====================  ============  ==========  ======================================================
-``model/bringup.m``    4,769,694     65 s        Two dies, one lane group in both directions, the
+``model/bringup.m``    4,380,329     155 s       Two dies, one lane group in both directions, the
                                                  controller states, the receiver and peer flags, the
                                                  peer-training level and the release opening, and
                                                  links of up to 7 training streams, marker pairs and
@@ -1833,6 +1844,15 @@ Without time the model also reaches an exchange in which one receive reset
 in MARKER retrains a die twice and sends the retrains round both dies more
 than once. Its bound rests on the receiver's training time against the
 link's round trip, and ``+test=phy_reset`` runs it at the longest links.
+
+The bring-up model holds the start-count revision's rule (section 11.2)
+with the start count as a step of its own that races a retrain after a
+fault, and ``make model-start-base`` shows the base rule's disagreement
+(model/README.rst gives the trace). Two timing facts of the revision enter
+as rules: the lock error of a closing TRAIN follows the neighbour's decoding
+of its flag-0 flits, and a die with both trained flags has left TRAIN before
+the neighbour's lock pair arrives. The second is argued from path lengths
+and is not measured.
 
 The models leave out what follows. Frames, the word aligner and deskew are
 one training step, so the receiver's training time is not held. Cycle counts,

@@ -355,3 +355,24 @@ doc/images/d2d_extender_start_west.png: $(TOPS)/final.def scripts/layout_picture
 	    --window 225 55 295 118.8 --mark '^eco_start_' '.*u_lock_fsm\.(closing|limit_count|lock_announced)' \
 	    > $(TOPS)/picture.log 2>&1 || { tail -20 $(TOPS)/picture.log; exit 1; }
 	grep -h "^picture:" $(TOPS)/picture.log
+
+# ============================================================================
+# Unit bench of the controller
+# ============================================================================
+
+# The lock controller alone, its epoch driven through a wrap, in both
+# simulators; the file list names paths inside the patched copy.
+START_UNIT := $(FLOW_BUILD)/start/unit/lock_ctrl
+
+.PHONY: start-unit
+start-unit: $(START_SRC)/applied
+	@mkdir -p $(START_UNIT)
+	@cd $(START_SRC) && $(VERILATOR) --binary -Wno-fatal --top-module tb_lock_ctrl -f tests/cases/lock_ctrl/files.f \
+	    --Mdir $(abspath $(START_UNIT)) -o sim > $(abspath $(START_UNIT))/build.log 2>&1 \
+	    || { tail -20 $(abspath $(START_UNIT))/build.log; exit 1; }
+	@$(START_UNIT)/sim > $(START_UNIT)/sim.log 2>&1 || { tail -20 $(START_UNIT)/sim.log; exit 1; }
+	@grep -q "PASS\|passed, 0 failed" $(START_UNIT)/sim.log || { tail -5 $(START_UNIT)/sim.log; exit 1; }
+	@echo "start unit lock_ctrl: pass (two-state)"
+	@cd $(START_SRC) && $(SIMULATE) -f tests/cases/lock_ctrl/files.f --top tb_lock_ctrl --seed 1 --threads $(TOOL_THREADS) \
+	    > $(abspath $(START_UNIT))/four_state.log 2>&1 || { tail -20 $(abspath $(START_UNIT))/four_state.log; exit 1; }
+	@echo "start unit lock_ctrl: pass (four-state)"

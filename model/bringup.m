@@ -16,7 +16,7 @@ const
 
   -- Each switch turns on one rule of the specification. With a switch at
   -- false the model runs the rule set that was in force before it, and the
-  -- matching counterexample of the README can be replayed. The last two
+  -- matching counterexample of the README can be replayed. The last three
   -- switches hold timing facts, which a model without cycles cannot derive.
   PEER_UNTRAINED_RETRAINS  : true;
   RECEIVER_LOSS_RETRAINS   : true;
@@ -30,6 +30,18 @@ const
   RISE_RETRAINS_RUN        : true;
   WINDOW_ENDS_BEFORE_LOCK  : true;
   STREAM_STARTS_UNTRAINED  : true;
+  LOCK_PAIR_AFTER_TRAIN    : true;
+
+  -- START_COUNT_FIXED selects the start-count revision, and the next five
+  -- switches turn off one part of it each. CLOSING_REACHES_PEER holds a
+  -- timing fact of the revision. Under the base rule none of them acts.
+  START_COUNT_FIXED        : true;
+  RETRAIN_BEATS_START      : true;
+  FALL_RETRAINS_RUN        : true;
+  ANNOUNCED_GOES_ON        : true;
+  LIMIT_GIVES_UP           : true;
+  GIVE_UP_CLOSES_TRAIN     : true;
+  CLOSING_REACHES_PEER     : true;
 
 -- ============================================================================
 -- Types
@@ -45,7 +57,9 @@ type
   -- One item is a training stream (frames and status flits), a marker pair
   -- or an echo. A live stream is still being sent and carries one trained
   -- flag. Adjacent ended streams merge into one item that keeps the last
-  -- flag and whether any flit in it had the flag clear.
+  -- flag and whether any flit in it had the flag clear. A live stream that
+  -- follows a retrain with a trained receiver starts with one stale flit
+  -- with the flag set (lead).
   Item : record
     kind : Kind;
     flag : boolean;
@@ -54,6 +68,8 @@ type
     good : boolean;
     live : boolean;
     seen : boolean;
+    lead : boolean;
+    closing : boolean;
     pair : PairId;
   end;
 
@@ -75,6 +91,10 @@ type
     echo_known    : boolean;
     pair          : PairId;
     opening       : boolean;
+    lead          : boolean;
+    announced     : boolean;
+    closing       : boolean;
+    closing_heard : boolean;
   end;
 
 -- ============================================================================
@@ -86,7 +106,9 @@ var
   channel     : array [Die] of Channel;
   window_ok   : array [Die] of boolean;
   started     : boolean;
-  early_start : boolean;
+  start_error : boolean;
+  limit_ends  : boolean;
+  gave_up     : boolean;
   faults_left : 0..FAULT_BUDGET;
   retrained   : array [Die] of boolean;
   peer_round  : boolean;
@@ -100,10 +122,14 @@ begin
   if c.count > 0 then
     if c.items[c.count-1].kind = STATUS & c.items[c.count-1].live then
       c.items[c.count-1].live := false;
+      c.items[c.count-1].lead := false;
+      c.items[c.count-1].seen := false;
       if c.count > 1 then
         if c.items[c.count-2].kind = STATUS then
           c.items[c.count-2].flag := c.items[c.count-1].flag;
           c.items[c.count-2].zero := c.items[c.count-2].zero | c.items[c.count-1].zero;
+          c.items[c.count-2].closing := c.items[c.count-2].closing |
+                                        c.items[c.count-1].closing;
           undefine c.items[c.count-1];
           c.count := c.count - 1;
         endif;
@@ -133,17 +159,31 @@ begin
   c.count := c.count - 1;
 end;
 
-procedure SendStatus(var c : Channel; trained : boolean);
+procedure SendStatus(d : Die);
 var it : Item;
 begin
   undefine it;
   it.kind := STATUS;
-  it.flag := trained;
-  it.zero := !trained;
+  it.flag := die[d].rx_trained;
+  it.zero := !die[d].rx_trained;
   it.good := true;
   it.live := true;
   it.seen := false;
-  Push(c, it);
+  it.lead := die[d].lead;
+  it.closing := die[d].closing;
+  die[d].lead := false;
+  Push(channel[d], it);
+end;
+
+procedure ClearClosing(var c : Channel);
+begin
+  for i : 0..CHANNEL_DEPTH-1 do
+    if i < c.count then
+      if c.items[i].kind = STATUS then
+        c.items[i].closing := false;
+      endif;
+    endif;
+  endfor;
 end;
 
 procedure SendPair(d : Die);
@@ -207,9 +247,11 @@ end;
 -- ============================================================================
 
 -- Entry to TRAIN pulses lock_retrain, which clears the receiver's training,
--- its timestamp and what it learned about the peer.
+-- its timestamp and what it learned about the peer. The first status flit
+-- after it can still carry the flag 1 of a receiver trained until then.
 procedure EnterTrain(d : Die);
 begin
+  die[d].lead := die[d].rx_trained;
   die[d].state := TRAIN;
   die[d].rx_trained := false;
   die[d].ts_valid := false;
@@ -259,10 +301,39 @@ begin
   EndCommonWindow(d);
 end;
 
+-- A die in the lock error or in the closing TRAIN never leaves it, so what
+-- it knows of its peer is dropped and no longer updated.
+procedure DropPeerState(d : Die);
+begin
+  die[d].ts_valid := false;
+  die[d].ts_source := NOTHING;
+  die[d].peer_trained := false;
+  die[d].peer_training := false;
+  die[d].peer_locked := false;
+  die[d].w_known := false;
+  undefine die[d].w_from;
+  die[d].echo_known := false;
+  die[d].opening := false;
+  die[d].pair := 0;
+end;
+
+-- A training stream ends with the lock error.
+procedure RaiseLockError(d : Die);
+begin
+  die[d].state := LOCK_ERROR;
+  die[d].closing := false;
+  die[d].closing_heard := false;
+  die[d].lead := false;
+  CloseStream(channel[d]);
+  ClearClosing(channel[d]);
+  DropPeerState(d);
+end;
+
 -- After the start count the release opens on entry to LOCKED.
 procedure EnterLocked(d : Die);
 begin
   die[d].state := LOCKED;
+  die[d].announced := true;
   EndCommonWindow(d);
   if started then
     die[d].opening := true;
@@ -281,12 +352,21 @@ end;
 procedure Receive(d : Die; p : Die; it : Item);
 var answer : boolean;
 var rise : boolean;
+var fall : boolean;
 begin
+  if die[d].state = LOCK_ERROR | die[d].closing then
+    if it.kind = MARKERS & it.good then
+      SendEcho(d, it.pair);
+    endif;
+    return;
+  endif;
+
   switch it.kind
 
   -- A retrain clears the receiver, so the rest of a merged stream is lost.
   case STATUS:
     rise := !die[d].peer_training;
+    fall := die[d].peer_trained & it.zero;
     die[d].peer_training := true;
     if PEER_UNTRAINED_RETRAINS then
       die[d].peer_trained := it.flag;
@@ -295,7 +375,13 @@ begin
     endif;
     switch die[d].state
     case RUN:
-      if rise | !RISE_RETRAINS_RUN then
+      cover "a running die sees the peer trained flag fall without a rise"
+        fall & !rise;
+      cover "a closing training retrains a running die"
+        die[p].closing & (rise | !RISE_RETRAINS_RUN |
+                          (START_COUNT_FIXED & FALL_RETRAINS_RUN & fall));
+      if rise | !RISE_RETRAINS_RUN |
+         (START_COUNT_FIXED & FALL_RETRAINS_RUN & fall) then
         Retrain(d, true);
       endif;
     case MARKER, LOCKED:
@@ -354,6 +440,21 @@ begin
   endswitch;
 end;
 
+-- The closing training has reached the neighbour once the neighbour has
+-- decoded its flag 0, or has taken any of it outside MARKER, LOCKED and RUN.
+-- An opening reaches the receiver within 3 cycles, so it must have done so
+-- before, or the flit in R would be skipped.
+procedure NoteClosing(d : Die; p : Die; it : Item; decoded : boolean);
+begin
+  if it.kind = STATUS then
+    if die[p].closing & it.closing & !die[d].opening &
+       ((decoded & it.zero) |
+        !(die[d].state = MARKER | die[d].state = LOCKED | die[d].state = RUN)) then
+      die[p].closing_heard := true;
+    endif;
+  endif;
+end;
+
 -- ============================================================================
 -- Start state: both dies start together
 -- ============================================================================
@@ -366,6 +467,10 @@ begin
     die[d].peer_locked := false;
     die[d].peer_training := false;
     die[d].opening := false;
+    die[d].rx_trained := false;
+    die[d].announced := false;
+    die[d].closing := false;
+    die[d].closing_heard := false;
     EnterTrain(d);
     undefine channel[d];
     channel[d].count := 0;
@@ -374,7 +479,9 @@ begin
   endfor;
   peer_round := false;
   started := false;
-  early_start := false;
+  start_error := false;
+  limit_ends := false;
+  gave_up := false;
   faults_left := FAULT_BUDGET;
 end;
 
@@ -404,14 +511,16 @@ ruleset d : Die do
       channel[d].items[channel[d].count-1].live &
       channel[d].items[channel[d].count-1].flag = die[d].rx_trained)
   ==>
-    SendStatus(channel[d], die[d].rx_trained);
+    SendStatus(d);
   end;
 
   rule "TRAIN to MARKER"
     channel[d].count <= LINK_BACKLOG &
-    die[d].state = TRAIN & die[d].rx_trained & die[d].peer_trained
+    die[d].state = TRAIN & !die[d].closing &
+    die[d].rx_trained & die[d].peer_trained
   ==>
     die[d].state := MARKER;
+    die[d].lead := false;
     CloseStream(channel[d]);
     SendPair(d);
   end;
@@ -423,7 +532,7 @@ ruleset d : Die do
     if window_ok[die[d].w_from] then
       EnterLocked(d);
     else
-      die[d].state := LOCK_ERROR;
+      RaiseLockError(d);
     endif;
   end;
 
@@ -452,18 +561,61 @@ ruleset d : Die do
     EnterRun(d);
   end;
 
-  rule "RUN loses lock"
-    channel[d].count <= LINK_BACKLOG &
-    die[d].state = RUN & !(die[d].rx_trained & die[d].ts_valid)
-  ==>
-    Retrain(d, false);
-  end;
-
   rule "RUN retrains on the peer training level"
     channel[d].count <= LINK_BACKLOG &
     !RISE_RETRAINS_RUN & die[d].state = RUN & die[d].peer_training
   ==>
     Retrain(d, true);
+  end;
+
+  -- The limit has no time in the model, so once armed at the start count
+  -- the give-up may come at any later step.
+  rule "limit gives up"
+    channel[d].count <= LINK_BACKLOG &
+    START_COUNT_FIXED & LIMIT_GIVES_UP & limit_ends & !die[d].closing &
+    (die[d].state = TRAIN | die[d].state = MARKER |
+     (die[d].state = LOCKED & !die[d].peer_locked))
+  ==>
+    cover "a die gives up while its neighbour runs"
+      exists p : Die do p != d & die[p].state = RUN end;
+    gave_up := true;
+    if GIVE_UP_CLOSES_TRAIN then
+      EnterTrain(d);
+      DropPeerState(d);
+      die[d].closing := true;
+      die[d].closing_heard := false;
+      if SendingUntrained(d) then
+        channel[d].items[channel[d].count-1].closing := true;
+      endif;
+    else
+      RaiseLockError(d);
+    endif;
+  end;
+
+  -- The lock error follows the give-up by at least 1,025 cycles, so the
+  -- neighbour has taken the closing training by then.
+  rule "closing TRAIN raises the lock error"
+    channel[d].count <= LINK_BACKLOG & die[d].closing &
+    (!CLOSING_REACHES_PEER | die[d].closing_heard)
+  ==>
+    cover "both dies end in the lock error after giving up"
+      exists p : Die do p != d & die[p].state = LOCK_ERROR end;
+    RaiseLockError(d);
+  end;
+
+end;
+
+-- A receive reset also clears the peer trained flag, and the controller can
+-- see that fall before the receiver's own flag, so the first status flit of
+-- the retrain can still carry the flag 1.
+ruleset d : Die; stale_flag : boolean do
+
+  rule "RUN loses lock"
+    channel[d].count <= LINK_BACKLOG &
+    die[d].state = RUN & !(die[d].rx_trained & die[d].ts_valid)
+  ==>
+    Retrain(d, false);
+    die[d].lead := stale_flag;
   end;
 
   rule "MARKER or LOCKED loses the receiver"
@@ -472,6 +624,7 @@ ruleset d : Die do
     (die[d].state = MARKER | die[d].state = LOCKED) & !die[d].rx_trained
   ==>
     Retrain(d, false);
+    die[d].lead := stale_flag;
   end;
 
 end;
@@ -483,7 +636,8 @@ end;
 ruleset d : Die; p : Die do
 
   -- Training takes at least four frames, so every training stream starts
-  -- with flits that carry the flag clear.
+  -- with flits that carry the flag clear, and a stale first flit has passed
+  -- before the receiver has trained.
   rule "receiver trains on a live stream"
     d != p & die[d].state != IDLE & !die[d].rx_trained &
     channel[p].count > 0 &
@@ -491,6 +645,7 @@ ruleset d : Die; p : Die do
     (!STREAM_STARTS_UNTRAINED | die[d].state != TRAIN | SendingUntrained(d))
   ==>
     die[d].rx_trained := true;
+    channel[p].items[0].lead := false;
   end;
 
   rule "untrained or stopped receiver discards"
@@ -498,21 +653,36 @@ ruleset d : Die; p : Die do
     channel[p].count > 0 &
     !(channel[p].items[0].kind = STATUS & channel[p].items[0].live)
   ==>
+  var it : Item;
+  begin
+    it := channel[p].items[0];
     RemoveAt(channel[p], 0);
+    NoteClosing(d, p, it, false);
   end;
 
+  -- The neighbour's lock pair comes a round trip after its pair that this
+  -- die echoed, which gave this die both flags, so it has left TRAIN by then.
   rule "trained receiver decodes"
-    d != p & die[d].state != IDLE & die[d].rx_trained & channel[p].count > 0
+    d != p & die[d].state != IDLE & die[d].rx_trained & channel[p].count > 0 &
+    !(LOCK_PAIR_AFTER_TRAIN & die[d].state = TRAIN & !die[d].closing &
+      die[d].peer_trained & channel[p].items[0].kind = MARKERS &
+      channel[p].items[0].flag)
   ==>
   var it : Item;
   begin
     it := channel[p].items[0];
     if it.kind = STATUS & it.live then
       channel[p].items[0].seen := true;
+      if it.lead then
+        channel[p].items[0].lead := false;
+        it.flag := true;
+        it.zero := false;
+      endif;
     else
       RemoveAt(channel[p], 0);
     endif;
     Receive(d, p, it);
+    NoteClosing(d, p, it, true);
   end;
 
   -- The 8-cycle window keeps running while a live stream is decoded and
@@ -561,7 +731,8 @@ end;
 -- Both epochs were cleared by the same spine sync. START_COUNT is set to
 -- cover training, retries and the lock announcements of a healthy link, so
 -- it passes once every die has decided and every retry that can still
--- succeed has succeeded, or earlier only after a fault.
+-- succeed has succeeded. After a fault it can pass at any step, so it races
+-- every retrain that the fault starts.
 function AllSettled() : boolean;
 begin
   for d : Die do
@@ -579,36 +750,115 @@ begin
   return !ExchangeInFlight();
 end;
 
-rule "start count reached"
-  !started & AllSettled()
-==>
-  started := true;
-  for d : Die do
-    if die[d].state = LOCKED then
-      if !LOCK_ANNOUNCED | die[d].peer_locked then
-        EnterRun(d);
-        die[d].opening := true;
-      else
-        die[d].state := LOCK_ERROR;
-      endif;
-    endif;
-  endfor;
+function StartCountDue() : boolean;
+begin
+  return forall d : Die do die[d].state != IDLE end &
+         (faults_left < FAULT_BUDGET | AllSettled());
 end;
 
-rule "start count reached early after a fault"
-  !started & faults_left < FAULT_BUDGET &
-  forall d : Die do die[d].state != IDLE end
-==>
+-- new training of a die that has announced its lock
+function NewTraining(p : Die) : boolean;
+begin
+  return die[p].announced & die[p].state = TRAIN &
+         exists i : 0..CHANNEL_DEPTH-1 do
+           i < channel[p].count &
+           channel[p].items[i].kind = STATUS & channel[p].items[i].zero
+         end;
+end;
+
+function LockPairAhead(p : Die) : boolean;
+begin
+  return exists i : 0..CHANNEL_DEPTH-1 do
+           i < channel[p].count &
+           channel[p].items[i].kind = MARKERS & channel[p].items[i].flag
+         end;
+end;
+
+procedure PassStartCount(limit : boolean);
+begin
+  for d : Die do for p : Die do
+    if d != p then
+      cover "the start count races a new training on the link"
+        die[d].state = LOCKED & die[d].peer_locked & NewTraining(p) &
+        !(StatusArriving(d, p) & channel[p].items[0].seen);
+      cover "the start count races a new training being decoded"
+        die[d].state = LOCKED & die[d].peer_locked & NewTraining(p) &
+        StatusArriving(d, p) & channel[p].items[0].seen;
+      cover "the start count races a new training behind a lock pair"
+        NewTraining(p) & LockPairAhead(p);
+    endif;
+  endfor; endfor;
   started := true;
-  early_start := true;
+  limit_ends := limit;
+  if START_COUNT_FIXED & RETRAIN_BEATS_START then
+    for d : Die do
+      if (die[d].state = MARKER | die[d].state = LOCKED) & !die[d].rx_trained then
+        Retrain(d, false);
+      endif;
+    endfor;
+  endif;
   for d : Die do
     if die[d].state = LOCKED & (!LOCK_ANNOUNCED | die[d].peer_locked) then
       EnterRun(d);
       die[d].opening := true;
+    elsif START_COUNT_FIXED & ANNOUNCED_GOES_ON & die[d].announced &
+          (die[d].state = TRAIN | die[d].state = MARKER | die[d].state = LOCKED) then
+      cover "a die goes on in LOCKED without the neighbour's lock"
+        die[d].state = LOCKED;
+      cover "a die goes on in TRAIN or MARKER"
+        die[d].state != LOCKED;
+      if die[d].state = LOCKED then
+        die[d].opening := true;
+      endif;
     elsif die[d].state != LOCK_ERROR then
-      die[d].state := LOCK_ERROR;
+      start_error := true;
+      RaiseLockError(d);
     endif;
   endfor;
+end;
+
+-- Each start count either arms the limit, which may then give up at any
+-- later step, or lets every retrain finish before its limit. The second
+-- branch keeps the liveness check of a healthy link free of give-ups.
+ruleset limit : boolean do
+  rule "start count reached"
+    !started & StartCountDue() & (!limit | START_COUNT_FIXED)
+  ==>
+    PassStartCount(limit);
+  end;
+end;
+
+-- Under the base rule a die in LOCKED with the neighbour's lock moves to RUN
+-- in the start-count cycle whatever its flags do. A status flit decoded in
+-- that cycle sets the flag and the level, and neither the fall nor the rise
+-- is acted on.
+ruleset d : Die; p : Die; limit : boolean do
+  rule "start count reached with a status flit decoded in its cycle"
+    d != p & !(START_COUNT_FIXED & RETRAIN_BEATS_START) &
+    !started & StartCountDue() & (!limit | START_COUNT_FIXED) &
+    die[d].state = LOCKED & die[d].peer_locked & die[d].rx_trained &
+    channel[p].count > 0 & channel[p].items[0].kind = STATUS
+  ==>
+  var it : Item;
+  begin
+    it := channel[p].items[0];
+    PassStartCount(limit);
+    if it.live then
+      channel[p].items[0].seen := true;
+      if it.lead then
+        channel[p].items[0].lead := false;
+        it.flag := true;
+      endif;
+    else
+      RemoveAt(channel[p], 0);
+    endif;
+    die[d].peer_training := true;
+    if PEER_UNTRAINED_RETRAINS then
+      die[d].peer_trained := it.flag;
+    else
+      die[d].peer_trained := die[d].peer_trained | it.flag;
+    endif;
+  end;
 end;
 
 -- ============================================================================
@@ -642,6 +892,7 @@ ruleset d : Die do
   ==>
     UseFault();
     CloseStream(channel[d]);
+    ClearClosing(channel[d]);
     undefine die[d];
     die[d].state := IDLE;
     die[d].pair := 0;
@@ -654,6 +905,10 @@ ruleset d : Die do
     die[d].w_known := false;
     die[d].echo_known := false;
     die[d].opening := false;
+    die[d].lead := false;
+    die[d].announced := false;
+    die[d].closing := false;
+    die[d].closing_heard := false;
   end;
 
   -- Software restarts both dies with LOCK_CTRL.start for one spine sync.
@@ -662,9 +917,15 @@ ruleset d : Die do
   ==>
     for e : Die do
       EnterTrain(e);
+      die[e].announced := false;
+      die[e].closing := false;
+      die[e].closing_heard := false;
+      ClearClosing(channel[e]);
     endfor;
     started := false;
-    early_start := false;
+    start_error := false;
+    limit_ends := false;
+    gave_up := false;
   end;
 
 end;
@@ -721,11 +982,23 @@ invariant "lock decisions agree without a fault"
       d != p & die[d].state = RUN & die[p].state = LOCK_ERROR
     end end;
 
+-- The start-count revision claims this after every retrain as well, so it
+-- holds at the whole fault budget.
+invariant "no die runs while the other has a lock error"
+  !exists d : Die do exists p : Die do
+    d != p & die[d].state = RUN & die[p].state = LOCK_ERROR
+  end end;
+
 -- A lock error is left only by software, so once one is raised for a cause
--- (a direction outside the window, or a start count passed after a fault)
--- the model asks nothing more of the link.
+-- (a direction outside the window, a die that had not locked at the start
+-- count, or a give-up) the model asks nothing more of the link.
 liveness "both dies reach RUN on a healthy link"
   (forall d : Die do die[d].state = RUN end &
    forall d : Die do window_ok[d] end)
   | (exists d : Die do die[d].state = LOCK_ERROR end &
-     (early_start | exists d : Die do !window_ok[d] end));
+     (start_error | gave_up | exists d : Die do !window_ok[d] end));
+
+-- With the limit armed, no die waits in TRAIN, MARKER or LOCKED for ever.
+liveness "both dies end in RUN or in a lock error"
+  (started & !limit_ends) |
+  forall d : Die do die[d].state = RUN | die[d].state = LOCK_ERROR end;
