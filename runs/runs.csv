@@ -74,3 +74,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 022,d2d_lane_group_eco_1150,signoff,19.59,0.00,10.57,0,0,4086.8,20599,90c327c
 022,d2d_extender_1150,signoff,59.16,0.00,8.77,0,0,3019.8,11827,90c327c
 022,d2d_extender_eco_1150,signoff,58.96,0.00,8.77,0,0,3019.8,11827,90c327c
+023,d2d_extender_start,eco,25.16,0.00,12.42,0,0,3073.6,12132,0b90013
+023,d2d_extender_start,signoff-partial,115.29,0.00,8.75,0,0,3073.6,12132,0b90013
+023,d2d_extender_start_1150,signoff-partial,41.29,0.00,8.75,,,,12132,0b90013
