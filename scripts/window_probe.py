@@ -2,13 +2,6 @@
 # ----------------------------------------------------------------------------
 # window_probe.py : judge the window probe over every bench run
 # ----------------------------------------------------------------------------
-"""Reads the logs of the bench runs made with the window probe bound in.
-
-Every log must end in BENCH PASS and hold exactly one probe summary line. The
-check fails on any opening whose window was still running, on a log without a
-summary, and when no opening was judged at all.
-"""
-
 import argparse
 import re
 import sys
