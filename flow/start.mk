@@ -334,6 +334,10 @@ check-flat-timing-start-1150 check-ir-total-start-1150: check-%-start-1150:
 	$(MAKE) check-$* $(SDC_1150) $(call START_CHECKS,_1150)
 
 check-clock-tree-start-1150:
+	@for file in $(foreach run,d2d_lane_group_1150 d2d_extender_start_1150,$(SIGNED)/$(run)/parasitics/SS.spef \
+	        $(SIGNED)/$(run)/parasitics/FF.spef); do \
+	    test -s $$file || { echo "check-clock-tree-start-1150: FAIL (no whole run of the grade, no $$file)"; exit 1; }; \
+	done
 	$(MAKE) check-clock-tree CLOCK_LG_SDC=$(LG_SDC_1150) CLOCK_TOP_SDC=$(TOP_SDC_1150) $(call START_CHECKS,_1150)
 
 check-top-floorplan-start: $(TOPS)/final.def
