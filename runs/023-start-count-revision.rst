@@ -119,13 +119,35 @@ What failed on the way
   left at or near their slew limits, which its sign-off passed. Holding the
   untouched nets left 39 buffers on the change's own nets.
 
+Whole run of d2d_extender_start
+===============================
+
+A whole run of ``signoff run signoff/d2d_extender_start.toml`` on commit
+4120793's build ended with 30 checks passed and one failed, record, since
+runs/signoff.csv has no row of the new configuration yet; the release run
+with ``--record`` writes it. Antenna, rebuilt and faults are not
+applicable. An excerpt::
+
+    PASS  bench        23 of 23 items passed, 224 s
+    PASS  coverage     3 of 3 items passed, 396 s
+    PASS  mutants      2 of 2 items passed, 682 s
+            note: survivor 26 (all): .../rtl/common/d2d_sync.sv:21: u_lane_group_6.u_rx_path.u_monitor.u_status_sync.q[4] inverted
+            note: survivor 93 (control): .../rtl/top/d2d_lock_fsm.sv:145: bit 0 of a constant inverted in 'if (margin_ok) begin'
+    PASS  drc          3 of 3 items passed, 1446 s
+    SIGNOFF FAIL d2d_extender_start (not signed off): 30 passed; failed: record
+
+Mutants are caught at 96.7% of all and 95.0% of the control draw, above
+the bars of 85% and 70%, with two survivors that are neither killed nor
+shown equivalent yet: 26 in a partition's status synchronizer and 93 in the
+controller's move to LOCKED. Coverage is 99.1% of lines and 98.0% of
+branches, below release 1.2's 99.3% of lines, since the new give-up and
+start-count branches are not all reached.
+
 Not yet done
 ============
 
-The whole sign-off runs of the four new configurations have not finished.
-This run has a partial run of ``d2d_extender_start`` (logic, timing and
-layout groups, 20 checks passed) and of ``d2d_extender_start_1150``
-(timing, 5 checks passed); the function group (bench, mutants, coverage,
-gate simulation), DRC, LVS, levels and goals are not run, and the ECO
-partition's two configurations are not run at all. The mutant and coverage
-figures of the revision are therefore not known.
+Only ``d2d_extender_start`` has had a whole run. ``d2d_extender_start_1150``
+had a partial one (timing, 5 checks passed), and the ECO partition's two
+configurations are not run at all. The two mutant survivors and the line
+coverage below release 1.2's are open, and the release runs of 1.3 are to
+come.

@@ -77,3 +77,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 023,d2d_extender_start,eco,25.16,0.00,12.42,0,0,3073.6,12132,0b90013
 023,d2d_extender_start,signoff-partial,115.29,0.00,8.75,0,0,3073.6,12132,0b90013
 023,d2d_extender_start_1150,signoff-partial,41.29,0.00,8.75,,,,12132,0b90013
+023,d2d_extender_start,signoff,115.29,0.00,8.75,0,0,3073.6,12132,4120793
