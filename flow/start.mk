@@ -7,6 +7,7 @@
 # it is included after them.
 
 START_PATCH      := eco/start_count.patch
+START_ECO_PATCH  := eco/start_count_eco.patch
 START_SRC        := $(FLOW_BUILD)/start/src
 ECO_START_SRC    := $(FLOW_BUILD)/eco_start/src
 START_INPUTS     := $(ECO_INPUTS) $(shell find tests/cases -type f)
@@ -62,10 +63,15 @@ $(START_SRC)/applied: $(START_INPUTS) $(START_PATCH)
 	@rm -f $(START_SRC)/../patch.log
 	$(call patch_sources,$(START_SRC),$(START_PATCH))
 
-# The extender with the ECO partition takes both changes.
-$(ECO_START_SRC)/applied: $(START_INPUTS) $(ECO_PATCH) $(START_PATCH)
+# The extender with the ECO partition takes both changes. The start-count
+# patch is rebased on the ECO revision, whose bench patch touches the same
+# test, and both copies must hold the same top and unit bench.
+$(ECO_START_SRC)/applied: $(START_INPUTS) $(ECO_PATCH) $(START_ECO_PATCH) $(START_SRC)/applied
 	@rm -f $(ECO_START_SRC)/../patch.log
-	$(call patch_sources,$(ECO_START_SRC),$(ECO_PATCH) $(START_PATCH))
+	$(call patch_sources,$(ECO_START_SRC),$(ECO_PATCH) $(START_ECO_PATCH))
+	diff -r $(START_SRC)/rtl/top $(ECO_START_SRC)/rtl/top > /dev/null \
+	    && diff -r $(START_SRC)/tests/cases/lock_ctrl $(ECO_START_SRC)/tests/cases/lock_ctrl > /dev/null \
+	    || { echo "start-count revision: the two patches give different tops"; rm -f $@; exit 1; }
 
 # ============================================================================
 # Lint and testbench on the patched sources
