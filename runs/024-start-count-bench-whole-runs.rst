@@ -104,22 +104,26 @@ revision: the two patches give different tops".
 Whole runs
 ==========
 
-Two configurations ran whole on run 023's build, with the bench before
-these cases:
+Three configurations ran whole on run 023's layout, the first two with
+the bench before these cases and the third with them:
 
 =====================================  ========  =====================================================
 Configuration                          Time      Verdict
 =====================================  ========  =====================================================
 ``d2d_extender_eco_start``             73 min    30 passed; failed: record
 ``d2d_extender_start_1150``            66 min    27 passed; failed: power, ir, levels, record
+``d2d_extender_eco_start_1150``        65 min    27 passed; failed: power, ir, levels, record
 =====================================  ========  =====================================================
 
 Record fails because runs/signoff.csv has no row of the new
 configurations before a run with ``--record``. At 1,150 MHz, power, ir
 and levels stopped with "there is no file
 build/signoff/d2d_lane_group_1150/report.json": this build holds no
-whole run of the partition at that grade, which ``make signoff-1150``
-makes first. Setup at SS is +115.3 ps at 1,060 MHz and +41.3 ps at
+whole run of the partition at that grade (nor of the ECO partition, for
+the third), which ``make signoff-1150`` makes first. With the new cases
+the third run gave the same mutant and coverage figures as the
+partial run above: 100% of both draws, 99.6% of lines and 98.8% of
+branches. Setup at SS is +115.3 ps at 1,060 MHz and +41.3 ps at
 1,150 MHz, hold at FF +8.7 ps and the sign-off clock skew 30.7 ps, the figures of run 023.
 An excerpt of ``d2d_extender_eco_start``::
 
@@ -130,9 +134,9 @@ An excerpt of ``d2d_extender_eco_start``::
     PASS  ir           2 of 2 items passed, 3930 s
     SIGNOFF FAIL d2d_extender_eco_start (not signed off): 30 passed; failed: record
 
-A whole run of ``d2d_extender_eco_start_1150`` was stopped when the disk
-filled (the release 1.2 checkouts and three whole runs' folders), and
-was started again, with the new cases, once they were removed.
+The first try of ``d2d_extender_eco_start_1150`` was stopped when the
+disk filled (the release 1.2 checkouts and three whole runs' folders),
+and the run in the table was started again once they were removed.
 
 Release commands
 ================
@@ -148,9 +152,10 @@ checkout.
 Not yet done
 ============
 
-The release runs of 1.3. Neither start-count configuration has a whole
-run at either grade with the new cases; the partial run above gives their
-bench, mutants and coverage. The weaknesses of the new cases:
+The release runs of 1.3, which will give every configuration a whole run
+with the new cases from a clean checkout; here only
+``d2d_extender_eco_start_1150`` had one. The weaknesses of the new
+cases:
 
 - A lane group that missed its give-up in LOCKED would be retrained by
   the neighbour's own give-up two cycles later, and everything after

@@ -80,3 +80,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 023,d2d_extender_start,signoff,115.29,0.00,8.75,0,0,3073.6,12132,4120793
 024,d2d_extender_eco_start,signoff,115.29,0.00,8.75,0,0,3073.6,12132,4120793
 024,d2d_extender_start_1150,signoff,41.29,0.00,8.75,0,0,3073.6,12132,4120793
+024,d2d_extender_eco_start_1150,signoff,41.29,0.00,8.75,0,0,3073.6,12132,19f098f
