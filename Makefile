@@ -34,7 +34,8 @@ lint:
 UNIT_TESTS := rx_path:tb_rx_path:tests/cases/rx_path/rx_path.f \
               secded:tb_secded:tests/cases/rx_path/secded.f \
               lane_group_tx:tb_lane_group_tx:tests/cases/lane_group_tx/files.f \
-              top_ctrl:tb_top_ctrl:tests/cases/top_ctrl/files.f
+              top_ctrl:tb_top_ctrl:tests/cases/top_ctrl/files.f \
+              lock_ctrl:tb_lock_ctrl:tests/cases/lock_ctrl/files.f
 
 unit:
 	@set -e; for entry in $(UNIT_TESTS); do \

@@ -141,10 +141,10 @@ index 60cc978..77176c7 100644
          err_uncorrected[column] <= deliver & double_error[column];
        end
 diff --git a/tb/d2d_extender_tb.sv b/tb/d2d_extender_tb.sv
-index e8d019e..8037531 100644
+index cd9b322..1e6afe6 100644
 --- a/tb/d2d_extender_tb.sv
 +++ b/tb/d2d_extender_tb.sv
-@@ -218,6 +218,8 @@ module d2d_extender_tb;
+@@ -229,6 +229,8 @@ module d2d_extender_tb;
    bit           strict_rx       [GROUPS];
    bit           strict_tx       [GROUPS];
    bit           rx_quiet        [GROUPS];
@@ -153,7 +153,7 @@ index e8d019e..8037531 100644
    bit           check_tx        [GROUPS];
    bit           latency_check   [GROUPS];
    int           latency_w       [GROUPS];
-@@ -781,6 +783,8 @@ module d2d_extender_tb;
+@@ -914,6 +916,8 @@ module d2d_extender_tb;
        due   = sb[g].expected_rx(sched, offset_l[g], cycle);
        if (rx_quiet[g] && rx_valid[g] !== 4'h0)
          fail($sformatf("group %0d: tile_rx_valid %h while the lane group must be closed", g, rx_valid[g]));
@@ -162,7 +162,7 @@ index e8d019e..8037531 100644
        for (int c = 0; c < COLUMNS && reset_acted; c++) begin
          if (rx_valid[g][c] === 1'b1) begin
            if (!due.valid[c])
-@@ -806,7 +810,12 @@ module d2d_extender_tb;
+@@ -939,7 +943,12 @@ module d2d_extender_tb;
          for (int c = 0; c < COLUMNS; c++) begin
            exp_corrected[g][c]   += int'(due.corrected[c]);
            exp_uncorrected[g][c] += int'(due.uncorrected[c]);
@@ -175,7 +175,7 @@ index e8d019e..8037531 100644
        if (latency_check[g] && due.valid != 4'h0) begin
          int latency;
          latency = int'(8'(stamp + 8'(latency_w[g]) + 8'(RELEASE_DELAY) - neighbour.cap_sched[stamp]));
-@@ -856,6 +865,8 @@ module d2d_extender_tb;
+@@ -989,6 +998,8 @@ module d2d_extender_tb;
        strict_rx[g]      = 1'b0;
        strict_tx[g]      = 1'b0;
        rx_quiet[g]       = 1'b0;
@@ -184,7 +184,7 @@ index e8d019e..8037531 100644
        check_tx[g]       = 1'b1;
        latency_check[g]  = 1'b0;
        latency_w[g]      = 0;
-@@ -1108,6 +1119,203 @@ module d2d_extender_tb;
+@@ -1261,6 +1272,203 @@ module d2d_extender_tb;
      return least;
    endfunction
  
@@ -388,7 +388,7 @@ index e8d019e..8037531 100644
    // ==========================================================================
    // Runs
    // ==========================================================================
-@@ -1513,6 +1721,7 @@ module d2d_extender_tb;
+@@ -1666,6 +1874,7 @@ module d2d_extender_tb;
      run_cycles(offset_l[0] + 10);
      check_counters(0, 1'b0);
      check_counters(4, 1'b0);
@@ -396,16 +396,16 @@ index e8d019e..8037531 100644
      check_running(8'hFF, 8'h00);
    endtask
  
-@@ -1793,6 +2002,8 @@ module d2d_extender_tb;
-     crossing_cases(EXTENDER_FIRST, NEIGHBOUR_FIRST);
-     check_running(8'hFF, 8'h00);
-     check_retrains("after the crossing cases on the longest links");
+@@ -2295,6 +2504,8 @@ module d2d_extender_tb;
+     unannounced_finish();
+     check_running(8'hB7, 8'h48);
+     check_retrains("after the lock errors of groups 3 and 6");
 +    drop_phy_reset();
-+    check_running(8'hFF, 8'h00);
++    check_running(8'hB7, 8'h48);
    endtask
  
    // every register of the lane groups and the top set before a core reset
-@@ -1907,6 +2118,7 @@ module d2d_extender_tb;
+@@ -2409,6 +2620,7 @@ module d2d_extender_tb;
      read_latencies();
      run_cycles(200);
      check_running(8'hFF, 8'h00);
@@ -413,7 +413,7 @@ index e8d019e..8037531 100644
    endtask
  
    task automatic test_registers();
-@@ -2673,6 +2885,7 @@ module d2d_extender_tb;
+@@ -3527,6 +3739,7 @@ module d2d_extender_tb;
    // ==========================================================================
    localparam int EVENT_DROPPED   = 0;
    localparam int EVENT_CORRECTED = 1;
@@ -421,7 +421,7 @@ index e8d019e..8037531 100644
  
    function automatic int event_counter(int kind);
      return kind == EVENT_DROPPED ? K_DROPPED : K_CORRECTED;
-@@ -2682,13 +2895,15 @@ module d2d_extender_tb;
+@@ -3536,13 +3749,15 @@ module d2d_extender_tb;
      return kind == EVENT_DROPPED ? 3 : 1;
    endfunction
  
@@ -440,7 +440,7 @@ index e8d019e..8037531 100644
    endtask
  
    // An event in cycle event_cycle (none if negative) and one packet whose
-@@ -2869,6 +3084,54 @@ module d2d_extender_tb;
+@@ -3723,6 +3938,54 @@ module d2d_extender_tb;
      cfg_sync();
    endtask
  
@@ -495,7 +495,7 @@ index e8d019e..8037531 100644
    task automatic test_meetings();
      full_valid = 1'b1;
      force_on   = 1'b1;
-@@ -2880,6 +3143,7 @@ module d2d_extender_tb;
+@@ -3734,6 +3997,7 @@ module d2d_extender_tb;
      await_open();
      read_latencies();
      counter_meeting(EVENT_CORRECTED, 200);
@@ -504,10 +504,10 @@ index e8d019e..8037531 100644
      check_running(8'hFF, 8'h00);
    endtask
 diff --git a/tb/d2d_ref_model.sv b/tb/d2d_ref_model.sv
-index ee06d3d..0243f1b 100644
+index 121b3ec..f6b31d7 100644
 --- a/tb/d2d_ref_model.sv
 +++ b/tb/d2d_ref_model.sv
-@@ -188,8 +188,8 @@ package d2d_ref_model;
+@@ -203,8 +203,8 @@ package d2d_ref_model;
    // ==========================================================================
    // Receiver decode
    // ==========================================================================
@@ -518,7 +518,7 @@ index ee06d3d..0243f1b 100644
    function automatic delivery_t deliver(flit_t lanes);
      delivery_t       words;
      flit_codewords_t received;
-@@ -198,8 +198,8 @@ package d2d_ref_model;
+@@ -213,8 +213,8 @@ package d2d_ref_model;
      for (int c = 0; c < COLUMNS; c++) begin
        column = secded_decode(received[c]);
        if (column.uncorrected) begin

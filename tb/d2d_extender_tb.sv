@@ -15,6 +15,17 @@ module d2d_extender_tb;
   localparam int RESET_TO_ACCEPT = 5;
   // the first word sent is the one offered at epoch START_COUNT + OPEN_DELAY
   localparam int OPEN_DELAY      = 6;
+  // The top's epoch runs EPOCH_LAG cycles behind the bench's, so the
+  // controller meets START_COUNT, and every limit tick, that much later. In
+  // RUN in cycle x it sends the word offered at x + RUN_LAG, and its first
+  // training flit leaves phy_tx TRAIN_LAG cycles after it decides to
+  // retrain, 2 to the partition pins and 4 through the framer. The
+  // neighbour decides NBR_LAG cycles after the extender.
+  localparam int EPOCH_LAG       = 4;
+  localparam int START_CYCLE     = START_COUNT + EPOCH_LAG;
+  localparam int RUN_LAG         = OPEN_DELAY - EPOCH_LAG - 1;
+  localparam int TRAIN_LAG       = 6;
+  localparam int NBR_LAG         = OPEN_DELAY - EPOCH_LAG;
   localparam int TOP             = 8;
   localparam int SYNC_PERIOD     = 256;
 
@@ -302,6 +313,48 @@ module d2d_extender_tb;
   longint       dut_marker_at   [GROUPS];
   int           dut_quick       [GROUPS];
 
+  // both dies around the start count: the neighbour's planned retrain, its
+  // stale first flag and lost lock pairs, and what each die did after it
+  logic         nbr_stale       [GROUPS];
+  logic [1:0]   lose_lock       [GROUPS];
+  bit           sweep_watch;
+  longint       sweep_at        [GROUPS];
+  longint       dut_train_at    [GROUPS];
+  bit           dut_train_exact [GROUPS];
+  longint       dut_run_from    [GROUPS];
+  longint       dut_open_at     [GROUPS];
+  longint       dut_error_at    [GROUPS];
+  longint       nbr_run_from    [GROUPS];
+  longint       nbr_run_last    [GROUPS];
+  longint       nbr_error_at    [GROUPS];
+  longint       clash_at        [GROUPS];
+
+  // a retrain that cannot finish: no words offered on either die, and the
+  // extender's status flits
+  bit           tx_mute         [GROUPS];
+  bit           limit_watch     [GROUPS];
+  int           limit_falls     [GROUPS];
+  longint       limit_fall_at   [GROUPS];
+  longint       limit_train_end [GROUPS];
+  int           limit_markers   [GROUPS];
+  int           limit_pairs     [GROUPS];
+  int           limit_path      [GROUPS];
+  longint       limit_retrain   [GROUPS];
+  longint       limit_clear     [GROUPS];
+  longint       limit_quiet     [GROUPS];
+  longint       nbr_give_up     [GROUPS];
+  bit           nbr_trained     [GROUPS];
+  int           error_markers;
+
+  // how the neighbour keeps a retrain from finishing: its receiver never
+  // trains, it never echoes, or it holds its lock
+  localparam int LIMIT_TRAIN  = 0;
+  localparam int LIMIT_MARKER = 1;
+  localparam int LIMIT_LOCKED = 2;
+
+  // cycles from a top register read's sample to the bench seeing its answer
+  int           read_lag;
+
   function automatic void fail(string text);
     errors++;
     if (error_prints < 40) begin
@@ -462,8 +515,10 @@ module d2d_extender_tb;
       .train_frames        (train_frames[g]),
       .echo_delay          (echo_delay[g]),
       .hide_flag           (hide_flag[g]),
-      .retrain_now         (nbr_retrain[g]),
+      .retrain_now         (nbr_retrain[g] || (sweep_watch && longint'(epoch) == sweep_at[g])),
       .hold_lock           (hold_lock[g]),
+      .stale_flag          (nbr_stale[g]),
+      .lose_lock           (lose_lock[g]),
       .status_start        (status_start[g]),
       .status_cycles       (status_cycles[g]),
       .status_every        (status_every[g]),
@@ -611,6 +666,82 @@ module d2d_extender_tb;
         status_last[g] = cycle;
       end
 
+    // The neighbour's state in each cycle, read once its edge has settled.
+    // Its state at epoch x + NBR_LAG stands against the extender's at x.
+    always @(negedge core_clk)
+      if (sweep_watch) begin
+        string now;
+        now = neighbour.state.name();
+        if (now == "S_RUN") begin
+          if (nbr_run_last[g] != longint'(epoch) - 1)
+            nbr_run_from[g] = epoch;
+          nbr_run_last[g] = epoch;
+        end
+        if (now == "S_ERROR" && nbr_error_at[g] < 0)
+          nbr_error_at[g] = epoch;
+      end
+
+    // The extender is in RUN in cycle e - RUN_LAG when the word offered at
+    // epoch e is sent, so its words on phy_tx give each stretch in RUN, and
+    // a training flit ends one. Its first training flit after the
+    // neighbour's planned retrain gives the cycle of its own retrain. A frame
+    // after idle flits may follow idle flits of the training sequence itself,
+    // so it is exact only after words.
+    logic [1:0] words_before = 2'b00;
+
+    always @(posedge core_clk)
+      if (sweep_watch && !$isunknown(phy_tx[g])) begin
+        received_t seen;
+        longint    running;
+        seen    = classify(phy_tx[g]);
+        running = longint'(epoch) - TX_PIPELINE - RUN_LAG;
+        if (seen.kind == KIND_STATUS || seen.kind == KIND_FRAME) begin
+          dut_run_from[g] = -1;
+          if (dut_train_at[g] < 0 && sweep_at[g] >= 0 && longint'(epoch) >= sweep_at[g]) begin
+            dut_train_at[g]    = epoch;
+            dut_train_exact[g] = seen.kind == KIND_STATUS || words_before == 2'b11;
+          end
+        end else if (seen.kind == KIND_DATA && seen.words.valid != 4'h0) begin
+          if (dut_run_from[g] < 0)
+            dut_run_from[g] = running;
+          if (dut_open_at[g] < 0)
+            dut_open_at[g] = running;
+          if (nbr_error_at[g] >= 0 && running + NBR_LAG >= nbr_error_at[g] && clash_at[g] < 0)
+            clash_at[g] = running;
+        end
+        words_before = {words_before[0], seen.kind == KIND_DATA && seen.words.valid != 4'h0};
+      end
+
+    // The extender's trained flag in its status flits while it retrains
+    // without end: the give-up retrains its receiver, so the flag falls, and
+    // the lock error ends the training sequence.
+    logic flag_before = 1'b0;
+
+    always @(posedge core_clk)
+      if (limit_watch[g] && !$isunknown(phy_tx[g])) begin
+        received_t seen;
+        seen = classify(phy_tx[g]);
+        if (seen.kind == KIND_STATUS) begin
+          if (flag_before && !seen.flag && longint'(epoch) > limit_clear[g] + 64) begin
+            limit_falls[g]++;
+            limit_fall_at[g] = epoch;
+          end
+          flag_before = seen.flag;
+        end
+        if (seen.kind == KIND_STATUS || seen.kind == KIND_FRAME)
+          limit_train_end[g] = epoch;
+        if (seen.kind == KIND_MARKER && longint'(epoch) >= limit_quiet[g])
+          limit_markers[g]++;
+        else if (seen.kind == KIND_MARKER)
+          limit_pairs[g]++;
+      end
+
+    // the neighbour's give-up and receiver
+    always @(posedge core_clk) begin
+      nbr_give_up[g] = neighbour.give_up_cycle;
+      nbr_trained[g] = neighbour.rx_trained;
+    end
+
     // last cycle with a word on tile_rx
     always @(posedge core_clk)
       if (stop_watch && rx_valid[g] != 4'h0)
@@ -693,6 +824,8 @@ module d2d_extender_tb;
     // traffic on both dies
     function automatic logic [3:0] pick_valid();
       logic [3:0] valid;
+      if (tx_mute[g])
+        return 4'h0;
       if (force_on)
         return forced_valid[g];
       if (!traffic_on)
@@ -909,6 +1042,17 @@ module d2d_extender_tb;
     window_on        = 1'b0;
     worst_tx_latency = 0;
     worst_rx_latency = 0;
+    sweep_watch      = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      nbr_stale[g]     = 1'b0;
+      lose_lock[g]     = 2'b00;
+      tx_mute[g]       = 1'b0;
+      sweep_at[g]      = -1;
+      limit_watch[g]   = 1'b0;
+      limit_path[g]    = LIMIT_TRAIN;
+      limit_clear[g]   = 1 << 30;
+      limit_quiet[g]   = 0;
+    end
   endtask
 
   task automatic release_core_reset(bit probe);
@@ -1027,32 +1171,40 @@ module d2d_extender_tb;
     bring_up(offset, ctrl, keep_count, sync_at);
   endtask
 
-  // waits for the start count and turns the strict checks on
-  task automatic await_open(bit expect_all = 1'b1);
+  // waits for the start count and turns the strict checks on for the lane
+  // groups that must open
+  task automatic await_open(logic [7:0] expected = 8'hFF);
+    int first;
     while (epoch < START_COUNT + 16)
       run_cycles(1);
     count_drops = 1'b0;
     for (int g = 0; g < GROUPS; g++)
-      strict_tx[g] = expect_all;
+      strict_tx[g] = expected[g];
     run_cycles(offset_l[0] + 16);
     for (int g = 0; g < GROUPS; g++)
-      strict_rx[g] = expect_all;
-    if (expect_all) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (dut_first_offer[g] < 0)
-          fail($sformatf("group %0d: extender never opened tile_tx", g));
-        else if (dut_first_offer[g] != nbr_first_offer[g])
-          fail($sformatf("group %0d: extender opened with the word of epoch %0d, neighbour with %0d",
-                         g, dut_first_offer[g], nbr_first_offer[g]));
-      end
-      $display("NOTE opened with the word offered at epoch %0d (start count %0d)",
-               dut_first_offer[0], START_COUNT);
+      strict_rx[g] = expected[g];
+    first = -1;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!expected[g])
+        continue;
+      if (first < 0)
+        first = g;
+      if (dut_first_offer[g] < 0)
+        fail($sformatf("group %0d: extender never opened tile_tx", g));
+      else if (dut_first_offer[g] != nbr_first_offer[g])
+        fail($sformatf("group %0d: extender opened with the word of epoch %0d, neighbour with %0d",
+                       g, dut_first_offer[g], nbr_first_offer[g]));
     end
+    if (expected == 8'hFF)
+      $display("NOTE opened with the word offered at epoch %0d (start count %0d)",
+               dut_first_offer[first], START_COUNT);
   endtask
 
-  task automatic read_latencies();
+  task automatic read_latencies(logic [7:0] groups = 8'hFF);
     logic [31:0] value;
     for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
       cfg_read(g, R_LATENCY, value);
       latency_w[g] = int'(value[7:0]);
       if (!window_ok(offset_l[g], latency_w[g]))
@@ -1065,8 +1217,9 @@ module d2d_extender_tb;
     end
   endtask
 
-  task automatic check_running(logic [7:0] running, logic [7:0] lock_error);
-    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, {running, lock_error, running}, "lock status");
+  // lane groups in RUN, in ERROR, and in LOCKED without the neighbour's lock
+  task automatic check_running(logic [7:0] running, logic [7:0] lock_error, logic [7:0] waiting = 8'h00);
+    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, {running, lock_error, running | waiting}, "lock status");
     for (int g = 0; g < GROUPS; g++)
       if (running[g])
         expect_reg(g, R_STATUS, 32'h7F, 32'h3F, $sformatf("group %0d status", g));
@@ -1702,6 +1855,335 @@ module d2d_extender_tb;
     run_cycles(200);
   endtask
 
+  // ==========================================================================
+  // Retrain that cannot finish
+  // ==========================================================================
+  // The neighbour of a lane group retrains from RUN and the retrain cannot
+  // finish. Its receiver never trains (TRAIN), so its flag stays 0 and both
+  // dies wait in TRAIN, or it never echoes (MARKER), so the lane group waits
+  // in MARKER, or it holds its lock (LOCKED), so the lane group waits in
+  // LOCKED with its release open. Each die gives up at the tick that finds
+  // three counted, retrains into a closing TRAIN and reports the lock error
+  // at the second tick after. The neighbour's receiver trains once both have
+  // given up, and neither closing TRAIN may leave on the flag that follows.
+
+  // The tick that is the given count of ticks after a clear in cycle at,
+  // both on a schedule whose ticks fall at the given phase of the epoch.
+  function automatic longint tick_after(longint at, int ticks, int phase);
+    return ((at - phase) / LIMIT_PERIOD + ticks) * LIMIT_PERIOD + phase;
+  endfunction
+
+  // the top's epoch from a read of EPOCH, against the bench's
+  task automatic measure_read_lag();
+    logic [31:0] value;
+    cfg_read(TOP, R_EPOCH, value);
+    read_lag = int'(epoch) - int'(value[23:0]) - EPOCH_LAG;
+  endtask
+
+  // a top register read, and the bench's epoch in which it sampled
+  task automatic sampled_read(logic [7:0] address, output logic [31:0] value, output longint sample);
+    cfg_read(TOP, address, value);
+    sample = longint'(epoch) - read_lag;
+  endtask
+
+  function automatic string limit_name(int group);
+    return limit_path[group] == LIMIT_TRAIN ? "TRAIN" : limit_path[group] == LIMIT_MARKER ? "MARKER" : "LOCKED";
+  endfunction
+
+  // The closing TRAIN's first flit leaves TRAIN_LAG cycles after the
+  // give-up, and a status flit with the flag 0 follows within five more.
+  localparam int FALL_CYCLES = 16;
+
+  // the extender's give-up, in the bench's epoch
+  function automatic longint limit_give_up(int group);
+    return tick_after(limit_clear[group], LIMIT_TICKS + 1, EPOCH_LAG);
+  endfunction
+
+  // all retrains in one cycle, on the paths set in limit_path
+  task automatic limit_start(logic [7:0] groups);
+    measure_read_lag();
+
+    // all clears well inside one tick window
+    while ((epoch - EPOCH_LAG) % LIMIT_PERIOD < 100 || (epoch - EPOCH_LAG) % LIMIT_PERIOD > 900)
+      run_cycles(1);
+    watch_tx(cycle);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      set_strict(g, 1'b0);
+      tx_mute[g]         = 1'b1;
+      limit_clear[g]     = 1 << 30;
+      limit_quiet[g]     = limit_path[g] == LIMIT_TRAIN ? 0 : 1 << 30;
+      limit_falls[g]     = 0;
+      limit_fall_at[g]   = -1;
+      limit_train_end[g] = -1;
+      limit_markers[g]   = 0;
+      limit_pairs[g]     = 0;
+      limit_watch[g]     = 1'b1;
+      case (limit_path[g])
+        LIMIT_TRAIN:  train_frames[g] = 1 << 30;
+        LIMIT_MARKER: echo_delay[g]   = 1 << 20;
+        default:      hold_lock[g]    = 1'b1;
+      endcase
+      nbr_retrain[g] = 1'b1;
+    end
+    tick();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      nbr_retrain[g]   = 1'b0;
+      limit_retrain[g] = longint'(epoch) - 1;
+      retrains_due[g]++;
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      await_retrains(g, 300);
+      if (first_training[g] < 0) begin
+        fail($sformatf("group %0d: no training flit after the neighbour's retrain", g));
+        continue;
+      end
+      limit_clear[g] = first_training[g] + (longint'(epoch) - cycle) - TRAIN_LAG;
+      // markers of the waiting state leave before the closing TRAIN's first flit
+      if (limit_path[g] != LIMIT_TRAIN)
+        limit_quiet[g] = limit_give_up(g) + TRAIN_LAG;
+      $display("NOTE group %0d: neighbour retrained from RUN, retrain held in %s, extender retrained %0d cycles later, at the top's epoch %0d",
+               g, limit_name(g), limit_clear[g] - limit_retrain[g], limit_clear[g] - EPOCH_LAG);
+    end
+  endtask
+
+  task automatic limit_finish(logic [7:0] groups);
+    logic [31:0] value;
+    longint      sample;
+    longint      give_up;
+    longint      error_at;
+    longint      nbr_give_up_at;
+    longint      nbr_error;
+    longint      to_epoch;
+    int          first;
+    string       waiting;
+
+    // one tick schedule for all
+    first = -1;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      if (first < 0)
+        first = g;
+      else if (limit_give_up(g) != limit_give_up(first) ||
+               tick_after(limit_retrain[g], 1, OPEN_DELAY) != tick_after(limit_retrain[first], 1, OPEN_DELAY))
+        fail($sformatf("group %0d: retrain limit not in the tick window of group %0d", g, first));
+    end
+    give_up        = limit_give_up(first);
+    error_at       = give_up + CLOSING_TICKS * LIMIT_PERIOD;
+    nbr_give_up_at = tick_after(limit_retrain[first], LIMIT_TICKS + 1, OPEN_DELAY);
+    nbr_error      = nbr_give_up_at + CLOSING_TICKS * LIMIT_PERIOD;
+    to_epoch       = longint'(epoch) - cycle;
+
+    // waiting states before the give-up
+    sampled_read(R_LOCK_STATUS, value, sample);
+    if (sample >= give_up)
+      fail($sformatf("waiting states read at epoch %0d, give-up due at %0d", sample, give_up));
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      waiting = limit_path[g] == LIMIT_TRAIN ? "S_TRAIN" : limit_path[g] == LIMIT_MARKER ? "S_LOCKED" : "S_MARKER";
+      if (nbr_state[g] != waiting)
+        fail($sformatf("group %0d: neighbour in %s before the give-up, %s expected", g, nbr_state[g], waiting));
+      if ((value & (32'h10101 << g)) != (limit_path[g] == LIMIT_LOCKED ? 32'h1 << g : 0))
+        fail($sformatf("group %0d: lock status 0x%06h while waiting in %s", g, value[23:0], limit_name(g)));
+      if (limit_path[g] == LIMIT_MARKER)
+        expect_reg(g, R_STATUS, 32'h33, 32'h03, $sformatf("group %0d status waiting in MARKER", g));
+      if (limit_path[g] == LIMIT_LOCKED)
+        expect_reg(g, R_STATUS, 32'h37, 32'h23, $sformatf("group %0d status waiting in LOCKED", g));
+      if (limit_path[g] != LIMIT_TRAIN && limit_pairs[g] < 2)
+        fail($sformatf("group %0d: %0d markers sent while waiting in %s", g, limit_pairs[g], limit_name(g)));
+    end
+
+    // The give-up retrains the extender's receiver, so its flag falls. The
+    // neighbour gives up two cycles later, and its training would retrain a
+    // lane group that missed its own give-up some d cycles on, so the fall
+    // must come within FALL_CYCLES.
+    while (epoch < give_up + 100)
+      run_cycles(1);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      if (limit_falls[g] != 1 || limit_fall_at[g] < give_up || limit_fall_at[g] >= give_up + FALL_CYCLES)
+        fail($sformatf("group %0d: %0d falls of the extender's flag in TRAIN, the last at epoch %0d, give-up due at %0d",
+                       g, limit_falls[g], limit_fall_at[g], give_up));
+      if (nbr_give_up[g] + to_epoch != nbr_give_up_at)
+        fail($sformatf("group %0d: neighbour gave up at epoch %0d, due at %0d", g, nbr_give_up[g] + to_epoch,
+                       nbr_give_up_at));
+      $display("NOTE group %0d: extender gave up in %s at the top's epoch %0d, %0d cycles after the count's clear, flag fall on phy_tx %0d cycles later",
+               g, limit_name(g), give_up - EPOCH_LAG, give_up - limit_clear[g], limit_fall_at[g] - give_up);
+      $display("NOTE group %0d: neighbour gave up at epoch %0d, %0d cycles after its own clear", g, nbr_give_up_at,
+               nbr_give_up_at - limit_retrain[g]);
+      if (give_up - limit_clear[g] < 3 * LIMIT_PERIOD + 1 || give_up - limit_clear[g] > 4 * LIMIT_PERIOD)
+        fail($sformatf("group %0d: give-up %0d cycles after the count's clear", g, give_up - limit_clear[g]));
+      // the neighbour sees the give-up from MARKER or LOCKED as a retrain
+      if (limit_path[g] != LIMIT_TRAIN)
+        retrains_due[g]++;
+      train_frames[g] = 2;
+    end
+
+    // the neighbour's receiver trains in its closing TRAIN, and no event but
+    // the lock error may set the interrupt bit
+    while (epoch < give_up + 400)
+      run_cycles(1);
+    for (int g = 0; g < GROUPS; g++)
+      if (groups[g] && !nbr_trained[g])
+        fail($sformatf("group %0d: neighbour's receiver untrained in its closing TRAIN", g));
+    cfg_write(TOP, R_IRQ_STATUS, 32'(groups));
+    cfg_sync();
+    expect_reg(TOP, R_IRQ_STATUS, 32'(groups), 32'h0, "interrupt status in the closing TRAIN");
+
+    // closing TRAIN up to the second tick, then ERROR on both dies
+    while (epoch < error_at - 40)
+      run_cycles(1);
+    sampled_read(R_LOCK_STATUS, value, sample);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      if (sample > error_at || (value & (32'h10101 << g)) != 0)
+        fail($sformatf("group %0d: lock status 0x%06h sampled at epoch %0d, closing TRAIN due until %0d",
+                       g, value[23:0], sample, error_at));
+      if (nbr_state[g] != "S_TRAIN")
+        fail($sformatf("group %0d: neighbour in %s before its lock error", g, nbr_state[g]));
+    end
+    while (epoch < error_at + 20)
+      run_cycles(1);
+    sampled_read(R_LOCK_STATUS, value, sample);
+    for (int g = 0; g < GROUPS; g++)
+      if (groups[g] && (sample <= error_at + 3 || (value & (32'h10101 << g)) != (32'h100 << g)))
+        fail($sformatf("group %0d: lock status 0x%06h sampled at epoch %0d, lock error due from %0d",
+                       g, value[23:0], sample, error_at + 1));
+    expect_reg(TOP, R_IRQ_STATUS, 32'(groups), 32'(groups), "interrupt status after the lock errors");
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      if (nbr_state[g] != "S_ERROR")
+        fail($sformatf("group %0d: neighbour in %s after its lock error was due", g, nbr_state[g]));
+      if (limit_train_end[g] <= error_at || limit_train_end[g] > error_at + TRAIN_LAG + 4)
+        fail($sformatf("group %0d: last training flit at epoch %0d, lock error at %0d", g, limit_train_end[g], error_at));
+      if (limit_markers[g] != 0)
+        fail($sformatf("group %0d: extender sent %0d markers, so it left TRAIN", g, limit_markers[g]));
+      if (nbr_run_at[g] + to_epoch > limit_retrain[g])
+        fail($sformatf("group %0d: neighbour ran again after its retrain", g));
+      if (retrains[g] != retrains_due[g])
+        fail($sformatf("group %0d: extender retrained %0d times up to its lock error, %0d expected", g,
+                       retrains[g], retrains_due[g]));
+      if (error_at - limit_clear[g] > RETRAIN_BOUND || nbr_error - limit_retrain[g] > RETRAIN_BOUND)
+        fail($sformatf("group %0d: lock errors %0d and %0d cycles after the retrains", g,
+                       error_at - limit_clear[g], nbr_error - limit_retrain[g]));
+      $display("NOTE group %0d: lock error at the top's epoch %0d on the extender, %0d cycles after its give-up and %0d after its retrain",
+               g, error_at - EPOCH_LAG, error_at - give_up, error_at - limit_clear[g]);
+      $display("NOTE group %0d: lock error at epoch %0d on the neighbour, %0d cycles after its retrain", g, nbr_error,
+               nbr_error - limit_retrain[g]);
+      limit_watch[g] = 1'b0;
+      echo_delay[g]  = 4;
+      hold_lock[g]   = 1'b0;
+      limit_path[g]  = LIMIT_TRAIN;
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane group in MARKER at the start count
+  // ==========================================================================
+  // The neighbour never echoes, so the lane group resends its pair in MARKER
+  // up to the start count and, never having announced its lock, stops in
+  // ERROR there. The neighbour has announced its own. It goes on in LOCKED
+  // with its release open, gives up at its fourth tick and reports the lock
+  // error two ticks later.
+  localparam int UNANNOUNCED = 6;
+
+  // set before the restart
+  task automatic unannounced_arm();
+    echo_delay[UNANNOUNCED] = 1 << 20;
+    tx_mute[UNANNOUNCED]    = 1'b1;
+  endtask
+
+  task automatic unannounced_start();
+    logic [31:0] value;
+    longint      sample;
+    int          g;
+    g = UNANNOUNCED;
+    measure_read_lag();
+    while (epoch < START_CYCLE - 400)
+      run_cycles(1);
+    cfg_write(TOP, R_IRQ_STATUS, 32'h1 << g);
+    cfg_sync();
+    expect_reg(TOP, R_IRQ_STATUS, 32'h1 << g, 32'h0, $sformatf("group %0d interrupt status before the start count", g));
+    limit_clear[g]     = 1 << 30;
+    limit_quiet[g]     = 0;
+    limit_markers[g]   = 0;
+    limit_train_end[g] = -1;
+    limit_watch[g]     = 1'b1;
+
+    // in MARKER, resending, up to the start count
+    while (epoch < START_CYCLE - 60)
+      run_cycles(1);
+    expect_reg(g, R_STATUS, 32'h33, 32'h03, $sformatf("group %0d status in MARKER before the start count", g));
+    sampled_read(R_LOCK_STATUS, value, sample);
+    if (sample > START_CYCLE || (value & (32'h10101 << g)) != 0)
+      fail($sformatf("group %0d: lock status 0x%06h sampled at epoch %0d, start count at %0d", g, value[23:0],
+                     sample, START_CYCLE));
+    if (limit_markers[g] < 2 || limit_train_end[g] >= 0)
+      fail($sformatf("group %0d: %0d markers and training up to epoch %0d before the start count", g,
+                     limit_markers[g], limit_train_end[g]));
+
+    // ERROR from the start count
+    while (epoch < START_CYCLE + 2)
+      run_cycles(1);
+    sampled_read(R_LOCK_STATUS, value, sample);
+    if (sample <= START_CYCLE + 3 || sample > START_CYCLE + 40 || (value & (32'h10101 << g)) != (32'h100 << g))
+      fail($sformatf("group %0d: lock status 0x%06h sampled at epoch %0d, lock error due from %0d", g, value[23:0],
+                     sample, START_CYCLE + 1));
+    expect_reg(TOP, R_IRQ_STATUS, 32'h1 << g, 32'h1 << g, $sformatf("group %0d interrupt status after its lock error", g));
+    if (lane[UNANNOUNCED].neighbour.start_state.name() != "S_LOCKED" || lane[UNANNOUNCED].neighbour.start_locked ||
+        !lane[UNANNOUNCED].neighbour.rx_open)
+      fail($sformatf("group %0d: neighbour in %s at the start count, lock %0d, release open %0d", g,
+                     lane[UNANNOUNCED].neighbour.start_state.name(), lane[UNANNOUNCED].neighbour.start_locked,
+                     lane[UNANNOUNCED].neighbour.rx_open));
+    error_markers = limit_markers[g];
+    $display("NOTE group %0d: in MARKER up to the start count with %0d markers sent, ERROR from it", g, limit_markers[g]);
+  endtask
+
+  task automatic unannounced_finish();
+    logic [31:0] value;
+    longint      sample;
+    longint      give_up;
+    longint      error_at;
+    longint      to_epoch;
+    int          g;
+    g        = UNANNOUNCED;
+    give_up  = tick_after(START_COUNT + OPEN_DELAY, LIMIT_TICKS + 1, OPEN_DELAY);
+    error_at = give_up + CLOSING_TICKS * LIMIT_PERIOD;
+    to_epoch = longint'(epoch) - cycle;
+    while (epoch < error_at + 20)
+      run_cycles(1);
+    if (nbr_give_up[g] + to_epoch != give_up)
+      fail($sformatf("group %0d: neighbour gave up at epoch %0d, due at %0d", g, nbr_give_up[g] + to_epoch, give_up));
+    if (nbr_state[g] != "S_ERROR")
+      fail($sformatf("group %0d: neighbour in %s after its lock error was due", g, nbr_state[g]));
+    if (nbr_run_at[g] >= sync_cycle)
+      fail($sformatf("group %0d: neighbour ran after the restart", g));
+    if (error_at - NBR_LAG - START_CYCLE > START_BOUND)
+      fail($sformatf("group %0d: neighbour's lock error %0d cycles after the start count", g,
+                     error_at - NBR_LAG - START_CYCLE));
+    sampled_read(R_LOCK_STATUS, value, sample);
+    if ((value & (32'h10101 << g)) != (32'h100 << g))
+      fail($sformatf("group %0d: lock status 0x%06h after both lock errors", g, value[23:0]));
+    // the neighbour's pairs ask for an answer, which ERROR never sends
+    if (limit_markers[g] != error_markers)
+      fail($sformatf("group %0d: %0d markers sent in ERROR", g, limit_markers[g] - error_markers));
+    $display("NOTE group %0d: neighbour gave up at epoch %0d and reported the lock error at %0d, %0d cycles after the start count",
+             g, give_up, error_at, error_at - NBR_LAG - START_CYCLE);
+    limit_watch[g] = 1'b0;
+    echo_delay[g]  = 4;
+  endtask
+
   task automatic test_phy_reset();
     logic [31:0] value;
     logic [31:0] framing;
@@ -1758,20 +2240,29 @@ module d2d_extender_tb;
       if (g != 3 && g != 6)
         expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
 
+    // groups 3 and 6 meet their retrain limit in TRAIN and in LOCKED while
+    // the others go on
+    limit_path[6] = LIMIT_LOCKED;
+    limit_start(8'h48);
+
     // marker pair crossing a retrain, short links
     for (int g = 0; g < GROUPS; g++)
       check_link_limits(g);
     crossing_cases(EXTENDER_FIRST, NEIGHBOUR_FIRST);
-    check_running(8'hFF, 8'h00);
+    check_running(8'hB7, 8'h00, 8'h40);
     check_retrains("after the crossing cases on short links");
+    limit_finish(8'h48);
 
     // The longest links, after a restart of both dies. Every receive reset is
     // held across it, so that no word is released on the old offset and the
     // links change while no receiver listens. W is the link latency plus 12
     // into the extender and plus 9 into the neighbour, so each case's two W
     // add up to 188, and the echo turnaround takes them to 191.
-    for (int g = 0; g < GROUPS; g++)
+    for (int g = 0; g < GROUPS; g++) begin
       set_strict(g, 1'b0);
+      tx_mute[g] = 1'b0;
+    end
+    unannounced_arm();
     phy_rx_rst_n = '0;
     bring_up_plain(124, 1'b1);
     set_channel(0,  84,  83);
@@ -1783,16 +2274,27 @@ module d2d_extender_tb;
     set_channel(3,  70,  70);
     set_channel(6,  70,  70);
     phy_rx_rst_n = '1;
-    await_open();
-    read_latencies();
+
+    // group 6 stops at the start count, group 3 meets its retrain limit in
+    // MARKER during the crossing cases
+    unannounced_start();
+    await_open(8'hBF);
+    read_latencies(8'hBF);
     for (int g = 0; g < GROUPS; g++) begin
-      check_link_limits(g);
+      if (g != UNANNOUNCED)
+        check_link_limits(g);
       retrains_due[g] = retrains[g];
     end
+    limit_path[3] = LIMIT_MARKER;
+    limit_start(8'h08);
     run_cycles(200);
     crossing_cases(EXTENDER_FIRST, NEIGHBOUR_FIRST);
-    check_running(8'hFF, 8'h00);
+    check_running(8'hB7, 8'h40);
     check_retrains("after the crossing cases on the longest links");
+    limit_finish(8'h08);
+    unannounced_finish();
+    check_running(8'hB7, 8'h48);
+    check_retrains("after the lock errors of groups 3 and 6");
   endtask
 
   // every register of the lane groups and the top set before a core reset
@@ -1989,7 +2491,7 @@ module d2d_extender_tb;
     full_valid      = 1'b1;
     train_frames[7] = 1 << 30;
     bring_up_plain(40);
-    await_open(1'b0);
+    await_open(8'h00);
     for (int g = 0; g < GROUPS - 1; g++) begin
       strict_tx[g] = 1'b1;
       strict_rx[g] = 1'b1;
@@ -2086,11 +2588,15 @@ module d2d_extender_tb;
         expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
   endtask
 
+  // every lane group has W and the echo by then
+  localparam int WINDOW_DECIDED = 1200;
+
   task automatic test_window();
     logic [31:0] value;
     int          measured [GROUPS];
     int          room     [GROUPS];
     int          offset;
+    logic [7:0]  missed;
     full_valid = 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
       fwd_latency[g] = 30;
@@ -2122,7 +2628,7 @@ module d2d_extender_tb;
     end
     run_cycles(300);
     bring_up_plain(offset);
-    await_open(1'b0);
+    await_open(8'h00);
     for (int g = 0; g < GROUPS; g++) begin
       if (room[g] >= WINDOW_MIN && room[g] <= WINDOW_MAX) begin
         strict_tx[g] = 1'b1;
@@ -2152,6 +2658,68 @@ module d2d_extender_tb;
     run_cycles(offset + 60);
     for (int g = 0; g < 4; g++)
       expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip after two entries of drift", g));
+
+    // Core reset again, and every lane group that stayed inside now misses
+    // the window, at an edge, at W = L and beyond it. Groups 4 and 5 lock.
+    // No words are offered on the others from the reset on, so their lock
+    // error is the only event that can set their interrupt bits.
+    missed = 8'hCF;
+    room   = '{WINDOW_MIN - 1, WINDOW_MAX + 1, WINDOW_MAX + 1, WINDOW_MIN - 1,
+              WINDOW_MIN, WINDOW_MAX, -3, 0};
+    for (int g = 0; g < GROUPS; g++) begin
+      set_strict(g, 1'b0);
+      check_tx[g] = 1'b0;
+      tx_mute[g]  = missed[g];
+    end
+    core_rst_n = 1'b0;
+    xcheck_on  = 1'b0;
+    tick(10);
+    release_core_reset(1'b0);
+    for (int g = 0; g < GROUPS; g++)
+      fwd_latency[g] = 30 + (offset - room[g]) - measured[g];
+
+    // drift of groups 0 and 1 taken back, so W is as measured
+    for (int i = 0; i < 1000; i++) begin
+      int left [2];
+      left[0] = lane[0].neighbour.phase_ps - fwd_phase_ps[0];
+      left[1] = lane[1].neighbour.phase_ps - fwd_phase_ps[1];
+      for (int g = 0; g < 2; g++)
+        drift_step_ps[g] = left[g] > 0 ? -10 : left[g] < 0 ? 10 : 0;
+      if (left[0] == 0 && left[1] == 0)
+        break;
+      tick();
+    end
+    run_cycles(300);
+    if (lane[0].neighbour.phase_ps != fwd_phase_ps[0] || lane[1].neighbour.phase_ps != fwd_phase_ps[1])
+      fail($sformatf("receive phases %0d and %0d ps after the drift, %0d and %0d at the start",
+                     lane[0].neighbour.phase_ps, lane[1].neighbour.phase_ps, fwd_phase_ps[0], fwd_phase_ps[1]));
+
+    cfg_write(TOP, R_IRQ_STATUS, 32'hFF);
+    cfg_sync();
+    expect_reg(TOP, R_IRQ_STATUS, 32'(missed), 32'h0, "interrupt status before the second bring-up");
+    for (int g = 0; g < GROUPS; g++)
+      rx_quiet[g] = missed[g];
+    bring_up_plain(offset);
+
+    // ERROR as soon as W and the echo are in, long before the start count
+    while (epoch < WINDOW_DECIDED)
+      run_cycles(1);
+    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, {8'h00, missed, ~missed},
+               "lock status with every other lane group beyond the window");
+    expect_reg(TOP, R_IRQ_STATUS, 32'(missed), 32'(missed), "interrupt status after the lock errors");
+    for (int g = 0; g < GROUPS; g++) begin
+      cfg_read(g, R_LATENCY, value);
+      if (offset - int'(value[7:0]) != room[g])
+        fail($sformatf("group %0d: L - W is %0d, aimed at %0d", g, offset - int'(value[7:0]), room[g]));
+      if (missed[g]) begin
+        expect_reg(TOP, counter_address(g, K_FRAMING), 32'hFFFF, 32'h0, $sformatf("group %0d framing count", g));
+        expect_reg(TOP, counter_address(g, K_DROPPED), 32'hFFFF, 32'h0, $sformatf("group %0d dropped words", g));
+      end
+    end
+    if (epoch >= START_COUNT)
+      fail("second round of window edges checked after the start count");
+    for (int g = 0; g < GROUPS; g++)
+      tx_mute[g] = 1'b0;
   endtask
 
   // waits until every lane group runs again
@@ -2438,6 +3006,7 @@ module d2d_extender_tb;
     retrain_case(1);
     stretch_case(3, 0, 1'b1);
     stretch_case(4, 8, 1'b1);
+    stretch_case(6, 8, 1'b1);
     stretch_case(5, 12, 1'b1);
     stretch_case(0, 12, 1'b0);
     opening_case(6, 1'b1);
@@ -2448,48 +3017,333 @@ module d2d_extender_tb;
     check_running(8'hFF, 8'h00);
   endtask
 
-  // The neighbour starts a new training three cycles before the start count,
-  // and the fall of the trained flag reaches the controller after it. The
-  // lane group opens, retrains once at the rise and waits in TRAIN with no
-  // lock error, while the neighbour stops in ERROR.
-  task automatic start_count_case(int group);
-    logic [7:0] others;
-    longint     prepared;
+  // ==========================================================================
+  // Start-count sweep
+  // ==========================================================================
+  // The neighbour retrains k cycles before the start count, with its own k on
+  // each lane group. Its first status flits reach the extender's controller
+  // d cycles later, so the sweep puts their fall before, in and after the
+  // start-count cycle. Both dies must end in RUN, or both in ERROR, within
+  // START_BOUND cycles, and neither may run while the other is in ERROR.
+  localparam int SWEEP_ROUNDS = 7;
+  localparam int STALE_ROUND  = 5;
+  localparam int SWEEP_FIRST  = 35;
+  localparam int SWEEP_HOLD   = 200;
+  localparam int LOST_GROUPS  = 6;
+  // Start-count cycles on these phases of the neighbour's training sequence
+  // put the first flit of k = 21 on a status flit. In the rounds with the
+  // stale flag 1 they put it on position 28 for k = 22, so that the rise
+  // comes before the start count and the fall in it, and then on position
+  // 29 for k = 23, which puts 4 cycles between the rise and the fall.
+  localparam int SWEEP_PHASE  = 3;
+  localparam int STALE_PHASE  = 17;
+  localparam int LATE_PHASE   = 19;
+  // last round: the extender's lock pairs lost on the way to the neighbour,
+  // and the neighbour's on the way to the extender, until after the count
+  localparam int LOST_IN      = 6;
+  localparam int LOST_OUT     = 7;
+  localparam int LOST_UNTIL   = 100;
 
-    bring_up_plain(40);
-    run_cycles(200);
-    // counted afresh, since the restarts above found the lane groups in any state
+  int sweep_passed;
+  int sweep_failed;
+  int sweep_worst;
+  int sweep_worst_k;
+  int sweep_d_least;
+  int sweep_d_most;
+  int sweep_fall_first;
+  int sweep_fall_last;
+  int sweep_places [3];
+
+  function automatic int sweep_offset(int round, int group);
+    if (round < STALE_ROUND)
+      return SWEEP_FIRST - 8 * round - group;
+    return round == STALE_ROUND ? 26 - group : 25 - group;
+  endfunction
+
+  function automatic bit sweep_swept(int round, int group);
+    return round < SWEEP_ROUNDS - 1 || group < LOST_GROUPS;
+  endfunction
+
+  function automatic int sweep_phase(int round);
+    return round < STALE_ROUND ? SWEEP_PHASE : round == STALE_ROUND ? STALE_PHASE : LATE_PHASE;
+  endfunction
+
+  // A choice between string literals of unequal length would be padded to
+  // the longer one, so each is passed as a string.
+  function automatic string choose(bit condition, string when_true, string when_false);
+    if (condition)
+      return when_true;
+    return when_false;
+  endfunction
+
+  function automatic string signed_count(longint value);
+    return $sformatf("%s%0d", choose(value >= 0, "+", ""), value);
+  endfunction
+
+  function automatic string lock_state_name(logic [31:0] status, int group);
+    if (status[16 + group])
+      return "RUN";
+    if (status[8 + group])
+      return "ERROR";
+    return choose(status[group], "LOCKED", "TRAIN or MARKER");
+  endfunction
+
+  // where the neighbour's training met the extender's controller
+  function automatic string sweep_place(int group);
+    longint fall;
+    int     d;
+    fall = dut_train_at[group] - TRAIN_LAG;
+    d    = int'(fall - sweep_at[group]);
+    if (dut_train_at[group] < 0)
+      return "no retrain of the extender seen";
+    if (!nbr_stale[group] && dut_train_exact[group]) begin
+      if (d < sweep_d_least)
+        sweep_d_least = d;
+      if (d > sweep_d_most)
+        sweep_d_most = d;
+    end
+    if (!nbr_stale[group]) begin
+      if (fall - START_CYCLE < sweep_fall_first)
+        sweep_fall_first = int'(fall - START_CYCLE);
+      if (fall - START_CYCLE > sweep_fall_last)
+        sweep_fall_last = int'(fall - START_CYCLE);
+      sweep_places[fall < START_CYCLE ? 0 : fall == START_CYCLE ? 1 : 2]++;
+    end
+    return $sformatf("extender retrained at the start count %s (%s), d %0d%s, tile_tx %s before the retrain",
+                     signed_count(fall - START_CYCLE),
+                     choose(fall < START_CYCLE, "before", choose(fall == START_CYCLE, "in", "after")), d,
+                     choose(dut_train_exact[group], "", " or up to 2 less"),
+                     choose(dut_open_at[group] >= START_CYCLE && dut_open_at[group] <= fall, "open", "closed"));
+  endfunction
+
+  // one lane group's outcome after a round, and its line in the log
+  task automatic sweep_judge(int round, int group, longint resolved, logic [31:0] status,
+                             int dut_retrains, int nbr_moves);
+    string  place;
+    string  outcome;
+    string  reason;
+    longint fall;
+    longint at;
+    int     cycles;
+    bit     swept;
+
+    swept  = sweep_swept(round, group);
+    fall   = dut_train_at[group] - TRAIN_LAG;
+    reason = "";
+    cycles = -1;
+    if (swept)
+      place = sweep_place(group);
+    else
+      place = choose(group == LOST_IN, "extender's lock pairs lost until after the count",
+                     "neighbour's lock pairs lost until after the count");
+
+    if (resolved < 0) begin
+      outcome = $sformatf("not settled, extender %s, neighbour %s", lock_state_name(status, group),
+                          nbr_state[group]);
+      reason  = "neither both in RUN nor both in ERROR at the bound";
+    end else begin
+      if (status[16 + group])
+        at = dut_run_from[group] > nbr_run_from[group] - NBR_LAG ? dut_run_from[group] :
+             nbr_run_from[group] - NBR_LAG;
+      else
+        at = dut_error_at[group] > nbr_error_at[group] - NBR_LAG ? dut_error_at[group] :
+             nbr_error_at[group] - NBR_LAG;
+      cycles  = int'(at - START_CYCLE);
+      outcome = $sformatf("both %s after %0d cycles", choose(status[16 + group], "RUN", "ERROR"), cycles);
+      if (cycles > START_BOUND)
+        reason = $sformatf("settled %0d cycles after the start count, above %0d", cycles, START_BOUND);
+    end
+    if (clash_at[group] >= 0)
+      reason = $sformatf("extender in RUN at the start count %s with the neighbour in ERROR",
+                         signed_count(clash_at[group] - START_CYCLE));
+    if (dut_error_at[group] >= 0 && nbr_run_last[group] >= dut_error_at[group] + NBR_LAG)
+      reason = "neighbour in RUN with the extender in ERROR";
+
+    // one retrain of each die for the neighbour's one training, none without
+    if (reason == "" && resolved >= 0 && status[16 + group] && dut_retrains != int'(swept))
+      reason = $sformatf("extender retrained %0d times", dut_retrains);
+    if (reason == "" && resolved >= 0 && status[16 + group] && nbr_moves != int'(swept))
+      reason = $sformatf("neighbour retrained %0d times", nbr_moves);
+
+    // The extender runs between the start count and its retrain exactly when
+    // the fall reached it after the count, which checks the place above.
+    if (reason == "" && swept && dut_train_at[group] >= 0 && dut_train_exact[group] && !nbr_stale[group] &&
+        (dut_open_at[group] >= START_CYCLE && dut_open_at[group] <= fall) != (fall > START_CYCLE))
+      reason = "tile_tx open before the retrain does not match the place of the fall";
+
+    if (reason == "") begin
+      sweep_passed++;
+      if (cycles > sweep_worst) begin
+        sweep_worst   = cycles;
+        sweep_worst_k = swept ? sweep_offset(round, group) : -1000 - group;
+      end
+    end else begin
+      sweep_failed++;
+      fail($sformatf("group %0d, start-count round %0d: %s", group, round, reason));
+    end
+    if (swept)
+      $display("SWEEP k %0d group %0d%s: %s; %s: %s", sweep_offset(round, group), group,
+               choose(nbr_stale[group], " stale flag", ""), place, outcome, choose(reason == "", "pass", {"FAIL, ", reason}));
+    else
+      $display("SWEEP group %0d: %s; %s: %s", group, place, outcome, choose(reason == "", "pass", {"FAIL, ", reason}));
+  endtask
+
+  task automatic sweep_round(int round);
+    logic [31:0] status;
+    longint      resolved     [GROUPS];
+    int          dut_from     [GROUPS];
+    int          nbr_from     [GROUPS];
+    int          closed_from;
+    longint      sync_at;
+    longint      sample;
+    int          lost_step;
+    bit          last;
+    bit          done;
+
+    last      = round == SWEEP_ROUNDS - 1;
+    lost_step = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      set_strict(g, 1'b0);
+      nbr_stale[g] = round >= STALE_ROUND && sweep_swept(round, g);
+      lose_lock[g] = 2'b00;
+    end
+    if (last) begin
+      lose_lock[LOST_IN]  = 2'b01;
+      lose_lock[LOST_OUT] = 2'b10;
+    end
+    sync_at = cycle + 200;
+    while ((sync_at + 1 + START_CYCLE) % 32 != sweep_phase(round))
+      sync_at++;
+    bring_up_plain(40, 1'b1, sync_at);
+
+    for (int g = 0; g < GROUPS; g++) begin
+      sweep_at[g]        = sweep_swept(round, g) ? START_CYCLE - sweep_offset(round, g) : -1;
+      dut_train_at[g]    = -1;
+      dut_train_exact[g] = 1'b0;
+      dut_run_from[g]    = -1;
+      dut_open_at[g]     = -1;
+      dut_error_at[g]    = -1;
+      nbr_run_from[g]    = -1;
+      nbr_run_last[g]    = -1;
+      nbr_error_at[g]    = -1;
+      clash_at[g]        = -1;
+      resolved[g]        = -1;
+    end
+    while (epoch < START_CYCLE - SWEEP_FIRST - 40)
+      run_cycles(1);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (nbr_state[g] != "S_LOCKED")
+        fail($sformatf("group %0d: neighbour in %s before the start count", g, nbr_state[g]));
+      dut_from[g] = retrains[g];
+      nbr_from[g] = nbr_retrains[g];
+    end
+    closed_from = lane[LOST_IN].neighbour.closed_words;
+    measure_read_lag();
+    sweep_watch = 1'b1;
+
+    // LOCK_STATUS over and over, each read taken at sample
+    done = 1'b0;
+    while (!done) begin
+      cfg_read(TOP, R_LOCK_STATUS, status);
+      sample = longint'(epoch) - read_lag;
+      done   = epoch >= START_CYCLE + START_BOUND;
+      for (int g = 0; g < GROUPS; g++) begin
+        bit both;
+        if (status[8 + g] && dut_error_at[g] < 0)
+          dut_error_at[g] = sample;
+        if (status[16 + g] && nbr_error_at[g] >= 0 && sample + NBR_LAG >= nbr_error_at[g] && clash_at[g] < 0)
+          clash_at[g] = sample;
+        both = (status[16 + g] && nbr_state[g] == "S_RUN") || (status[8 + g] && nbr_state[g] == "S_ERROR");
+        if (!both || sample <= START_CYCLE)
+          resolved[g] = -1;
+        else if (resolved[g] < 0)
+          resolved[g] = sample;
+      end
+
+      // The waiting side opens at the count. The lost pairs come through
+      // again after it.
+      if (last && lost_step == 0 && epoch >= START_CYCLE + 16) begin
+        lost_step = 1;
+        for (int g = LOST_IN; g <= LOST_OUT; g++)
+          strict_tx[g] = 1'b1;
+        if (lane[LOST_IN].neighbour.start_state.name() != "S_LOCKED" || lane[LOST_IN].neighbour.start_locked ||
+            !lane[LOST_IN].neighbour.rx_open)
+          fail($sformatf("group %0d: neighbour in %s at the start count, lock %0d, release open %0d",
+                         LOST_IN, lane[LOST_IN].neighbour.start_state.name(), lane[LOST_IN].neighbour.start_locked,
+                         lane[LOST_IN].neighbour.rx_open));
+        if (!status[LOST_OUT] || status[16 + LOST_OUT])
+          fail($sformatf("group %0d: extender not waiting in LOCKED after the start count", LOST_OUT));
+      end
+      if (last && lost_step == 1 && epoch >= START_CYCLE + offset_l[0] + 16) begin
+        lost_step = 2;
+        for (int g = LOST_IN; g <= LOST_OUT; g++)
+          strict_rx[g] = 1'b1;
+        expect_reg(LOST_OUT, R_STATUS, 32'h30, 32'h20, $sformatf("group %0d open state waiting in LOCKED", LOST_OUT));
+      end
+      if (last && lost_step == 2 && epoch >= START_CYCLE + LOST_UNTIL) begin
+        lost_step = 3;
+        lose_lock[LOST_IN]  = 2'b00;
+        lose_lock[LOST_OUT] = 2'b00;
+      end
+
+      if (!done) begin
+        done = 1'b1;
+        for (int g = 0; g < GROUPS; g++)
+          done &= resolved[g] >= 0 && sample - resolved[g] >= SWEEP_HOLD;
+      end
+    end
+    sweep_watch = 1'b0;
+
+    $display("NOTE start-count round %0d: start count in cycle %0d, %0d of its 32-cycle phase", round,
+             sync_at + 1 + START_CYCLE, (sync_at + 1 + START_CYCLE) % 32);
+    for (int g = 0; g < GROUPS; g++)
+      sweep_judge(round, g, resolved[g], status, retrains[g] - dut_from[g], nbr_retrains[g] - nbr_from[g]);
+    if (last && lane[LOST_IN].neighbour.closed_words != closed_from)
+      fail($sformatf("group %0d: %0d words of the extender reached the neighbour's closed release",
+                     LOST_IN, lane[LOST_IN].neighbour.closed_words - closed_from));
+
+    // running again, words delivered both ways
+    if (status[23:16] == 8'hFF) begin
+      run_cycles(offset_l[0] + 40);
+      for (int g = 0; g < GROUPS; g++)
+        set_strict(g, 1'b1);
+      run_cycles(100);
+      check_running(8'hFF, 8'h00);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      nbr_stale[g] = 1'b0;
+      sweep_at[g]  = -1;
+    end
+  endtask
+
+  // The cases before the sweep left the lane groups in any state, and every
+  // round starts with a restart.
+  task automatic start_count_sweep();
+    sweep_passed     = 0;
+    sweep_failed     = 0;
+    sweep_worst      = -1;
+    sweep_worst_k    = 0;
+    sweep_d_least    = 1 << 20;
+    sweep_d_most     = -1;
+    sweep_fall_first = 1 << 20;
+    sweep_fall_last  = -(1 << 20);
+    sweep_places     = '{0, 0, 0};
+    for (int round = 0; round < SWEEP_ROUNDS; round++)
+      sweep_round(round);
     for (int g = 0; g < GROUPS; g++)
       retrains_due[g] = retrains[g];
-    prepared = retrain_cycle[group];
-    while (epoch < START_COUNT - 3)
-      run_cycles(1);
-    if (nbr_state[group] != "S_LOCKED")
-      fail($sformatf("group %0d: neighbour in %s before the start count", group, nbr_state[group]));
-    watch_status(group, 1'b1);
-    nbr_retrain[group] = 1'b1;
-    tick();
-    nbr_retrain[group] = 1'b0;
-    retrains_due[group]++;
-
-    await_open(1'b0);
-    watch_status(group, 1'b0);
-    others = ~(8'h1 << group);
-    for (int g = 0; g < GROUPS; g++)
-      if (others[g])
-        set_strict(g, 1'b1);
-    await_retrains(group, 300);
-    if (!(open_cycle[group] > prepared && open_cycle[group] < retrain_cycle[group]))
-      fail($sformatf("group %0d did not open at the start count before its retrain", group));
-    $display("NOTE group %0d: first status flit sent %0d cycles before the start count, tile_tx open %0d cycles before the retrain",
-             group, START_COUNT - (epoch - (cycle - status_first[group] + 1)), retrain_cycle[group] - open_cycle[group]);
-    run_cycles(300);
-    expect_reg(TOP, R_LOCK_STATUS, 32'hFFFFFF, {others, 8'h00, others},
-               $sformatf("lock status with group %0d in TRAIN after the start count", group));
-    expect_reg(group, R_STATUS, 32'h30, 32'h00, $sformatf("group %0d closed in TRAIN", group));
-    if (nbr_state[group] != "S_ERROR")
-      fail($sformatf("group %0d: neighbour in %s after the start count", group, nbr_state[group]));
-    check_retrains("after a new training at the start count");
+    $display("NOTE start-count sweep: the neighbour retrained %0d to %0d cycles before the start count", SWEEP_FIRST,
+             sweep_offset(STALE_ROUND - 1, GROUPS - 1));
+    $display("NOTE start-count sweep: d %0d to %0d without the stale flag, to the extender's retrain at the fall, seen as its first training flit on phy_tx less %0d",
+             sweep_d_least, sweep_d_most, TRAIN_LAG);
+    $display("NOTE start-count sweep: retrains at the controller from the start count %s to %s, %0d before, %0d in, %0d after",
+             signed_count(sweep_fall_first), signed_count(sweep_fall_last), sweep_places[0], sweep_places[1],
+             sweep_places[2]);
+    $display("NOTE start-count sweep: %0d cases passed, %0d failed, largest cycles to the outcome %0d (%s)",
+             sweep_passed, sweep_failed, sweep_worst, sweep_worst_k <= -1000 ?
+             $sformatf("lost lock pair, group %0d", -1000 - sweep_worst_k) : $sformatf("k %0d", sweep_worst_k));
+    if (sweep_places[0] == 0 || sweep_places[1] == 0 || sweep_places[2] == 0)
+      fail("start-count sweep did not put the fall before, in and after the start-count cycle");
   endtask
 
   task automatic test_exchange();
@@ -2665,7 +3519,7 @@ module d2d_extender_tb;
     end
 
     pair_held = 1'b0;
-    start_count_case(2);
+    start_count_sweep();
   endtask
 
   // ==========================================================================
@@ -2900,6 +3754,12 @@ module d2d_extender_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     watchdog_cycles = 16000;
+    // the start-count sweep and the retrain limit run longer
+    if (test == "exchange")
+      watchdog_cycles = 37000;
+    if (test == "phy_reset")
+      watchdog_cycles = 26000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     // lane groups compared cycle by cycle share one receive phase
     if (test == "exchange")
       for (int g = 0; g < GROUPS; g++)

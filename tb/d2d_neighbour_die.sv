@@ -56,6 +56,8 @@ module d2d_neighbour_die
   input  logic          hide_flag,
   input  logic          retrain_now,
   input  logic          hold_lock,
+  input  logic          stale_flag,
+  input  logic [1:0]    lose_lock,
 
   // status flits in place of idle and data flits
   input  logic          status_start,
@@ -105,6 +107,10 @@ module d2d_neighbour_die
   // cycles from the extender's phy_tx to its retrain count, less ret_latency
   localparam int LINK_SPAN = 32;
 
+  // The neighbour meets its start count at epoch START_COUNT + OPEN_DELAY,
+  // and its limit ticks keep that phase.
+  localparam logic [9:0] TICK_PHASE = 10'(OPEN_DELAY);
+
   // Frames at the extender after a retrain before its flag may rise: two to
   // align and one to check the deskew. Frames up to RETRAIN_MARGIN cycles
   // ahead of the first training flit count, as the retrain clears the
@@ -120,6 +126,7 @@ module d2d_neighbour_die
   logic [23:0]  epoch;
   logic         armed;
   logic         started;
+  bit           base_rule;
   lock_state_t  state;
   logic         tx_open;
   logic         rx_open;
@@ -181,6 +188,19 @@ module d2d_neighbour_die
   // status flit stretch
   int           stretch_left;
   int           stretch_elapsed;
+
+  // start-count revision: lock announced, closing retrain, limit ticks
+  logic         announced;
+  logic         closing;
+  int           limit_count;
+  longint       give_up_cycle;
+
+  // stale first flag, the state met at the start count, and the extender's
+  // words that reach a closed release
+  logic         stale_pending;
+  lock_state_t  start_state;
+  logic         start_locked;
+  int           closed_words;
 
   // extender's retrains seen on the link
   int           retrain_count;
@@ -341,14 +361,30 @@ module d2d_neighbour_die
     end
   endtask
 
+  // The first training flit, when it is a status flit, can still carry the
+  // flag of the cycle in which the retrain is taken.
   task automatic enter_train();
     own_count++;
+    stale_pending  = stale_flag && rx_trained && !hide_flag;
     state          = S_TRAIN;
     tx_open        = 1'b0;
     rx_open        = 1'b0;
     marker_request = 1'b0;
     stretch_left   = 0;
     retrain();
+  endtask
+
+  // give-up: a closing TRAIN that the lane group does not leave
+  task automatic close_train();
+    enter_train();
+    closing       = 1'b1;
+    give_up_cycle = cycle;
+  endtask
+
+  task automatic clear_limit();
+    announced   = 1'b0;
+    closing     = 1'b0;
+    limit_count = 0;
   endtask
 
   initial begin
@@ -405,6 +441,11 @@ module d2d_neighbour_die
     own_run_cycle       = -1;
     own_latency         = 0;
     status_left         = 0;
+    give_up_cycle       = -1;
+    start_state         = S_IDLE;
+    start_locked        = 1'b0;
+    stale_pending       = 1'b0;
+    closed_words        = 0;
     peer_retrains       = 0;
     peer_retrain_cycle  = -1;
     peer_open_cycle     = -1;
@@ -436,7 +477,13 @@ module d2d_neighbour_die
       deskew[l]     = 0;
       wire_stamp[l] = '0;
     end
+    clear_limit();
     retrain();
+  end
+
+  initial begin
+    string rule;
+    base_rule = $value$plusargs("start_rule=%s", rule) && rule == "base";
   end
 
   // ==========================================================================
@@ -452,6 +499,12 @@ module d2d_neighbour_die
     logic [7:0] stamp_now;
     logic       deadline;
     logic       link_lost;
+    logic       tick;
+    logic       waiting;
+    logic       give_up;
+    logic       closed;
+    logic       from_run;
+    logic       restart;
 
     pair_now       = 1'b0;
     pair_lock      = 1'b0;
@@ -601,6 +654,10 @@ module d2d_neighbour_die
         have_first = 1'b0;
       end
 
+      // the extender's lock pairs lost on the way in
+      if (pair_now && pair_lock && lose_lock[0])
+        pair_now = 1'b0;
+
       if (pair_now) begin
         rx_time      = rec.stamp;
         ts_valid     = 1'b1;
@@ -645,6 +702,8 @@ module d2d_neighbour_die
           if (int'(8'(left - stamp + 8'd1)) > worst)
             worst = int'(8'(left - stamp + 8'd1));
         end
+        if (rec.kind == KIND_DATA && rec.words.valid != 4'h0 && !rx_open)
+          closed_words++;
         rx_strobe       <= 1'b1;
         rx_stamp        <= rx_time;
         rx_flit         <= rec;
@@ -695,7 +754,7 @@ module d2d_neighbour_die
     end else if (stray_echo) begin
       flit = echo_flit(stray_stamp);
     end else if (state == S_TRAIN) begin
-      flit = status_flit(rx_trained && !hide_flag);
+      flit = status_flit(stale_pending || (rx_trained && !hide_flag));
     end else if (stretch_left > 0 && stretch_slot()) begin
       // a slot taken by a marker or an echo above is skipped
       flit = status_flit(status_flag);
@@ -712,11 +771,17 @@ module d2d_neighbour_die
       stretch_left--;
       stretch_elapsed++;
     end
+    if (state == S_TRAIN)
+      stale_pending = 1'b0;
 
     if (flit != frame_flit()) begin
       if (is_marker && marker_fault == 3'd1)
         flit[flit_bit(0, 3)] = ~flit[flit_bit(0, 3)];
       if (is_marker && marker_fault == 3'd2 && !marker_second) begin
+        flit[flit_bit(0, 3)] = ~flit[flit_bit(0, 3)];
+        flit[flit_bit(0, 5)] = ~flit[flit_bit(0, 5)];
+      end
+      if (is_marker && lose_lock[1] && lock_bit && !marker_second) begin
         flit[flit_bit(0, 3)] = ~flit[flit_bit(0, 3)];
         flit[flit_bit(0, 5)] = ~flit[flit_bit(0, 5)];
       end
@@ -747,15 +812,28 @@ module d2d_neighbour_die
       answer_pending = 1'b1;
     deadline  = !started && epoch == start_count + OPEN_DELAY;
     link_lost = !rx_trained || (peer_trained_last && !peer_trained);
-    if (armed && spine_sync) begin
+    // Limit ticks of the revision. The state before this cycle's move
+    // decides what is waiting, and a clear in the same cycle wins.
+    tick     = !base_rule && started && epoch[9:0] == TICK_PHASE;
+    waiting  = state == S_TRAIN || state == S_MARKER || (state == S_LOCKED && !peer_locked);
+    give_up  = tick && waiting && !closing && limit_count == LIMIT_TICKS;
+    closed   = tick && closing && limit_count == CLOSING_TICKS - 1;
+    from_run = 1'b0;
+    restart  = armed && spine_sync;
+    if (deadline) begin
+      start_state  = state;
+      start_locked = peer_locked;
+    end
+    if (restart) begin
       // epoch zero in the cycle after the sync
       bringup_seen = 1'b1;
       state   = S_TRAIN;
       armed   = 1'b0;
       epoch   = 24'hFFFFFF;
       started = 1'b0;
+      clear_limit();
       retrain();
-    end else begin
+    end else if (base_rule) begin
       case (state)
         S_TRAIN:
           if (deadline) begin
@@ -811,9 +889,76 @@ module d2d_neighbour_die
           end
         default: ;
       endcase
-      if (state != S_IDLE && epoch == start_count + OPEN_DELAY)
-        started = 1'b1;
+    end else begin
+      case (state)
+        S_TRAIN:
+          if (closed) begin
+            state = S_ERROR;
+          end else if (give_up) begin
+            close_train();
+          end else if (deadline && !announced) begin
+            state = S_ERROR;
+          end else if (rx_trained && peer_trained && !closing) begin
+            state        = S_MARKER;
+            marker_entry = cycle;
+            request_markers();
+          end
+        S_MARKER:
+          if (give_up) begin
+            close_train();
+          end else if (deadline && !announced) begin
+            state = S_ERROR;
+          end else if (link_lost || retrain_now) begin
+            enter_train();
+          end else if (w_known && echo_got) begin
+            if (!hold_lock && window_ok(int'(target_latency), latency_w)) begin
+              state     = S_LOCKED;
+              announced = 1'b1;
+              request_markers();
+              if (started)
+                open_release();
+            end else if (!hold_lock) begin
+              state = S_ERROR;
+            end
+          end else if (resend_gap >= 192 || (answer_pending && resend_gap >= 32)) begin
+            request_markers();
+          end
+        // A retrain takes precedence in the start-count cycle too. Without
+        // the neighbour's lock the lane group goes on, open at once.
+        S_LOCKED:
+          if (give_up) begin
+            close_train();
+          end else if (link_lost || retrain_now) begin
+            enter_train();
+          end else if ((deadline || started) && peer_locked) begin
+            state     = S_RUN;
+            tx_open   = 1'b1;
+            run_entry = cycle;
+            if (deadline)
+              open_release();
+          end else begin
+            if (deadline)
+              open_release();
+            if ((resend_gap >= 192 && !peer_locked) || (answer_pending && resend_gap >= 32))
+              request_markers();
+          end
+        S_RUN:
+          if (retrain_now || (peer_training_timer > 0 && !peer_training_last) ||
+              (peer_trained_last && !peer_trained)) begin
+            enter_train();
+            from_run = 1'b1;
+          end else if (answer_pending && resend_gap >= 32) begin
+            request_markers();
+          end
+        default: ;
+      endcase
+      if (deadline || give_up || from_run)
+        limit_count = 0;
+      else if (tick && waiting && limit_count != LIMIT_TICKS)
+        limit_count++;
     end
+    if (!restart && state != S_IDLE && epoch == start_count + OPEN_DELAY)
+      started = 1'b1;
     peer_training_last = peer_training_timer > 0;
     peer_trained_last  = peer_trained;
 
@@ -828,6 +973,7 @@ module d2d_neighbour_die
       echo_pending   = 1'b0;
       stretch_left   = 0;
       lock_marker_cycle = -1;
+      clear_limit();
       retrain();
     end
 

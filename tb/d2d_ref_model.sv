@@ -29,6 +29,21 @@ package d2d_ref_model;
   // occupancy monitor limit, entries either side of the value at opening
   localparam int OCCUPANCY_DRIFT = 5;
 
+  // ==========================================================================
+  // Start count and retrain limit
+  // ==========================================================================
+  // After the start count a lane group that waits counts a tick whenever the
+  // low 10 bits of the epoch are 0. It gives up at the tick that finds three,
+  // and its closing TRAIN reports the lock error at the second tick after.
+  localparam int LIMIT_PERIOD  = 1024;
+  localparam int LIMIT_TICKS   = 3;
+  localparam int CLOSING_TICKS = 2;
+
+  // both dies in RUN or both in ERROR, from the start count
+  localparam int START_BOUND   = 6400;
+  // lock error after a retrain from RUN that cannot finish
+  localparam int RETRAIN_BOUND = 6144;
+
   typedef logic [39:0]        codeword_t;
   typedef logic [3:0][39:0]   flit_codewords_t;
   typedef logic [159:0]       flit_t;

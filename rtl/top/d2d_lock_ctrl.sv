@@ -51,6 +51,7 @@ module d2d_lock_ctrl (
   logic        started;
   logic        start_reached;
   logic        deadline;
+  logic        limit_tick;
 
   // West-end capture of the relay outputs. No reset and no logic in front,
   // so the channel wire from the relay runs flop to flop.
@@ -70,6 +71,8 @@ module d2d_lock_ctrl (
   // start count of the bring-up
   assign start_reached = (epoch == start_count);
   assign deadline      = start_reached && !started;
+  // every 1,024 cycles of the epoch, for the retrain limit
+  assign limit_tick    = (epoch[9:0] == 10'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,6 +92,7 @@ module d2d_lock_ctrl (
       .bringup_start    (bringup_start),
       .deadline         (deadline),
       .started          (started),
+      .limit_tick       (limit_tick),
       .target_latency   (target_latency),
       .rx_trained       (rx_trained_q[g]),
       .peer_trained     (peer_trained_q[g]),
