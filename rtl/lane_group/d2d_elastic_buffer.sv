@@ -11,6 +11,9 @@ module d2d_elastic_buffer (
   input  logic         read_rst_n,
   input  logic         rx_open,
   input  logic         loss,
+  input  logic         retrain,
+  input  logic         anchor,
+  input  logic [7:0]   anchor_time,
   input  logic [7:0]   offset,
   input  logic [7:0]   sched_count,
   output logic [7:0]   wts,
@@ -44,6 +47,14 @@ module d2d_elastic_buffer (
   logic [7:0]   release_time;
   logic         available;
   logic         read_enable;
+  logic         anchor_first;
+  logic [7:0]   first_next;
+  logic [7:0]   span_next;
+  logic         anchored;
+  logic         settled;
+  logic [7:0]   first_time;
+  logic [7:0]   fresh_span;
+  logic         held;
   logic [191:0] rdata;
   logic         read_issued;
   logic         read_skipped;
@@ -133,11 +144,37 @@ module d2d_elastic_buffer (
     end
   end
 
+  // Entries behind the one at which the lock was measured were written
+  // before the timestamp was loaded, and an entry 256 cycles old passes the
+  // timestamp check. Each is held back, neither delivered nor counted as a
+  // slip, until wts is a whole window past that entry. The entry comes from
+  // the measurement, not from the first wts, because the Gray word's first
+  // change after a load may be more than one bit.
+  assign anchor_first = anchor & !anchored;
+  assign first_next   = anchor_first ? anchor_time : first_time;
+  assign span_next    = binary - first_next;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n || !ts_valid || retrain) begin
+      anchored <= 1'b0;
+      settled  <= 1'b0;
+    end else begin
+      anchored <= anchored | anchor;
+      settled  <= settled | ((anchored | anchor) & (span_next >= WINDOW_LAST));
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    first_time <= first_next;
+    fresh_span <= span_next;
+  end
+
   // release compare, registers to the read enable pins in one cycle
   assign occupancy_now = wts_plus_offset - sched_count;
   assign release_time  = sched_count - offset;
   assign available     = ts_valid & !loss & (occupancy_now <= WINDOW_LAST);
   assign read_enable   = rx_open & available;
+  assign held          = !settled & (!anchored | (occupancy_now > fresh_span));
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
@@ -145,7 +182,7 @@ module d2d_elastic_buffer (
       read_skipped <= 1'b0;
       occupancy    <= 8'd0;
     end else begin
-      read_issued  <= read_enable;
+      read_issued  <= read_enable & !held;
       read_skipped <= rx_open & !available;
       occupancy    <= occupancy_now;
     end

@@ -74,6 +74,7 @@ module d2d_lane_group #(
 
   // settings
   logic        enable;
+  logic        rx_enable;
   logic        align_override;
   logic        deskew_override;
   logic [7:0]  offset;
@@ -200,13 +201,14 @@ module d2d_lane_group #(
     .err_mask        (err_mask),
     .err_flags_clear (err_flags_clear),
     .err_mask_write  (err_mask_write),
-    .enable          (enable),
-    .align_override  (align_override),
-    .deskew_override (deskew_override),
-    .offset          (offset),
-    .preskew         (preskew),
-    .align           (align),
-    .deskew          (deskew)
+    .enable             (enable),
+    .offset             (offset),
+    .preskew            (preskew),
+    .rx_enable          (rx_enable),
+    .rx_align_override  (align_override),
+    .rx_deskew_override (deskew_override),
+    .rx_align           (align),
+    .rx_deskew          (deskew)
   );
 
   // transmit path
@@ -243,6 +245,7 @@ module d2d_lane_group #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .enable          (enable),
+    .rx_enable       (rx_enable),
     .align_override  (align_override),
     .deskew_override (deskew_override),
     .align           (align),

@@ -26,12 +26,13 @@ module d2d_ring_node (
   output logic        err_flags_clear,
   output logic        err_mask_write,
   output logic        enable,
-  output logic        align_override,
-  output logic        deskew_override,
   output logic [7:0]  offset,
   output logic [79:0] preskew,
-  output logic [59:0] align,
-  output logic [79:0] deskew
+  output logic        rx_enable,
+  output logic        rx_align_override,
+  output logic        rx_deskew_override,
+  output logic [59:0] rx_align,
+  output logic [79:0] rx_deskew
 );
 
   localparam logic [7:0] ADDR_CTRL      = 8'h00;
@@ -63,6 +64,14 @@ module d2d_ring_node (
   logic [31:0] preskew_bank [3];
   logic [23:0] align_bank   [3];
   logic [31:0] deskew_bank  [3];
+
+  logic        align_override;
+  logic        deskew_override;
+  logic [59:0] align;
+  logic [79:0] deskew;
+  logic [3:0]  rx_enable_history;
+  logic        rx_load;
+  logic        rx_copy_clk;
 
   // packet decode
   assign execute   = ring_in_valid & !ring_in_done & (ring_in_hop == 4'd0);
@@ -228,6 +237,41 @@ module d2d_ring_node (
         assign align_bank[bank][3*lane +: 3] = 3'd0;
       end
     end
+  end
+
+  // ==========================================================================
+  // Receive-domain copy of the settings
+  // ==========================================================================
+
+  // The receive domain takes its settings whenever its synchronized enable
+  // rises, after a receive reset as well, so it reads this copy, which
+  // loads only while the copy's enable is clear. A load also waits until
+  // that enable has been clear for four cycles, longer than it takes to
+  // cross, so a take that is still on its way never meets a load.
+  assign rx_load = !rx_enable & (rx_enable_history == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_enable         <= 1'b0;
+      rx_enable_history <= 4'd0;
+    end else begin
+      rx_enable         <= enable & (rx_enable | rx_load);
+      rx_enable_history <= {rx_enable_history[2:0], rx_enable};
+    end
+  end
+
+  d2d_clock_gate u_rx_copy_gate (
+    .clk         (clk),
+    .enable      (rx_load),
+    .test_enable (scan_en),
+    .gated_clk   (rx_copy_clk)
+  );
+
+  always_ff @(posedge rx_copy_clk) begin
+    rx_align_override  <= align_override;
+    rx_deskew_override <= deskew_override;
+    rx_align           <= align;
+    rx_deskew          <= deskew;
   end
 
   // read mux

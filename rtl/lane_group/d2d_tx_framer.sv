@@ -25,6 +25,8 @@ module d2d_tx_framer (
 
   logic [4:0] position;
   logic [4:0] position_next;
+  logic       train_prev;
+  logic       train_start;
   logic       frame_slot;
   logic       idle_slot;
   logic       last_status_slot;
@@ -56,7 +58,12 @@ module d2d_tx_framer (
   // stage only sees flops. position is the slot of the flit being encoded.
 
   // training slots
-  assign position_next    = position + 5'd1;
+  // A training sequence starts at slot 1, so the status flits reach the
+  // neighbour ahead of the frame. The frame is bit for bit a data flit of
+  // four valid words 0xFFFFFFFF, and a neighbour still in RUN must close its
+  // release on those status flits before the frame falls due.
+  assign train_start      = train & !train_prev;
+  assign position_next    = train_start ? 5'd1 : position + 5'd1;
   assign frame_slot       = train & (position_next == 5'd0);
   assign idle_slot        = train & (position_next[4:1] == 4'b1111);
   assign last_status_slot = train & (position_next == 5'd29);
@@ -105,10 +112,12 @@ module d2d_tx_framer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position       <= 5'd0;
+      train_prev     <= 1'b0;
       echo_pending   <= 1'b0;
       marker_pending <= 1'b0;
     end else begin
       position       <= position_next;
+      train_prev     <= train;
       echo_pending   <= echo_wanted & (kind_next != KIND_ECHO);
       marker_pending <= marker_wanted & !first_marker_next;
     end

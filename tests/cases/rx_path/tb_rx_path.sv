@@ -79,6 +79,7 @@ module tb_rx_path;
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .enable          (enable),
+    .rx_enable       (enable),
     .align_override  (override),
     .deskew_override (override),
     .align           (align_setting),
