@@ -36,16 +36,17 @@ reason = "Gray-coded write timestamp, event toggles and status levels, each bit 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.ctrl"]
+from   = ["u_ring_node.rx_enable"]
 to     = ["u_rx_path.u_setup.u_enable_sync.meta"]
 reason = "lane-group enable, a level through a two-flop synchronizer into the receive domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.ctrl", "u_ring_node.g_bank[*].align_value", "u_ring_node.g_bank[*].deskew_value"]
+from   = ["u_ring_node.rx_align_override", "u_ring_node.rx_deskew_override", "u_ring_node.rx_align",
+          "u_ring_node.rx_deskew"]
 to     = ["u_rx_path.u_setup.align_override_q", "u_rx_path.u_setup.deskew_override_q",
           "u_rx_path.u_setup.align_q", "u_rx_path.u_setup.deskew_q"]
-reason = "overrides and lane settings, held in the core and taken once on the first cycle of the synchronized enable"
+reason = "receive copy of the overrides and lane settings, loaded only while its enable is clear and has been for four cycles, and taken on the first cycle of the synchronized enable"
 
 [[crossing]]
 scheme = "qualified"
