@@ -255,7 +255,7 @@ Both resets act through synchronous stages behind their synchronizers, so
 ``core_clk`` and every ``phy_rx_clk_g`` must run while the resets are
 asserted. The die brings the extender up as follows.
 
-#. Assert ``core_rst_n`` and every ``phy_rx_rst_n_g`` (active low). Two
+#. Assert ``core_rst_n`` and every ``phy_rx_rst_n_g`` (active low). Three
    core cycles later every ``tile_rx_valid_g``, ``tile_cfg_out_valid``,
    ``spine_irq`` and every partition control is 0, and from the 16th
    ``core_clk`` edge (D + 4 at D = 12) ``phy_tx_data_g`` carries idle flits.
@@ -275,7 +275,7 @@ asserted. The die brings the extender up as follows.
 #. Training, marker exchange and lock follow without software (the
    specification, section 10.2). When the epoch reaches ``START_COUNT`` a
    locked lane group opens on both dies together, and the first word sent
-   is the one offered on ``tile_tx`` at epoch ``START_COUNT`` + 6.
+   is the one offered on ``tile_tx`` at epoch ``START_COUNT`` + 2.
 #. Software reads ``LOCK_STATUS``, whose bits 23:16 show the lane groups
    in RUN and bits 15:8 those in lock error. A lane group in lock error
    stays closed until ``LOCK_CTRL.start`` is written again on both dies.

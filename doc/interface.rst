@@ -132,8 +132,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``tile_tx`` and ``tile_cfg_in`` are ignored while the core domain is in reset,
 and ``phy_rx_data_g`` is ignored while lane group g's receive domain is in
 reset. During a core reset every ``tile_rx_valid_g``, ``tile_cfg_out_valid``,
-``spine_irq`` and every control output of the partitions is 0 once the reset
-has reached the partitions, two cycles after it is asserted. ``phy_tx_data_g``
+``spine_irq`` and every control output of the partitions is 0 from the
+third rising edge of ``core_clk`` after ``core_rst_n`` falls, one cycle after
+the reset reaches the partitions. ``phy_tx_data_g``
 carries idle flits (all zero) from the (D + 4)th rising edge of ``core_clk``
 after ``core_rst_n`` falls.
 
@@ -330,9 +331,9 @@ values written, and the values found in training are not readable.
 
 The top's registers are reached with target 8 and are listed below.
 
-=================  ==================  ======  =====  ===================================================
+=================  ==================  ======  =====  ============================================================
 Address            Name                Access  Reset  Function
-=================  ==================  ======  =====  ===================================================
+=================  ==================  ======  =====  ============================================================
 0x00               LOCK_CTRL           rws     0      Start of bring-up
 0x01               TARGET_LATENCY      rw      0      Target latency L, bits 7:0
 0x02               START_COUNT         rw      0      Epoch count at which the lane groups open, bits 23:0
@@ -340,9 +341,9 @@ Address            Name                Access  Reset  Function
 0x04               IRQ_MASK            rw      0      Lane groups that drive ``spine_irq``, bits 7:0
 0x05               IRQ_STATUS          w1c     0      Lane groups with an event, bits 7:0
 0x06               CFG_STATUS          w1c     0      Packet overflow, bit 0
-0x07               EPOCH               ro      0      Epoch counter, bits 23:0
+0x07               EPOCH               ro      0      Epoch counter, bits 23:0, counts every core cycle from reset
 0x40 + 16g + k     COUNTER g,k         rc      0      Error counter k of lane group g, bits 15:0
-=================  ==================  ======  =====  ===================================================
+=================  ==================  ======  =====  ============================================================
 
 4.2 LOCK_CTRL
 -------------
@@ -368,15 +369,16 @@ Bits     Field              Access  Reset  Function
 =======  =================  ======  =====  ===========================================
 
 In the start-count revision a lane group can go on after the start count
-in TRAIN, MARKER or LOCKED and reads neither locked nor in error until it
-returns to RUN or gives up, so LOCK_STATUS is final 6,400 core cycles after
+in TRAIN, MARKER or LOCKED and reads neither running nor in error, and
+locked only while in LOCKED, until it returns to RUN or gives up, so
+LOCK_STATUS is final 6,400 core cycles after
 the start count (the specification, section 11.2).
 
 4.4 IRQ_STATUS and IRQ_MASK
 ---------------------------
 
 IRQ_STATUS bit g is set when any counter of lane group g counts an event,
-when lane group g enters ERROR, and in every cycle in which lane group g's
+also one that finds the counter at 0xFFFF, when lane group g enters ERROR, and in every cycle in which lane group g's
 ``err_irq`` is 1. ``spine_irq`` is the registered OR of the bits set in both
 IRQ_STATUS and IRQ_MASK. A clear while ``err_irq`` is still 1 leaves the bit
 set.
@@ -440,7 +442,11 @@ the packet has returned to the decoder or the top register has been written.
 Fullness is judged in the cycle in which the last word arrives, and a place
 freed in that cycle does not count. A packet that finds four places taken is
 dropped whole, together with its data word, and sets
-``CFG_STATUS.overflow``. A dropped read gets no response.
+``CFG_STATUS.overflow``. A dropped read gets no response. Seen at the
+ports, a packet whose last word is on ``tile_cfg_in`` in cycle k is dropped
+when four packets are held in cycle k + 2. A read is held up to the cycle
+before its response appears on ``tile_cfg_out``, and a write up to the cycle
+before a read in its place would have answered.
 
 6. Register ring
 ================

@@ -283,7 +283,8 @@ The flit with timestamp t is on the ``tile_rx`` ports during the cycle in
 which S = t + L + 4. A word presented on ``tile_tx`` in the cycle with S = s
 therefore appears on the neighbour's ``tile_rx`` in the cycle with
 S = s + L + 5. This port-to-port latency, L + 5 cycles, is what the compiler schedules
-against. In a cycle in which no flit is delivered, ``tile_rx_data`` is 0. A
+against. In a cycle in which no flit is delivered, ``tile_rx_data`` is 0,
+except during a core reset, when it is free. A
 delivered control flit shows its decoded fields with all four valids 0.
 
 6. Word alignment and deskew training
@@ -351,11 +352,14 @@ and t + 1. On such a pair the counter loads so that the second marker's entry
 gets t + 1, and ``ts_valid`` becomes 1. Any other marker sequence loads
 nothing and is a framing error. This covers a second marker that is missing or
 late, a marker whose cw0 is uncorrectable, and timestamps that are not
-consecutive. A marker without a correct consecutive partner gives one framing
-error per pair. A pair whose markers are both uncorrectable is not recognized
-as markers and counts no framing error. A single flipped timestamp bit is
+consecutive. A second marker that is missing, uncorrectable or not
+consecutive gives one framing error, and a late second marker gives two. A
+flit whose cw0 is uncorrectable is never taken as a marker, echo or status
+flit, so a pair whose markers are both uncorrectable is not recognized as
+markers and counts no framing error. A single flipped timestamp bit is
 corrected by the code, so a lane group never runs one cycle off with every
-check passing.
+check passing. A neighbour of this design never sends marker pairs less than
+32 cycles apart, and what such pairs give is free.
 
 Each correct pair pulses ``lock_marker_pair`` and asks the framer for one echo
 with timestamp t + 1. With the pulse, ``lock_peer_locked`` and
@@ -687,10 +691,14 @@ shows that limits of 3 and 4 flag a legal drift.
 ``ts_valid`` is 1 and either ``wts`` has not changed for 4 consecutive core
 cycles, ``ts_valid`` falls or the synchronized trained flag falls. A phase
 step of the crossing holds ``wts`` for at most two cycles, so four cycles
-mean that the receive clock or the writes have stopped. A receive reset sets
-``lock_loss`` at once.
+mean that the receive clock or the writes have stopped. The PHY must not drop
+edges of the forwarded clock: a pause of fewer than four cycles is not
+detected and releases every later flit that many cycles early. A receive
+reset sets ``lock_loss`` at once.
 
-The release is closed while ``lock_loss`` is 1. Without this gate, a stopped
+The release is closed while ``lock_loss`` is 1. Each flit due while
+``lock_loss`` is 1 and ``rx_open`` is still 1 counts a slip, and their number
+is free. Without this gate, a stopped
 PHY clock with the release still open would replay the entries written 256
 cycles earlier as valid words, because the 8-bit timestamps match again after
 one wrap.
@@ -719,6 +727,9 @@ its port and then loads ``sched_time`` + 4. When ``spine_sync`` is 1 with
 4 in cycle n + 5 and T + (m - n - 1) in every later cycle m, until the next
 sync. Every partition loads in the same cycle, so all eight release compares
 and both dies use one schedule. The top holds no schedule counter of its own.
+Every sync after the first must carry ``spine_timebase`` = S + 1, where S is
+the schedule count of the sync's cycle, so that no counter jumps, since a
+timebase that moves the schedule moves the release of every word in flight.
 When the sync is the first after ``LOCK_CTRL.start``, the top's 24-bit epoch
 counter (section 10.5) is cleared in cycle n + 5 as well.
 
@@ -779,11 +790,12 @@ as follows.
    marker pair at once.
 #. In MARKER it waits for its own W (``lock_marker_seen``) and an echo of its
    latest pair (``lock_echo_seen``). While either is missing, it sends the
-   pair again every 192 cycles. With both, it moves to LOCKED when 4 <= L - W
-   <= 53 and to ERROR otherwise.
+   pair again 192 cycles after the latest pair that it sent, answers
+   included. With both, it moves to LOCKED when 4 <= L - W <= 53 and to
+   ERROR otherwise.
 #. On every entry to LOCKED it loads the offset and sends one marker pair
-   with lock state 1. It sends the pair again every 192 cycles while
-   ``lock_peer_locked`` is 0.
+   with lock state 1. It sends the pair again 192 cycles after the latest
+   pair that it sent, answers included, while ``lock_peer_locked`` is 0.
 #. When the epoch equals ``START_COUNT``, a lane group in LOCKED with
    ``lock_peer_locked`` = 1 moves to RUN and opens ``tile_tx`` and the release
    together. A lane group in LOCKED without the neighbour's lock, or in any
@@ -792,7 +804,11 @@ as follows.
 
 ``lock_tx_open`` and ``lock_rx_open`` reach the partition pins at epoch
 ``START_COUNT`` + 2, and the first word sent is the one offered on
-``tile_tx`` at epoch ``START_COUNT`` + 6. Both dies open every lane group in
+``tile_tx`` at epoch ``START_COUNT`` + 2, with the epoch counted from 0 in
+cycle n + 5 for a sync in cycle n (section 9). For a sync in cycle 240 and a
+``START_COUNT`` of 2048, the epoch is 0 in cycle 245 and ``START_COUNT`` in
+cycle 2293, and the first word sent is the one offered in cycle 2295. Both
+dies open every lane group in
 the same cycle, so no word is sent to a closed receiver. Because the lock
 state is announced and a lane group opens only with its neighbour's lock, a
 lane group never opens alone while its neighbour stops in a lock error. Both
@@ -812,7 +828,9 @@ Every marker pair carries a request bit, which asks the neighbour for a
 marker pair in answer. It is 1 while the sender has not yet measured its W,
 and while it is in LOCKED and has not yet seen the neighbour's lock state 1.
 A lane group in MARKER, LOCKED or RUN answers a correct pair that has the
-request bit by sending its own pair, at most once every 32 cycles. A pair
+request bit by sending its own pair. An answer follows the last pair sent by
+at least 32 controller cycles (31 on the link when an echo delayed that
+pair), and requests that wait together get one pair. A pair
 without the request bit is never answered, so the two dies never answer each
 other without end. The answer gives the neighbour its W, or its lock state,
 when the first pair was lost or arrived before the neighbour could use it.
@@ -1094,7 +1112,8 @@ gives no fall.
 No software register, field or reset value changes. LOCK_STATUS and the
 interrupt behave as at the start count of the base revision, with two
 differences. A lane group that goes on at the start count reads neither
-locked nor in error until it returns to RUN or gives up, so LOCK_STATUS is
+running nor in error, and locked only while in LOCKED, until it returns to
+RUN or gives up, so LOCK_STATUS is
 final only 6,400 cycles after the start count. A lane group whose retrain
 after the start count cannot finish reports the lock error within 6,144
 cycles of the retrain, where the base revision left it in TRAIN. Software
@@ -1159,8 +1178,9 @@ alone is listed below.
 Reset             Effect
 ================  ================================================================================
 PHY receive, g    Lane group g loses its training and timestamp, raises ``lock_loss`` at once,
-                  pulses ``err_framing`` once as the reset is asserted and holds
-                  ``tile_rx_valid_g`` low. The controller retrains g alone (section 10.4) with
+                  pulses ``err_framing`` once as the reset is asserted, holds
+                  ``tile_rx_valid_g`` low and counts slips until the release closes (section
+                  8.6). The controller retrains g alone (section 10.4) with
                   the offset unchanged. The neighbour sees training flits in RUN and retrains its
                   own lane group g. Other lane groups are not disturbed. The core-side registers
                   of g keep their values.
