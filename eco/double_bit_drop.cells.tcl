@@ -9,11 +9,11 @@
 eco_read_path {u_rx_path.u_decode.tile_rx_*/D}
 
 set decode     u_rx_path.u_decode
-set reset_n    _21218_/Y
-set flag_reset _21183_/Y
-set flag_clear remap2431/Y
-set read_hit   _21620_/Y
-set flags_addr _21609_/Y
+set reset_n    rebuffer1377/Y
+set flag_reset _21478_/Y
+set flag_clear _22112_/Y
+set read_hit   rebuffer1209/Y
+set flags_addr remap2493/Y
 
 # ============================================================================
 # Dropped word: valid low, data zero
@@ -48,12 +48,11 @@ for {set column 0} {$column < 4} {incr column} {
 
 # flag <= reset_n & (uncorrected | flag & !(clear & write_data)), so a set
 # wins over a clear in the same cycle. The reset comes through the inverted
-# reset tree, as the other flags' does, from the first buffer after the
-# inverter, which has room under the fanout limit: straight from the input
-# buffer the path is short enough to eat the hold margin.
+# reset tree, as the other flags' does, from the inverter's own output, the
+# one net of that tree with room under the fanout limit.
 for {set column 0} {$column < 4} {incr column} {
     set flag       "u_lane_errors.flags\[[expr {11 + $column}]\]\$_SDFF_PP0_"
-    set write_data [format "input%d/Y" [expr {1543 + $column}]]
+    set write_data [format "input%d/Y" [expr {1637 + $column}]]
     set uncorrected "$decode.err_uncorrected\[$column\]\$_SDFF_PP0_"
 
     eco_flop $flag $uncorrected D eco_flag_d_$column
@@ -74,7 +73,7 @@ for {set column 0} {$column < 4} {incr column} {
 # Bits 14 to 11 are masked by the uncorrected mask bits 7 to 4. The
 # interrupt register's input inverter now takes
 #   !irq_next = old & (reset_n_low | no new flag under its mask)
-set irq_inverter _34273_
+set irq_inverter _34591_
 set mask_n [lmap bit {4 5 6 7} { format "u_lane_errors.mask\[%d\]\$_SDFF_PP0_/QN" $bit }]
 set flag_n {eco_flag_n_0 eco_flag_n_1 eco_flag_n_2 eco_flag_n_3}
 eco_gate eco_irq_quiet_low OA22x2_ASAP7_75t_R -near $irq_inverter \
