@@ -283,10 +283,11 @@ Release 1.2 settles in sections 7.4 and 7.5 what a lane group does with
 status flits that arrive around the opening of its release. The change to
 the lock protocol's specified behaviour was reviewed against the
 requirements, with the changed sections and sections 10.1 to 10.4 as its
-only other input, by a reviewer who had no part in it. The RTL is frozen,
-so each fix is to the text. The findings on the start count (P3, P4 and
-the stale flag of P7) stay open as weaknesses of the design. The findings
-are listed below.
+only other input, by a reviewer who had no part in it. The RTL was frozen
+then, so each fix was to the text. The findings on the start count (P3, P4
+and the stale flag of P7) are closed by the rule of section 11.2, which the
+RTL of both revisions now holds (section 7 below). The findings are listed
+below.
 
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by                     |
@@ -411,10 +412,10 @@ are listed below.
 |      |                                            |          | ignored.                                   |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 
-7. Review of the start-count revision
-=====================================
+7. Review of the start-count rule
+=================================
 
-The start-count revision of section 11.2 changes the architecture of the
+The start-count rule of section 11.2 changes the architecture of the
 latency-lock controller. Its first draft was reviewed against the
 requirements, with the changed sections (7.4, 7.5, 10.1 to 10.5 and 11.2)
 as the only other input, by a reviewer who had no part in it. The draft let
@@ -427,7 +428,7 @@ now gives, and they are listed below.
 +======+============================================+==========+============================================+================================+
 | S1   | When the 24-bit epoch wraps and equals     | serious  | Section 11.2.1 defines the start count as  | Unit bench                     |
 |      | START_COUNT again, the rule could act a    |          | the first match after the restart, with    | tests/cases/lock_ctrl (make    |
-|      | second time on running lane groups, and a  |          | the record of section 10.5 cleared only by | start-unit): the epoch wraps   |
+|      | second time on running lane groups, and a  |          | the record of section 10.5 cleared only by | unit): the epoch wraps         |
 |      | retrain then would have no limit.          |          | a restart or a core reset. The RTL already | past START_COUNT with seven    |
 |      |                                            |          | holds the record until then.               | lane groups in RUN and one     |
 |      |                                            |          |                                            | retraining; nothing changes,   |
@@ -440,11 +441,11 @@ now gives, and they are listed below.
 |      | ERROR, and A ran on for good.              |          | release and resends its pair with the      | Model cover: a die goes on in  |
 |      |                                            |          | request bit. A answers from RUN.           | LOCKED without the lock        |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| S3   | The requirements name one functional ECO,  | serious  | No change to the plan: the release plan of | The frozen table of the start- |
-|      | of the partition; this revision is a       |          | 1.3 asks for this ECO of the top, and the  | count configurations and make  |
-|      | second one, of the top. The text also said |          | partition revisions stay as they are. The  | check-start-layout             |
-|      | every register was unchanged next to 24    |          | text now says every software register.     |                                |
-|      | new flops.                                 |          | Listed in the README's open items.         |                                |
+| S3   | The requirements name one functional ECO,  | serious  | The rule is part of the base RTL of both   | The layouts and sign-off runs  |
+|      | of the partition; this revision is a       |          | revisions and is laid out with the top, so | of both revisions              |
+|      | second one, of the top. The text also said |          | no second ECO remains. The text says that  |                                |
+|      | every register was unchanged next to 24    |          | no software register changes.              |                                |
+|      | new flops.                                 |          |                                            |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | S4   | A lane group that gave up in LOCKED after  | medium   | Rule 6: a give-up first retrains into a    | +test=phy_reset limit case.    |
 |      | announcing its lock went to ERROR while    |          | closing TRAIN that sends training and does | Model: GIVE_UP_CLOSES_TRAIN    |
@@ -481,9 +482,9 @@ now gives, and they are listed below.
 |      | longer final.                              |          | 4.3: final 6,400 cycles after the start    |                                |
 |      |                                            |          | count.                                     |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
-| S11  | A core reset or a restart of one die alone | low      | No change: it behaves as in the base       | Section 12.2, +test=core_reset |
-|      | was not covered.                           |          | revision (section 12.2), which already     |                                |
-|      |                                            |          | asks software to restart both dies.        |                                |
+| S11  | A core reset or a restart of one die alone | low      | No change: section 12.2 already asks       | Section 12.2, +test=core_reset |
+|      | was not covered.                           |          | software to restart both dies.             |                                |
+|      |                                            |          |                                            |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | S12  | Base text in sections 7.5, 10.2 and 10.4   | low      | Each base rule now names section 11.2; the | Sections 7.5, 10.2, 10.4 and   |
 |      | still read as the rule, and a case was     |          | table gains the rows of a retrain before   | 11.2.3                         |

@@ -280,13 +280,11 @@ asserted. The die brings the extender up as follows.
    in RUN and bits 15:8 those in lock error. A lane group in lock error
    stays closed until ``LOCK_CTRL.start`` is written again on both dies.
 
-Software must read ``LOCK_STATUS`` on both dies after the start count and
-compare them. A lane group whose neighbour loses its link in the last
-cycles before the start count can end in RUN or in TRAIN with no lock error
-on its own die, while the neighbour's die shows the lock error (the
-specification, section 7.5). A lane group that is neither running nor in
-lock error on one die, or in lock error on the other, means that both dies
-must write ``LOCK_CTRL.start`` again.
+``LOCK_STATUS`` is final 6,400 core cycles after the start count. From then
+on each lane group is running on both dies or in lock error on both, also
+when its neighbour loses its link in the last cycles before the start count
+(the specification, section 11.2). A lane group in lock error on either die
+means that both dies must write ``LOCK_CTRL.start`` again.
 
 The registers that bring-up needs are listed below. Targets 0 to 7 are the
 lane groups and target 8 is the top (the Kelso-D2D extender interface,
@@ -403,30 +401,6 @@ Files                                                 In the ECO revision
 ``d2d_lane_group_slow.lib``, ``_typical``, ``_fast``  differ
 ``d2d_lane_group_SS.spef``, ``_TT``, ``_FF``          differ
 ====================================================  =========================================================
-
-8.1 Start-count revision
-------------------------
-
-The start-count revision changes the extender's latency-lock controller
-(the specification, section 11.2) by an ECO on the routed top, and it comes
-with either partition revision. ``make handoff`` writes it to ``start``
-(with the base partition) and ``eco_start`` (with the ECO partition), and
-``make handoff-1150`` to ``1150/start`` and ``1150/eco_start``. The
-extender's outline, pins, pin order and abstract are the base's, byte for
-byte, and its clock tree, supply grid and port budgets are unchanged, so a
-die places and connects it as the base. ``make check-start-layout``
-compares the ports, outline, clock tree and abstract with the base's, and
-the partitions' layouts are the same files as in the other revisions. The
-extender's database, DEF, netlist, parasitics, GDS and Liberty views
-differ.
-
-Software sees the rule of the specification, section 11.2.4. No register
-changes. LOCK_STATUS is final 6,400 core cycles after the start count, and
-a retrain after the start count that cannot finish ends in the lock error
-and its interrupt within 6,144 cycles, where the base revision left the
-lane group in TRAIN. Both dies must run the same revision, because each
-die's controller relies on its neighbour's following the same rule at the
-start count.
 
 Both revisions pass their whole sign-off runs at both grades (the README
 gives the verdicts and runs). The ECO partition keeps 93.6 ps of setup at

@@ -200,9 +200,12 @@ Bits   Field                Access  Reset  Function
 2      ``deskew_override``  rw      0      Deskew values from DESKEW0 to DESKEW2 instead of training
 =====  ===================  ======  =====  ==========================================================
 
-The receive domain takes the overrides, ALIGN and DESKEW on the first cycle
-of its synchronized ``enable``. A change made while ``enable`` is 1 takes
-effect only after ``enable`` has been cleared and set again. Clearing
+The receive domain takes the overrides, ALIGN and DESKEW from a copy that
+the core loads only while the lane group is disabled (the specification,
+section 6.3). A change made while ``enable`` is 1 reads back at once and takes
+effect only after ``enable`` has been cleared and set again, also across a
+receive reset. An ``enable`` set within four cycles of its clear reaches the
+receive domain up to four cycles late. Clearing
 ``enable`` in mid-traffic stops the receive domain, which raises
 ``lock_loss`` but does not pulse ``err_framing``.
 
@@ -368,11 +371,10 @@ Bits     Field              Access  Reset  Function
 23:16    ``running``        ro      0      Bit 16+g, lane group g in RUN
 =======  =================  ======  =====  ===========================================
 
-In the start-count revision a lane group can go on after the start count
-in TRAIN, MARKER or LOCKED and reads neither running nor in error, and
-locked only while in LOCKED, until it returns to RUN or gives up, so
-LOCK_STATUS is final 6,400 core cycles after
-the start count (the specification, section 11.2).
+After the start count a lane group can go on in TRAIN, MARKER or LOCKED
+and reads neither running nor in error, and locked only while in LOCKED,
+until it returns to RUN or gives up, so LOCK_STATUS is final 6,400 core
+cycles after the start count (the specification, section 11.2).
 
 4.4 IRQ_STATUS and IRQ_MASK
 ---------------------------
@@ -529,7 +531,8 @@ Read of a register and an update by the hardware           The read returns the 
 Write of 1 to LOCK_CTRL.start while it is armed            It stays armed, and one bring-up starts at the next spine sync.
 Write to LOCK_CTRL in the cycle in which a bring-up        The bring-up starts, and the bit takes the written value, so a 1
 starts                                                     arms the following spine sync as well.
-Write to CTRL, ALIGN or DESKEW while enabled               Taken by the receive domain at the next rise of its enable.
+Write to CTRL, ALIGN or DESKEW while enabled               Read back at once, taken by the receive domain only after
+                                                           ``enable`` is cleared and set again.
 Echo and marker pair due together in the framer            The echo goes first. A marker pair already started is not split.
 New echo request while an echo is pending                  The new request replaces the pending one, so the latest timestamp
                                                            is sent.
@@ -560,7 +563,8 @@ them. Packets are executed normally during and after the receive reset, and
 OFFSET and the settings keep their values. The receive domain leaves reset
 at the 5th rising edge of ``phy_rx_clk_g`` after ``phy_rx_rst_n_g`` rises.
 Its enable synchronizer restarts with it, so the overrides, ALIGN and DESKEW
-are taken again on the first cycle of the synchronized enable. A STATUS read
+are taken again on the first cycle of the synchronized enable, from the copy
+loaded when the lane group was last enabled. A STATUS read
 in the first cycle after the receive reset ends returns ``rx_trained`` = 0
 and ``ts_valid`` = 0. Both stay 0 until the lane group has trained again and
 received a correct marker pair. ``loss`` is set as the reset is asserted and

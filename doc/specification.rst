@@ -190,8 +190,8 @@ flips at most two bits in each codeword, which SEC-DED corrects or detects.
 
 The link carries the four flit kinds below, and the frame flit of the training
 sequence. The receiver tells them apart by the decoded codeword of column 0
-(cw0) and by the valids. In every kind but data, all four valids are 0 and cw1
-to cw3 are zero.
+(cw0) and by the valids. In every kind but data and the frame, all four valids
+are 0 and cw1 to cw3 are zero.
 
 =========  =======================  ====================================================
 Kind       cw0 data[31:28]          Other fields
@@ -200,8 +200,14 @@ Data       any, 0 when idle         At least one valid set, or every valid clear
 Training   4'h1                     data[27] = sending receiver trained, rest 0
 Marker     4'h2                     data[27] = lock state, data[26] = request, data[7:0] = timestamp
 Echo       4'h3                     data[7:0] = timestamp of the answered second marker
-Frame      not a codeword           Every lane byte is 8'hFF
+Frame      4'hF, valid 1            Every lane byte is 8'hFF
 =========  =======================  ====================================================
+
+The frame is a clean codeword in every column, so it is bit for bit a data
+flit with four valid words 0xFFFFFFFF, and the receive path cannot tell the
+two apart. A receiver that is running therefore must not release a frame.
+Every training sequence starts with status flits (section 4.4), which make
+a running neighbour close its release long before the frame is due.
 
 A marker is always sent as a pair on two consecutive cycles, with timestamps t
 and t + 1. The lock state is that of the sending lane group's controller
@@ -214,7 +220,9 @@ a counter.
 ---------------------
 
 While ``lock_train`` is 1, the framer sends a sequence that repeats every 32
-core cycles. The position is a free-running 5-bit counter in the framer.
+core cycles. The position is a 5-bit counter in the framer, which restarts at
+1 in the first cycle of ``lock_train``, so a sequence starts with status
+flits and its frame follows the first of them by 31 cycles.
 
 =========  ==============================
 Position   Flit
@@ -323,15 +331,22 @@ registers. When ``CTRL.deskew_override`` is 1, the deskew values are taken
 from the DESKEW registers. With both overrides set, the receiver is trained
 D + 2 cycles after the settings are taken.
 
-The settings and the lane-group enable are core-domain registers. The enable
-crosses into the receive domain through a two-flop synchronizer, and the
-receive domain samples the overrides, ALIGN and DESKEW on the first cycle in
-which the synchronized enable is 1. The settings are stable from the write
-that set the enable, so this qualified capture needs no synchronizer of its
-own. While the synchronized enable is 0, the receive domain is held as in
-reset (not trained, timestamp invalid, no SRAM writes). Settings written while
-the lane group is enabled take effect at the next rise of the synchronized
-enable.
+The settings and the lane-group enable are core-domain registers. The
+receive domain reads a copy of the enable and the settings, which the core
+loads in every cycle in which the copy's enable is 0 and has been 0 for the
+four cycles before. The copy's enable follows ``CTRL.enable`` and rises with
+the load that takes the settings, so the copied settings cannot change while
+it is 1, nor in the four cycles after it falls. The copy's enable crosses
+into the receive domain through a two-flop synchronizer, and the receive
+domain samples the copied overrides, ALIGN and DESKEW on the first cycle in
+which the synchronized enable is 1. That cycle falls while the copy is
+stable, whether a write of the enable or the end of a receive reset starts
+it, so this qualified capture needs no synchronizer of its own. While the
+synchronized enable is 0, the receive domain is held as in reset (not
+trained, timestamp invalid, no SRAM writes). Settings written while the lane
+group is enabled take effect only after ``CTRL.enable`` is cleared and set
+again, and a receive reset takes the copied settings again. An enable set
+within four cycles of its clear reaches the copy up to four cycles late.
 
 7. Markers, echoes and the receive timestamp
 ============================================
@@ -455,13 +470,10 @@ by a 1, and a fall the reverse.
 
 The controller acts on the levels as follows (section 10.4). In MARKER and
 LOCKED it retrains when ``lock_peer_trained`` falls. In RUN it retrains when
-``lock_peer_training`` rises. In IDLE, TRAIN and ERROR it takes no action on
-either. A retrain takes precedence over a move to LOCKED or RUN in the same
-cycle, except in the cycle in which the epoch reaches ``START_COUNT``. In
-that cycle a lane group in LOCKED with the neighbour's lock moves to RUN
-whatever ``lock_peer_trained`` does (section 10.2). The start-count revision
-(section 11.2) drops this exception, and in RUN it also retrains when
-``lock_peer_trained`` falls.
+``lock_peer_training`` rises or ``lock_peer_trained`` falls. In IDLE, TRAIN
+and ERROR it takes no action on either. A retrain takes precedence over a
+move to LOCKED or RUN in the same cycle, the cycle in which the epoch
+reaches ``START_COUNT`` included (section 11.2).
 
 Fixed and free cycles are as follows.
 
@@ -476,9 +488,8 @@ Fixed and free cycles are as follows.
   cycle, and so whether a rise that reaches the controller near a change of
   state is sampled before or after it.
 
-The table gives the base revision's outcomes, and section 11.2.3 those of
-the start-count revision where they differ. The table below lists the
-sequences that a neighbour of this design sends around the opening, and then those that it never sends, with what the lane
+The table below lists the sequences that a neighbour of this design sends
+around the opening, and then those that it never sends, with what the lane
 group does with each. A common training is one that both lane groups ran
 before this opening. A new training is one that the neighbour starts from
 MARKER, LOCKED or RUN, and it begins with the flag 0 (section 7.4).
@@ -500,19 +511,14 @@ LOCKED or RUN                            later, or earlier when a first status f
                                          by the rise in RUN. A low after R and the rise after it reach a
                                          controller that is already in TRAIN
 New training that reaches the            Sent when the neighbour retrains in the last cycles before the      Fixed
-controller after the start count         start count. The neighbour is in TRAIN at the start count and
-                                         stops in ERROR. The lane group moves to RUN, opens, retrains once
-                                         at the rise and waits in TRAIN without a lock error until
-                                         ``LOCK_CTRL.start`` is written again. Words sent before the
-                                         retrain reach a closed receiver. The neighbour's die reports the
-                                         lock error
-New training whose fall reaches the      The lane group moves to RUN, since the start count takes            Free
-controller in the start-count cycle,     precedence. A rise sampled after the start count retrains it
-or whose rise reaches it before that     once. A rise sampled in or before that cycle is not seen in RUN.
-cycle and its fall in it or after it     The lane group then retrains once only if the level dips after R,
-                                         and otherwise runs while the neighbour stops in ERROR. A first
-                                         status flit with a stale flag 1 (section 7.4) puts up to 4
-                                         receive cycles between the rise and the fall
+controller after the start count         start count. The neighbour goes on at the start count (section
+                                         11.2). The lane group moves to RUN, opens, and retrains once at
+                                         the first of the fall and the rise. Both return to RUN. Words sent
+                                         before the retrain reach a closed receiver
+New training whose fall reaches the      The lane group retrains once at the fall, in LOCKED, in the         Free
+controller in the start-count cycle,     start-count cycle or in RUN (section 11.2), and both return to
+or whose rise reaches it before that     RUN. A first status flit with a stale flag 1 (section 7.4) puts up
+cycle and its fall in it or after it     to 4 receive cycles between the rise and the fall
 Flag 1 at most 8 apart, first flit       Not sent. ``lock_peer_trained`` stays 1. If the rise is sampled     Fixed
 before R                                 in RUN, one retrain. If it was sampled before RUN, which at the
                                          start count needs the first flit well before R, the dip after R
@@ -557,15 +563,11 @@ one retrain of each side with W up to 34 cycles each way, and up to three of
 each side, with both running again within 1,300 cycles, with W from 73 to
 115 cycles.
 
-The start count is a weakness of this rule set. A fall of
-``lock_peer_trained`` sampled in that one cycle is not acted on, a rise
-sampled before it is lost to RUN, and a neighbour that retrains in the last
-cycles before it can leave the lane group in RUN, or in TRAIN, with no lock
-error on this die. In both cases the neighbour's die reports the lock error,
-and software restarts both dies. After a retrain the neighbour's lock pair
-reaches the controller at least one cycle before the status flits that
-follow it, so the lane group is in RUN when their rise arrives.
-The start-count revision of section 11.2 closes this weakness.
+A neighbour that retrains in the last cycles before the start count meets
+the rule of section 11.2, under which both dies' lane groups run, or both
+report the lock error. After a retrain the neighbour's lock pair reaches the
+controller at least one cycle before the status flits that follow it, so the
+lane group is in RUN when their rise arrives.
 
 A reset of the receive domain alone clears the window, the peer trained flag
 and the receive side's copy of the open toggle. The lane group's loss and
@@ -625,6 +627,16 @@ is 1 and ``lock_loss`` is 0. The sum ``wts`` + L is registered a cycle ahead,
 so the compare is one subtraction and one comparison from registers. It
 drives ``ren_in`` = ``rx_open`` and available, with ``raddr`` = t[5:0], in
 one cycle. The SRAM reads on the edge that ends the compare cycle.
+
+The entries behind t_m, the entry at which W is taken (section 7.3), were
+written before the receive timestamp was loaded, and one written 256 cycles
+earlier passes the timestamp check of R8. From the rise of ``ts_valid``, and
+again from every ``lock_retrain``, the release holds back every available
+entry until the W measurement that follows, and then every entry behind t_m
+until ``wts`` is 58 or more past t_m. A held entry is read but neither
+delivered nor counted as a slip. t_m is the timestamp of the measurement
+(``lock_marker_seen``), not the first ``wts``, because the Gray word's first
+change after a load may differ in more than one bit.
 
 R8 checks the timestamp read back against t. R9 decodes the four codewords and
 R10 corrects them into the ``tile_rx`` port registers.
@@ -798,9 +810,10 @@ as follows.
    pair that it sent, answers included, while ``lock_peer_locked`` is 0.
 #. When the epoch equals ``START_COUNT``, a lane group in LOCKED with
    ``lock_peer_locked`` = 1 moves to RUN and opens ``tile_tx`` and the release
-   together. A lane group in LOCKED without the neighbour's lock, or in any
-   other state, moves to ERROR, raises its lock error and stays closed.
-   The start-count revision replaces this step (section 11.2).
+   together. A lane group that has entered LOCKED since the restart goes on
+   in whatever state it is, under the rules and the limit of section 11.2.
+   Every other lane group moves to ERROR, raises its lock error and stays
+   closed.
 
 ``lock_tx_open`` and ``lock_rx_open`` reach the partition pins at epoch
 ``START_COUNT`` + 2, and the first word sent is the one offered on
@@ -811,11 +824,10 @@ cycle 2293, and the first word sent is the one offered in cycle 2295. Both
 dies open every lane group in
 the same cycle, so no word is sent to a closed receiver. Because the lock
 state is announced and a lane group opens only with its neighbour's lock, a
-lane group never opens alone while its neighbour stops in a lock error. Both
-hold unless the neighbour's lane group leaves LOCKED so close to the start
-count that its new training reaches this controller at or after it. Section
-7.5 gives what follows. The start-count revision of section 11.2 changes
-the rule at the start count so that both hold in that case too.
+lane group never opens alone while its neighbour stops in a lock error. When
+the neighbour's lane group leaves LOCKED so close to the start count that its
+new training reaches this controller at or after it, the rule of section 11.2
+keeps both true.
 
 The 192-cycle marker timeout must exceed the sum of the two directions'
 latencies W and the echo turnaround, so that a resent pair never overtakes
@@ -846,11 +858,11 @@ State             Returns to TRAIN when
 ================  ===========================================================================
 MARKER, LOCKED    ``lock_rx_trained`` is 0, or ``lock_peer_trained`` falls, which a status
                   flit with the trained flag 0 causes
-RUN               ``lock_loss`` is 1, or ``lock_peer_training`` rises
+RUN               ``lock_loss`` is 1, ``lock_peer_training`` rises or ``lock_peer_trained``
+                  falls
 ================  ===========================================================================
 
-In the start-count revision a fall of ``lock_peer_trained`` in RUN retrains
-too, and a retrain after the start count has a limit (section 11.2).
+A retrain after the start count has a limit (section 11.2).
 
 A running lane group never receives training flits from a healthy neighbour,
 so status flits that raise ``lock_peer_training`` in RUN are a retrain
@@ -865,10 +877,11 @@ A retrain runs through TRAIN and MARKER as above. Once the epoch has passed
 ``START_COUNT``, LOCKED works as follows.
 
 #. On entry the lane group sends one marker pair with lock state 1 and opens
-   its release at once.
+   its release at once. The release holds back the entries written before
+   the retrain (section 8.3).
 #. It opens ``tile_tx`` and moves to RUN when ``lock_peer_locked`` is 1.
-#. Until then, it sends the pair again every 192 cycles and answers pairs
-   that carry the request bit.
+#. Until then, it sends the pair again 192 cycles after the latest pair that
+   it sent, answers included, and answers pairs that carry the request bit.
 
 Each side's release is open before the other side's transmitter opens, so no
 word is lost. Words offered while a lane group is closed are dropped and
@@ -958,18 +971,15 @@ clear. ``+test=meetings`` clears the flag one edge before, on and one edge
 after the edge that sets it. ``+test=phy_reset`` and ``+test=core_reset``
 inject double errors across a receive reset and a core reset.
 
-11.2 Start-count revision
--------------------------
+11.2 Start count and late retrains
+----------------------------------
 
-The start-count revision changes the latency-lock controller at the top
-only, as a functional ECO of the routed top. Both partitions, the top's
-ports and pins, its clock tree and every software register are unchanged.
-It replaces the start-count rule of the base revision (sections 7.5, 10.2
-and 10.4), under which a neighbour that retrains in the last cycles before
-the start count stops in ERROR on its die while this die's lane group
-runs, or retrains and waits in TRAIN with no lock error.
+The latency-lock controller at the top holds the rule of this section at the
+start count and after it, so that a neighbour that retrains in the last
+cycles before the start count cannot leave one die running while the other
+reports the lock error.
 
-The outcome that the revision must give is stated first. For every
+The outcome that the rule must give is stated first. For every
 sequence of section 7.5 that a neighbour of this design sends, both dies'
 lane groups end in RUN, or both report the lock error (``lock_error`` in
 LOCK_STATUS and the IRQ_STATUS bit of the interface, section 4.4), within
@@ -987,7 +997,7 @@ The start count is the cycle in which the epoch first equals
 ``START_COUNT`` after ``LOCK_CTRL.start`` restarts the lane groups, which
 sets the record of section 10.5. ''After the start count'' means while that
 record is set. Only a restart and a core reset clear it, and the epoch's
-wrap does not act on it. The rule of the revision is as follows.
+wrap does not act on it. The rule is as follows.
 
 #. A retrain takes precedence over every other move, in the start-count
    cycle too. A lane group in MARKER or LOCKED whose receiver is untrained,
@@ -1002,9 +1012,9 @@ wrap does not act on it. The rule of the revision is as follows.
    goes on under the rules that follow the start count (section 10.4), in
    whatever state it is: TRAIN, MARKER, or LOCKED without the neighbour's
    lock, where it opens its release at once and keeps resending its pair
-   with the request bit. Every other lane group moves to ERROR, as in the
-   base revision. Its neighbour cannot be running, because it has never
-   had this lane group's lock.
+   with the request bit. Every other lane group moves to ERROR. Its
+   neighbour cannot be running, because it has never had this lane group's
+   lock.
 #. After the start count, each lane group counts limit ticks, the cycles in
    which the low 10 bits of the epoch are 0, while it is in TRAIN, in
    MARKER or in LOCKED without the neighbour's lock. The count is cleared
@@ -1042,7 +1052,7 @@ Second tick in the closing TRAIN       ERROR and the error event, 2,048 cycles a
 11.2.2 Limits and bound
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The limit covers a retrain that the base revision completes. A retrain
+The limit covers every retrain that can complete. A retrain
 that starts d cycles after its neighbour's waits up to d for the
 neighbour's flag 1, trains its receiver in up to 256 cycles, takes up to
 nine marker rounds of 192 cycles (1,728 cycles) and waits up to d more in
@@ -1079,63 +1089,59 @@ The cases of section 7.5 then go as follows, with A this die and B the
 neighbour that retrains k core cycles before the start count. Both lane
 groups have announced their lock before.
 
-=======================================  ==================================================================  ==================================================================
-Case                                     Base revision                                                       Start-count revision
-=======================================  ==================================================================  ==================================================================
-k > d: the fall or the rise reaches A    A retrains in LOCKED and is in TRAIN or MARKER at the start         Both go on at the start count, retrain to LOCKED, open on entry
-before the start count                   count. Both move to ERROR, unless both have locked again            and move to RUN, or both are in LOCKED with the lock and run
-The fall reaches A in the start-count    A moves to RUN, B to ERROR. A retrains once if the rise is          A retrains at the fall (rule 1). Both go on and return to RUN
-cycle                                    sampled in RUN, and then waits in TRAIN with no lock error
-k < d: the training reaches A after the  A moves to RUN, B to ERROR. A retrains at the rise and waits in     A moves to RUN, B goes on (rule 4). A retrains at the first of the
-start count                              TRAIN with no lock error                                            fall and the rise (rule 2), and both return to RUN
-The rise reaches A before the start      A moves to RUN and drops the fall. A rise sampled in LOCKED is not  A retrains at the fall, in LOCKED, in the start-count cycle or in
-count and the fall in it or after it     seen in RUN, so A can run while B stops in ERROR                    RUN (rules 1 and 2)
-(stale flag 1 of section 7.4)
-B retrains before it has announced its   Both move to ERROR at the start count, unless both have locked      B moves to ERROR at the start count. A goes on, cannot run without
-lock                                     again                                                               B's lock, and gives up at its limit
-A has B's lock at the start count and B  A moves to RUN and B to ERROR, and A runs on while B reports the    B goes on in LOCKED, opens, and resends its pair with the request
-waits for A's (a lost lock pair)         lock error                                                          bit. A answers from RUN and B moves to RUN
-B's retrain cannot finish                Both in TRAIN at the start count move to ERROR, or A waits in       Both give up at their limits. Each retrains into a closing TRAIN,
-                                         TRAIN after a retrain in RUN                                        so the other leaves RUN before either reports the lock error
-=======================================  ==================================================================  ==================================================================
+==================================================  ==================================================================
+Case                                                Outcome
+==================================================  ==================================================================
+k > d: the fall or the rise reaches A before the    Both go on at the start count, retrain to LOCKED, open on entry
+start count                                         and move to RUN, or both are in LOCKED with the lock and run
+The fall reaches A in the start-count cycle         A retrains at the fall (rule 1). Both go on and return to RUN
+k < d: the training reaches A after the start       A moves to RUN, B goes on (rule 4). A retrains at the first of the
+count                                               fall and the rise (rule 2), and both return to RUN
+The rise reaches A before the start count and the   A retrains at the fall, in LOCKED, in the start-count cycle or in
+fall in it or after it (stale flag 1 of section     RUN (rules 1 and 2)
+7.4)
+B retrains before it has announced its lock         B moves to ERROR at the start count. A goes on, cannot run without
+                                                    B's lock, and gives up at its limit
+A has B's lock at the start count and B waits for   B goes on in LOCKED, opens, and resends its pair with the request
+A's (a lost lock pair)                              bit. A answers from RUN and B moves to RUN
+B's retrain cannot finish                           Both give up at their limits. Each retrains into a closing TRAIN,
+                                                    so the other leaves RUN before either reports the lock error
+==================================================  ==================================================================
 
 The stale flag 1 of the first status flit (section 7.4) comes from the
-partition's framer and is unchanged. It no longer matters at the start
-count, since the controller acts on the fall of the flag whichever of the
-two levels reaches it last. The rows of section 7.5 for sequences that a
-neighbour of this design never sends are unchanged, since a flag-1 flit
-gives no fall.
+partition's framer. It does not matter at the start count, since the
+controller acts on the fall of the flag whichever of the two levels reaches
+it last. The rows of section 7.5 for sequences that a neighbour of this
+design never sends are not changed by this rule, since a flag-1 flit gives
+no fall.
 
 11.2.4 What software sees
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No software register, field or reset value changes. LOCK_STATUS and the
-interrupt behave as at the start count of the base revision, with two
-differences. A lane group that goes on at the start count reads neither
-running nor in error, and locked only while in LOCKED, until it returns to
-RUN or gives up, so LOCK_STATUS is
-final only 6,400 cycles after the start count. A lane group whose retrain
-after the start count cannot finish reports the lock error within 6,144
-cycles of the retrain, where the base revision left it in TRAIN. Software
-restarts both dies for one spine sync after a lock error, as before
+The rule adds no software register or field. A lane group that goes on at
+the start count reads neither running nor in error, and locked only while
+in LOCKED, until it returns to RUN or gives up, so LOCK_STATUS is final only
+6,400 cycles after the start count. A lane group whose retrain after the
+start count cannot finish reports the lock error within 6,144 cycles of the
+retrain. Software restarts both dies for one spine sync after a lock error
 (sections 10.2 and 12.2). A core reset or a restart of one die alone is
-outside this revision and behaves as in the base revision (section 12.2).
-The words that A sends between the start count and its retrain reach B's
-closed release and are lost, as in any retrain in RUN (section 10.4).
+outside this rule (section 12.2). The words that A sends between the start
+count and its retrain reach B's closed release and are lost, as in any
+retrain in RUN (section 10.4).
 
 11.2.5 Implementation and tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision adds 32 flops to the top, the lock announced, the closing
-flag and the 2-bit count of each lane group, on the core clock with the
+The rule takes 32 flops at the top, the lock announced, the closing flag
+and the 2-bit count of each lane group, on the core clock with the
 synchronous core reset, and one decode of the epoch's low 10 bits shared by
-the eight state machines. Its testbench checks the rule in the existing
-runs. ``+test=exchange`` sweeps the neighbour's retrain over every
-core-cycle offset around the start count and checks the outcome and the
-bound at each, and drops a lock pair so that a lane group waits in LOCKED
-at the start count. ``+test=phy_reset`` runs a retrain after the start
-count that cannot finish and checks the give-up, the closing TRAIN and the
-lock error on both dies.
+the eight state machines. ``+test=exchange`` sweeps the neighbour's retrain
+over every core-cycle offset around the start count and checks the outcome
+and the bound at each, and drops a lock pair so that a lane group waits in
+LOCKED at the start count. ``+test=phy_reset`` runs a retrain after the
+start count that cannot finish and checks the give-up, the closing TRAIN and
+the lock error on both dies. The unit test ``tests/cases/lock_ctrl`` drives
+the controller's epoch through a wrap.
 
 12. Resets
 ==========
@@ -1807,13 +1813,10 @@ Run                         Content
                             retrain count seen on the link
 ==========================  ===================================================================================
 
-The start-count revision's bench patch (section 11.2.5) adds to
-``+test=exchange`` a sweep of the neighbour's retrain over 40 core-cycle
-offsets around the start count, with and without a stale flag 1, and two
-lost lock pairs, and to ``+test=phy_reset`` a retrain that cannot finish.
-Its unit bench ``tests/cases/lock_ctrl`` drives the controller's epoch
-through a wrap. ``make start-unit``, ``make start-bench`` and ``make
-eco-start-bench`` run them.
+``+test=exchange`` also sweeps the neighbour's retrain over 40 core-cycle
+offsets around the start count, with and without a stale flag 1, and drops
+two lock pairs, and ``+test=phy_reset`` runs a retrain that cannot finish
+(section 11.2.5).
 
 The throughput is measured by ``+test=workload`` as the figures
 ``tx_payload_bits_per_cycle`` and ``rx_payload_bits_per_cycle``, the least
@@ -1865,10 +1868,11 @@ in MARKER retrains a die twice and sends the retrains round both dies more
 than once. Its bound rests on the receiver's training time against the
 link's round trip, and ``+test=phy_reset`` runs it at the longest links.
 
-The bring-up model holds the start-count revision's rule (section 11.2)
+The bring-up model holds the start-count rule (section 11.2)
 with the start count as a step of its own that races a retrain after a
-fault, and ``make model-start-base`` shows the base rule's disagreement
-(model/README.rst gives the trace). Two timing facts of the revision enter
+fault, and ``make model-start-base`` shows the disagreement that the rule
+without it gives (model/README.rst gives the trace). Two timing facts of the
+rule enter
 as rules: the lock error of a closing TRAIN follows the neighbour's decoding
 of its flag-0 flits, and a die with both trained flags has left TRAIN before
 the neighbour's lock pair arrives. The second is argued from path lengths

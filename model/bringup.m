@@ -32,9 +32,9 @@ const
   STREAM_STARTS_UNTRAINED  : true;
   LOCK_PAIR_AFTER_TRAIN    : true;
 
-  -- START_COUNT_FIXED selects the start-count revision, and the next five
-  -- switches turn off one part of it each. CLOSING_REACHES_PEER holds a
-  -- timing fact of the revision. Under the base rule none of them acts.
+  -- START_COUNT_FIXED selects the start-count rule of the design, and the
+  -- next five switches turn off one part of it each. CLOSING_REACHES_PEER
+  -- holds a timing fact of the rule. With the plain start count none acts.
   START_COUNT_FIXED        : true;
   RETRAIN_BEATS_START      : true;
   FALL_RETRAINS_RUN        : true;
