@@ -17,8 +17,8 @@ gds   = "build/d2d_lane_group_eco/d2d_lane_group.gds"
 [frozen]
 start  = "build/d2d_lane_group/final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_SDFHx1_64", "spare_SDFHx1_65", "spare_SDFHx1_66", "spare_SDFHx1_69",
-          "spare_SDFHx1_64_2131", "spare_SDFHx1_65_2132", "spare_SDFHx1_66_2135", "spare_SDFHx1_69_2134",
+except = ["spare_SDFHx1_64", "spare_SDFHx1_65", "spare_SDFHx1_66", "spare_SDFHx1_67",
+          "spare_SDFHx1_64_2223", "spare_SDFHx1_65_2224", "spare_SDFHx1_66_2227", "spare_SDFHx1_67_2225",
           "spare_tie_50",
           "u_lane_errors.flags[11]$_SDFF_PP0_", "u_lane_errors.flags[12]$_SDFF_PP0_",
           "u_lane_errors.flags[13]$_SDFF_PP0_", "u_lane_errors.flags[14]$_SDFF_PP0_"]
