@@ -200,12 +200,12 @@ Bits   Field                Access  Reset  Function
 2      ``deskew_override``  rw      0      Deskew values from DESKEW0 to DESKEW2 instead of training
 =====  ===================  ======  =====  ==========================================================
 
-The receive domain takes the overrides, ALIGN and DESKEW from a copy that
+The receive domain reads the overrides, ALIGN and DESKEW from a copy that
 the core loads only while the lane group is disabled (the specification,
 section 6.3). A change made while ``enable`` is 1 reads back at once and takes
 effect only after ``enable`` has been cleared and set again, also across a
-receive reset. An ``enable`` set within four cycles of its clear reaches the
-receive domain up to four cycles late. Clearing
+receive reset. An ``enable`` set within eight cycles of its clear reaches the
+receive domain up to eight cycles late. Clearing
 ``enable`` in mid-traffic stops the receive domain, which raises
 ``lock_loss`` but does not pulse ``err_framing``.
 
@@ -562,9 +562,9 @@ The registers are in the core domain, and a PHY receive reset does not reset
 them. Packets are executed normally during and after the receive reset, and
 OFFSET and the settings keep their values. The receive domain leaves reset
 at the 5th rising edge of ``phy_rx_clk_g`` after ``phy_rx_rst_n_g`` rises.
-Its enable synchronizer restarts with it, so the overrides, ALIGN and DESKEW
-are taken again on the first cycle of the synchronized enable, from the copy
-loaded when the lane group was last enabled. A STATUS read
+Its enable synchronizer restarts with it, and it reads the overrides, ALIGN
+and DESKEW from the copy loaded when the lane group was last enabled. A
+STATUS read
 in the first cycle after the receive reset ends returns ``rx_trained`` = 0
 and ``ts_valid`` = 0. Both stay 0 until the lane group has trained again and
 received a correct marker pair. ``loss`` is set as the reset is asserted and

@@ -329,24 +329,26 @@ receiver is trained. If the verification fails, or no frame arrives within
 When ``CTRL.align_override`` is 1, the offsets are taken from the ALIGN
 registers. When ``CTRL.deskew_override`` is 1, the deskew values are taken
 from the DESKEW registers. With both overrides set, the receiver is trained
-D + 2 cycles after the settings are taken.
+D + 2 cycles after the first cycle of the synchronized enable.
 
 The settings and the lane-group enable are core-domain registers. The
 receive domain reads a copy of the enable and the settings, which the core
 loads in every cycle in which the copy's enable is 0 and has been 0 for the
-four cycles before. The copy's enable follows ``CTRL.enable`` and rises with
+eight cycles before. The copy's enable follows ``CTRL.enable`` and rises with
 the load that takes the settings, so the copied settings cannot change while
-it is 1, nor in the four cycles after it falls. The copy's enable crosses
+it is 1, nor in the eight cycles after it falls. The copy's enable crosses
 into the receive domain through a two-flop synchronizer, and the receive
-domain samples the copied overrides, ALIGN and DESKEW on the first cycle in
-which the synchronized enable is 1. That cycle falls while the copy is
-stable, whether a write of the enable or the end of a receive reset starts
-it, so this qualified capture needs no synchronizer of its own. While the
+domain runs while the synchronized enable is 1. It reads the copied
+overrides, ALIGN and DESKEW directly, with no register of its own, and they
+are stable whenever it runs: it starts after the copy was loaded and stops
+within four receive cycles of the copy's enable falling, before the copy may
+load again. This holds whether a write of the enable or the end of a receive
+reset starts the domain, so the settings need no synchronizer. While the
 synchronized enable is 0, the receive domain is held as in reset (not
 trained, timestamp invalid, no SRAM writes). Settings written while the lane
 group is enabled take effect only after ``CTRL.enable`` is cleared and set
-again, and a receive reset takes the copied settings again. An enable set
-within four cycles of its clear reaches the copy up to four cycles late.
+again, also across a receive reset. An enable set within eight cycles of its
+clear reaches the copy up to eight cycles late.
 
 7. Markers, echoes and the receive timestamp
 ============================================
@@ -633,7 +635,7 @@ written before the receive timestamp was loaded, and one written 256 cycles
 earlier passes the timestamp check of R8. From the rise of ``ts_valid``, and
 again from every ``lock_retrain``, the release holds back every available
 entry until the W measurement that follows, and then every entry behind t_m
-until ``wts`` is 58 or more past t_m. A held entry is read but neither
+until ``wts`` is 64 or more past t_m, beyond the window of 58. A held entry is read but neither
 delivered nor counted as a slip. t_m is the timestamp of the measurement
 (``lock_marker_seen``), not the first ``wts``, because the Gray word's first
 change after a load may differ in more than one bit.

@@ -48,12 +48,10 @@ module d2d_elastic_buffer (
   logic         available;
   logic         read_enable;
   logic         anchor_first;
-  logic [7:0]   first_next;
-  logic [7:0]   span_next;
+  logic [7:0]   fresh_span;
   logic         anchored;
   logic         settled;
   logic [7:0]   first_time;
-  logic [7:0]   fresh_span;
   logic         held;
   logic [191:0] rdata;
   logic         read_issued;
@@ -147,12 +145,11 @@ module d2d_elastic_buffer (
   // Entries behind the one at which the lock was measured were written
   // before the timestamp was loaded, and an entry 256 cycles old passes the
   // timestamp check. Each is held back, neither delivered nor counted as a
-  // slip, until wts is a whole window past that entry. The entry comes from
+  // slip, until wts is 64 past that entry, beyond the window. The entry comes from
   // the measurement, not from the first wts, because the Gray word's first
   // change after a load may be more than one bit.
   assign anchor_first = anchor & !anchored;
-  assign first_next   = anchor_first ? anchor_time : first_time;
-  assign span_next    = binary - first_next;
+  assign fresh_span   = wts - first_time;
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n || !ts_valid || retrain) begin
@@ -160,13 +157,14 @@ module d2d_elastic_buffer (
       settled  <= 1'b0;
     end else begin
       anchored <= anchored | anchor;
-      settled  <= settled | ((anchored | anchor) & (span_next >= WINDOW_LAST));
+      settled  <= settled | (anchored & (fresh_span[7:6] != 2'b00));
     end
   end
 
   always_ff @(posedge read_clk) begin
-    first_time <= first_next;
-    fresh_span <= span_next;
+    if (anchor_first) begin
+      first_time <= anchor_time;
+    end
   end
 
   // release compare, registers to the read enable pins in one cycle

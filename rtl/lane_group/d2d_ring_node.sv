@@ -69,7 +69,7 @@ module d2d_ring_node (
   logic        deskew_override;
   logic [59:0] align;
   logic [79:0] deskew;
-  logic [3:0]  rx_enable_history;
+  logic [2:0]  rx_idle_count;
   logic        rx_load;
   logic        rx_copy_clk;
 
@@ -243,20 +243,24 @@ module d2d_ring_node (
   // Receive-domain copy of the settings
   // ==========================================================================
 
-  // The receive domain takes its settings whenever its synchronized enable
-  // rises, after a receive reset as well, so it reads this copy, which
-  // loads only while the copy's enable is clear. A load also waits until
-  // that enable has been clear for four cycles, longer than it takes to
-  // cross, so a take that is still on its way never meets a load.
-  assign rx_load = !rx_enable & (rx_enable_history == 4'd0);
+  // The receive domain reads its settings from this copy whenever it runs,
+  // also after a receive reset, so the copy loads only while its enable is
+  // clear. A load also waits until that enable has been clear for eight
+  // cycles, longer than the receive domain takes to stop, so it never
+  // changes under a running domain.
+  assign rx_load = !rx_enable & (rx_idle_count == 3'd7);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_enable         <= 1'b0;
-      rx_enable_history <= 4'd0;
+      rx_enable     <= 1'b0;
+      rx_idle_count <= 3'd7;
     end else begin
-      rx_enable         <= enable & (rx_enable | rx_load);
-      rx_enable_history <= {rx_enable_history[2:0], rx_enable};
+      rx_enable <= enable & (rx_enable | rx_load);
+      if (rx_enable) begin
+        rx_idle_count <= 3'd0;
+      end else if (rx_idle_count != 3'd7) begin
+        rx_idle_count <= rx_idle_count + 3'd1;
+      end
     end
   end
 

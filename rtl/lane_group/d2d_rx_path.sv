@@ -46,10 +46,6 @@ module d2d_rx_path #(
   // receive domain
   logic         rx_alive;
   logic         rx_rst_n;
-  logic         align_override_q;
-  logic         deskew_override_q;
-  logic [59:0]  align_q;
-  logic [79:0]  deskew_q;
   logic         rx_retrain;
   logic         release_opened;
   logic         retrain_ack;
@@ -102,18 +98,10 @@ module d2d_rx_path #(
     .rst_n_async       (phy_rx_rst_n),
     .scan_en           (scan_en),
     .enable            (rx_enable),
-    .align_override    (align_override),
-    .deskew_override   (deskew_override),
-    .align             (align),
-    .deskew            (deskew),
     .retrain_toggle    (retrain_toggle),
     .open_toggle       (open_toggle),
     .alive             (rx_alive),
     .domain_rst_n      (rx_rst_n),
-    .align_override_q  (align_override_q),
-    .deskew_override_q (deskew_override_q),
-    .align_q           (align_q),
-    .deskew_q          (deskew_q),
     .retrain           (rx_retrain),
     .release_opened    (release_opened),
     .retrain_ack       (retrain_ack)
@@ -128,8 +116,8 @@ module d2d_rx_path #(
       .clk             (phy_rx_clk),
       .rst_n           (rx_rst_n),
       .phy_byte        (phy_rx_data[8*lane +: 8]),
-      .override        (align_override_q),
-      .override_offset (align_q[3*lane +: 3]),
+      .override        (align_override),
+      .override_offset (align[3*lane +: 3]),
       .restart         (search_restart),
       .aligned         (aligned[8*lane +: 8]),
       .found           (lane_found[lane]),
@@ -160,8 +148,8 @@ module d2d_rx_path #(
     .clk             (phy_rx_clk),
     .rst_n           (rx_rst_n),
     .retrain         (rx_retrain),
-    .deskew_override (deskew_override_q),
-    .deskew_setting  (deskew_q),
+    .deskew_override (deskew_override),
+    .deskew_setting  (deskew),
     .lane_found      (lane_found),
     .frame_aligned   (frame_aligned),
     .frame_deskewed  (frame_deskewed),

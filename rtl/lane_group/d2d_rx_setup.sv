@@ -6,18 +6,10 @@ module d2d_rx_setup (
   input  logic        rst_n_async,
   input  logic        scan_en,
   input  logic        enable,
-  input  logic        align_override,
-  input  logic        deskew_override,
-  input  logic [59:0] align,
-  input  logic [79:0] deskew,
   input  logic        retrain_toggle,
   input  logic        open_toggle,
   output logic        alive,
   output logic        domain_rst_n,
-  output logic        align_override_q,
-  output logic        deskew_override_q,
-  output logic [59:0] align_q,
-  output logic [79:0] deskew_q,
   output logic        retrain,
   output logic        release_opened,
   output logic        retrain_ack
@@ -27,7 +19,6 @@ module d2d_rx_setup (
   logic       reset_stage;
   logic       enable_sync;
   logic       running;
-  logic       take;
   logic       retrain_sync;
   logic       retrain_seen;
   logic       open_sync;
@@ -63,20 +54,9 @@ module d2d_rx_setup (
     end
   end
 
-  // The domain leaves reset one cycle after the settings are taken, so its
-  // first cycle already runs with them.
-  assign take         = enable_sync & !running;
+  // The settings are read straight from the core's copy, which holds them
+  // from before the enable rises until after the domain is back in reset.
   assign domain_rst_n = alive & running;
-
-  // settings, held in the core while the enable crosses
-  always_ff @(posedge clk) begin
-    if (take) begin
-      align_override_q  <= align_override;
-      deskew_override_q <= deskew_override;
-      align_q           <= align;
-      deskew_q          <= deskew;
-    end
-  end
 
   // retrain request and release opening
   d2d_sync #(

@@ -44,9 +44,7 @@ reason = "lane-group enable, a level through a two-flop synchronizer into the re
 scheme = "qualified"
 from   = ["u_ring_node.rx_align_override", "u_ring_node.rx_deskew_override", "u_ring_node.rx_align",
           "u_ring_node.rx_deskew"]
-to     = ["u_rx_path.u_setup.align_override_q", "u_rx_path.u_setup.deskew_override_q",
-          "u_rx_path.u_setup.align_q", "u_rx_path.u_setup.deskew_q"]
-reason = "receive copy of the overrides and lane settings, loaded only while its enable is clear and has been for four cycles, and taken on the first cycle of the synchronized enable"
+reason = "receive copy of the overrides and lane settings, read by the receive domain only while it runs; it loads only after its enable has been clear for eight cycles, when that domain is back in reset"
 
 [[crossing]]
 scheme = "qualified"
