@@ -32,18 +32,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The core snaps to 2.16 um in height (eight rows, and the M4 pitch of the
-# register files' pins) and to 0.432 um in width.
-set core_area   [expr {$cell_area / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {round($core_height / 2.16) * 2.16}]
-set core_width  [expr {$core_area / $core_height}]
-set core_width  [expr {ceil($core_width / 0.432) * 0.432}]
+# The core is 2.16 um rows high (eight rows, and the M4 pitch of the
+# register files' pins) and 0.432 um columns wide.
+lassign $core_size core_width core_height
+set core_fill [expr {$cell_area / ($core_width * $core_height)}]
+if {$core_fill < [lindex $core_fill_range 0] || $core_fill > [lindex $core_fill_range 1]} {
+    error [format "floorplan: cells and macros fill %.1f%% of the core, outside %s" \
+        [expr {100 * $core_fill}] $core_fill_range]
+}
 set core_x0     $core_margin
 set core_y0     $core_margin
 set core_x1     [expr {$core_x0 + $core_width}]
 set core_y1     [expr {$core_y0 + $core_height}]
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, %.1f%% filled" $cell_area \
+    $core_width $core_height [expr {100 * $core_fill}]]
 
 initialize_floorplan \
     -site     asap7sc7p5t \

@@ -16,6 +16,12 @@ set core_aspect        1.2
 set core_utilization   0.50
 set core_margin        1.08
 
+# The core keeps the size at which the first netlist filled it to 50%, since
+# the strip and the top's floorplan are built around this outline. A netlist
+# that fills it outside 45 to 55% stops the floorplan.
+set core_size          {102.816 84.240}
+set core_fill_range    {0.45 0.55}
+
 # three register files across the east half, pin edge (west) in R0
 set sram_cell          fakeregfile_64x64
 set sram_orientation   R0
