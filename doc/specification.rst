@@ -1241,10 +1241,13 @@ events under ``IRQ_MASK``.
 14.1 Partition size
 -------------------
 
-The layout flow sizes the partition's core from the synthesized netlist. The
-cells and macros fill 50% of the core at the start, every flop counting at
-the size of its scan twin, and the core has an aspect ratio of 1.2 to 1 with
-its height snapped to 2.16 um. The plan below set the first floorplan, from
+The partition's core was sized from the synthesized netlist of the first
+layout: the cells and macros filled 50% of it at the start, every flop
+counting at the size of its scan twin, with an aspect ratio of 1.2 to 1 and
+the height snapped to 2.16 um. The core keeps that size, 102.816 um by
+84.24 um, since the strip and the top's floorplan are built around it, and
+the flow stops if a netlist fills it outside 45 to 55%. The plan below set
+the first floorplan, from
 24,000 cells and an average cell area of 0.12 um2, a planning figure for the
 ASAP7 7.5-track library.
 
@@ -1262,8 +1265,8 @@ Utilization of that core                          50.1%
 The partition is laid out at D = 12 with the figures below, measured at
 placement in run 001 and unchanged in the signed-off layout of run 003. The
 core is larger than planned because the scan flops and the deeper deskew
-take more area than 0.12 um2 a cell. The core is sized for 50% from the
-synthesized cells, and the start utilization of 52.0% is read after global
+take more area than 0.12 um2 a cell. The start utilization of 52.0% is read
+after global
 placement, which adds the port buffers and the first timing repair (4,507 um2
 of cells in all).
 
