@@ -95,7 +95,8 @@ $(LG)/5_cts.odb $(LG)/cts.def &: $(LG)/cts.stamp
 	grep -h "^cts:\|^worst slack\|^tns" $(LG)/cts.log
 
 # Global route stops the flow where a gcell beside a register file passes
-# 100% demand; the floorplan is mended then, not the router's effort.
+# 100% demand after the timing repair; the floorplan is mended then, not
+# the router's effort.
 $(LG)/groute.stamp: $(LG)/5_cts.odb $(LG_SDC_FILES) $(LG_SETUP) $(LG_CORNERS) scripts/sram_congestion.tcl \
                     flow/d2d_lane_group/groute.tcl
 	$(content_stamp)
@@ -183,7 +184,7 @@ equivalence-d2d_lane_group: $(LG)/placed.v
 # what continuous integration runs on every landing
 .PHONY: flow-ci
 flow-ci: place-d2d_lane_group equivalence-d2d_lane_group check-floorplan check-floorplan-bad \
-         check-guards-bad early-d2d_lane_group synth-d2d_extender early-d2d_extender
+         check-guards-bad check-groute-bad early-d2d_lane_group synth-d2d_extender early-d2d_extender
 
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -219,6 +220,31 @@ check-guards-bad:
 	    [ -n "$$message" ] || { tail -5 $(FLOW_BUILD)/guards/$$case.log; echo "$$case failed outside the guards"; exit 1; }; \
 	    echo "guards refused $$case: $$message"; \
 	done
+
+# The bad case is the partition's tree-stage database under a planted
+# repair that leaves the route after it too little room. The stage must
+# pass the first route and stop on the repaired one. It runs in a folder of
+# its own, whose settings are the partition's with the plant appended, so
+# that the build's global route is not touched.
+GROUTE_BAD := $(FLOW_BUILD)/checks/groute_bad
+
+.PHONY: check-groute-bad
+check-groute-bad: $(LG)/5_cts.odb
+	@rm -rf $(GROUTE_BAD)
+	@mkdir -p $(GROUTE_BAD)/flow/d2d_lane_group $(GROUTE_BAD)/build/d2d_lane_group
+	@for path in constraints scripts flow/common flow/d2d_lane_group/groute.tcl; do \
+	    ln -s $(CURDIR)/$$path $(GROUTE_BAD)/$$path; \
+	done
+	@cat $(LG_SETUP) tests/cases/groute_bad/repair.tcl > $(GROUTE_BAD)/flow/d2d_lane_group/setup.tcl
+	@ln -s $(abspath $(LG))/5_cts.odb $(GROUTE_BAD)/build/d2d_lane_group/5_cts.odb
+	@if (cd $(GROUTE_BAD) && FLOW_BUILD=build $(LAYOUT) flow/d2d_lane_group/groute.tcl) > $(GROUTE_BAD)/groute.log 2>&1; then \
+	    grep -h "^sram congestion" $(GROUTE_BAD)/groute.log; echo "groute passed the bad case"; exit 1; \
+	fi
+	@grep -q "^sram congestion (first route): .* 0 gcell layers above" $(GROUTE_BAD)/groute.log \
+	    || { grep -h "^sram congestion" $(GROUTE_BAD)/groute.log; echo "groute-bad: the first route already overflows"; exit 1; }
+	@message=$$(grep -ho "groute: .* after repair" $(GROUTE_BAD)/groute.log | tail -1); \
+	[ -n "$$message" ] || { tail -5 $(GROUTE_BAD)/groute.log; echo "groute refused the bad case for another cause"; exit 1; }; \
+	echo "groute refused the bad case: $$message"
 
 # ============================================================================
 # Extender top

@@ -2,8 +2,9 @@
 # sram_congestion.tcl : global-route demand in gcells around register files
 # ----------------------------------------------------------------------------
 # Sourced after global_route, with sram_cell, sram_band (um) and
-# congestion_report set. Sets sram_overflows to the count of gcells above
-# 100% demand on any routing layer within the band around a register file.
+# congestion_report set, and route_name where a stage reports more than one
+# route. Sets sram_overflows to the count of gcells above 100% demand on
+# any routing layer within the band around a register file.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -75,5 +76,6 @@ for {set i 0} {$i < [llength $grid_x]} {incr i} {
     }
 }
 close $report
-puts [format "sram congestion: %d gcells within %.1f um of the register files, %d gcell layers above 100%%, peak %.0f%% on %s" \
-    $checked $sram_band $sram_overflows $peak $peak_where]
+set route_label [expr {[info exists route_name] ? " ($route_name)" : ""}]
+puts [format "sram congestion%s: %d gcells within %.1f um of the register files, %d gcell layers above 100%%, peak %.0f%% on %s" \
+    $route_label $checked $sram_band $sram_overflows $peak $peak_where]

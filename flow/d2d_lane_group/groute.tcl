@@ -19,14 +19,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose
 
-# The floorplan is judged here: no gcell beside a register file may pass
-# 100% demand on any layer, and a miss is mended at the floorplan, not by
-# the router's effort.
-set congestion_report $build_dir/sram_congestion.rpt
+# The first route is only reported beside the register files, so that the
+# log shows what the repair below adds there.
+set route_name        "first route"
+set congestion_report $build_dir/sram_congestion_first.rpt
 source scripts/sram_congestion.tcl
-if {$sram_overflows > 0} {
-    error "groute: $sram_overflows gcell layers beside the register files above 100%, see $congestion_report"
-}
 
 # ============================================================================
 # Timing repair on global routes
@@ -44,6 +41,21 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt -allow_congestion
 check_placement
 guard_macros
+
+# ============================================================================
+# Demand beside the register files
+# ============================================================================
+
+# The floorplan is judged on the route that is written, after the hold
+# buffers that the repair puts at the register files' pins: no gcell beside
+# a register file may pass 100% demand on any layer, and a miss is mended
+# at the floorplan, not by the router's effort.
+set route_name        "repaired route"
+set congestion_report $build_dir/sram_congestion.rpt
+source scripts/sram_congestion.tcl
+if {$sram_overflows > 0} {
+    error "groute: $sram_overflows gcell layers beside the register files above 100% after repair, see $congestion_report"
+}
 
 # ============================================================================
 # Reports
