@@ -12,7 +12,6 @@ include scripts/handoff.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/grade.mk
-include flow/start.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -139,32 +138,27 @@ signoff-ci-%:
 
 early: early-d2d_lane_group early-d2d_extender
 
-# Every revision of every level from a clean checkout to GDS, each whole
+# Both revisions of every level from a clean checkout to GDS, each whole
 # sign-off run, then the project's own checks. The runs go side by side as
 # their inputs allow: the extender's levels check reads its partition's
-# whole run. An extender run holds up to about 20 GB, so the start-count
-# revision's two runs follow the other four, with the partitions' runs
-# already done (SIGNOFF_SECOND), and no more than two extender runs stand
-# side by side. A run that fails does not stop the others; the target
-# fails at the end unless every run gave SIGNOFF PASS and every own check
-# passed. SIGNOFF_ARGS passes options to every whole run, such as --record.
+# whole run, so no more than two extender runs, of up to about 20 GB each,
+# stand side by side. A run that fails does not stop the others; the
+# target fails at the end unless every run gave SIGNOFF PASS and every own
+# check passed. SIGNOFF_ARGS passes options to every whole run, such as
+# --record.
 SIGNOFF_ARGS       ?=
-SIGNOFF_FIRST      := signoff-run-d2d_lane_group signoff-run-d2d_extender \
+SIGNOFF_RUNS       := signoff-run-d2d_lane_group signoff-run-d2d_extender \
                       signoff-run-d2d_lane_group_eco signoff-run-d2d_extender_eco
-SIGNOFF_START      := signoff-run-d2d_extender_start signoff-run-d2d_extender_eco_start
-SIGNOFF_RUNS       := $(SIGNOFF_FIRST) $(SIGNOFF_START)
 SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-scan-shift-top check-reset-x check-open-window check-vt-share \
                       check-flat-timing check-ir-total check-clock-tree check-eco check-flat-timing-eco check-ir-total-eco \
-                      check-eco-start check-top-floorplan-start check-flat-timing-start check-ir-total-start \
-                      check-clock-tree-start handoff
+                      handoff
 
 .PHONY: signoff $(SIGNOFF_RUNS) check-flat-timing-eco check-ir-total-eco
 
 signoff:
 	@status=0; \
 	rm -f $(foreach run,$(SIGNOFF_RUNS),$(FLOW_BUILD)/$(subst signoff-run-,signoff-,$(run)).log); \
-	$(MAKE) -k -j 4 $(SIGNOFF_FIRST) start-layout start-src eco-start-src || status=1; \
-	$(MAKE) -k -j 2 $(SIGNOFF_START) SIGNOFF_SECOND=1 || status=1; \
+	$(MAKE) -k -j 4 $(SIGNOFF_RUNS) || status=1; \
 	for run in $(subst signoff-run-,,$(SIGNOFF_RUNS)); do \
 	    verdict=$$(tail -1 $(FLOW_BUILD)/signoff-$$run.log 2>/dev/null); \
 	    echo "$$run: $${verdict:-no whole run}"; \
@@ -189,15 +183,6 @@ signoff-run-d2d_extender_eco: signoff-run-d2d_lane_group_eco gds-d2d_extender vi
 	-signoff run signoff/d2d_extender_eco.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender_eco.log 2>&1
 	tail -1 $(FLOW_BUILD)/signoff-d2d_extender_eco.log
 
-# The start-count revision: one routed top, with each partition revision.
-signoff-run-d2d_extender_start: $(if $(SIGNOFF_SECOND),,signoff-run-d2d_lane_group) start-layout start-src
-	-signoff run signoff/d2d_extender_start.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender_start.log 2>&1
-	tail -1 $(FLOW_BUILD)/signoff-d2d_extender_start.log
-
-signoff-run-d2d_extender_eco_start: $(if $(SIGNOFF_SECOND),,signoff-run-d2d_lane_group_eco) start-layout eco-start-src
-	-signoff run signoff/d2d_extender_eco_start.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-d2d_extender_eco_start.log 2>&1
-	tail -1 $(FLOW_BUILD)/signoff-d2d_extender_eco_start.log
-
 # The ECO revision's flat timing and combined drop, on its own whole runs.
 check-flat-timing-eco check-ir-total-eco: check-%-eco:
 	$(MAKE) check-$* LG_SIGNED=$(SIGNED)/d2d_lane_group_eco TOP_SIGNED=$(SIGNED)/d2d_extender_eco \
@@ -209,13 +194,10 @@ check-flat-timing-eco check-ir-total-eco: check-%-eco:
 # share and the ECO's checks depend on the layout alone and run once, in
 # make signoff. The grade's Liberty views for the hand-off are written in
 # the same make as the runs, so that a layout they share is built once.
-SIGNOFF_1150_FIRST      := signoff-run-d2d_lane_group_1150 signoff-run-d2d_extender_1150 \
+SIGNOFF_1150_RUNS       := signoff-run-d2d_lane_group_1150 signoff-run-d2d_extender_1150 \
                            signoff-run-d2d_lane_group_eco_1150 signoff-run-d2d_extender_eco_1150
-SIGNOFF_1150_START      := signoff-run-d2d_extender_start_1150 signoff-run-d2d_extender_eco_start_1150
-SIGNOFF_1150_RUNS       := $(SIGNOFF_1150_FIRST) $(SIGNOFF_1150_START)
 SIGNOFF_1150_OWN_CHECKS := check-flat-timing-1150 check-flat-timing-eco-1150 check-ir-total-1150 check-ir-total-eco-1150 \
-                           check-clock-tree-1150 check-flat-timing-start-1150 check-ir-total-start-1150 \
-                           check-clock-tree-start-1150 handoff-1150
+                           check-clock-tree-1150 handoff-1150
 
 .PHONY: signoff-1150 $(SIGNOFF_1150_RUNS) check-flat-timing-1150 check-ir-total-1150 check-flat-timing-eco-1150 \
         check-ir-total-eco-1150 check-grade-missing-bad
@@ -223,8 +205,7 @@ SIGNOFF_1150_OWN_CHECKS := check-flat-timing-1150 check-flat-timing-eco-1150 che
 signoff-1150:
 	@status=0; \
 	rm -f $(foreach run,$(SIGNOFF_1150_RUNS),$(FLOW_BUILD)/$(subst signoff-run-,signoff-,$(run)).log); \
-	$(MAKE) -k -j 4 $(SIGNOFF_1150_FIRST) views-1150 views-start-1150 start-src eco-start-src || status=1; \
-	$(MAKE) -k -j 2 $(SIGNOFF_1150_START) SIGNOFF_SECOND=1 || status=1; \
+	$(MAKE) -k -j 4 $(SIGNOFF_1150_RUNS) views-1150 || status=1; \
 	for run in $(subst signoff-run-,,$(SIGNOFF_1150_RUNS)); do \
 	    verdict=$$(tail -1 $(FLOW_BUILD)/signoff-$$run.log 2>/dev/null); \
 	    echo "$$run: $${verdict:-no whole run}"; \
@@ -239,8 +220,6 @@ signoff-run-d2d_lane_group_1150:     gds-d2d_lane_group views-d2d_lane_group
 signoff-run-d2d_extender_1150:       signoff-run-d2d_lane_group_1150 gds-d2d_extender views-d2d_extender
 signoff-run-d2d_lane_group_eco_1150: eco-layout synth-d2d_lane_group_eco
 signoff-run-d2d_extender_eco_1150:   signoff-run-d2d_lane_group_eco_1150 gds-d2d_extender views-d2d_extender
-signoff-run-d2d_extender_start_1150:     $(if $(SIGNOFF_SECOND),,signoff-run-d2d_lane_group_1150) start-layout start-src
-signoff-run-d2d_extender_eco_start_1150: $(if $(SIGNOFF_SECOND),,signoff-run-d2d_lane_group_eco_1150) start-layout eco-start-src
 
 $(SIGNOFF_1150_RUNS): signoff-run-%:
 	-signoff run signoff/$*.toml $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff-$*.log 2>&1

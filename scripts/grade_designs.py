@@ -18,8 +18,6 @@ SOURCES = {
     "d2d_lane_group_eco": "designs/d2d_lane_group_eco.json",
     "d2d_extender": "design.json",
     "d2d_extender_eco": "designs/d2d_extender_eco.json",
-    "d2d_extender_start": "designs/d2d_extender_start.json",
-    "d2d_extender_eco_start": "designs/d2d_extender_eco_start.json",
 }
 
 

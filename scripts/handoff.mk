@@ -127,7 +127,6 @@ CLOCK_SKEW_PCT  := 5
 CLOCK_CORNERS   := SS:slow FF:fast
 CLOCK_LG_SDC    := constraints/d2d_lane_group.func.sdc
 CLOCK_TOP_SDC   := constraints/d2d_extender.func.sdc
-CLOCK_TOP_DEF   ?= $(TOP)/final.def
 
 # Runs the clock-tree check of level $(1) on DEF $(2) with SDC $(3), LEF
 # list $(4), SPEF folder $(5) and work folder $(6), both corners side by side.
@@ -150,10 +149,10 @@ check-clock-tree: $(TIMER_LIBS)
 	@test -f $(LG)/final.def || { echo "check-clock-tree: FAIL (partition not routed, no $(LG)/final.def)"; exit 1; }
 	@status=0; \
 	$(call clock_tree,partition,$(LG)/final.def,$(CLOCK_LG_SDC),$(ASAP7_LEFS),$(LG_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
-	if [ ! -f $(CLOCK_TOP_DEF) ]; then \
-	    echo "check-clock-tree: FAIL (top not routed yet, no $(CLOCK_TOP_DEF))"; exit 1; \
+	if [ ! -f $(TOP)/final.def ]; then \
+	    echo "check-clock-tree: FAIL (top not routed yet, no $(TOP)/final.def)"; exit 1; \
 	fi; \
-	$(call clock_tree,top,$(CLOCK_TOP_DEF),$(CLOCK_TOP_SDC),$(ASAP7_LEFS) $(LG_VIEWS)/d2d_lane_group.lef,$(TOP_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
+	$(call clock_tree,top,$(TOP)/final.def,$(CLOCK_TOP_SDC),$(ASAP7_LEFS) $(LG_VIEWS)/d2d_lane_group.lef,$(TOP_SIGNED)/parasitics,$(CHECKS)/clock_tree) || status=1; \
 	if [ $$status = 0 ]; then \
 	    echo "check-clock-tree: PASS (skew and partition insertion within $(CLOCK_SKEW_PCT)% of the period at SS and FF)"; \
 	else \
@@ -232,15 +231,15 @@ LG_HANDOFF = \
     $(foreach mode,func shift,constraints/d2d_lane_group$(5).$(mode).sdc:d2d_lane_group.$(mode).sdc)
 
 # $(1) the extender's GDS, $(2) its views, $(3) its whole sign-off run,
-# $(4) and $(5) as above, and $(6) its build folder when not the base's;
-# the routed database, DEF and netlist serve both partition revisions.
+# $(4) and $(5) as above; the routed database, DEF and netlist are the
+# same in both revisions.
 TOP_HANDOFF = \
-    $(or $(6),$(TOP))/6_final.odb:d2d_extender.odb \
-    $(or $(6),$(TOP))/final.def:d2d_extender.def \
+    $(TOP)/6_final.odb:d2d_extender.odb \
+    $(TOP)/final.def:d2d_extender.def \
     $(1):d2d_extender.gds \
     $(2)/d2d_extender.lef:d2d_extender.lef \
     $(foreach view,slow typical fast,$(or $(4),$(2))/d2d_extender_$(view).lib:d2d_extender_$(view).lib) \
-    $(or $(6),$(TOP))/final.v:d2d_extender.v \
+    $(TOP)/final.v:d2d_extender.v \
     $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef:d2d_extender_$(corner).spef) \
     $(foreach mode,func shift,constraints/d2d_extender$(5).$(mode).sdc:d2d_extender.$(mode).sdc)
 
@@ -274,10 +273,8 @@ handoff:
 	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOP)/d2d_extender.gds,$(TOP)/views,$(TOP_SIGNED)),$(HANDOFF)/base,$(TOP)/final.def) || status=1; \
 	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LGE),$(LGE_VIEWS),$(SIGNED)/d2d_lane_group_eco),$(HANDOFF)/eco,$(LGE_VIEWS)/d2d_lane_group.lef) || status=1; \
 	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPE)/d2d_extender.gds,$(TOPE_VIEWS),$(SIGNED)/d2d_extender_eco),$(HANDOFF)/eco,$(TOP)/final.def) || status=1; \
-	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPS)/d2d_extender.gds,$(TOPS_VIEWS),$(SIGNED)/d2d_extender_start,,,$(TOPS)),$(HANDOFF)/start,$(TOPS)/final.def) || status=1; \
-	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPES)/d2d_extender.gds,$(TOPES_VIEWS),$(SIGNED)/d2d_extender_eco_start,,,$(TOPS)),$(HANDOFF)/eco_start,$(TOPS)/final.def) || status=1; \
 	if [ $$status = 0 ]; then \
-	    echo "handoff: PASS (databases, GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels, both partition revisions and the start-count revision in $(HANDOFF))"; \
+	    echo "handoff: PASS (databases, GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of both levels and both revisions in $(HANDOFF))"; \
 	else \
 	    echo "handoff: FAIL (views missing, see above)"; exit 1; \
 	fi
@@ -292,10 +289,8 @@ handoff-1150:
 	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOP)/d2d_extender.gds,$(TOP)/views,$(SIGNED)/d2d_extender_1150,$(TOP_VIEWS_1150),_1150),$(HANDOFF_1150)/base,$(TOP)/final.def) || status=1; \
 	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LGE),$(LGE_VIEWS),$(SIGNED)/d2d_lane_group_eco_1150,$(LGE_VIEWS_1150),_1150),$(HANDOFF_1150)/eco,$(LGE_VIEWS)/d2d_lane_group.lef) || status=1; \
 	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPE)/d2d_extender.gds,$(TOPE_VIEWS),$(SIGNED)/d2d_extender_eco_1150,$(TOPE_VIEWS_1150),_1150),$(HANDOFF_1150)/eco,$(TOP)/final.def) || status=1; \
-	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPS)/d2d_extender.gds,$(TOPS_VIEWS),$(SIGNED)/d2d_extender_start_1150,$(TOPS_VIEWS_1150),_1150,$(TOPS)),$(HANDOFF_1150)/start,$(TOPS)/final.def) || status=1; \
-	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOPES)/d2d_extender.gds,$(TOPES_VIEWS),$(SIGNED)/d2d_extender_eco_start_1150,$(TOPES_VIEWS_1150),_1150,$(TOPS)),$(HANDOFF_1150)/eco_start,$(TOPS)/final.def) || status=1; \
 	if [ $$status = 0 ]; then \
-	    echo "handoff-1150: PASS (both levels, both partition revisions and the start-count revision at 1,150 MHz in $(HANDOFF_1150))"; \
+	    echo "handoff-1150: PASS (both levels and both revisions at 1,150 MHz in $(HANDOFF_1150))"; \
 	else \
 	    echo "handoff-1150: FAIL (files missing, see above)"; exit 1; \
 	fi
