@@ -144,14 +144,15 @@ early: early-d2d_lane_group early-d2d_extender
 # whole run, so no more than two extender runs, of up to about 20 GB each,
 # stand side by side. A run that fails does not stop the others; the
 # target fails at the end unless every run gave SIGNOFF PASS and every own
-# check passed. SIGNOFF_ARGS passes options to every whole run, such as
-# --record.
+# check passed. The last own check writes the hand-off and reads its SDCs
+# back in a plain timer. SIGNOFF_ARGS passes options to every whole run,
+# such as --record.
 SIGNOFF_ARGS       ?=
 SIGNOFF_RUNS       := signoff-run-d2d_lane_group signoff-run-d2d_extender \
                       signoff-run-d2d_lane_group_eco signoff-run-d2d_extender_eco
 SIGNOFF_OWN_CHECKS := check-floorplan check-top-floorplan check-scan-shift check-scan-shift-top check-reset-x check-open-window check-vt-share \
                       check-flat-timing check-ir-total check-clock-tree check-eco check-flat-timing-eco check-ir-total-eco \
-                      handoff
+                      check-handoff-sdc
 
 .PHONY: signoff $(SIGNOFF_RUNS) check-flat-timing-eco check-ir-total-eco
 
@@ -197,7 +198,7 @@ check-flat-timing-eco check-ir-total-eco: check-%-eco:
 SIGNOFF_1150_RUNS       := signoff-run-d2d_lane_group_1150 signoff-run-d2d_extender_1150 \
                            signoff-run-d2d_lane_group_eco_1150 signoff-run-d2d_extender_eco_1150
 SIGNOFF_1150_OWN_CHECKS := check-flat-timing-1150 check-flat-timing-eco-1150 check-ir-total-1150 check-ir-total-eco-1150 \
-                           check-clock-tree-1150 handoff-1150
+                           check-clock-tree-1150 check-handoff-sdc-1150
 
 .PHONY: signoff-1150 $(SIGNOFF_1150_RUNS) check-flat-timing-1150 check-ir-total-1150 check-flat-timing-eco-1150 \
         check-ir-total-eco-1150 check-grade-missing-bad
@@ -260,7 +261,7 @@ check-grade-missing-bad:
 # ============================================================================
 
 OWN_CHECKS := check-scan-shift-placed check-scan-shift-bad check-reset-x check-reset-x-bad check-open-window check-open-window-bad check-vt-share-placed check-vt-share-bad check-vt-share-missing-bad \
-              check-designs check-designs-bad check-grade-missing-bad
+              check-designs check-designs-bad check-grade-missing-bad check-handoff-sdc-bad
 
 ci: lint unit flow-ci $(OWN_CHECKS)
 	$(MAKE) -j 2 signoff-ci

@@ -243,10 +243,35 @@ TOP_HANDOFF = \
     $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef:d2d_extender_$(corner).spef) \
     $(foreach mode,func shift,constraints/d2d_extender$(5).$(mode).sdc:d2d_extender.$(mode).sdc)
 
+# The port budgets of the committed SDCs ask the sign-off helper for a
+# reference register of the loaded layout, and the die's timer has neither
+# the helper nor the layout. Each handed-off SDC is therefore written by
+# the timer from a session that holds the level's handed-off DEF and its
+# parasitics at SS, TT and FF, with every reference pin named. The kit's
+# register file views stand beside the partition, and the partition's
+# handed-off views beside the extender. The entry file is flattened first,
+# with its driving cells kept.
+RESOLVE_WORK       = $(CHECKS)/resolve_sdc
+RESOLVE_TIMER_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner).lib))
+resolve_lefs       = $(ASAP7_LEFS) $(if $(filter d2d_extender,$(1)),$(2)/d2d_lane_group/d2d_lane_group.lef)
+resolve_libs       = $(if $(filter d2d_extender,$(1)), \
+                         SS $(2)/d2d_lane_group/d2d_lane_group_slow.lib TT $(2)/d2d_lane_group/d2d_lane_group_typical.lib \
+                         FF $(2)/d2d_lane_group/d2d_lane_group_fast.lib, \
+                         $(foreach corner,SS TT FF,$(corner) $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib))
+
+# Writes entry file $(2) of level $(1) as $(4) into hand-off folder $(3).
+resolve_sdc = ( \
+    work=$(RESOLVE_WORK)/$$(echo $(3)/$(1) | tr / _); mkdir -p $$work; \
+    python3 scripts/flatten_sdc.py $(2) $$work/$(4) > /dev/null \
+    && RESOLVE_SDC=$$work/$(4) RESOLVE_SOURCE=$(2) RESOLVE_OUT=$(3)/$(1)/$(4) RESOLVE_DEF=$(3)/$(1)/$(1).def \
+       RESOLVE_SPEFS="$(foreach corner,SS TT FF,$(corner) $(3)/$(1)/$(1)_$(corner).spef)" \
+       RESOLVE_LEFS="$(call resolve_lefs,$(1),$(3))" RESOLVE_MACRO_LIBS="$(strip $(call resolve_libs,$(1),$(3)))" \
+       RESOLVE_LIB_DIR=$(CHECKS)/liberty $(OPEN_ROAD) scripts/resolve_sdc.tcl > $$work/$(4).log 2>&1 \
+    || { tail -5 $$work/$(4).log; echo "handoff $(1): cannot resolve $(2), see $$work/$(4).log"; exit 1; } )
+
 # Copies level $(1)'s list $(2) into $(3)/$(1), with the pin order from
 # $(4), only when every file is there, so that no partial set is handed off.
-# An entry file reads its mode's source by a relative path, so SDCs are
-# written flattened, with their driving cells kept.
+# The SDCs of both modes are written last, side by side.
 handoff_level = ( \
     missing=0; \
     for pair in $(2) $(4):pins; do \
@@ -256,18 +281,22 @@ handoff_level = ( \
     echo "FIGURE handoff_missing_$(1) $$missing"; \
     if [ $$missing -ne 0 ]; then exit 1; fi; \
     rm -rf $(3)/$(1); mkdir -p $(3)/$(1); \
-    for pair in $(2); do \
+    for pair in $(filter-out %.sdc,$(2)); do \
         IFS=: read source name <<< "$$pair"; \
-        case $$name in \
-            *.sdc) python3 scripts/flatten_sdc.py $$source $(3)/$(1)/$$name > /dev/null \
-                       || { echo "handoff $(1): cannot flatten $$source"; rm -rf $(3)/$(1); exit 1; } ;; \
-            *)     cp $$source $(3)/$(1)/$$name ;; \
-        esac; \
+        cp $$source $(3)/$(1)/$$name; \
     done; \
+    resolved=0; pids=""; \
+    for pair in $(filter %.sdc,$(2)); do \
+        IFS=: read source name <<< "$$pair"; \
+        $(call resolve_sdc,$(1),$$source,$(3),$$name) & pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || resolved=1; done; \
+    if [ $$resolved -ne 0 ]; then rm -rf $(3)/$(1); exit 1; fi; \
+    grep -h "^resolve sdc: [a-z_]* from" $(RESOLVE_WORK)/$$(echo $(3)/$(1) | tr / _)/*.log | sort -u; \
     python3 scripts/pin_order.py $(4) $(3)/$(1)/$(1).pins.txt; \
     echo "FIGURE handoff_files_$(1) $$(ls $(3)/$(1) | wc -l)" )
 
-handoff:
+handoff: $(RESOLVE_TIMER_LIBS)
 	@status=0; \
 	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LG),$(LG_VIEWS),$(LG_SIGNED)),$(HANDOFF)/base,$(LG_VIEWS)/d2d_lane_group.lef) || status=1; \
 	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOP)/d2d_extender.gds,$(TOP)/views,$(TOP_SIGNED)),$(HANDOFF)/base,$(TOP)/final.def) || status=1; \
@@ -283,7 +312,7 @@ handoff:
 # SPEF and SDC only, since the layouts are shared.
 HANDOFF_1150 := $(HANDOFF)/1150
 
-handoff-1150:
+handoff-1150: $(RESOLVE_TIMER_LIBS)
 	@status=0; \
 	$(call handoff_level,d2d_lane_group,$(call LG_HANDOFF,$(LG),$(LG_VIEWS),$(SIGNED)/d2d_lane_group_1150,$(LG_VIEWS_1150),_1150),$(HANDOFF_1150)/base,$(LG_VIEWS)/d2d_lane_group.lef) || status=1; \
 	$(call handoff_level,d2d_extender,$(call TOP_HANDOFF,$(TOP)/d2d_extender.gds,$(TOP)/views,$(SIGNED)/d2d_extender_1150,$(TOP_VIEWS_1150),_1150),$(HANDOFF_1150)/base,$(TOP)/final.def) || status=1; \
@@ -301,3 +330,75 @@ handoff-bad:
 	else \
 	    echo "handoff refused the bad case, as it must"; \
 	fi
+
+# ============================================================================
+# Hand-off SDCs in a plain timer
+# ============================================================================
+
+# Each handed-off SDC is read alone in the open timer, as the die's timer
+# reads it: with only its level's netlist, the kit's slow Liberty and the
+# SS parasitics, and the partition's slow view beside the extender. No line
+# may read another file or ask the sign-off helper for a reference, and the
+# read may give no warning or error. The four SDCs of a hand-off folder are
+# read side by side, one thread each.
+SDC_KIT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                   $(lastword $(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+SDC_KIT_MACRO = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# Reads every SDC of hand-off folders $(1) in work folder $(2); $(3) names
+# the check in the verdict.
+handoff_sdc = ( \
+    rm -rf $(2); mkdir -p $(2); count=0; \
+    for folder in $(1); do \
+        pids=""; \
+        for level in d2d_lane_group d2d_extender; do \
+            macro=$(SDC_KIT_MACRO); \
+            [ $$level = d2d_extender ] && macro=$$folder/d2d_lane_group/d2d_lane_group_slow.lib; \
+            for mode in func shift; do \
+                sdc=$$folder/$$level/$$level.$$mode.sdc; count=$$((count + 1)); \
+                log=$(2)/$$(echo $$sdc | tr / _).log; \
+                if [ ! -s $$sdc ]; then echo "handoff sdc: FAIL $$sdc is missing" > $$log; continue; fi; \
+                SDC_FILE=$$sdc SDC_DESIGN=$$level SDC_NETLIST=$$folder/$$level/$$level.v \
+                SDC_SPEF=$$folder/$$level/$${level}_SS.spef SDC_LIBS="$(SDC_KIT_LIBS) $$macro" \
+                    $(OPEN_STA) scripts/handoff_sdc.tcl > $$log 2>&1 & pids="$$pids $$!"; \
+            done; \
+        done; \
+        for pid in $$pids; do wait $$pid; done; \
+    done; \
+    grep -h "^handoff sdc:\|^  fault:" $(2)/*.log; \
+    passed=$$(grep -l "^handoff sdc: PASS" $(2)/*.log | wc -l); \
+    if [ $$passed -eq $$count ]; then \
+        echo "$(3): PASS ($$count handed-off SDCs load alone in a plain timer)"; \
+    else \
+        echo "$(3): FAIL ($$((count - passed)) of $$count handed-off SDCs do not load alone, see $(2))"; exit 1; \
+    fi )
+
+.PHONY: check-handoff-sdc check-handoff-sdc-1150 check-handoff-sdc-bad
+
+# Each grade's check writes its hand-off first.
+check-handoff-sdc: handoff
+	@$(call handoff_sdc,$(HANDOFF)/base $(HANDOFF)/eco,$(CHECKS)/handoff_sdc,check-handoff-sdc)
+
+check-handoff-sdc-1150: handoff-1150
+	@$(call handoff_sdc,$(HANDOFF_1150)/base $(HANDOFF_1150)/eco,$(CHECKS)/handoff_sdc_1150,check-handoff-sdc-1150)
+
+# Each case must be refused on the partition's placed netlist: its SDC
+# flattened as the hand-off wrote it before, which sources the sign-off
+# helper and asks it for every reference, and a written SDC whose
+# reference register is not in the netlist.
+HANDOFF_SDC_BAD := $(CHECKS)/handoff_sdc_bad
+
+check-handoff-sdc-bad: $(LG)/placed.v
+	@rm -rf $(HANDOFF_SDC_BAD); mkdir -p $(HANDOFF_SDC_BAD)
+	@python3 scripts/flatten_sdc.py constraints/d2d_lane_group.func.sdc $(HANDOFF_SDC_BAD)/helper.sdc > /dev/null
+	@cp tests/cases/handoff_sdc_bad/missing_pin.sdc $(HANDOFF_SDC_BAD)/missing_pin.sdc
+	@for case in helper missing_pin; do \
+	    if SDC_FILE=$(HANDOFF_SDC_BAD)/$$case.sdc SDC_DESIGN=d2d_lane_group SDC_NETLIST=$(LG)/placed.v SDC_SPEF= \
+	            SDC_LIBS="$(SDC_KIT_LIBS) $(SDC_KIT_MACRO)" $(OPEN_STA) scripts/handoff_sdc.tcl \
+	            > $(HANDOFF_SDC_BAD)/$$case.log 2>&1; then \
+	        grep -h "^handoff sdc" $(HANDOFF_SDC_BAD)/$$case.log; echo "check-handoff-sdc passed the bad case $$case"; exit 1; \
+	    fi; \
+	    reason=$$(grep -h "^  fault: " $(HANDOFF_SDC_BAD)/$$case.log | head -1); \
+	    [ -n "$$reason" ] || { tail -5 $(HANDOFF_SDC_BAD)/$$case.log; echo "check-handoff-sdc refused $$case for another cause"; exit 1; }; \
+	    echo "check-handoff-sdc refused $$case: $${reason#  fault: }"; \
+	done
