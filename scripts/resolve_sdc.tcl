@@ -13,7 +13,9 @@ set corners  {SS TT FF}
 # Liberty, layout and parasitics
 # ============================================================================
 
-# RVT comes first, so that it sets the units.
+# RVT comes first, so that it sets the units. The sequential cells are the
+# timer's copies, whose clock gates pass the edge in shift as well, so that
+# the gated registers count towards the mean as they do in the sign-off.
 define_corners {*}$corners
 foreach corner $corners {
     foreach vt {RVT LVT SLVT} {
