@@ -117,26 +117,39 @@ set tap_nets  [trunk_tree clk_trunk $groups $tap_xs $trunk_y $clock_net]
 
 # The west end's registers must see the same edge as the partitions'
 # registers, about 200 ps behind their pins. Their branch leaves the trunk
-# at the node above partitions 0 and 1 and runs back west, which takes the
-# place of a long chain of delay cells.
+# at the node above partitions 0 and 1 and ends at a buffer amid them, and
+# the delay that they lack goes in as cells once the trees are built. A
+# branch laid long to stand for that delay followed the width of the west
+# end rather than the partitions' views, was priced some 25 ps high at FF
+# before routing, and hardly slowed at SS, where the partitions' cells
+# take twice as long.
 set branch_net [[[$block findInst clk_tap_0] findITerm A] getNet]
 set branch_x   [expr {[lindex [[$branch_net getFirstDriverInst] getLocation] 0] / double($dbu)}]
-set west_x     [expr {$west_x1 / 2}]
+set west_xs {}
+set west_ys {}
+set gate_xs {}
+set gate_ys {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $partition_cell} continue
+    lassign [$inst getLocation] x y
+    if {$x / double($dbu) >= $west_x1} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_xs [expr {$x / double($dbu)}]
+        lappend gate_ys [expr {$y / double($dbu)}]
+    } else {
+        lappend west_xs [expr {$x / double($dbu)}]
+        lappend west_ys [expr {$y / double($dbu)}]
+    }
+}
+set west_x     [expr {[tcl::mathop::+ {*}$west_xs] / [llength $west_xs]}]
 set west_in    [trunk_run clk_westward $branch_x $west_x $trunk_y $branch_net]
-set west_net   [clock_buffer clk_west $west_x [expr {$trunk_y / 2}] $west_in]
+set west_net   [clock_buffer clk_west $west_x [expr {[tcl::mathop::+ {*}$west_ys] / [llength $west_ys]}] $west_in]
 
 # The builder does not balance the branches behind the west end's clock
 # gates against the rest, and each gate and its own tree add 100 to 200 ps
 # at the slow corner. The gates take their clock from a buffer of their
 # own amid them, a stage and the west end's tree ahead of the registers.
-set gate_xs {}
-set gate_ys {}
-foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    lappend gate_xs [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
-    lappend gate_ys [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
-}
 set gates_net  [clock_buffer clk_gates [expr {[tcl::mathop::+ {*}$gate_xs] / [llength $gate_xs]}] \
     [expr {[tcl::mathop::+ {*}$gate_ys] / [llength $gate_ys]}] $west_in]
 
@@ -201,33 +214,60 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # ============================================================================
-# Clock gates
+# Branch balance
 # ============================================================================
 
-# The gates' own trees differ in depth, and the builder leaves them so. A
-# gate whose registers come early against the west end's other registers
-# gets clock buffers in front of it, judged at the fast corner.
+# The builder balances each tree by itself: the west end's, those behind
+# the clock gates and those under the taps, which take in the partitions'
+# insertion delay. It can also hold a gate's tree back to spare hold
+# cells. Every branch is brought to the latest one at the fast corner,
+# where hold binds: a branch early by more than the reach gets a clock
+# buffer in front of it, round by round. The aim is fixed before the first
+# round, since a buffer that overshoots would otherwise raise it each time.
+proc net_loads {net} {
+    lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+
+proc branch_means {branches} {
+    dict map {name branch} $branches { mean_arrival [lindex $branch 1] fast }
+}
+
+set branches [dict create west [list [net_loads $west_net] [tap_sinks [$west_net getName]]]]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    dict set branches [$inst getName] [list [get_pins [$inst getName]/CLK] \
+        [tap_sinks [[[$inst findITerm GCLK] getNet] getName]]]
+}
+foreach net $tap_nets group $groups {
+    dict set branches tap_$group [list [net_loads $net] [lsearch -all -inline -not [tap_sinks [$net getName]] */core_clk]]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set aim   [mean_arrival [tap_sinks [$west_net getName]] fast]
-set gates [lmap inst [$block getInsts] { if {![string match ICG* [[$inst getMaster] getName]]} continue; set inst }]
+set first [branch_means $branches]
+set aim   [tcl::mathfunc::max {*}[dict values $first]]
+set added [dict map {name branch} $branches { expr 0 }]
 for {set round 0} {$round < $clock_pin_rounds} {incr round} {
-    set added 0
-    foreach inst $gates {
-        set gated [tap_sinks [[[$inst findITerm GCLK] getNet] getName]]
-        if {$aim - [mean_arrival $gated fast] <= $clock_pin_reach} continue
-        set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
-        insert_buffer -buffer_cell $clock_pin_buffer -load_pins [get_pins [$inst getName]/CLK] \
-            -buffer_name ${name}_delay -net_name ${name}_delay
-        incr added
+    set means [branch_means $branches]
+    set count 0
+    dict for {name branch} $branches {
+        if {$aim - [dict get $means $name] <= $clock_pin_reach} continue
+        set label [string map {. _ \\ {} [ _ ] _} $name]
+        insert_buffer -buffer_cell $clock_pin_buffer -load_pins [lindex $branch 0] \
+            -buffer_name ${label}_delay -net_name ${label}_delay
+        dict incr added $name
+        incr count
     }
-    if {$added == 0} break
+    if {$count == 0} break
     estimate_parasitics -placement
 }
-foreach inst $gates {
-    set gated [tap_sinks [[[$inst findITerm GCLK] getNet] getName]]
-    puts [format "cts: gate %-48s registers %+6.1f ps (fast)" [$inst getName] \
-        [expr {[mean_arrival $gated fast] - $aim}]]
+set means [branch_means $branches]
+dict for {name mean} $means {
+    puts [format "cts: branch %-48s registers %+6.1f ps (fast), first %+6.1f ps, %d buffers" $name \
+        [expr {$mean - $aim}] [expr {[dict get $first $name] - $aim}] [dict get $added $name]]
 }
 
 clock_net_layers
