@@ -1577,7 +1577,7 @@ west of the pin in the middle of the north channel, is its root. The node stands
 partition clock pins, which lie 21 um west of their partitions' middles.
 From it a binary tree of equal branches ends in one tap above each
 partition's clock pin, eight taps at y = 104.76 um, 398 um of wire from the
-root. The 20 trunk cells are ``BUFx12f_ASAP7_75t_L``, no run between two of
+root. The 19 trunk cells are ``BUFx12f_ASAP7_75t_L``, no run between two of
 them is longer than 120 um, and the trunk nets keep to M6 and M7. Trees are
 grown only under the taps, under the west end's root and under the clock
 gates. Under each tap the relay stage's registers are delayed by the
@@ -1594,20 +1594,35 @@ on that layout. Moving the pin to the tree's root takes those six stages
 out of every clock path (run 014).
 
 The west end's registers take their branch from the trunk node above
-partitions 0 and 1, so they see the edge of the partitions' registers
-without a long chain of delay cells. The 15 clock gates share a buffer placed
-among them, and a gate whose registers come early gets clock buffers in
-front of it. After global route, each partition clock pin gets ``BUFx4``
+partitions 0 and 1. It ends at a buffer at the centroid of their
+registers, and the 15 clock gates share a second buffer placed among them.
+The tree builder balances each tree by itself, so once the trees are built
+every branch of the top's registers is brought to the latest of them at
+FF, where hold binds. The branches are the west end's net, the tree behind
+each clock gate and the registers under each tap, and a branch more than
+10 ps early gets ``BUFx4`` delay cells in front of it. The west end's
+delay is thus made of cells, as the partitions' own is, and it follows
+their views. After global route, each partition clock pin gets ``BUFx4``
 delay cells until the partition's total insertion, its pin arrival plus its
 view's insertion delay, lies 22 ps after the mean arrival at the top's
-registers at FF, where hold binds.
+registers at FF.
+
+Up to release 1.2 the west end's branch ran on to the middle of the west
+end and back, a wire in place of the delay cells, and only the gates that
+came early were balanced. That wire's length followed the strip's
+outline. When the partition grew 2.16 um taller, the west end grew
+25.5 um wider and the branch gained a repeater, while the partition's
+view lost 18 ps of insertion at SS. On extracted wires the west end's
+registers then came about 20 ps after the taps' at FF, a gate's tree that
+the builder held back came 10 ps after the other gates', and the flavour
+trim left 46.6 ps of skew at SS.
 
 15.3 Balance at both corners
 ----------------------------
 
-The trunk and the west end's branch are long wires with few cells, while
-each partition's own tree is all cells. Cell delay about doubles from FF to
-SS and wire delay hardly moves, so a tree balanced at FF comes apart at SS:
+The trunk is long wires with few cells, while each partition's own tree
+is all cells. Cell delay about doubles from FF to SS and wire delay hardly
+moves, so a tree balanced at FF comes apart at SS:
 the layout of run 009 had 95.0 ps of skew over the top's registers at SS.
 The ratio of a buffer's delay at SS to FF depends on its flavour, about 2.0
 for R, 1.8 for L and 1.7 for SL, and the flavours of one cell share its
