@@ -9,11 +9,11 @@
 eco_read_path {u_rx_path.u_decode.tile_rx_*/D}
 
 set decode     u_rx_path.u_decode
-set reset_n    rebuffer1377/Y
-set flag_reset _21478_/Y
-set flag_clear _22112_/Y
-set read_hit   rebuffer1209/Y
-set flags_addr remap2493/Y
+set reset_n    _21044_/Y
+set flag_reset _21046_/Y
+set flag_clear _21630_/Y
+set read_hit   _21403_/Y
+set flags_miss _21398_/Y
 
 # ============================================================================
 # Dropped word: valid low, data zero
@@ -48,18 +48,27 @@ for {set column 0} {$column < 4} {incr column} {
 
 # flag <= reset_n & (uncorrected | flag & !(clear & write_data)), so a set
 # wins over a clear in the same cycle. The reset comes through the inverted
-# reset tree, as the other flags' does, from the inverter's own output, the
-# one net of that tree with room under the fanout limit.
+# reset tree from the inverter that resets the other flags, which has room
+# under the fanout limit.
+# The clear comes late in the cycle from the ring's address decode by the
+# old flags, 50 um from the spare flops, so it enters the last gate,
+#   !D = (clear & write_data & !uncorrected) | reset | !(uncorrected | flag),
+# and a buffer at the decode drives the wire and keeps the decode's load.
+eco_gate eco_clear_buffer BUFx4f_ASAP7_75t_R -near [lindex [split $flag_clear /] 0] \
+    A $flag_clear Y eco_flag_clear
+
 for {set column 0} {$column < 4} {incr column} {
     set flag       "u_lane_errors.flags\[[expr {11 + $column}]\]\$_SDFF_PP0_"
-    set write_data [format "input%d/Y" [expr {1637 + $column}]]
+    set write_data [format "input%d/Y" [expr {1469 + $column}]]
     set uncorrected "$decode.err_uncorrected\[$column\]\$_SDFF_PP0_"
 
     eco_flop $flag $uncorrected D eco_flag_d_$column
-    eco_gate eco_flag_clear_$column AO21x1_ASAP7_75t_R -near $flag \
-        A1 $write_data A2 $flag_clear B $flag/QN Y eco_flag_lost_$column
-    eco_gate eco_flag_next_$column AOI21x1_ASAP7_75t_R -near $flag \
-        A1 eco_flag_lost_$column A2 $uncorrected/QN B $flag_reset Y eco_flag_d_$column
+    eco_gate eco_flag_clearable_gate_$column AND2x2_ASAP7_75t_R -near $flag \
+        A $write_data B $uncorrected/QN Y eco_flag_clearable_$column
+    eco_gate eco_flag_idle_gate_$column AND2x2_ASAP7_75t_R -near $flag \
+        A $uncorrected/QN B $flag/QN Y eco_flag_idle_$column
+    eco_gate eco_flag_next_$column AOI211x1_ASAP7_75t_R -near $flag \
+        A1 eco_flag_clear A2 eco_flag_clearable_$column B $flag_reset C eco_flag_idle_$column Y eco_flag_d_$column
 
     # The spare flops stand by the read path, 50 to 100 um from the
     # interrupt and the ring node, too far for an x1 output.
@@ -73,7 +82,7 @@ for {set column 0} {$column < 4} {incr column} {
 # Bits 14 to 11 are masked by the uncorrected mask bits 7 to 4. The
 # interrupt register's input inverter now takes
 #   !irq_next = old & (reset_n_low | no new flag under its mask)
-set irq_inverter _34591_
+set irq_inverter _33985_
 set mask_n [lmap bit {4 5 6 7} { format "u_lane_errors.mask\[%d\]\$_SDFF_PP0_/QN" $bit }]
 set flag_n {eco_flag_n_0 eco_flag_n_1 eco_flag_n_2 eco_flag_n_3}
 eco_gate eco_irq_quiet_low OA22x2_ASAP7_75t_R -near $irq_inverter \
@@ -92,7 +101,9 @@ eco_connect $irq_inverter A eco_irq_low
 
 # ring_out_data[11+c] takes the flag when a read hits ERR_FLAGS; the OR
 # stands at the register, since the read mux is the ring node's late path.
-eco_gate eco_read_select NAND2x1_ASAP7_75t_R A $read_hit B $flags_addr Y eco_read_flags_n
+# The base decodes the ERR_FLAGS address only inverted, as a miss.
+eco_gate eco_flags_addr INVx1_ASAP7_75t_R A $flags_miss Y eco_flags_hit
+eco_gate eco_read_select NAND2x1_ASAP7_75t_R A $read_hit B eco_flags_hit Y eco_read_flags_n
 for {set column 0} {$column < 4} {incr column} {
     set ring_data "u_ring_node.ring_out_data\[[expr {11 + $column}]\]\$_DFF_P_"
     eco_gate eco_read_flag_$column NOR2x1_ASAP7_75t_R -near $ring_data \
