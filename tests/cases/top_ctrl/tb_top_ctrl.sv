@@ -618,7 +618,9 @@ module tb_top_ctrl;
     check(retrain_count[7] == 1, "group 7 stayed locked");
     check(entry_pairs == 7, $sformatf("%0d entries to LOCKED, expected 7", entry_pairs));
 
-    // start count: groups 0 to 4 open, group 7 has no peer lock state
+    // Start count: groups 0 to 4 open. Group 7 has announced its lock but
+    // has no peer lock state, so it goes on in LOCKED with its release open
+    // and tile_tx closed. Group 6 never announced its lock and stops.
     while (dut.epoch < 24'd2620) begin
       @(posedge core_clk);
     end
@@ -630,9 +632,10 @@ module tb_top_ctrl;
         check(tx_open_rise[g] == 0, $sformatf("group %0d opened", g));
       end
     end
-    expect_read(4'd8, 8'h03, {8'd0, 8'h1D, 8'hE2, 8'h1D});
+    check(dut.part_lock_rx_open[7] === 1'b1, "group 7 waits in LOCKED with its release open");
+    expect_read(4'd8, 8'h03, {8'd0, 8'h1D, 8'h62, 8'h9D});
     check(spine_irq === 1'b1, "lock errors raise spine_irq");
-    expect_read(4'd8, 8'h05, 32'h0000_00E2);
+    expect_read(4'd8, 8'h05, 32'h0000_0062);
     cfg_write(4'd8, 8'h05, 32'h0000_00FF);
     expect_read(4'd8, 8'h05, 32'h0000_0000);
     repeat (3) @(posedge core_clk);
@@ -668,7 +671,7 @@ module tb_top_ctrl;
     check(dut.part_lock_rx_open[2] === 1'b1, "retrained group opens rx at once");
     check(dut.part_lock_tx_open[2] === 1'b0, "tx waits for the peer's lock state");
     check(marker_state[2] == 1, "retrain lock sends a pair with lock state 1");
-    expect_read(4'd8, 8'h03, {8'd0, 8'h19, 8'hE2, 8'h1D});
+    expect_read(4'd8, 8'h03, {8'd0, 8'h19, 8'h62, 8'h9D});
     set_control(2, control_word(8'd42, 1'b1, 1'b1, 1'b1) | 16'h0800);
     repeat (20) @(posedge core_clk);
     check(dut.part_lock_tx_open[2] === 1'b1, "tx opens on the peer's lock state");
