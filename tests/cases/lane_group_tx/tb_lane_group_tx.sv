@@ -974,6 +974,88 @@ module tb_lane_group_tx #(
       fail($sformatf("%0d echo pulses, expected one for the latest pair only", echo_pulses));
     end
 
+    // ------------------------------------------------------------------------
+    // Training sequence from each rise of lock_train
+    // ------------------------------------------------------------------------
+    // The slot position restarts with every rise, so the first training flit
+    // is a status flit and the frame follows 31 flits later, then every 32.
+    // Each rise comes one cycle later in a free-running 32-cycle count, so
+    // the 32 rises meet every slot that such a count could hold.
+    lock_marker  = 1'b0;
+    lock_request = 1'b0;
+    step(40);
+    begin
+      int rise_errors;
+      int rises_failed;
+      int frames_seen;
+      rises_failed = 0;
+      for (int rise = 0; rise < 32; rise++) begin
+        int rise_cycle;
+        rise_errors  = 0;
+        frames_seen  = 0;
+        last_frame   = -1;
+        lock_train   = 1'b1;
+        lock_retrain = 1'b1;
+        rise_cycle   = cycle;
+        step();
+        lock_retrain = 1'b0;
+        for (int index = 1; index < 4 + 70; index++) begin
+          int  slot;
+          bit  frame;
+          bit  idle;
+          frame = (phy_tx_data === {160{1'b1}});
+          idle  = (phy_tx_data === {160{1'b0}});
+          slot  = index - 4;
+          if (slot < 0) begin
+            if (frame) begin
+              rise_errors++;
+              fail($sformatf("frame %0d cycles after the rise of lock_train in cycle %0d, before training starts",
+                             index, rise_cycle));
+            end
+          end else if (slot % 32 == 31) begin
+            if (frame) begin
+              frames_seen++;
+            end else begin
+              rise_errors++;
+              if (rise_errors <= 2) begin
+                fail($sformatf("training flit %0d after the rise of lock_train in cycle %0d is not the frame",
+                               slot, rise_cycle));
+              end
+            end
+          end else if (frame) begin
+            rise_errors++;
+            if (rise_errors <= 2) begin
+              fail($sformatf("training flit %0d after the rise of lock_train in cycle %0d is a frame, due at flit 31",
+                             slot, rise_cycle));
+            end
+          end else if (slot % 32 >= 29 && !idle) begin
+            rise_errors++;
+            if (rise_errors <= 2) begin
+              fail($sformatf("training flit %0d after the rise of lock_train in cycle %0d is not idle",
+                             slot, rise_cycle));
+            end
+          end else if (slot % 32 < 29 && (idle || column_code(phy_tx_data, 0)[39] !== 1'b0 ||
+                                          extract(column_code(phy_tx_data, 0))[31:28] !== 4'h1)) begin
+            rise_errors++;
+            if (rise_errors <= 2) begin
+              fail($sformatf("training flit %0d after the rise of lock_train in cycle %0d is not a status flit",
+                             slot, rise_cycle));
+            end
+          end
+          step();
+        end
+        lock_train = 1'b0;
+        if (rise_errors != 0 || frames_seen != 2) begin
+          rises_failed++;
+        end
+        step(23);
+      end
+      if (rises_failed != 0) begin
+        fail($sformatf("training sequence off its slots after %0d of 32 rises of lock_train", rises_failed));
+      end
+    end
+    last_frame = -1;
+
     control_check = 1'b0;
     step(4);
     if (errors == 0) begin
