@@ -563,6 +563,17 @@ module d2d_extender_tb;
                          g, retrains[g], flag_frames[g]));
       end
 
+    // The neighbour's release must never take the extender's frame for
+    // four valid words.
+    int phantoms_seen = 0;
+
+    always @(posedge core_clk)
+      if (neighbour.phantom_words != phantoms_seen) begin
+        phantoms_seen = neighbour.phantom_words;
+        fail($sformatf("group %0d: the neighbour's release, at L - W %0d, would deliver the extender's frame of stamp %02h as four valid words 0xFFFFFFFF",
+                       g, int'(target_latency) - nbr_latency[g], neighbour.phantom_stamp));
+      end
+
     // neighbour bring-up, for the log
     int last_state = -1;
     always @(posedge core_clk)
@@ -1426,8 +1437,11 @@ module d2d_extender_tb;
     held = '{0, 1, 6};
     full_valid = 1'b0;
     valid_percent = 90;
-    for (int g = 0; g < GROUPS; g++)
+    // the neighbour at L - W = 4, the lower edge of the window
+    for (int g = 0; g < GROUPS; g++) begin
       fwd_latency[g] = 10;
+      ret_latency[g] = 27;
+    end
     bring_up_plain(40);
     await_open();
     read_latencies();
@@ -1529,6 +1543,69 @@ module d2d_extender_tb;
     strict_tx[5] = 1'b1;
     expect_reg(0, R_OFFSET, 32'hFF, offset_l[0], "group 0 offset kept over a retrain");
     expect_reg(2, R_OFFSET, 32'hFF, offset_l[2], "group 2 offset kept over a retrain");
+    run_cycles(200);
+    check_running(8'hFF, 8'h00);
+    training_after_reset();
+  endtask
+
+  // ==========================================================================
+  // Training sequence after a retrain from RUN
+  // ==========================================================================
+  // Every lane group retrains from RUN on a receive reset while its
+  // neighbour runs on at L - W = 4, its release open. The resets are spread
+  // so that the first training flits fall on eight slots around the one at
+  // which a sequence counting on from the last training would send its
+  // frame. Each sequence must begin with status flits, so that the
+  // neighbour closes its release before the frame is due (Kelso-D2D
+  // extender specification, sections 4.3 and 4.4).
+  localparam int RESET_TO_TRAINING = 14;
+  localparam int RESET_LOW         = 12;
+
+  task automatic training_after_reset();
+    longint reset_at   [GROUPS];
+    int     phase_from [GROUPS];
+    longint start;
+    longint last;
+    int     slot;
+    bit     hit;
+
+    start = cycle + 40;
+    last  = start;
+    for (int g = 0; g < GROUPS; g++) begin
+      set_strict(g, 1'b0);
+      phase_from[g] = frame_phase[g];
+      reset_at[g]   = start;
+      while ((reset_at[g] + RESET_TO_TRAINING - phase_from[g] - (g - 3) + 64) % 32 != 0)
+        reset_at[g]++;
+      if (reset_at[g] > last)
+        last = reset_at[g];
+    end
+    watch_tx(start);
+    while (cycle <= last + RESET_LOW) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (cycle == reset_at[g])
+          phy_rx_rst_n[g] = 1'b0;
+        if (cycle == reset_at[g] + RESET_LOW)
+          phy_rx_rst_n[g] = 1'b1;
+      end
+      tick();
+    end
+    run_cycles(40);
+
+    hit = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      slot = int'((first_training[g] - phase_from[g]) % 32);
+      hit |= first_training[g] >= 0 && slot == 0;
+      $display("NOTE group %0d: first training flit %0d cycles after the receive reset, at slot %0d of the last sequence",
+               g, first_training[g] - reset_at[g], slot);
+    end
+    if (!hit)
+      fail("no lane group began its training on the slot of the last sequence's frame");
+
+    wait_all_running(3000);
+    run_cycles(offset_l[0] + 40);
+    for (int g = 0; g < GROUPS; g++)
+      set_strict(g, 1'b1);
     run_cycles(200);
     check_running(8'hFF, 8'h00);
   endtask

@@ -118,6 +118,14 @@ module d2d_neighbour_die
   localparam int FRAMES_TO_TRAIN = 3;
   localparam int RETRAIN_MARGIN  = 8;
 
+  // The model acts on a flit in the cycle in which it reaches the pins. A
+  // die of this design takes it at R4 three cycles later, and its release
+  // closes about 15 cycles after that, so the model's release runs
+  // RELEASE_LAG cycles behind its own decisions. The lag puts the release's
+  // close between L - W of 5 and 6 for a frame just ahead of the first
+  // status flit, as in the design.
+  localparam int RELEASE_LAG     = 12;
+
   // ==========================================================================
   // Core-side state
   // ==========================================================================
@@ -225,6 +233,16 @@ module d2d_neighbour_die
   int           own_count;
   longint       marker_entry;
   longint       run_entry;
+  lock_state_t  state_before;
+
+  // release of the extender's flits: open cycles, frames written to the
+  // buffer and due at the compare, and frames it would deliver as words
+  logic         release_path [256];
+  longint       frame_written [$];
+  longint       frame_due     [$];
+  logic [7:0]   frame_stamp   [$];
+  int           phantom_words;
+  logic [7:0]   phantom_stamp;
 
   // ==========================================================================
   // PHY receive clock of the extender
@@ -446,6 +464,8 @@ module d2d_neighbour_die
     start_locked        = 1'b0;
     stale_pending       = 1'b0;
     closed_words        = 0;
+    phantom_words       = 0;
+    phantom_stamp       = '0;
     peer_retrains       = 0;
     peer_retrain_cycle  = -1;
     peer_open_cycle     = -1;
@@ -471,6 +491,7 @@ module d2d_neighbour_die
       rx_ring[i]       = '0;
       rx_ring_sched[i] = '0;
       cap_sched[i]     = '0;
+      release_path[i]  = 1'b0;
     end
     for (int l = 0; l < LANES; l++) begin
       arrival[l]    = 0;
@@ -505,6 +526,7 @@ module d2d_neighbour_die
     logic       closed;
     logic       from_run;
     logic       restart;
+    logic [7:0] release_at;
 
     pair_now       = 1'b0;
     pair_lock      = 1'b0;
@@ -519,8 +541,7 @@ module d2d_neighbour_die
     rx_ring_sched[cycle[7:0]] = sched;
     if (peer_training_timer > 0)
       peer_training_timer--;
-    if (ts_valid)
-      rx_time = rx_time + 8'd1;
+    rx_time = rx_time + 8'd1;
 
     // Retrains of the extender, from its flits as they left phy_tx. A frame
     // or status flit after marker pairs or words starts one, unless it comes
@@ -633,6 +654,15 @@ module d2d_neighbour_die
         flit[8*l +: 8] = raw_byte(l, deskew[l]);
       rec = classify(flit);
 
+      // A frame is four valid words 0xFFFFFFFF to the buffer. Written while
+      // the release stands open, it is read at S = t + L.
+      release_at = cycle - RELEASE_LAG;
+      if (rec.kind == KIND_FRAME && release_path[release_at]) begin
+        frame_written.push_back(cycle);
+        frame_due.push_back(cycle + longint'(8'(rx_time + target_latency - sched)));
+        frame_stamp.push_back(rx_time);
+      end
+
       // marker pairs
       if (rec.kind == KIND_MARKER || (rec.kind == KIND_BAD && have_first)) begin
         if (have_first) begin
@@ -710,6 +740,23 @@ module d2d_neighbour_die
         rx_port_ok      <= ok;
         rx_port_latency <= worst;
       end
+    end
+
+    // a frame still open to the release at its compare is delivered
+    while (frame_due.size() > 0 && frame_due[0] <= cycle) begin
+      logic open;
+      open = 1'b1;
+      for (longint k = frame_written[0]; k <= frame_due[0]; k++) begin
+        release_at = k - RELEASE_LAG;
+        open &= release_path[release_at];
+      end
+      if (open) begin
+        phantom_words += COLUMNS;
+        phantom_stamp  = frame_stamp[0];
+      end
+      void'(frame_written.pop_front());
+      void'(frame_due.pop_front());
+      void'(frame_stamp.pop_front());
     end
 
     // ------------------------------------------------------------------------
@@ -807,6 +854,7 @@ module d2d_neighbour_die
     // ------------------------------------------------------------------------
     // Latency-lock controller
     // ------------------------------------------------------------------------
+    state_before = state;
     resend_gap++;
     if (pair_now && request_pair && (state == S_MARKER || state == S_LOCKED || state == S_RUN))
       answer_pending = 1'b1;
@@ -976,6 +1024,11 @@ module d2d_neighbour_die
       clear_limit();
       retrain();
     end
+
+    // the training sequence starts at slot 1 when lock_train rises
+    if (state == S_TRAIN && state_before != S_TRAIN)
+      position = 5'd0;
+    release_path[cycle[7:0]] = rx_open && ts_valid;
 
     // ------------------------------------------------------------------------
     // Tile port registers and counters
