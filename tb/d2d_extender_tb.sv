@@ -3038,10 +3038,7 @@ module d2d_extender_tb;
       waited++;
     end
     predicted = echo_cycle[group] + echo_to_lock;
-    // the neighbour's sequence position is its cycle count modulo 32
-    target = predicted - latency_w[group];
-    while (target % 32 == 0 || target % 32 >= 30)
-      target--;
+    target    = predicted - latency_w[group];
     if (echo_cycle[group] < 0 || echo_to_lock < 0 || target - 1 <= cycle) begin
       fail($sformatf("group %0d: new training not placed against the opening", group));
       hold_lock[group]  = 1'b0;
@@ -3107,11 +3104,10 @@ module d2d_extender_tb;
   localparam int SWEEP_FIRST  = 35;
   localparam int SWEEP_HOLD   = 200;
   localparam int LOST_GROUPS  = 6;
-  // Start-count cycles on these phases of the neighbour's training sequence
-  // put the first flit of k = 21 on a status flit. In the rounds with the
-  // stale flag 1 they put it on position 28 for k = 22, so that the rise
-  // comes before the start count and the fall in it, and then on position
-  // 29 for k = 23, which puts 4 cycles between the rise and the fall.
+  // Phases of the start-count cycle in the 32-cycle count, one for the plain
+  // rounds and one for each round with the stale flag 1. The neighbour's
+  // training starts with status flits whatever the phase, so a stale flag
+  // 1 is followed by the flag 0 in the next cycle.
   localparam int SWEEP_PHASE  = 3;
   localparam int STALE_PHASE  = 17;
   localparam int LATE_PHASE   = 19;
@@ -3542,10 +3538,11 @@ module d2d_extender_tb;
     status_flit_cases();
 
     // An echo, the answer to a request pair and a restart meet in the framer:
-    // the echo takes the answer's slot, and the restart turns the next flit
-    // into training at the end of a sequence. The held pair must then leave
-    // whole after the frame. The delays are measured first, from one request
-    // pair in running traffic.
+    // the echo takes the answer's slot, and the restart makes the next flit
+    // the first of a training sequence. The held pair must leave whole in the
+    // sequence's first two slots, and the idle flits and the frame must still
+    // follow at slots 30, 31 and 0. The delays are measured first, from one
+    // request pair in running traffic.
     for (int g = 0; g < GROUPS; g++)
       strict_tx[g] = 1'b0;
     start = cycle + 20;
@@ -3567,10 +3564,8 @@ module d2d_extender_tb;
     for (int g = 0; g < GROUPS; g++)
       strict_rx[g] = 1'b0;
 
-    // the echo in cycle meet on phy_tx, and position 31 of the sequence next
+    // the echo in cycle meet on phy_tx, and slot 1 of the sequence next
     meet = cycle + 64;
-    while ((meet + 2 - frame_phase[0]) % 32 != 0)
-      meet++;
     for (int g = 0; g < GROUPS; g++) begin
       pair_plan[g][0]     = meet - answer_delay_g[g];
       pair_plan_ask[g][0] = 1'b1;
@@ -3586,13 +3581,16 @@ module d2d_extender_tb;
     for (int g = 0; g < GROUPS; g++) begin
       int frame_at;
       frame_at = -1;
-      for (int i = 2; i < 40 && frame_at < 0; i++)
+      for (int i = 1; i < 40 && frame_at < 0; i++)
         if (tx_seq[g][i] == KIND_FRAME)
           frame_at = i;
-      if (tx_seq[g][0] != KIND_ECHO || frame_at < 0 || first_marker[g] < 0 || first_marker[g] - meet < frame_at)
+      if (tx_seq[g][0] != KIND_ECHO || first_marker[g] != meet + 1)
         fail($sformatf("group %0d: echo, answer and restart did not meet in the framer", g));
-      else if (tx_seq[g][frame_at + 1] != KIND_MARKER || tx_seq[g][frame_at + 2] != KIND_MARKER)
-        fail($sformatf("group %0d: the held marker pair did not leave whole after the frame", g));
+      else if (tx_seq[g][1] != KIND_MARKER || tx_seq[g][2] != KIND_MARKER || tx_seq[g][3] != KIND_STATUS)
+        fail($sformatf("group %0d: the held marker pair did not leave whole in the first slots of the training", g));
+      if (frame_at != 32 || tx_seq[g][30] != KIND_DATA || tx_seq[g][31] != KIND_DATA)
+        fail($sformatf("group %0d: frame %0d flits after the first training flit, 31 due after idle flits", g,
+                       frame_at - 1));
     end
 
     pair_held = 1'b0;
