@@ -313,13 +313,14 @@ package d2d_ref_model;
       offer_cycle[count] = cycle;
     endfunction
 
-    // words due on the extender's tile_rx in this cycle
+    // Words due on the extender's tile_rx in this cycle. A frame decodes as
+    // four valid words 0xFFFFFFFF but carries none, so none is due.
     function delivery_t expected_rx(logic [7:0] count, int offset, longint cycle);
       logic [7:0] stamp;
       delivery_t  idle;
       stamp = count - 8'(offset) - 8'(RELEASE_DELAY);
       idle  = '0;
-      if (sent_cycle[stamp] != cycle - offset - RELEASE_DELAY)
+      if (sent_cycle[stamp] != cycle - offset - RELEASE_DELAY || sent_flit[stamp] == frame_flit())
         return idle;
       return deliver(sent_flit[stamp]);
     endfunction
