@@ -2611,9 +2611,70 @@ module d2d_extender_tb;
     run_cycles(100);
   endtask
 
-  task automatic test_disable();
+  // ==========================================================================
+  // Lane groups disabled, reset and retrained in RUN
+  // ==========================================================================
+  // slip events of these lane groups from here on, once their releases
+  // are closed
+  task automatic clear_slips(logic [7:0] groups);
     logic [31:0] value;
     int          waited;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!groups[g])
+        continue;
+      waited = 0;
+      do begin
+        cfg_read(g, R_STATUS, value);
+        waited += 20;
+      end while (value[5] && waited < 400);
+      cfg_write(TOP, counter_address(g, K_SLIP), 32'h0);
+      cfg_write(g, R_ERR_FLAGS, 32'h100);
+      cfg_sync();
+      cfg_read(g, R_STATUS, value);
+      if (value[5])
+        fail($sformatf("group %0d: release open again before its slip count was cleared", g));
+    end
+  endtask
+
+  // the deskew of lane group g's lanes, as the receiver would find it
+  function automatic logic [31:0] deskew_of(int g, int register);
+    logic [31:0] value;
+    int          latest;
+    latest = 0;
+    for (int l = 0; l < LANES; l++)
+      if (int'(fwd_skew[g][4*l +: 4]) > latest)
+        latest = int'(fwd_skew[g][4*l +: 4]);
+    value = '0;
+    for (int i = 0; i < 8; i++)
+      if (8 * register + i < LANES)
+        value[4*i +: 4] = 4'(latest - int'(fwd_skew[g][4*(8*register+i) +: 4]));
+    return value;
+  endfunction
+
+  // waits for the lane groups to run, and names each that does not
+  task automatic await_running(logic [7:0] groups, int limit, string why);
+    logic [31:0] value;
+    int          waited;
+    waited = 0;
+    do begin
+      run_cycles(32);
+      waited += 32;
+      cfg_read(TOP, R_LOCK_STATUS, value);
+    end while ((value[23:16] & groups) != groups && waited < limit);
+    for (int g = 0; g < GROUPS; g++)
+      if (groups[g] && !value[16 + g])
+        fail($sformatf("group %0d did not return to running %s", g, why));
+    $display("NOTE groups 0x%02h running again about %0d cycles %s", groups, waited, why);
+  endtask
+
+  // Lanes 0 to 7 of group 4 with no deskew, against a skew of up to 10
+  localparam logic [31:0] DESKEW_WRONG = 32'h0000_0000;
+  localparam int          STOP_CYCLES  = 400;
+
+  task automatic test_disable();
+    logic [31:0] value;
+    logic [2:0]  ctrl [GROUPS];
+    longint      stop_from;
     full_valid    = 1'b0;
     valid_percent = 85;
     for (int l = 0; l < LANES; l++) begin
@@ -2622,16 +2683,56 @@ module d2d_extender_tb;
       fwd_skew[4][4*l +: 4]       = 4'((2 * l) % 11);
       fwd_bit_offset[4][3*l +: 3] = 3'((5 * l + 2) % 8);
     end
-    bring_up_plain(40);
+
+    // Groups 1, 3 and 5 on short links, so that L - W is 39 at L = 52 and a
+    // retrain that reopens the release on entry to LOCKED reads up to 39
+    // entries that were written before it (Kelso-D2D extender
+    // specification, section 8.3). Group 4 takes its deskew from DESKEW.
+    fwd_latency[1] = 1;
+    fwd_latency[3] = 1;
+    fwd_latency[5] = 1;
+    for (int g = 0; g < GROUPS; g++)
+      ctrl[g] = 3'b001;
+    ctrl[4] = 3'b101;
+    for (int j = 0; j < 3; j++)
+      cfg_write(4, R_DESKEW0 + 8'(j), deskew_of(4, j));
+    bring_up(52, ctrl);
     await_open();
     read_latencies();
-    run_cycles(100);
+    run_cycles(120);
 
-    // lane group 2 disabled in mid-traffic
-    strict_rx[2] = 1'b0;
-    strict_tx[2] = 1'b0;
+    // Lane group 2 is disabled in mid-traffic. In the same cycles group 3
+    // takes a receive reset of 29 cycles, the neighbour of group 5 retrains
+    // and takes six frames to train, and the receive clock of group 1 stops
+    // for STOP_CYCLES. Group 4 has DESKEW0 written while enabled and then a
+    // receive reset, after which it must train on the settings taken at its
+    // enable (sections 6.3 and 12.2).
+    for (int g = 1; g <= 5; g++)
+      set_strict(g, 1'b0);
+    cfg_write(4, R_DESKEW0, DESKEW_WRONG);
     cfg_write(2, R_CTRL, 32'h0);
     cfg_sync();
+    stop_from       = cycle;
+    phy_stop[1]     = 1'b1;
+    train_frames[5] = 6;
+    nbr_retrain[5]  = 1'b1;
+    phy_rx_rst_n[3] = 1'b0;
+    phy_rx_rst_n[4] = 1'b0;
+    tick();
+    nbr_retrain[5]  = 1'b0;
+    tick(11);
+    phy_rx_rst_n[4] = 1'b1;
+    tick(17);
+    phy_rx_rst_n[3] = 1'b1;
+    $display("NOTE group 3: receive reset of 29 cycles from %0d cycles after the start count, L - W %0d",
+             longint'(stop_from) - sync_cycle - 5 - START_COUNT, offset_l[3] - latency_w[3]);
+
+    // After a retrain the release holds back every entry written before
+    // the one at which W is taken, so no word is delivered that the
+    // neighbour did not send for its slot, and no slip is counted from the
+    // reopening on (section 8.3).
+    clear_slips(8'h2A);
+
     run_cycles(60);
     cfg_read(TOP, R_LOCK_STATUS, value);
     if (value[16 + 2] || value[8 + 2])
@@ -2640,29 +2741,57 @@ module d2d_extender_tb;
     rx_quiet[2] = 1'b1;
     run_cycles(300);
     rx_quiet[2] = 1'b0;
+    while (cycle < stop_from + STOP_CYCLES)
+      run_cycles(1);
+    phy_stop[1] = 1'b0;
 
-    // enabled again, it retrains alone and comes back
+    // enabled again, group 2 retrains alone and comes back with the others
     cfg_write(2, R_CTRL, 32'h1);
     cfg_sync();
-    waited = 0;
-    do begin
-      run_cycles(32);
-      waited += 32;
-      cfg_read(TOP, R_LOCK_STATUS, value);
-    end while (!value[16 + 2] && waited < 3000);
-    if (!value[16 + 2])
-      fail("group 2 did not return to running after it was enabled again");
-    else
-      $display("NOTE group 2 running again about %0d cycles after it was enabled", waited);
+    await_running(8'h3E, 3000, "after the disable, the receive resets, the retrain and the clock stop");
     run_cycles(offset_l[2] + 40);
-    strict_rx[2] = 1'b1;
-    strict_tx[2] = 1'b1;
+    for (int g = 1; g <= 5; g++)
+      set_strict(g, 1'b1);
     run_cycles(300);
     expect_reg(2, R_OFFSET, 32'hFF, offset_l[2], "group 2 offset kept over the retrain");
+    for (int g = 1; g <= 5; g += 2) begin
+      expect_reg(TOP, counter_address(g, K_SLIP), 32'hFFFF, 32'h0,
+                 $sformatf("group %0d slips counted from the reopening of its release", g));
+      expect_reg(g, R_ERR_FLAGS, 32'h100, 32'h000, $sformatf("group %0d slip flag from the reopening", g));
+    end
     check_running(8'hFF, 8'h00);
     for (int g = 0; g < GROUPS; g++)
-      if (g != 2)
+      if (g == 0 || g >= 6)
         expect_reg(g, R_ERR_FLAGS, 32'h3FF, 32'h000, $sformatf("group %0d undisturbed", g));
+
+    // Once the enable is cleared and set again, group 4 takes DESKEW0 as
+    // written, cannot train on it and stays out of RUN. With the right
+    // value and the enable cleared and set once more it runs again.
+    set_strict(4, 1'b0);
+    cfg_write(4, R_CTRL, 32'h0);
+    cfg_sync();
+    run_cycles(20);
+    cfg_write(4, R_CTRL, 32'h5);
+    cfg_sync();
+    run_cycles(100);
+    rx_quiet[4] = 1'b1;
+    run_cycles(500);
+    cfg_read(TOP, R_LOCK_STATUS, value);
+    if (value[16 + 4] || value[4])
+      fail($sformatf("group 4 lock status 0x%06h on DESKEW0 of 0x%08h, taken at its enable", value[23:0],
+                     DESKEW_WRONG));
+    rx_quiet[4] = 1'b0;
+    cfg_write(4, R_DESKEW0, deskew_of(4, 0));
+    cfg_write(4, R_CTRL, 32'h0);
+    cfg_sync();
+    run_cycles(20);
+    cfg_write(4, R_CTRL, 32'h5);
+    cfg_sync();
+    await_running(8'h10, 2000, "on the right DESKEW0");
+    run_cycles(offset_l[4] + 40);
+    set_strict(4, 1'b1);
+    run_cycles(200);
+    check_running(8'hFF, 8'h00);
   endtask
 
   // every lane group has W and the echo by then
