@@ -978,7 +978,8 @@ module tb_lane_group_tx #(
     // Training sequence from each rise of lock_train
     // ------------------------------------------------------------------------
     // The slot position restarts with every rise, so the first training flit
-    // is a status flit and the frame follows 31 flits later, then every 32.
+    // is a status flit and the frame follows 31 flits later, then every 32
+    // (Kelso-D2D extender specification, section 4.4).
     // Each rise comes one cycle later in a free-running 32-cycle count, so
     // the 32 rises meet every slot that such a count could hold.
     lock_marker  = 1'b0;

@@ -620,7 +620,8 @@ module tb_top_ctrl;
 
     // Start count: groups 0 to 4 open. Group 7 has announced its lock but
     // has no peer lock state, so it goes on in LOCKED with its release open
-    // and tile_tx closed. Group 6 never announced its lock and stops.
+    // and tile_tx closed. Group 6 never announced its lock and stops
+    // (Kelso-D2D extender specification, section 11.2.1).
     while (dut.epoch < 24'd2620) begin
       @(posedge core_clk);
     end
