@@ -204,9 +204,9 @@ The receive domain reads the overrides, ALIGN and DESKEW from a copy that
 the core loads only while the lane group is disabled (the specification,
 section 6.3). A change made while ``enable`` is 1 reads back at once and takes
 effect only after ``enable`` has been cleared and set again, also across a
-receive reset. An ``enable`` set within eight cycles of its clear reaches the
-receive domain up to eight cycles late. Clearing
-``enable`` in mid-traffic stops the receive domain, which raises
+receive reset. An ``enable`` set within eight cycles of its clear, or of the
+end of a core reset, reaches the receive domain up to eight cycles late.
+Clearing ``enable`` in mid-traffic stops the receive domain, which raises
 ``lock_loss`` but does not pulse ``err_framing``.
 
 3.3 OFFSET

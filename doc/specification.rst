@@ -347,8 +347,10 @@ reset starts the domain, so the settings need no synchronizer. While the
 synchronized enable is 0, the receive domain is held as in reset (not
 trained, timestamp invalid, no SRAM writes). Settings written while the lane
 group is enabled take effect only after ``CTRL.enable`` is cleared and set
-again, also across a receive reset. An enable set within eight cycles of its
-clear reaches the copy up to eight cycles late.
+again, also across a receive reset. A core reset clears the copy's enable as
+a write of ``CTRL.enable`` does, so the copy first loads eight cycles after a
+core reset ends. An enable set within eight cycles of its clear, or of the end
+of a core reset, reaches the copy up to eight cycles late.
 
 7. Markers, echoes and the receive timestamp
 ============================================

@@ -247,13 +247,15 @@ module d2d_ring_node (
   // also after a receive reset, so the copy loads only while its enable is
   // clear. A load also waits until that enable has been clear for eight
   // cycles, longer than the receive domain takes to stop, so it never
-  // changes under a running domain.
+  // changes under a running domain. A core reset clears the enable like a
+  // write of CTRL does, so it starts the count at 0 and the wait holds after
+  // a reset as well.
   assign rx_load = !rx_enable & (rx_idle_count == 3'd7);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_enable     <= 1'b0;
-      rx_idle_count <= 3'd7;
+      rx_idle_count <= 3'd0;
     end else begin
       rx_enable <= enable & (rx_enable | rx_load);
       if (rx_enable) begin

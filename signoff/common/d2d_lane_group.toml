@@ -44,7 +44,7 @@ reason = "lane-group enable, a level through a two-flop synchronizer into the re
 scheme = "qualified"
 from   = ["u_ring_node.rx_align_override", "u_ring_node.rx_deskew_override", "u_ring_node.rx_align",
           "u_ring_node.rx_deskew"]
-reason = "receive copy of the overrides and lane settings, read by the receive domain only while it runs; it loads only after its enable has been clear for eight cycles, when that domain is back in reset"
+reason = "receive copy of the overrides and lane settings, read by the receive domain only while it runs; it loads only after its enable has been clear for eight cycles, counted from the clear or from a core reset alike, when that domain is back in reset"
 
 [[crossing]]
 scheme = "qualified"
