@@ -64,10 +64,11 @@ The findings of the first review and their fixes are listed below.
 |      |                                            |          | repeated (section 7.2).                    |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 6    | The lane-group enable was treated as a     | serious  | The enable crosses through a two-flop      | ``crossings``,                 |
-|      | static crossing, yet it is written while   |          | synchronizer, the settings are taken as    | ``+test=core_reset``,          |
-|      | the lane group runs, and a core reset      |          | the synchronized enable rises, and a core  | ``+test=disable``,             |
-|      | clears it and the settings while the       |          | reset stops the receive domain through it  | ``+test=skew`` with the        |
-|      | receive domain runs.                       |          | (section 6.3).                             | overrides                      |
+|      | static crossing, yet it is written while   |          | synchronizer. The receive domain reads a   | ``+test=core_reset``,          |
+|      | the lane group runs, and a core reset      |          | copy of the settings that loads only while | ``+test=disable``,             |
+|      | clears it and the settings while the       |          | the lane group is disabled, and a core     | ``+test=skew`` with the        |
+|      | receive domain runs.                       |          | reset stops the receive domain through it  | overrides                      |
+|      |                                            |          | (section 6.3).                             |                                |
 +------+--------------------------------------------+----------+--------------------------------------------+--------------------------------+
 | 7    | The core reset was synchronized separately | serious  | The core reset is synchronized once at the | ``+test=core_reset``, with a   |
 |      | at the top and in each partition, so parts |          | top and reaches every partition as a       | packet and a spine sync at the |

@@ -1604,20 +1604,11 @@ FF, where hold binds. The branches are the west end's net, the tree behind
 each clock gate and the registers under each tap, and a branch more than
 10 ps early gets ``BUFx4`` delay cells in front of it. The west end's
 delay is thus made of cells, as the partitions' own is, and it follows
-their views. After global route, each partition clock pin gets ``BUFx4``
+their views. A wire in its place would follow the strip's outline, not the
+partitions' views. After global route, each partition clock pin gets ``BUFx4``
 delay cells until the partition's total insertion, its pin arrival plus its
 view's insertion delay, lies 22 ps after the mean arrival at the top's
 registers at FF.
-
-Up to release 1.2 the west end's branch ran on to the middle of the west
-end and back, a wire in place of the delay cells, and only the gates that
-came early were balanced. That wire's length followed the strip's
-outline. When the partition grew 2.16 um taller, the west end grew
-25.5 um wider and the branch gained a repeater, while the partition's
-view lost 18 ps of insertion at SS. On extracted wires the west end's
-registers then came about 20 ps after the taps' at FF, a gate's tree that
-the builder held back came 10 ps after the other gates', and the flavour
-trim left 46.6 ps of skew at SS.
 
 15.3 Balance at both corners
 ----------------------------
