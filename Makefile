@@ -34,7 +34,8 @@ UNIT_TESTS := rx_path:tb_rx_path:tests/cases/rx_path/rx_path.f \
               secded:tb_secded:tests/cases/rx_path/secded.f \
               lane_group_tx:tb_lane_group_tx:tests/cases/lane_group_tx/files.f \
               top_ctrl:tb_top_ctrl:tests/cases/top_ctrl/files.f \
-              lock_ctrl:tb_lock_ctrl:tests/cases/lock_ctrl/files.f
+              lock_ctrl:tb_lock_ctrl:tests/cases/lock_ctrl/files.f \
+              rx_settings_copy:tb_rx_settings_copy:tests/cases/rx_settings_copy/files.f
 
 unit:
 	@set -e; for entry in $(UNIT_TESTS); do \
