@@ -9,11 +9,11 @@
 eco_read_path {u_rx_path.u_decode.tile_rx_*/D}
 
 set decode     u_rx_path.u_decode
-set reset_n    _21044_/Y
-set flag_reset _21046_/Y
-set flag_clear _21630_/Y
-set read_hit   _21403_/Y
-set flags_miss _21398_/Y
+set reset_n    _21041_/Y
+set flag_reset _21293_/Y
+set flag_clear _21660_/Y
+set read_hit   _21442_/Y
+set flags_hit  _21423_/Y
 
 # ============================================================================
 # Dropped word: valid low, data zero
@@ -59,7 +59,7 @@ eco_gate eco_clear_buffer BUFx4f_ASAP7_75t_R -near [lindex [split $flag_clear /]
 
 for {set column 0} {$column < 4} {incr column} {
     set flag       "u_lane_errors.flags\[[expr {11 + $column}]\]\$_SDFF_PP0_"
-    set write_data [format "input%d/Y" [expr {1469 + $column}]]
+    set write_data [format "input%d/Y" [expr {1337 + $column}]]
     set uncorrected "$decode.err_uncorrected\[$column\]\$_SDFF_PP0_"
 
     eco_flop $flag $uncorrected D eco_flag_d_$column
@@ -69,6 +69,10 @@ for {set column 0} {$column < 4} {incr column} {
         A $uncorrected/QN B $flag/QN Y eco_flag_idle_$column
     eco_gate eco_flag_next_$column AOI211x1_ASAP7_75t_R -near $flag \
         A1 eco_flag_clear A2 eco_flag_clearable_$column B $flag_reset C eco_flag_idle_$column Y eco_flag_d_$column
+
+    # The clear's path from the ring input's fixed budget is as long as a
+    # read's, so its R cells take the L flavour too.
+    eco_fast_path "u_lane_errors.flags\\\[[expr {11 + $column}]\\\]\$_SDFF_PP0_/D"
 
     # The spare flops stand by the read path, 50 to 100 um from the
     # interrupt and the ring node, too far for an x1 output.
@@ -82,7 +86,7 @@ for {set column 0} {$column < 4} {incr column} {
 # Bits 14 to 11 are masked by the uncorrected mask bits 7 to 4. The
 # interrupt register's input inverter now takes
 #   !irq_next = old & (reset_n_low | no new flag under its mask)
-set irq_inverter _33985_
+set irq_inverter _33974_
 set mask_n [lmap bit {4 5 6 7} { format "u_lane_errors.mask\[%d\]\$_SDFF_PP0_/QN" $bit }]
 set flag_n {eco_flag_n_0 eco_flag_n_1 eco_flag_n_2 eco_flag_n_3}
 eco_gate eco_irq_quiet_low OA22x2_ASAP7_75t_R -near $irq_inverter \
@@ -101,9 +105,7 @@ eco_connect $irq_inverter A eco_irq_low
 
 # ring_out_data[11+c] takes the flag when a read hits ERR_FLAGS; the OR
 # stands at the register, since the read mux is the ring node's late path.
-# The base decodes the ERR_FLAGS address only inverted, as a miss.
-eco_gate eco_flags_addr INVx1_ASAP7_75t_R A $flags_miss Y eco_flags_hit
-eco_gate eco_read_select NAND2x1_ASAP7_75t_R A $read_hit B eco_flags_hit Y eco_read_flags_n
+eco_gate eco_read_select NAND2x1_ASAP7_75t_R A $read_hit B $flags_hit Y eco_read_flags_n
 for {set column 0} {$column < 4} {incr column} {
     set ring_data "u_ring_node.ring_out_data\[[expr {11 + $column}]\]\$_DFF_P_"
     eco_gate eco_read_flag_$column NOR2x1_ASAP7_75t_R -near $ring_data \
@@ -111,4 +113,9 @@ for {set column 0} {$column < 4} {incr column} {
     eco_gate eco_read_merge_$column OR2x2_ASAP7_75t_R -near $ring_data \
         A $ring_data/D B eco_read_value_$column Y eco_read_d_$column
     eco_connect $ring_data D eco_read_d_$column
+
+    # A ring read counts from the ring input's fixed budget through the
+    # address decode and the read mux, so the merge gate's stage leaves
+    # this path short at the faster grade. Its R cells take the L flavour.
+    eco_fast_path "u_ring_node.ring_out_data\\\[[expr {11 + $column}]\\\]\$_DFF_P_/D"
 }

@@ -34,6 +34,7 @@ set eco_gates    {}
 set eco_flops    {}
 set eco_connects {}
 set eco_read     {}
+set eco_fast     {}
 proc eco_gate {name master args} {
     set near ""
     if {[lindex $args 0] eq "-near"} { set args [lassign $args - near] }
@@ -42,6 +43,7 @@ proc eco_gate {name master args} {
 proc eco_flop {name near args}    { lappend ::eco_flops [list $name $near $args] }
 proc eco_connect {inst pin ref}   { lappend ::eco_connects [list $inst $pin $ref] }
 proc eco_read_path {pattern}      { lappend ::eco_read $pattern }
+proc eco_fast_path {pattern}      { lappend ::eco_fast $pattern }
 source $change_list
 
 # Nets on the base layout's pins are taken before anything is rewired.
@@ -463,6 +465,44 @@ while {[catch {detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1} mes
     }
     puts "eco: DRT-1231 in route $attempts, wires of $cleared nets at its pins cleared"
     if {$cleared == 0} { error $message }
+}
+
+# ============================================================================
+# Flavour of the fast paths
+# ============================================================================
+
+# On the worst path to each pin of the change list's fast paths, every R
+# cell takes its L flavour. The flavours share footprints and pins, so no
+# cell moves and no wire changes.
+proc flavour_master {master vt} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] "_ASAP7_75t_$vt" name
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} { error "eco: no $vt flavour of [$master getName]" }
+    return $found
+}
+
+if {[llength $eco_fast]} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $eco_dir/routed.spef
+    read_spef $eco_dir/routed.spef
+    foreach pattern $eco_fast {
+        foreach pin [get_pins $pattern] {
+            set path_end [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1]
+            if {[llength $path_end] != 1} { error "eco: no setup path to [get_full_name $pin]" }
+            set swapped {}
+            foreach path_pin [[$path_end path] pins] {
+                set cell [$block findInst [get_full_name [$path_pin instance]]]
+                if {$cell eq "NULL"} continue
+                set master [$cell getMaster]
+                if {[$master isSequential] || ![string match *_ASAP7_75t_R [$master getName]]} continue
+                if {[$cell getName] in $swapped} continue
+                $cell swapMaster [flavour_master $master L]
+                lappend swapped [$cell getName]
+            }
+            puts [format "eco: fast path to %s, setup %.2f ps (SS) before, %d cells to L: %s" [get_full_name $pin] \
+                [expr {[$path_end slack] * 1e12}] [llength $swapped] [join $swapped {, }]]
+        }
+    }
 }
 
 # ============================================================================

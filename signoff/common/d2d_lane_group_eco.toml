@@ -18,7 +18,7 @@ gds   = "build/d2d_lane_group_eco/d2d_lane_group.gds"
 start  = "build/d2d_lane_group/final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["spare_SDFHx1_64", "spare_SDFHx1_65", "spare_SDFHx1_66", "spare_SDFHx1_67",
-          "spare_SDFHx1_64_2066", "spare_SDFHx1_65_2067", "spare_SDFHx1_66_2070", "spare_SDFHx1_67_2068",
+          "spare_SDFHx1_64_1930", "spare_SDFHx1_65_1931", "spare_SDFHx1_66_1934", "spare_SDFHx1_67_1932",
           "u_lane_errors.flags[11]$_SDFF_PP0_", "u_lane_errors.flags[12]$_SDFF_PP0_",
           "u_lane_errors.flags[13]$_SDFF_PP0_", "u_lane_errors.flags[14]$_SDFF_PP0_"]
 reason = "spare flops renamed to the new flag registers, and the tie cells freed by the spares in use removed"
