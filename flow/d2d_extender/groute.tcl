@@ -103,7 +103,17 @@ foreach pin $clock_pins {
 # edges that no limit asks for, and gains no slack.
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt -allow_congestion
+global_route -end_incremental
+
+# The incremental route reroutes only around the new cells, in a few passes,
+# and can leave a track or two of overflow at the partitions' pin edges
+# where the hold cells crowd. The repaired design is routed again whole,
+# with the iterations of the first route. The router keeps the markers of
+# the incremental route and would write them into this route's report, so
+# they go first.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+global_route -congestion_report_file $build_dir/congestion_repair.rpt -allow_congestion -verbose
 set overflow [route_overflow $build_dir/congestion_repair.rpt]
 puts "groute: overflow $overflow tracks after repair"
 if {$overflow > 0} { error "groute: $overflow tracks of overflow after repair, see $build_dir/congestion_repair.rpt" }
