@@ -97,23 +97,19 @@ foreach pin $clock_pins {
 # Timing repair on global routes
 # ============================================================================
 
+# The hold cells of a partition's tile inputs gather in the rows just
+# above its pins, where their wires down to the pins and up to the relay
+# stages can fill the gcells. One site of padding on each side spreads them
+# along the edge.
+set_placement_padding -masters [get_lib_cells */$hold_cells] -left 1 -right 1
+
 # Slew and load were repaired at placement and after the tree, and are
 # again after routing where a limit breaks. Repair of the design here would
 # add a buffer to each of some 5,400 nets into the partitions for sharper
 # edges that no limit asks for, and gains no slack.
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
-
-# The incremental route reroutes only around the new cells, in a few passes,
-# and can leave a track or two of overflow at the partitions' pin edges
-# where the hold cells crowd. The repaired design is routed again whole,
-# with the iterations of the first route. The router keeps the markers of
-# the incremental route and would write them into this route's report, so
-# they go first.
-set markers [$block findMarkerCategory "Global route"]
-if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
-global_route -congestion_report_file $build_dir/congestion_repair.rpt -allow_congestion -verbose
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt -allow_congestion
 set overflow [route_overflow $build_dir/congestion_repair.rpt]
 puts "groute: overflow $overflow tracks after repair"
 if {$overflow > 0} { error "groute: $overflow tracks of overflow after repair, see $build_dir/congestion_repair.rpt" }
