@@ -117,33 +117,29 @@ trimmed so that the extender's registers and the partitions' registers see
 the edge together at both corners. The trunk and the trim are described in
 the specification, sections 15.2 and 15.3.
 
-The insertion delay from the ``core_clk`` port is listed below, on the
-layout with the clock entering at the row's middle (run 015), from the
-clock-tree check on the sign-off's extracted wires with the derates of the
-constraints. It is the late arrival at SS and the early arrival at FF,
-with the port driven by a ``BUFx2_ASAP7_75t_R``. A partition's registers
-are reached at its pin's arrival plus the insertion delay of its timing
-view, and a partition's total takes the middle of that view's range. The
-layout and these figures are the same in both revisions and at both
-speed grades.
+The insertion delay from the ``core_clk`` port is listed below, from the
+clock-tree check of run 025 on the sign-off's extracted wires with the
+derates of the constraints. It is the late arrival at SS and the early
+arrival at FF, with the port driven by a ``BUFx2_ASAP7_75t_R``. A
+partition's registers are reached at its pin's arrival plus the insertion
+delay of its timing view. The layout and these figures are the same in
+both revisions and at both speed grades.
 
 ==================================================  ================  ================
 Figure (ps)                                         SS                FF
 ==================================================  ================  ================
-Extender's registers (3,130), first to last         518.4 to 552.7    256.9 to 283.1
-Extender's registers, mean                          537.6             276.1
-Skew over the extender's registers                  34.3              26.2
-Partition clock pins                                369.8 to 377.6    197.1 to 201.6
-Partition insertion in its view                     161.5 to 209.7    86.1 to 109.6
-Partition totals                                    555.4 to 563.4    294.9 to 299.5
-Spread of the partition totals and the mean above   25.8              23.4
+Extender's registers (3,162), first to last         545.0 to 578.8    271.4 to 291.8
+Extender's registers, mean                          562.5             284.3
+Skew over the extender's registers                  33.8              20.3
+Partition totals, to the partitions' registers      580.2 to 591.7    301.0 to 311.6
+Spread of the partition totals and the mean above   29.2              27.3
 ==================================================  ================  ================
 
 The die's clock tree must treat the ``core_clk`` pin as a sink with this
 insertion delay, so that the tile array and the spine see the edge with the
 extender's registers. Up to release 1.0 the mean was 765.6 ps at SS and
 426.9 ps at FF: a die balanced to those figures clocks the extender's
-registers about 230 ps (SS) too early, and its tile and spine ports then
+registers about 200 ps (SS) too early, and its tile and spine ports then
 fail. The port budgets of section 5 count from the mean arrival at the
 extender's registers. Each timing view gives the insertion of its own
 corner as the minimum and maximum clock tree path of ``core_clk``. The
@@ -158,8 +154,8 @@ under partition g, about 63.7 um east of the partition's west edge
 port buffer of the same cell as its data ports' buffers
 (``BUFx2_ASAP7_75t_R``) and with no tree at the top, which keeps clock and
 data within the 4 ps of mismatch that the partition's budget allows. The
-partition's receive tree measures 166.7 to 179.4 ps at SS and 72.1 to
-80.1 ps at FF from its pin (run 003). The port buffer and wire in front of
+partition's receive tree measures 182.5 to 194.4 ps at SS and 79.9 to
+86.4 ps at FF from its pin (run 025). The port buffer and wire in front of
 it have not been measured alone (not run). The receive clock has the core
 clock's frequency and an unknown, slowly drifting phase.
 
@@ -195,19 +191,20 @@ The drops of the two levels add.
 ==================================================  ==========  ==========  ==========
 Figure (estimates)                                  1,060 MHz   1,150 MHz   Run
 ==================================================  ==========  ==========  ==========
-Extender power in the workload (TT)                 305.3 mW    328.5 mW    015
-Partition power in the workload (TT)                37.2 mW     40.0 mW     015
-Current on each rail, extender                      436 mA      469 mA      015
-Current on each rail, one partition                 53.1 mA     57.1 mA     015
-Static drop at the top, VDD                         1.16%       1.25%       015
-Static drop at the top, VSS                         1.52%       1.64%       015
-Static drop inside a partition, VDD                 0.71%       0.76%       015
-Static drop of both levels, worst of each added     2.23%       2.40%       015
+Extender power in the workload (TT)                 303.7 mW    not run     025
+Partition power in the workload (TT)                37.0 mW     not run     025
+Current on each rail, extender                      434 mA      not run     025
+Current on each rail, one partition                 52.9 mA     not run     025
+Static drop at the top, VDD                         1.16%       not run     025
+Static drop at the top, VSS                         1.51%       not run     025
+Static drop inside a partition, VDD                 0.71%       not run     025
+Static drop of both levels, worst of each added     2.23%       not run     025
 ==================================================  ==========  ==========  ==========
 
 The drop budget is 3% of each rail, shared as 2% at the top and 1% inside a
-partition. In run 015 the top's worst drop lies in partition 6 on VDD
-and in partition 0 on VSS, at both grades.
+partition. In run 025 the top's worst drop lies in partition 6 on VDD
+and in partition 0 on VSS. The 1,150 MHz figures of the present layout
+are not yet measured.
 
 5. Port budgets
 ===============
@@ -223,6 +220,14 @@ register of the extender runs on that clock, so their data leaves about
 175 ps (SS) after that edge, behind the partition's own receive tree. Every input is
 driven by a ``BUFx2_ASAP7_75t_R``, and every output drives 5 fF. The
 budgets in ``func`` are listed below (g is 0 to 7).
+
+In the handed-off SDCs every budget that counts from a mean arrival names
+its register with ``-reference_pin``, and the head of each file lists these
+registers by clock. Each is the register whose clock arrival lies nearest
+the mean arrival of its clock at the level's registers at SS, TT and FF
+together. A budget with no reference pin counts from the clock's edge at
+its port. The files load in a timer with only the netlists, the Liberty
+views and the SPEF.
 
 =============================================  =======  ==============  ========  ========  =========
 Ports                                          Dir      Clock           Max (ps)  Min (ps)  Reference
@@ -364,7 +369,7 @@ not have been checked.
 ============
 
 The extender is delivered in two revisions. The base revision holds the
-partition as laid out by the flow (run 015). The ECO revision holds the
+partition as laid out by the flow (run 025). The ECO revision holds the
 same partition changed by the ECO stage, which touches only its read path
 and its error flags (the specification, section 11.1). The die sees no
 difference in outline, pins, clocks, supply or port budgets, because the
@@ -396,13 +401,13 @@ Files                                                 In the ECO revision
 ``d2d_extender.gds``                                  differs, with the ECO partition merged
 ``d2d_extender_slow.lib``, ``_typical``, ``_fast``    differ, written on the ECO partition's views
 ``d2d_lane_group.lef``, ``d2d_lane_group.pins.txt``   the same
-``d2d_lane_group.func.sdc``, ``.shift.sdc``           the same
+``d2d_lane_group.func.sdc``, ``.shift.sdc``           differ in their reference pins
 ``d2d_lane_group.odb``, ``.def``, ``.gds``, ``.v``    differ
 ``d2d_lane_group_slow.lib``, ``_typical``, ``_fast``  differ
 ``d2d_lane_group_SS.spef``, ``_TT``, ``_FF``          differ
 ====================================================  =========================================================
 
-Both revisions pass their whole sign-off runs at both grades (the README
-gives the verdicts and runs). The ECO partition keeps 93.6 ps of setup at
-1,060 MHz and 19.6 ps at 1,150 MHz, against 108.0 ps and 34.0 ps for the
-base, with 10.6 ps of hold at FF in both (run 015).
+Both revisions pass their whole sign-off runs at 1,060 MHz, and their
+whole runs at 1,150 MHz are still to come (the README gives the verdicts
+and runs). Both partition revisions keep 78.8 ps of setup at 1,060 MHz and
+4.8 ps at 1,150 MHz, with 10.2 ps of hold at FF (run 025).

@@ -81,3 +81,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 024,d2d_extender_eco_start,signoff,115.29,0.00,8.75,0,0,3073.6,12132,4120793
 024,d2d_extender_start_1150,signoff,41.29,0.00,8.75,0,0,3073.6,12132,4120793
 024,d2d_extender_eco_start_1150,signoff,41.29,0.00,8.75,0,0,3073.6,12132,19f098f
+025,d2d_lane_group,route,60.03,0.00,11.98,0,0,,,a123c9c
+025,d2d_lane_group_eco,eco,59.93,0.00,11.98,0,0,,,a123c9c
+025,d2d_lane_group_eco,timing-1150,4.81,0.00,10.22,,,,,a123c9c
+025,d2d_extender,groute,19.70,0.00,15.10,0,,,,a123c9c
+025,d2d_extender,route,26.76,0.00,11.68,0,0,,,a123c9c
+025,d2d_lane_group,signoff,78.81,0.00,10.17,0,0,4079.3,20352,a123c9c
+025,d2d_lane_group_eco,signoff,78.81,0.00,10.22,0,0,4094.5,20437,a123c9c
+025,d2d_extender,signoff,100.25,0.00,10.13,0,0,3079.8,12132,a123c9c
+025,d2d_extender_eco,signoff,98.88,0.00,10.13,0,0,3079.8,12132,a123c9c

@@ -6,19 +6,19 @@ d2d_extender,bench_steady_end_ns,2887
 d2d_extender,bench_steady_start_ns,2405
 d2d_extender,bench_tx_latency_cycles,3
 d2d_extender,bench_tx_payload_bits_per_cycle,128
-d2d_extender,cell_area_um2,3019.78
+d2d_extender,cell_area_um2,3079.78
 d2d_extender,core_area_um2,138316
 d2d_extender,die_area_um2,141134
 d2d_extender,excepted_endpoints,40
 d2d_extender,exceptions,6
-d2d_extender,hold_slack_ns,0.008767
+d2d_extender,hold_slack_ns,0.010135
 d2d_extender,max_delays_ns,0.943
 d2d_extender,period_ns,0.943
-d2d_extender,power_mw,305.263
-d2d_extender,setup_slack_ns,0.133164
-d2d_extender,synth_cells,11827
-d2d_extender,timed_endpoints,23257
-d2d_extender,wire_length_um,363281
+d2d_extender,power_mw,303.725
+d2d_extender,setup_slack_ns,0.100246
+d2d_extender,synth_cells,12132
+d2d_extender,timed_endpoints,23385
+d2d_extender,wire_length_um,369859
 d2d_extender_1150,bench_cycles,4064
 d2d_extender_1150,bench_rx_latency_cycles,12
 d2d_extender_1150,bench_rx_payload_bits_per_cycle,128
@@ -46,19 +46,19 @@ d2d_extender_eco,bench_steady_end_ns,2887
 d2d_extender_eco,bench_steady_start_ns,2405
 d2d_extender_eco,bench_tx_latency_cycles,3
 d2d_extender_eco,bench_tx_payload_bits_per_cycle,128
-d2d_extender_eco,cell_area_um2,3019.78
+d2d_extender_eco,cell_area_um2,3079.78
 d2d_extender_eco,core_area_um2,138316
 d2d_extender_eco,die_area_um2,141134
 d2d_extender_eco,excepted_endpoints,40
 d2d_extender_eco,exceptions,6
-d2d_extender_eco,hold_slack_ns,0.008767
+d2d_extender_eco,hold_slack_ns,0.010135
 d2d_extender_eco,max_delays_ns,0.943
 d2d_extender_eco,period_ns,0.943
-d2d_extender_eco,power_mw,305.469
-d2d_extender_eco,setup_slack_ns,0.132958
-d2d_extender_eco,synth_cells,11827
-d2d_extender_eco,timed_endpoints,23257
-d2d_extender_eco,wire_length_um,363281
+d2d_extender_eco,power_mw,303.936
+d2d_extender_eco,setup_slack_ns,0.098879
+d2d_extender_eco,synth_cells,12132
+d2d_extender_eco,timed_endpoints,23385
+d2d_extender_eco,wire_length_um,369859
 d2d_extender_eco_1150,bench_cycles,4064
 d2d_extender_eco_1150,bench_rx_latency_cycles,12
 d2d_extender_eco_1150,bench_rx_payload_bits_per_cycle,128
@@ -86,19 +86,19 @@ d2d_lane_group,bench_steady_end_ns,2887
 d2d_lane_group,bench_steady_start_ns,2405
 d2d_lane_group,bench_tx_latency_cycles,3
 d2d_lane_group,bench_tx_payload_bits_per_cycle,128
-d2d_lane_group,cell_area_um2,4072.57
+d2d_lane_group,cell_area_um2,4079.29
 d2d_lane_group,core_area_um2,8661.22
 d2d_lane_group,die_area_um2,9069.93
-d2d_lane_group,excepted_endpoints,728
+d2d_lane_group,excepted_endpoints,1132
 d2d_lane_group,exceptions,14
-d2d_lane_group,hold_slack_ns,0.01058
+d2d_lane_group,hold_slack_ns,0.010167
 d2d_lane_group,max_delays_ns,0.943
 d2d_lane_group,period_ns,0.943
-d2d_lane_group,power_mw,37.1716
-d2d_lane_group,setup_slack_ns,0.107989
-d2d_lane_group,synth_cells,20492
-d2d_lane_group,timed_endpoints,28357
-d2d_lane_group,wire_length_um,120067
+d2d_lane_group,power_mw,36.9798
+d2d_lane_group,setup_slack_ns,0.078807
+d2d_lane_group,synth_cells,20352
+d2d_lane_group,timed_endpoints,28419
+d2d_lane_group,wire_length_um,120881
 d2d_lane_group_1150,bench_cycles,4064
 d2d_lane_group_1150,bench_rx_latency_cycles,12
 d2d_lane_group_1150,bench_rx_payload_bits_per_cycle,128
@@ -126,19 +126,19 @@ d2d_lane_group_eco,bench_steady_end_ns,2887
 d2d_lane_group_eco,bench_steady_start_ns,2405
 d2d_lane_group_eco,bench_tx_latency_cycles,3
 d2d_lane_group_eco,bench_tx_payload_bits_per_cycle,128
-d2d_lane_group_eco,cell_area_um2,4086.79
+d2d_lane_group_eco,cell_area_um2,4094.46
 d2d_lane_group_eco,core_area_um2,8661.22
 d2d_lane_group_eco,die_area_um2,9069.93
-d2d_lane_group_eco,excepted_endpoints,728
+d2d_lane_group_eco,excepted_endpoints,1132
 d2d_lane_group_eco,exceptions,14
-d2d_lane_group_eco,hold_slack_ns,0.010566
+d2d_lane_group_eco,hold_slack_ns,0.010223
 d2d_lane_group_eco,max_delays_ns,0.943
 d2d_lane_group_eco,period_ns,0.943
-d2d_lane_group_eco,power_mw,37.1974
-d2d_lane_group_eco,setup_slack_ns,0.093586
-d2d_lane_group_eco,synth_cells,20599
-d2d_lane_group_eco,timed_endpoints,28365
-d2d_lane_group_eco,wire_length_um,122001
+d2d_lane_group_eco,power_mw,37.0062
+d2d_lane_group_eco,setup_slack_ns,0.078807
+d2d_lane_group_eco,synth_cells,20437
+d2d_lane_group_eco,timed_endpoints,28427
+d2d_lane_group_eco,wire_length_um,122876
 d2d_lane_group_eco_1150,bench_cycles,4064
 d2d_lane_group_eco_1150,bench_rx_latency_cycles,12
 d2d_lane_group_eco_1150,bench_rx_payload_bits_per_cycle,128
