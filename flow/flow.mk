@@ -106,7 +106,7 @@ $(LG)/5_1_groute.odb: $(LG)/groute.stamp
 	    || { tail -20 $(LG)/groute.log; exit 1; }
 	grep -h "^sram congestion\|GRT-9011\|^worst slack\|^tns" $(LG)/groute.log
 
-$(LG)/route.stamp: $(LG)/5_1_groute.odb $(LG_SDC_FILES) $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/route.tcl
+$(LG)/route.stamp: $(LG)/5_1_groute.odb $(LG_SDC_FILES) constraints/d2d_lane_group_1150.func.sdc $(LG_SETUP) $(LG_CORNERS) flow/d2d_lane_group/route.tcl
 	$(content_stamp)
 
 $(LG)/6_final.odb $(LG)/final.def $(LG)/final.v &: $(LG)/route.stamp

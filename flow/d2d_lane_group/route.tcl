@@ -36,6 +36,73 @@ set_case_analysis 0 [get_ports scan_en]
 write_db $build_dir/5_3_repair.odb
 
 # ============================================================================
+# Register paths at 1,150 MHz
+# ============================================================================
+
+proc flavour_master {master vt} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] "_ASAP7_75t_$vt" name
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} { error "route: no $vt flavour of [$master getName]" }
+    return $found
+}
+
+proc register_paths {margin} {
+    set result {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        set start [get_property $path_end startpoint]
+        set end   [get_property $path_end endpoint]
+        if {[get_property $start is_port] || [get_property $end is_port]} continue
+        lappend result $path_end
+    }
+    return $result
+}
+
+# The 1,150 MHz grade uses this layout too, and the extender times the
+# partition's register paths there only through the views' minimum period,
+# which this extraction sets a few ps worse than sign-off's. Combinational
+# cells of register-to-register paths under the margin at SS take the L
+# flavour, which shares their footprints and pins, so no wire changes.
+# Port paths keep their cells, since the extender times them through the
+# views' arcs at both corners.
+set sdc_grade_fast     constraints/d2d_lane_group_1150.func.sdc
+set grade_setup_margin 30
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/repaired.spef
+read_spef $build_dir/repaired.spef
+guard_read_sdc $sdc_grade_fast
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set swapped {}
+foreach path_end [register_paths $grade_setup_margin] {
+    set start [get_property $path_end startpoint]
+    puts [format "route: %s to %s, setup %.2f ps (SS, 1,150 MHz)" [get_full_name $start] \
+        [get_full_name [get_property $path_end endpoint]] [expr {[$path_end slack] * 1e12}]]
+    set data 0
+    foreach path_pin [lreverse [[$path_end path] pins]] {
+        if {!$data} {
+            set data [expr {[get_full_name $path_pin] eq [get_full_name $start]}]
+            continue
+        }
+        set cell [$block findInst [get_full_name [$path_pin instance]]]
+        if {$cell eq "NULL" || [$cell getName] in $swapped} continue
+        set master [$cell getMaster]
+        if {[$master isSequential] || ![string match *_ASAP7_75t_R [$master getName]]} continue
+        $cell swapMaster [flavour_master $master L]
+        lappend swapped [$cell getName]
+    }
+}
+set short [register_paths $grade_setup_margin]
+puts "route: [llength $swapped] cells to L, [llength $short] register paths still under $grade_setup_margin ps"
+foreach path_end $short {
+    puts [format "route: still %.2f ps to %s" [expr {[$path_end slack] * 1e12}] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+guard_read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# ============================================================================
 # Scan outputs
 # ============================================================================
 
@@ -45,12 +112,6 @@ write_db $build_dir/5_3_repair.odb
 # it (specification, port budgets). The last flop of each chain and the
 # buffers to its pin take the SL flavour, which shares their footprints
 # and pins, so no wire changes.
-proc flavour_master {master vt} {
-    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] "_ASAP7_75t_$vt" name
-    set found [[ord::get_db] findMaster $name]
-    if {$found eq "NULL"} { error "route: no $vt flavour of [$master getName]" }
-    return $found
-}
 set block [ord::get_db_block]
 foreach {chain clock} $scan_chains {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
