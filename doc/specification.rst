@@ -329,7 +329,8 @@ receiver is trained. If the verification fails, or no frame arrives within
 When ``CTRL.align_override`` is 1, the offsets are taken from the ALIGN
 registers. When ``CTRL.deskew_override`` is 1, the deskew values are taken
 from the DESKEW registers. With both overrides set, the receiver is trained
-D + 2 cycles after the first cycle of the synchronized enable.
+D + 6 receive cycles after the synchronized enable rises, once the deskew
+pipeline has refilled with the new settings.
 
 The settings and the lane-group enable are core-domain registers. The
 receive domain reads a copy of the enable and the settings, which the core
