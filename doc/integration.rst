@@ -118,7 +118,7 @@ the edge together at both corners. The trunk and the trim are described in
 the specification, sections 15.2 and 15.3.
 
 The insertion delay from the ``core_clk`` port is listed below, from the
-clock-tree check of run 025 on the sign-off's extracted wires with the
+clock-tree check of run 026 on the sign-off's extracted wires with the
 derates of the constraints. It is the late arrival at SS and the early
 arrival at FF, with the port driven by a ``BUFx2_ASAP7_75t_R``. A
 partition's registers are reached at its pin's arrival plus the insertion
@@ -155,7 +155,7 @@ port buffer of the same cell as its data ports' buffers
 (``BUFx2_ASAP7_75t_R``) and with no tree at the top, which keeps clock and
 data within the 4 ps of mismatch that the partition's budget allows. The
 partition's receive tree measures 182.5 to 194.4 ps at SS and 79.9 to
-86.4 ps at FF from its pin (run 025). The port buffer and wire in front of
+86.4 ps at FF from its pin (run 026). The port buffer and wire in front of
 it have not been measured alone (not run). The receive clock has the core
 clock's frequency and an unknown, slowly drifting phase.
 
@@ -191,20 +191,18 @@ The drops of the two levels add.
 ==================================================  ==========  ==========  ==========
 Figure (estimates)                                  1,060 MHz   1,150 MHz   Run
 ==================================================  ==========  ==========  ==========
-Extender power in the workload (TT)                 303.7 mW    not run     025
-Partition power in the workload (TT)                37.0 mW     not run     025
-Current on each rail, extender                      434 mA      not run     025
-Current on each rail, one partition                 52.9 mA     not run     025
-Static drop at the top, VDD                         1.16%       not run     025
-Static drop at the top, VSS                         1.51%       not run     025
-Static drop inside a partition, VDD                 0.71%       not run     025
-Static drop of both levels, worst of each added     2.23%       not run     025
+Extender power in the workload (TT)                 303.7 mW    326.9 mW    026
+Partition power in the workload (TT)                37.0 mW     39.8 mW     026
+Current on each rail, extender                      434 mA      467 mA      026
+Current on each rail, one partition                 52.9 mA     56.9 mA     026
+Static drop at the top, VDD                         1.16%       1.25%       026
+Static drop at the top, VSS                         1.51%       1.63%       026
+Static drop inside a partition, VDD                 0.71%       0.76%       026
+Static drop of both levels, worst of each added     2.23%       2.39%       026
 ==================================================  ==========  ==========  ==========
 
 The drop budget is 3% of each rail, shared as 2% at the top and 1% inside a
-partition. In run 025 the top's worst drop lies in partition 6 on VDD
-and in partition 0 on VSS. The 1,150 MHz figures of the present layout
-are not yet measured.
+partition.
 
 5. Port budgets
 ===============
@@ -369,7 +367,7 @@ not have been checked.
 ============
 
 The extender is delivered in two revisions. The base revision holds the
-partition as laid out by the flow (run 025). The ECO revision holds the
+partition as laid out by the flow (run 026). The ECO revision holds the
 same partition changed by the ECO stage, which touches only its read path
 and its error flags (the specification, section 11.1). The die sees no
 difference in outline, pins, clocks, supply or port budgets, because the
@@ -407,7 +405,7 @@ Files                                                 In the ECO revision
 ``d2d_lane_group_SS.spef``, ``_TT``, ``_FF``          differ
 ====================================================  =========================================================
 
-Both revisions pass their whole sign-off runs at 1,060 MHz, and their
-whole runs at 1,150 MHz are still to come (the README gives the verdicts
-and runs). Both partition revisions keep 78.8 ps of setup at 1,060 MHz and
-4.8 ps at 1,150 MHz, with 10.2 ps of hold at FF (run 025).
+Both revisions pass their whole sign-off runs at both grades (the README
+gives the verdicts and runs). The base partition keeps 79.8 ps of setup
+at 1,060 MHz and 5.8 ps at 1,150 MHz, the ECO partition 79.0 ps and 5.0 ps,
+both with 10.2 ps of hold at FF (run 026).

@@ -1980,29 +1980,28 @@ power and IR drop figures of section 16.
 18.4 Sign-off figures
 ---------------------
 
-Release 1.0 was signed off in run 013, a ``make signoff`` run from a clean
-checkout, at 1,060 MHz. Release 1.1 has the clock entering at the row's
-middle, and is signed off at both grades by runs 016 (``make
-signoff-1150``) and 017 (``make signoff``), each from a clean checkout of
-the same commit. Run 015 had built the same layouts step by step in the
-working tree, with the same figures. The timing figures are below, setup
-at SS and hold at FF in ``func``, with each configuration's verdict.
+Release 1.3 is signed off at both grades by run 026, a ``make signoff``
+and a ``make signoff-1150`` run, each from a clean checkout of the same
+commit. The timing figures are below, setup at SS and hold at FF in
+``func``, with each configuration's verdict.
 
-=========================================  ==========  ==========  ==========  ==========  ==============
-Configuration                              Setup,      Setup,      Hold        Run         Verdict
+=========================================  ==========  ==========  ==========  ==============
+Configuration                              Setup,      Setup,      Hold        Verdict
                                            1,060 MHz   1,150 MHz
-=========================================  ==========  ==========  ==========  ==========  ==============
-Partition                                  +108.0 ps   +34.0 ps    +10.6 ps    016, 017    SIGNOFF PASS
-Extender                                   +133.2 ps   +59.2 ps    +8.8 ps     016, 017    SIGNOFF PASS
-Partition, ECO revision                    +93.6 ps    +19.6 ps    +10.6 ps    016, 017    SIGNOFF PASS
-Extender with the ECO partition            +133.0 ps   +59.0 ps    +8.8 ps     016, 017    SIGNOFF PASS
-Both levels flat, base                     +109.0 ps   +35.0 ps    +12.7 ps    016, 017    own check
-Both levels flat, ECO revision             +109.0 ps   +35.0 ps    +12.7 ps    016, 017    own check
-Extender, release 1.0 (west clock entry)   +26.9 ps    -47.1 ps    +12.9 ps    013, 014    1,060 MHz only
-=========================================  ==========  ==========  ==========  ==========  ==============
+=========================================  ==========  ==========  ==========  ==============
+Partition                                  +79.8 ps    +5.8 ps     +10.2 ps    SIGNOFF PASS
+Extender                                   +100.3 ps   +26.2 ps    +10.1 ps    SIGNOFF PASS
+Partition, ECO revision                    +79.0 ps    +5.0 ps     +10.2 ps    SIGNOFF PASS
+Extender with the ECO partition            +98.9 ps    +24.9 ps    +10.1 ps    SIGNOFF PASS
+Both levels flat, base                     +93.9 ps    +19.9 ps    +10.3 ps    own check
+Both levels flat, ECO revision             +94.0 ps    +20.0 ps    +10.3 ps    own check
+=========================================  ==========  ==========  ==========  ==============
 
-The extender's hold at FF fell from 12.9 ps to 8.8 ps with the shorter
-insertion, on the ``tile_cfg_in`` inputs of the configuration decoder, which
-the flow repairs to 12 ps on its own extraction. At 1,150 MHz the partition
-draws 40.0 mW and the extender 328.5 mW in the workload, with drops of
-0.76% and 1.25% VDD / 1.64% VSS, 2.40% together.
+The partition is laid out at the 1,060 MHz constraints. Its route stage
+moves the combinational cells of every register-to-register path under
+30 ps at SS and 1,150 MHz to the L flavour, on the layout's own
+extraction, because the extender reads those paths only through the
+views' minimum period. At 1,150 MHz the partition's worst paths are then
+the ring's port budgets. At 1,150 MHz the partition draws 39.8 mW and the
+extender 326.9 mW in the workload, with drops of 0.76% and 1.25% VDD /
+1.63% VSS, 2.39% together.

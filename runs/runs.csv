@@ -90,3 +90,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 025,d2d_lane_group_eco,signoff,78.81,0.00,10.22,0,0,4094.5,20437,a123c9c
 025,d2d_extender,signoff,100.25,0.00,10.13,0,0,3079.8,12132,a123c9c
 025,d2d_extender_eco,signoff,98.88,0.00,10.13,0,0,3079.8,12132,a123c9c
+026,d2d_lane_group_1150,signoff,4.81,0.00,10.17,0,0,4079.3,20352,13c2b1a
+026,d2d_lane_group_eco_1150,signoff,4.81,0.00,10.22,0,0,4094.5,20437,13c2b1a
+026,d2d_extender_1150,signoff-stopped,-2.08,-16.64,,,,,12132,13c2b1a
+026,d2d_extender_eco_1150,signoff-stopped,-2.08,-16.64,,,,,12132,13c2b1a
+026,d2d_lane_group_1150,signoff,5.78,0.00,10.17,0,0,4079.3,20352,9535250
+026,d2d_lane_group_eco_1150,signoff,4.99,0.00,10.22,0,0,4094.5,20437,9535250
+026,d2d_extender_1150,signoff,26.25,0.00,10.14,0,0,3079.8,12132,9535250
+026,d2d_extender_eco_1150,signoff,24.88,0.00,10.14,0,0,3079.8,12132,9535250
+026,d2d_lane_group,signoff,79.78,0.00,10.17,0,0,4079.3,20352,9535250
+026,d2d_lane_group_eco,signoff,78.99,0.00,10.22,0,0,4094.5,20437,9535250
+026,d2d_extender,signoff,100.25,0.00,10.14,0,0,3079.8,12132,9535250
+026,d2d_extender_eco,signoff,98.88,0.00,10.14,0,0,3079.8,12132,9535250

@@ -14,7 +14,7 @@ d2d_extender,exceptions,6
 d2d_extender,hold_slack_ns,0.010135
 d2d_extender,max_delays_ns,0.943
 d2d_extender,period_ns,0.943
-d2d_extender,power_mw,303.725
+d2d_extender,power_mw,303.728
 d2d_extender,setup_slack_ns,0.100246
 d2d_extender,synth_cells,12132
 d2d_extender,timed_endpoints,23385
@@ -26,19 +26,19 @@ d2d_extender_1150,bench_steady_end_ns,2661
 d2d_extender_1150,bench_steady_start_ns,2216
 d2d_extender_1150,bench_tx_latency_cycles,3
 d2d_extender_1150,bench_tx_payload_bits_per_cycle,128
-d2d_extender_1150,cell_area_um2,3019.78
+d2d_extender_1150,cell_area_um2,3079.78
 d2d_extender_1150,core_area_um2,138316
 d2d_extender_1150,die_area_um2,141134
 d2d_extender_1150,excepted_endpoints,40
 d2d_extender_1150,exceptions,6
-d2d_extender_1150,hold_slack_ns,0.008767
+d2d_extender_1150,hold_slack_ns,0.010135
 d2d_extender_1150,max_delays_ns,0.869
 d2d_extender_1150,period_ns,0.869
-d2d_extender_1150,power_mw,328.529
-d2d_extender_1150,setup_slack_ns,0.059164
-d2d_extender_1150,synth_cells,11827
-d2d_extender_1150,timed_endpoints,23257
-d2d_extender_1150,wire_length_um,363281
+d2d_extender_1150,power_mw,326.865
+d2d_extender_1150,setup_slack_ns,0.026246
+d2d_extender_1150,synth_cells,12132
+d2d_extender_1150,timed_endpoints,23385
+d2d_extender_1150,wire_length_um,369859
 d2d_extender_eco,bench_cycles,4064
 d2d_extender_eco,bench_rx_latency_cycles,12
 d2d_extender_eco,bench_rx_payload_bits_per_cycle,128
@@ -54,7 +54,7 @@ d2d_extender_eco,exceptions,6
 d2d_extender_eco,hold_slack_ns,0.010135
 d2d_extender_eco,max_delays_ns,0.943
 d2d_extender_eco,period_ns,0.943
-d2d_extender_eco,power_mw,303.936
+d2d_extender_eco,power_mw,303.94
 d2d_extender_eco,setup_slack_ns,0.098879
 d2d_extender_eco,synth_cells,12132
 d2d_extender_eco,timed_endpoints,23385
@@ -66,19 +66,19 @@ d2d_extender_eco_1150,bench_steady_end_ns,2661
 d2d_extender_eco_1150,bench_steady_start_ns,2216
 d2d_extender_eco_1150,bench_tx_latency_cycles,3
 d2d_extender_eco_1150,bench_tx_payload_bits_per_cycle,128
-d2d_extender_eco_1150,cell_area_um2,3019.78
+d2d_extender_eco_1150,cell_area_um2,3079.78
 d2d_extender_eco_1150,core_area_um2,138316
 d2d_extender_eco_1150,die_area_um2,141134
 d2d_extender_eco_1150,excepted_endpoints,40
 d2d_extender_eco_1150,exceptions,6
-d2d_extender_eco_1150,hold_slack_ns,0.008767
+d2d_extender_eco_1150,hold_slack_ns,0.010135
 d2d_extender_eco_1150,max_delays_ns,0.869
 d2d_extender_eco_1150,period_ns,0.869
-d2d_extender_eco_1150,power_mw,328.753
-d2d_extender_eco_1150,setup_slack_ns,0.058958
-d2d_extender_eco_1150,synth_cells,11827
-d2d_extender_eco_1150,timed_endpoints,23257
-d2d_extender_eco_1150,wire_length_um,363281
+d2d_extender_eco_1150,power_mw,327.094
+d2d_extender_eco_1150,setup_slack_ns,0.024879
+d2d_extender_eco_1150,synth_cells,12132
+d2d_extender_eco_1150,timed_endpoints,23385
+d2d_extender_eco_1150,wire_length_um,369859
 d2d_lane_group,bench_cycles,4064
 d2d_lane_group,bench_rx_latency_cycles,12
 d2d_lane_group,bench_rx_payload_bits_per_cycle,128
@@ -94,8 +94,8 @@ d2d_lane_group,exceptions,14
 d2d_lane_group,hold_slack_ns,0.010167
 d2d_lane_group,max_delays_ns,0.943
 d2d_lane_group,period_ns,0.943
-d2d_lane_group,power_mw,36.9798
-d2d_lane_group,setup_slack_ns,0.078807
+d2d_lane_group,power_mw,36.9803
+d2d_lane_group,setup_slack_ns,0.079781
 d2d_lane_group,synth_cells,20352
 d2d_lane_group,timed_endpoints,28419
 d2d_lane_group,wire_length_um,120881
@@ -106,19 +106,19 @@ d2d_lane_group_1150,bench_steady_end_ns,2661
 d2d_lane_group_1150,bench_steady_start_ns,2216
 d2d_lane_group_1150,bench_tx_latency_cycles,3
 d2d_lane_group_1150,bench_tx_payload_bits_per_cycle,128
-d2d_lane_group_1150,cell_area_um2,4072.57
+d2d_lane_group_1150,cell_area_um2,4079.29
 d2d_lane_group_1150,core_area_um2,8661.22
 d2d_lane_group_1150,die_area_um2,9069.93
-d2d_lane_group_1150,excepted_endpoints,728
+d2d_lane_group_1150,excepted_endpoints,1132
 d2d_lane_group_1150,exceptions,14
-d2d_lane_group_1150,hold_slack_ns,0.01058
+d2d_lane_group_1150,hold_slack_ns,0.010167
 d2d_lane_group_1150,max_delays_ns,0.869
 d2d_lane_group_1150,period_ns,0.869
-d2d_lane_group_1150,power_mw,39.9969
-d2d_lane_group_1150,setup_slack_ns,0.033989
-d2d_lane_group_1150,synth_cells,20492
-d2d_lane_group_1150,timed_endpoints,28357
-d2d_lane_group_1150,wire_length_um,120067
+d2d_lane_group_1150,power_mw,39.7894
+d2d_lane_group_1150,setup_slack_ns,0.005781
+d2d_lane_group_1150,synth_cells,20352
+d2d_lane_group_1150,timed_endpoints,28419
+d2d_lane_group_1150,wire_length_um,120881
 d2d_lane_group_eco,bench_cycles,4064
 d2d_lane_group_eco,bench_rx_latency_cycles,12
 d2d_lane_group_eco,bench_rx_payload_bits_per_cycle,128
@@ -134,8 +134,8 @@ d2d_lane_group_eco,exceptions,14
 d2d_lane_group_eco,hold_slack_ns,0.010223
 d2d_lane_group_eco,max_delays_ns,0.943
 d2d_lane_group_eco,period_ns,0.943
-d2d_lane_group_eco,power_mw,37.0062
-d2d_lane_group_eco,setup_slack_ns,0.078807
+d2d_lane_group_eco,power_mw,37.0067
+d2d_lane_group_eco,setup_slack_ns,0.078992
 d2d_lane_group_eco,synth_cells,20437
 d2d_lane_group_eco,timed_endpoints,28427
 d2d_lane_group_eco,wire_length_um,122876
@@ -146,16 +146,16 @@ d2d_lane_group_eco_1150,bench_steady_end_ns,2661
 d2d_lane_group_eco_1150,bench_steady_start_ns,2216
 d2d_lane_group_eco_1150,bench_tx_latency_cycles,3
 d2d_lane_group_eco_1150,bench_tx_payload_bits_per_cycle,128
-d2d_lane_group_eco_1150,cell_area_um2,4086.79
+d2d_lane_group_eco_1150,cell_area_um2,4094.46
 d2d_lane_group_eco_1150,core_area_um2,8661.22
 d2d_lane_group_eco_1150,die_area_um2,9069.93
-d2d_lane_group_eco_1150,excepted_endpoints,728
+d2d_lane_group_eco_1150,excepted_endpoints,1132
 d2d_lane_group_eco_1150,exceptions,14
-d2d_lane_group_eco_1150,hold_slack_ns,0.010566
+d2d_lane_group_eco_1150,hold_slack_ns,0.010223
 d2d_lane_group_eco_1150,max_delays_ns,0.869
 d2d_lane_group_eco_1150,period_ns,0.869
-d2d_lane_group_eco_1150,power_mw,40.0249
-d2d_lane_group_eco_1150,setup_slack_ns,0.019586
-d2d_lane_group_eco_1150,synth_cells,20599
-d2d_lane_group_eco_1150,timed_endpoints,28365
-d2d_lane_group_eco_1150,wire_length_um,122001
+d2d_lane_group_eco_1150,power_mw,39.818
+d2d_lane_group_eco_1150,setup_slack_ns,0.004992
+d2d_lane_group_eco_1150,synth_cells,20437
+d2d_lane_group_eco_1150,timed_endpoints,28427
+d2d_lane_group_eco_1150,wire_length_um,122876
